@@ -1,0 +1,26 @@
+# Egress partition of Hoopoe-MRE: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+
+[power]
+workload = "test=storm"
+macro_mw = { fakeram_256x128 = 4.0, fakeregfile_32x46 = 0.6 }
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
