@@ -1,0 +1,178 @@
+Design review
+=============
+
+Before design work began, the architecture was reviewed against the
+requirements independently of its design. The review worked concrete cases
+through it and kept only faults that it could show. A second review then
+worked the resets, the credit loop and the table update through the revised
+architecture. The
+table keeps each finding, the fix that the design now has, and the testbench
+run or flow step that covers it. Runs are named by their ``+test`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Credits return to ports 3 and 7 in one cycle, and in the next cycle
+       they pick entries 4 and 9. The descriptor memory gives one read a
+       cycle, and retirement also read the length from it.
+     - serious
+     - A descriptor-read arbiter serves the oldest entry that a picking port
+       waits for, and every port waiting for it takes the result. The
+       allocated length is kept in flops for retirement.
+     - ``credits`` (returns to several ports at once), the assertion that a
+       pick gets its descriptor within 16 cycles, the queue pipeline model
+   * - R2
+     - A copy of the active alias table after each flip shares the table's
+       single port with every lookup. One-word frames starve it, so
+       ``reg_ack`` never comes, and a commit during the copy activates a
+       half-copied table.
+     - serious
+     - The hardware copies nothing at a flip. Software writes its changes
+       into the shadow again. Shadow writes and a commit while a flip is
+       pending are refused with BUSY (the review had them wait, which case
+       S4 changed).
+     - ``tables`` (two commits in a row under one-word traffic, each
+       frame's mask checked against the tables of its epoch)
+   * - R3
+     - A commit stopped admission only. Frames taken during the drain were
+       looked up in the old tables and entered the queues after the flip.
+     - serious
+     - The commit closes the ingress, and the drain covers the ingress
+       buffer, the lookup, the write pipeline and all four queues.
+     - ``tables`` (commit with a full ingress buffer and one port without
+       credits), the message model of the table update
+   * - R4
+     - The top's own flops and memories were balanced to the partition clock
+       pins, so they led the partition flops by the partition's insertion.
+       About 1,150 write-bus endpoints then needed hold delay and an egress
+       output missed.
+     - serious
+     - The top's flops and memories are balanced to the partition pin latency plus
+       the partition's insertion, so all port registers sit at one
+       latency.
+     - clock insertion and skew of all sinks on the flat design, flat
+       timing across the hierarchy (``make signoff``)
+   * - R5
+     - ``rst_n`` falls inside a cycle and the synchronously reset
+       ``in_ready`` still shows 1 at the next edge, so a word is taken and
+       lost while the logic is in reset. ``reg_ack`` has the same window.
+     - serious
+     - Replaced by S6. The first fix gated ``in_ready`` and ``reg_ack``
+       with the asynchronously cleared synchronizer output.
+     - ``core_reset``, ``mgmt_reset``, ``resets`` (reset at a random point
+       of a cycle in mid-traffic, no transfer afterwards)
+   * - R6
+     - With three banks a storm frame needs 2,296 / 3 = 765 cycles against
+       the limit of 600, and the latency budget loses its spare cycles.
+     - serious
+     - Four banks, and only five or six after trial synthesis. Four leave
+       26 cycles a frame.
+     - ``storm`` (``FIGURE frame_cycles``)
+   * - R7
+     - A frame of 2,149 to 2,176 bytes fills exactly 68 bus words and was
+       neither cut nor marked.
+     - minor
+     - The 68th word ends the frame in error unless it has ``in_eof`` and
+       one valid word.
+     - ``framing`` (2,148, 2,152 and 2,176 bytes, and a frame with no end)
+   * - R8
+     - ``in_words`` has three bits and cannot say 8.
+     - minor
+     - An ``in_words`` of 0 means 8.
+     - ``random`` (frames with full last words)
+   * - R9
+     - A bank is 84 um tall and may only be placed R0 or MY, so the banks do
+       not fit the north half of a 130 um partition.
+     - minor
+     - The banks take the north 86 um and the port logic and crossbar a band
+       of about 44 um along the south.
+     - first placement of the partition, with utilization and congestion,
+       in the run table
+   * - R10
+     - The locked cell figure of 50,000 would let a 75,000-cell partition
+       pass, since sign-off allows 1.5 times it.
+     - not changed
+     - The locked figure is a ceiling at twice the planned size, because
+       synthesis settings alone move the count by half. The planned sizes
+       and the 54% utilization stay the targets.
+     - placed cells and utilization at each synthesis and placement, in the
+       run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A core reset clears all credit counters, but the MACs returned their
+       credits before it. No port can start a frame again, and the first
+       commit waits forever.
+     - serious
+     - Each port drives ``eg_live``, which rises after the partition leaves
+       reset. Returns count only while it is 1. When it rises, the MAC drops
+       any partial frame and returns one credit for each free buffer.
+     - ``core_reset``, ``credits``
+   * - S2
+     - A port whose link has failed never returns credits. Its mask bits keep
+       the entries from retiring, so the drain never ends and the ingress
+       stays closed after a commit.
+     - serious
+     - ``PORT_DISABLE`` clears the port's bit in all queued entries and at
+       allocation, without sending or taking credit. A copy already started
+       finishes.
+     - ``disable`` (commit while a port without credits is disabled)
+   * - S3
+     - A partition returned the read length R of a retired frame, 135 bank
+       words for a 2,148-byte frame, against the 136 charged. Each frame
+       with a short last word leaked words until admission stopped.
+     - serious
+     - The partition returns the allocated 2n. The top charges 136 at the
+       start, gives back 136 - 2n with the last word and 2n at retirement.
+     - ``leak`` (many frames with short last words, then full throughput
+       and a completed commit)
+   * - S4
+     - A shadow write waits for a pending flip, and ``mgmt_rst_n`` falls
+       during the wait. The core side still performs the write after the
+       reset, and its late acknowledge is taken for the next access.
+     - serious
+     - Accesses never wait. Refused writes answer BUSY. An access cut by a
+       management reset is performed completely or not at all and never
+       acknowledged.
+     - ``mgmt_reset``, ``registers``
+   * - S5
+     - The commit closed the ingress at the next ``in_sof``. On an idle bus
+       none comes and the flip never happens, and a flop-driven
+       ``in_ready`` cannot fall in the cycle of the ``in_sof`` it sees.
+     - serious
+     - The ingress closes at a frame boundary, at once when no frame is open,
+       otherwise at the edge that takes the open frame's last word.
+     - ``tables`` (commit on an idle bus and during a frame)
+   * - S6
+     - The R5 fix gated ``in_ready`` with an asynchronously cleared flop, so
+       ``in_ready`` could fall anywhere in a cycle. The switch core and the
+       ingress register then disagree on whether the word at that edge was
+       taken, and the gating path is not timed.
+     - serious
+     - Both resets are asserted and released on the clock of their domain. The ready
+       and acknowledge flops are cleared by an early copy of the reset, one
+       cycle before the logic behind them enters reset.
+     - ``core_reset``, ``mgmt_reset``, ``resets`` (each reset alone and
+       together, at the minimum length, from a random start and in each
+       cycle of a register transfer)
