@@ -1,0 +1,175 @@
+// Replication queue
+
+module mre_eg_queue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             alloc,
+  input  logic [15:0]      alloc_mask,
+  input  logic             alloc_epoch,
+  input  logic             done,
+  input  logic [4:0]       done_entry,
+  input  logic [6:0]       done_words,
+  input  logic [15:0]      pt_disable,
+  input  logic [15:0]      port_idle,
+  input  logic [15:0]      credit_ok,
+  input  logic [15:0]      port_busy,
+  input  logic [15:0][4:0] port_entry,
+  output logic [4:0]       tail,
+  output logic [31:0]      after_head,
+  output logic [15:0]      pick,
+  output logic [15:0][4:0] pick_entry,
+  output logic [31:0]      picked,
+  output logic             pt_ret_valid,
+  output logic [7:0]       pt_ret_words,
+  output logic             pt_ret_epoch
+);
+
+  logic                    rst_q;
+  logic [15:0]             disable_q;
+  logic [31:0]             valid;
+  logic [31:0]             complete;
+  logic [31:0]             epoch;
+  logic [31:0][6:0]        words;
+  logic [31:0][15:0]       mask;
+  logic [4:0]              head;
+  logic [15:0][31:0]       waiting;
+  logic [15:0][31:0]       grant;
+  logic [15:0]             eligible;
+  logic [31:0]             head_onehot;
+  logic [31:0]             drained;
+  logic [15:0]             copying_head;
+  logic                    retire;
+  logic [6:0]              head_words;
+  logic                    head_epoch;
+
+  // Register the reset and the port disable
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      disable_q <= '0;
+    end else begin
+      disable_q <= pt_disable;
+    end
+  end
+
+  // Pick an entry for every port
+  for (genvar p = 0; p < 16; p++) begin : g_port
+    for (genvar e = 0; e < 32; e++) begin : g_column
+      assign waiting[p][e] = mask[e][p];
+    end
+
+    assign eligible[p] = port_idle[p] & credit_ok[p] & ~disable_q[p];
+
+    mre_eg_pick u_pick (
+      .waiting    (waiting[p]),
+      .after_head (after_head),
+      .eligible   (eligible[p]),
+      .grant      (grant[p]),
+      .pick       (pick[p]),
+      .entry      (pick_entry[p])
+    );
+  end
+
+  // Clear picked and disabled mask bits, load a new entry
+  for (genvar e = 0; e < 32; e++) begin : g_entry
+    logic [15:0] picked_by;
+    for (genvar p = 0; p < 16; p++) begin : g_picked
+      assign picked_by[p] = grant[p][e];
+    end
+
+    assign picked[e] = |picked_by;
+
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        mask[e] <= '0;
+      end else if (alloc && tail == 5'(e)) begin
+        mask[e] <= alloc_mask & ~disable_q;
+      end else begin
+        mask[e] <= mask[e] & ~picked_by & ~disable_q;
+      end
+    end
+  end
+
+  // Find the head entry and whether it can retire
+  for (genvar e = 0; e < 32; e++) begin : g_head
+    if (e == 0) begin : g_first
+      assign head_onehot[e] = after_head[e];
+    end else begin : g_rest
+      assign head_onehot[e] = after_head[e] & ~after_head[e-1];
+    end
+    assign drained[e] = valid[e] & complete[e] & ~|mask[e];
+  end
+
+  for (genvar p = 0; p < 16; p++) begin : g_copying
+    assign copying_head[p] = port_busy[p] & (port_entry[p] == head);
+  end
+
+  always_comb begin
+    head_words = '0;
+    head_epoch = 1'b0;
+    for (int e = 0; e < 32; e++) begin
+      head_words = head_words | (head_onehot[e] ? words[e] : 7'd0);
+      head_epoch = head_epoch | (head_onehot[e] & epoch[e]);
+    end
+  end
+
+  assign retire = |(head_onehot & drained) & ~|copying_head;
+
+  // Update the entry state
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      valid <= '0;
+      complete <= '0;
+      epoch <= '0;
+      words <= '0;
+    end else begin
+      if (retire) begin
+        valid[head] <= 1'b0;
+        complete[head] <= 1'b0;
+      end
+      if (alloc) begin
+        valid[tail] <= 1'b1;
+        complete[tail] <= 1'b0;
+        epoch[tail] <= alloc_epoch;
+      end
+      if (done) begin
+        complete[done_entry] <= 1'b1;
+        words[done_entry] <= done_words;
+      end
+    end
+  end
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      head <= '0;
+      tail <= '0;
+      after_head <= '1;
+    end else begin
+      if (alloc) begin
+        tail <= tail + 5'd1;
+      end
+      if (retire) begin
+        head <= head + 5'd1;
+        after_head <= (head == 5'd31) ? '1 : after_head & ~head_onehot;
+      end
+    end
+  end
+
+  // Return the retired entry
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      pt_ret_valid <= 1'b0;
+      pt_ret_words <= '0;
+      pt_ret_epoch <= 1'b0;
+    end else begin
+      pt_ret_valid <= retire;
+      pt_ret_words <= {head_words, 1'b0};
+      pt_ret_epoch <= head_epoch;
+    end
+  end
+
+endmodule
