@@ -1,0 +1,112 @@
+# Own sign-off checks, on the sign-off command's results of both levels
+
+OWN_BUILD   := $(BUILD)/own_checks
+OWN_SCRIPTS := $(ROOT)/scripts
+OWN_TOP     := hoopoe_mre
+OWN_BLOCK   := mre_egress
+OWN_MODES   := func shift
+OWN_CORNERS := SS FF
+OWN_THREADS := 4
+OWN_PYTHON  := python3 -B
+
+SIGNOFF_TOP_OUT   := $(BUILD)/signoff/$(OWN_TOP)
+SIGNOFF_BLOCK_OUT := $(BUILD)/signoff/$(OWN_BLOCK)
+OWN_NETLISTS      := $(SIGNOFF_BLOCK_OUT)/layout/final.v $(SIGNOFF_TOP_OUT)/layout/final.v
+
+OWN_MACROS     := fakeram_256x128 fakeregfile_32x46 fakeram_256x64 fakeregfile_64x64
+OWN_MACRO_LEFS := $(foreach m,$(OWN_MACROS),$(LEF_DIR)/$(m).lef)
+OWN_MACRO_LIBS := $(foreach m,$(OWN_MACROS),$(LIB_DIR)/$(m).lib)
+OWN_MODELS     := $(foreach m,$(OWN_MACROS),$(ROOT)/tb/macros/$(m).v)
+
+# Set the flat timer and the scan compiler unless the tool include names them
+FLAT_TIMER     ?= $(or $(PNR_TOOL),sta) -no_splash -exit -threads $(OWN_THREADS)
+SCAN_VERILATOR ?= verilator
+
+# Take each mode's SDC files from the top's sign-off configuration, else by the constraints' names
+own_sdc = $(if $(wildcard $(ROOT)/signoff/$(OWN_TOP).toml),$(shell python3 -c 'import sys, tomllib; \
+  modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", []); \
+  print(" ".join(path for mode in modes if mode["name"] == sys.argv[2] for path in mode["sdc"]))' $(ROOT)/signoff/$(OWN_TOP).toml $(1)),\
+  constraints/$(OWN_TOP).$(1).sdc)
+
+OWN_CHECKS := so-flat-timing so-clock-tree so-clock-slew so-slvt-share so-floorplan so-ir-sum so-scan-shift
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+
+# Run every check and fail at the end if any failed
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# Time one mode at one corner flat
+own_role = $(if $(filter FF,$(2)),fast,slow)
+define own_session
+$(OWN_BUILD)/flat/$(1).$(2).tsv: $(OWN_NETLISTS) $(SIGNOFF_TOP_OUT)/parasitics/$(2).spef $(SIGNOFF_BLOCK_OUT)/parasitics/$(2).spef \
+    $(addprefix $(ROOT)/,$(call own_sdc,$(1))) $(OWN_SCRIPTS)/so_flat_session.tcl
+	mkdir -p $$(@D)
+	cd $$(@D) && env SO_TOP=$(OWN_TOP) SO_BLOCK=$(OWN_BLOCK) SO_BLOCK_CLOCK=clk SO_MODE=$(1) SO_CORNER=$(2) SO_ROLE=$(call own_role,$(1),$(2)) \
+	  SO_NETLISTS="$(OWN_NETLISTS)" SO_SPEF_TOP=$(SIGNOFF_TOP_OUT)/parasitics/$(2).spef \
+	  SO_SPEF_BLOCK=$(SIGNOFF_BLOCK_OUT)/parasitics/$(2).spef SO_SDC="$(call own_sdc,$(1))" SO_ROOT=$(ROOT) \
+	  SO_LIBS="$(LIBS_$(2)) $(OWN_MACRO_LIBS)" SO_OUT=$$@ \
+	  $(FLAT_TIMER) $(OWN_SCRIPTS)/so_flat_session.tcl > $(1).$(2).log 2>&1 \
+	  || { tail -5 $(1).$(2).log; echo "so_flat_session: FAIL, cannot run $(1) at $(2); see $$(@D)/$(1).$(2).log"; exit 1; }
+endef
+$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_session,$(mode),$(corner)))))
+OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_BUILD)/flat/$(mode).$(corner).tsv))
+
+so-flat-timing: $(OWN_SESSIONS)
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_flat_timing.py --folder $(OWN_BUILD)/flat --modes $(OWN_MODES) --corners $(OWN_CORNERS)
+
+so-clock-tree: $(foreach corner,$(OWN_CORNERS),$(OWN_BUILD)/flat/func.$(corner).tsv)
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_clock_tree.py --folder $(OWN_BUILD)/flat --mode func --corners $(OWN_CORNERS)
+
+so-clock-slew: $(OWN_SESSIONS)
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_clock_slew.py --folder $(OWN_BUILD)/flat --modes $(OWN_MODES) --corners $(OWN_CORNERS)
+
+so-slvt-share:
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_slvt_share.py $(OWN_BLOCK)=$(SIGNOFF_BLOCK_OUT)/layout/final.v $(OWN_TOP)=$(SIGNOFF_TOP_OUT)/layout/final.v
+
+so-floorplan:
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_floorplan.py --partition-def $(SIGNOFF_BLOCK_OUT)/layout/final.def --top-def $(SIGNOFF_TOP_OUT)/layout/final.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) --module $(OWN_BLOCK)
+
+so-ir-sum:
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(SIGNOFF_TOP_OUT)/report.json --partition-report $(SIGNOFF_BLOCK_OUT)/report.json \
+	  --top $(OWN_TOP) --partition $(OWN_BLOCK)
+
+# Shift the partition alone, then the top with its four copies
+OWN_SCAN = $(OWN_PYTHON) $(OWN_SCRIPTS)/so_scan_shift.py --lef $(CELL_LEFS) $(OWN_MACRO_LEFS) --liberty $(LIBS_TT) --model $(OWN_MODELS) \
+  --verilator "$(SCAN_VERILATOR)" --jobs $(OWN_THREADS)
+
+.PHONY: so-scan-shift-block so-scan-shift-top
+so-scan-shift: so-scan-shift-block so-scan-shift-top
+
+so-scan-shift-block:
+	$(OWN_SCAN) --top $(OWN_BLOCK) --netlist $(SIGNOFF_BLOCK_OUT)/layout/final.v --clocks clk --out $(OWN_BUILD)/scan/$(OWN_BLOCK)
+
+so-scan-shift-top:
+	$(OWN_SCAN) --top $(OWN_TOP) --netlist $(SIGNOFF_TOP_OUT)/layout/final.v $(SIGNOFF_BLOCK_OUT)/layout/final.v \
+	  --clocks clk mgmt_clk --out $(OWN_BUILD)/scan/$(OWN_TOP)
+
+# Show each check failing on a small bad input
+OWN_BAD := $(OWN_BUILD)/bad
+
+own_expect = { $(1) > $(OWN_BAD)/$(2).log 2>&1; status=$$?; \
+  if [ $$status -eq 1 ] && grep -q '$(3)' $(OWN_BAD)/$(2).log; then echo "own-checks-bad: $(2) failed as expected: $$(tail -1 $(OWN_BAD)/$(2).log)"; \
+  else echo "own-checks-bad: $(2) did not fail on '$(3)' (exit $$status); see $(OWN_BAD)/$(2).log"; failed=1; fi; }
+
+own-checks-bad:
+	rm -rf $(OWN_BAD)
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_bad_inputs.py $(OWN_BAD)
+	mkdir -p $(OWN_BAD)/flat
+	cd $(OWN_BAD) && env SO_TOP=hoopoe_mre SO_BLOCK=bad_block SO_BLOCK_CLOCK=clk SO_MODE=func SO_CORNER=SS SO_ROLE=slow \
+	  SO_NETLISTS="block.v top.v" SO_SPEF_TOP=top.spef SO_SPEF_BLOCK=block.spef SO_SDC=timing.sdc SO_ROOT=$(OWN_BAD) \
+	  SO_LIBS="$(LIBS_SS)" SO_OUT=$(OWN_BAD)/flat/func.SS.tsv $(FLAT_TIMER) $(OWN_SCRIPTS)/so_flat_session.tcl > flat/func.SS.log 2>&1
+	@failed=0; \
+	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_flat_timing.py --folder $(OWN_BAD)/flat --modes func --corners SS,flat_timing,MISS func SS setup); \
+	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_clock_tree.py --folder $(OWN_BAD)/flat --corners SS,clock_tree,MISS SS block insertion); \
+	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_clock_slew.py --folder $(OWN_BAD)/flat --modes func --corners SS,clock_slew,pins over their limit); \
+	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_slvt_share.py bad_slvt=$(OWN_BAD)/slvt.v,slvt_share,MISS bad_slvt: 26 SLVT); \
+	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_floorplan.py --partition-def $(OWN_BAD)/partition.def --top-def $(OWN_BAD)/top.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS),floorplan,MISS channel u_egress1 to u_egress2: 14.000); \
+	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(OWN_BAD)/top.json --partition-report $(OWN_BAD)/partition.json,ir_sum,MISS VSS 1.25 x); \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_cut.v --clocks clk --out $(OWN_BAD)/scan_cut,scan_cut,chain 3 of bad_chains is cut); \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_stuck.v --clocks clk --out $(OWN_BAD)/scan_stuck,scan_stuck,MISS chain 5: 3 flops shifted); \
+	exit $$failed

@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+"""Scan shift through every chain of a routed netlist"""
+
+import argparse
+import os
+import re
+import subprocess
+
+from so_common import CannotRun, bit_name, read_lefs, read_verilog, run
+
+PASS_THROUGH = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)\w*$")
+INVERTING = re.compile(r"^(INV|CKINV)")
+
+
+class Design:
+    """Drivers of every net bit, per module, with pin directions from the LEF files and the block's netlist."""
+
+    def __init__(self, modules, masters):
+        self.modules = modules
+        self.masters = masters
+        self.drivers = {}
+        self.chains = {}
+        self.own = {}
+
+    def direction(self, master, pin):
+        if master in self.modules:
+            return self.modules[master].directions.get(pin, "")
+        lef = self.masters.get(master)
+        if lef is None:
+            raise CannotRun(f"cell {master} is in no LEF file given and no netlist")
+        return lef.pins.get(pin) or lef.pins.get(f"{pin}[0]", "")
+
+    def pin_index(self, instance, pin, position):
+        """Bit number of the position-th bit (most significant first) of a bus pin."""
+        bits = instance.pins[pin]
+        if instance.master in self.modules and pin in self.modules[instance.master].ranges:
+            return self.modules[instance.master].bits(pin)[position][1]
+        return None if len(bits) == 1 else len(bits) - 1 - position
+
+    def driver_map(self, name):
+        if name in self.drivers:
+            return self.drivers[name]
+        module = self.modules[name]
+        drivers = {}
+        for port, direction in module.directions.items():
+            if direction == "input":
+                for bit in module.bits(port):
+                    drivers[bit] = ("port", bit)
+        for instance in module.instances:
+            for pin, bits in instance.pins.items():
+                if self.direction(instance.master, pin) != "output":
+                    continue
+                for position, bit in enumerate(bits):
+                    drivers[bit] = ("cell", instance, pin, self.pin_index(instance, pin, position))
+        for left, right in module.assigns:
+            for target, source in zip(left, right):
+                drivers[target] = ("assign", source)
+        self.drivers[name] = drivers
+        return drivers
+
+    def trace(self, name, chain, scan_in, scan_out):
+        """Flops from the module's scan_out[chain] back to scan_in[chain], and whether the chain inverts."""
+        key = (name, chain)
+        if key in self.chains:
+            return self.chains[key]
+        module = self.modules[name]
+        drivers = self.driver_map(name)
+        net = (scan_out, chain)
+        flops, own, inverts = 0, 0, False
+        seen = set()
+        while True:
+            if net not in drivers:
+                raise Miss(f"chain {chain} of {name} is cut: nothing drives {bit_name(net)}")
+            driver = drivers[net]
+            if driver[0] == "port":
+                if driver[1] != (scan_in, chain):
+                    raise Miss(f"chain {chain} of {name} starts at port {bit_name(driver[1])}")
+                break
+            if driver[0] == "assign":
+                net = driver[1]
+                if net[0] in ("0", "1", "x"):
+                    raise Miss(f"chain {chain} of {name} is tied to a constant")
+                continue
+            _, instance, pin, index = driver
+            if instance.name in seen:
+                raise Miss(f"chain {chain} of {name} loops through {instance.name}")
+            seen.add(instance.name)
+            master = instance.master
+            if master in self.modules:
+                if pin != scan_out:
+                    raise Miss(f"chain {chain} of {name} comes from {instance.name}/{pin}[{index}], not from a chain of {master}")
+                length, inner = self.trace(master, index, scan_in, scan_out)
+                flops += length
+                inverts ^= inner
+                net = instance.pins[scan_in][self.modules[master].bits(scan_in).index((scan_in, index))]
+            elif master not in self.masters:
+                raise Miss(f"chain {chain} of {name} passes through {instance.name} ({master}), which is in no LEF file given")
+            elif {"SI", "SE"} <= set(self.masters[master].pins) and pin in ("Q", "QN"):
+                flops += 1
+                own += 1
+                inverts ^= pin == "QN"
+                net = self.single(instance, "SI")
+            elif PASS_THROUGH.match(master):
+                inverts ^= bool(INVERTING.match(master))
+                inputs = [pin for pin in instance.pins if self.direction(master, pin) == "input"]
+                if len(inputs) != 1:
+                    raise Miss(f"chain {chain} of {name} passes through {instance.name} ({master}) with {len(inputs)} inputs")
+                net = self.single(instance, inputs[0])
+            else:
+                raise Miss(f"chain {chain} of {name} passes through {instance.name} ({master}), which is no scan flop, buffer or inverter")
+            if net[0] in ("0", "1", "x"):
+                raise Miss(f"chain {chain} of {name} is cut at {instance.name}: its input is tied to {net[0]}")
+        self.chains[key] = (flops, inverts)
+        self.own[key] = own
+        return flops, inverts
+
+    @staticmethod
+    def single(instance, pin):
+        bits = instance.pins.get(pin, [])
+        if len(bits) != 1:
+            raise Miss(f"{instance.name} has {len(bits)} bits on {pin}")
+        return bits[0]
+
+
+class Miss(Exception):
+    """A chain that can't be traced."""
+
+
+def cell_models(verdict, libraries, folder, yosys):
+    """Verilog models of the standard cells, written from their Liberty."""
+    path = os.path.join(folder, "cells.v")
+    script = "; ".join([f"read_liberty -ignore_miss_func {library}" for library in libraries] + [f"write_verilog -noattr {path}"])
+    verdict.say(f"writing cell models from {len(libraries)} Liberty files")
+    result = subprocess.run([*yosys.split(), "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(path):
+        raise CannotRun(f"the cell models were not written: {result.stderr.strip()[-400:]}")
+    return path
+
+
+def strip_physical(source, target):
+    """Copy a netlist without the instances that connect nothing (fill, decap, taps)."""
+    with open(source) as text, open(target, "w") as copy:
+        for line in text:
+            if not re.match(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;\s*$", line):
+                copy.write(line)
+    return target
+
+
+def testbench(path, module, chains, lengths, inverts, clocks, scan_enable, scan_in, scan_out):
+    cycles = max(lengths) + 200
+    connections = []
+    for port in module.ports:
+        direction = module.directions.get(port)
+        if port in clocks:
+            connections.append(f".{port}(clock)")
+        elif port == scan_enable:
+            connections.append(f".{port}(1'b1)")
+        elif port in (scan_in, scan_out):
+            connections.append(f".{port}({port})")
+        elif direction == "input":
+            connections.append(f".{port}('0)")
+        else:
+            connections.append(f".{port}()")
+    width = len(module.bits(scan_in))
+    text = f"""`timescale 1ns/1ps
+module so_scan_tb;
+  localparam int CHAINS = {chains};
+  localparam int CYCLES = {cycles};
+  localparam int LENGTH [CHAINS] = '{{{", ".join(str(length) for length in lengths)}}};
+  localparam bit INVERTS [CHAINS] = '{{{", ".join(str(int(flag)) for flag in inverts)}}};
+
+  logic clock = 1'b0;
+  logic [{width - 1}:0] {scan_in} = '0;
+  wire [{width - 1}:0] {scan_out};
+  bit history [CHAINS][CYCLES];
+  int mismatches [CHAINS];
+  logic [31:0] pattern [CHAINS];
+
+  {module.name} dut ({", ".join(connections)});
+
+  always #5 clock = ~clock;
+
+  initial begin
+    for (int c = 0; c < CHAINS; c++) pattern[c] = 32'h2545_F491 ^ (c * 32'h9E37_79B9 + 1);
+    for (int t = 0; t < CYCLES; t++) begin
+      // drive one bit into each chain, then read each chain's end
+      for (int c = 0; c < CHAINS; c++) begin
+        {scan_in}[c] = pattern[c][0];
+        history[c][t] = pattern[c][0];
+        pattern[c] = {{pattern[c][30:0], pattern[c][31] ^ pattern[c][21] ^ pattern[c][1] ^ pattern[c][0]}};
+      end
+      #2;
+      for (int c = 0; c < CHAINS; c++) begin
+        if (t >= LENGTH[c] && {scan_out}[c] !== (history[c][t - LENGTH[c]] ^ INVERTS[c])) mismatches[c]++;
+      end
+      #8;
+    end
+    for (int c = 0; c < CHAINS; c++) $display("chain %0d length %0d mismatches %0d of %0d", c, LENGTH[c], mismatches[c], CYCLES - LENGTH[c]);
+    $display("SCAN DONE");
+    $finish;
+  end
+endmodule
+"""
+    with open(path, "w") as stream:
+        stream.write(text)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Traces each scan chain of a routed netlist and shifts a pattern through it in simulation.")
+    parser.add_argument("--top", required=True, help="module of the level")
+    parser.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then those of its hardened blocks")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files, for pin directions")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files, for the simulation models")
+    parser.add_argument("--model", nargs="*", default=[], help="Verilog models of the memories")
+    parser.add_argument("--clocks", nargs="+", default=["clk", "mgmt_clk"])
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--scan-in", default="scan_in")
+    parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    def body(verdict):
+        os.makedirs(args.out, exist_ok=True)
+
+        # Read the netlists
+        modules = {}
+        for path in args.netlist:
+            verdict.say(f"reading {path}")
+            modules.update(read_verilog(path))
+        if args.top not in modules:
+            raise CannotRun(f"no module {args.top} in {' '.join(args.netlist)}")
+        top = modules[args.top]
+        for port in (args.scan_in, args.scan_out, args.scan_enable):
+            if port not in top.directions:
+                raise CannotRun(f"{args.top} has no port {port}")
+        chains = len(top.bits(args.scan_out))
+        design = Design(modules, read_lefs(args.lef))
+
+        # Trace each chain from its end back to its start
+        lengths, inverts = [], []
+        for chain in range(chains):
+            try:
+                length, inverted = design.trace(args.top, chain, args.scan_in, args.scan_out)
+            except Miss as miss:
+                verdict.miss(str(miss))
+                length, inverted = 0, False
+            else:
+                verdict.check(length > 0, f"chain {chain}: {length} flops{', inverting' if inverted else ''}")
+            lengths.append(length)
+            inverts.append(inverted)
+        for (name, chain), (length, _) in sorted(design.chains.items()):
+            if name != args.top:
+                verdict.say(f"     {name} chain {chain}: {length} flops")
+        scan_flops = {name: sum(1 for instance in module.instances
+                                if instance.master in design.masters and {"SI", "SE"} <= set(design.masters[instance.master].pins))
+                      for name, module in modules.items()}
+        for name, count in scan_flops.items():
+            chained = sum(own for (module, _), own in design.own.items() if module == name)
+            if count or chained:
+                verdict.say(f"{name}: {chained} of its {count} scan flops on the chains")
+        if verdict.misses:
+            return f"chains of {', '.join(str(length) for length in lengths)} flops, not simulated"
+
+        # Build the simulation
+        netlists = [strip_physical(path, os.path.join(args.out, f"netlist{index}.v")) for index, path in enumerate(args.netlist)]
+        for model in args.model:
+            if not os.path.isfile(model):
+                raise CannotRun(f"there is no model {model}")
+        bench = testbench(os.path.join(args.out, "so_scan_tb.sv"), top, chains, lengths, inverts,
+                          args.clocks, args.scan_enable, args.scan_in, args.scan_out)
+        sources = [cell_models(verdict, args.liberty, args.out, args.yosys), *args.model, *netlists, bench]
+        objects = os.path.join(args.out, "obj")
+        command = [*args.verilator.split(), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps", "-j", str(args.jobs), "--top-module", "so_scan_tb",
+                   "-Mdir", objects, "-o", "so_scan_tb", "-CFLAGS", "-O1", *sources]
+        verdict.say(f"building the simulation of {args.top} in {objects}")
+        with open(os.path.join(args.out, "build.log"), "w") as log:
+            if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+                raise CannotRun(f"the simulation did not build; see {log.name}")
+
+        # Shift a pseudo-random pattern through every chain at once
+        verdict.say(f"shifting {max(lengths) + 200} cycles")
+        result = subprocess.run([os.path.join(objects, "so_scan_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"],
+                                capture_output=True, text=True)
+        with open(os.path.join(args.out, "shift.log"), "w") as log:
+            log.write(result.stdout + result.stderr)
+        found = {int(chain): (int(length), int(bad), int(total)) for chain, length, bad, total in
+                 re.findall(r"^chain (\d+) length (\d+) mismatches (\d+) of (\d+)$", result.stdout, re.M)}
+        if result.returncode != 0 or "SCAN DONE" not in result.stdout or len(found) != chains:
+            raise CannotRun(f"the simulation did not finish; see {log.name}")
+        for chain, (length, bad, total) in sorted(found.items()):
+            verdict.check(bad == 0, f"chain {chain}: {length} flops shifted, {bad} of {total} bits wrong at {args.scan_out}[{chain}]")
+        return f"{chains} chains of {min(lengths)} to {max(lengths)} flops shifted"
+
+    run("so_scan_shift", body)
+
+
+if __name__ == "__main__":
+    main()
