@@ -5,9 +5,10 @@ Before design work began, the architecture was reviewed against the
 requirements independently of its design. The review worked concrete cases
 through it and kept only faults that it could show. A second review then
 worked the resets, the credit loop and the table update through the revised
-architecture. The
-table keeps each finding, the fix that the design now has, and the testbench
-run or flow step that covers it. Runs are named by their ``+test`` value.
+architecture. The table keeps each finding, the fix that the design now
+has, and the testbench run or flow step that covers it. Runs are named by
+their ``+test`` value and are described in *Hoopoe-MRE specification*,
+section Verification.
 
 First review
 ------------
@@ -29,8 +30,9 @@ First review
      - A descriptor-read arbiter serves the oldest entry that a picking port
        waits for, and every port waiting for it takes the result. The
        allocated length is kept in flops for retirement.
-     - ``credits`` (returns to several ports at once), the assertion that a
-       pick gets its descriptor within 16 cycles, the queue pipeline model
+     - ``credits`` (returns to the 16 ports of a partition in one cycle while
+       they wait for different entries, each port starting its frames within
+       a bound)
    * - R2
      - A copy of the active alias table after each flip shares the table's
        single port with every lookup. One-word frames starve it, so
@@ -49,8 +51,8 @@ First review
      - serious
      - The commit closes the ingress, and the drain covers the ingress
        buffer, the lookup, the write pipeline and all four queues.
-     - ``tables`` (commit with a full ingress buffer and one port without
-       credits), the message model of the table update
+     - ``tables`` (commit with the ingress backed up behind a stalled
+       port), the model of the table-update protocol
    * - R4
      - The top's own flops and memories were balanced to the partition clock
        pins, so they led the partition flops by the partition's insertion.
@@ -69,14 +71,15 @@ First review
      - serious
      - Replaced by S6. The first fix gated ``in_ready`` and ``reg_ack``
        with the asynchronously cleared synchronizer output.
-     - ``core_reset``, ``mgmt_reset``, ``resets`` (reset at a random point
-       of a cycle in mid-traffic, no transfer afterwards)
+     - ``resets`` (each reset asserted at a random point of a cycle in
+       mid-traffic), ``reset_sweep``, and in every run the check that
+       ``in_ready`` and ``reg_ack`` are 0 from the third edge of a reset
    * - R6
      - With three banks a storm frame needs 2,296 / 3 = 765 cycles against
        the limit of 600, and the latency budget loses its spare cycles.
      - serious
      - Four banks, and only five or six after trial synthesis. Four leave
-       26 cycles a frame.
+       26 cycles a frame, and the first synthesis kept four.
      - ``storm`` (``FIGURE frame_cycles``)
    * - R7
      - A frame of 2,149 to 2,176 bytes fills exactly 68 bus words and was
@@ -89,7 +92,8 @@ First review
      - ``in_words`` has three bits and cannot say 8.
      - minor
      - An ``in_words`` of 0 means 8.
-     - ``random`` (frames with full last words)
+     - ``framing`` (legal frames of 1 to 68 words, with ``in_words`` of 0
+       for full last words), ``random``
    * - R9
      - A bank is 84 um tall and may only be placed R0 or MY, so the banks do
        not fit the north half of a 130 um partition.
@@ -128,7 +132,8 @@ Second review
      - Each port drives ``eg_live``, which rises after the partition leaves
        reset. Returns count only while it is 1. When it rises, the MAC drops
        any partial frame and returns one credit for each free buffer.
-     - ``core_reset``, ``credits``
+     - ``resets`` (core resets in mid-traffic, credits returned when
+       ``eg_live`` rises, traffic resumed), ``reset_sweep``
    * - S2
      - A port whose link has failed never returns credits. Its mask bits keep
        the entries from retiring, so the drain never ends and the ingress
@@ -145,8 +150,7 @@ Second review
      - serious
      - The partition returns the allocated 2n. The top charges 136 at the
        start, gives back 136 - 2n with the last word and 2n at retirement.
-     - ``leak`` (many frames with short last words, then full throughput
-       and a completed commit)
+     - ``long`` (1,300 frames with short last words, all delivered)
    * - S4
      - A shadow write waits for a pending flip, and ``mgmt_rst_n`` falls
        during the wait. The core side still performs the write after the
@@ -155,7 +159,9 @@ Second review
      - Accesses never wait. Refused writes answer BUSY. An access cut by a
        management reset is performed completely or not at all and never
        acknowledged.
-     - ``mgmt_reset``, ``registers``
+     - ``resets`` (management reset while a write waits), ``reset_sweep``
+       (management reset in each cycle of a write), ``tables`` and
+       ``disable`` (BUSY answers while a flip is pending)
    * - S5
      - The commit closed the ingress at the next ``in_sof``. On an idle bus
        none comes and the flip never happens, and a flop-driven
@@ -173,6 +179,7 @@ Second review
      - Both resets are asserted and released on the clock of their domain. The ready
        and acknowledge flops are cleared by an early copy of the reset, one
        cycle before the logic behind them enters reset.
-     - ``core_reset``, ``mgmt_reset``, ``resets`` (each reset alone and
-       together, at the minimum length, from a random start and in each
-       cycle of a register transfer)
+     - ``reset_sweep`` (each reset alone and together, at the minimum
+       length, in each cycle of a register write), ``resets``, and in every
+       run the check that ``in_ready`` and ``reg_ack`` change only on their
+       clock edges

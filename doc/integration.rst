@@ -6,8 +6,8 @@ top logic and four copies of the egress partition ``mre_egress``. The unicast
 switch core abuts its north edge and drives the ingress bus. The 64 MACs sit
 across the die and connect to the egress ports and credit returns on the south
 edge. The register port on the north edge connects to the management bus.
-The behaviour at the pins is specified in ``interface.rst`` and the derivation
-of the sizes below in ``plan.rst``.
+The behaviour at the pins is specified in *Hoopoe-MRE interface* and the
+derivation of the sizes below in *Hoopoe-MRE specification*.
 
 Clocking
 --------
@@ -58,7 +58,7 @@ South edge, from west to east, ports 0 to 63 in MAC order. Each port's 71
 pins stand together in one group, ordered from west to east as
 ``eg_valid``, ``eg_sof``, ``eg_eof``, ``eg_half``, ``eg_err``,
 ``eg_data[0]`` to ``eg_data[63]``, ``eg_live`` and ``cr_return``. The groups
-repeat every 8.76 um inside a partition, and ports 16k to 16k+15 lie below
+repeat every 8.40 um inside a partition, and ports 16k to 16k+15 lie below
 partition k.
 
 The block's LEF gives the exact pin positions. The east and west edges carry
@@ -68,13 +68,13 @@ Bump map
 --------
 
 Bumps stand on a 50 um grid over the whole block, VDD and VSS alternating in
-both directions. With the planned outline of 589.54 x 190.89 um the grid has
-12 columns and 4 rows, centred on the die. The bump in column i and row j
-stands at x = 19.77 + 50 i um and y = 20.45 + 50 j um from the block's
-south-west corner, and it is VDD when i + j is even and VSS otherwise. The
-south-west bump is therefore VDD. Each bump lands on a 16 um square of M9.
-If the outline changes after synthesis, the grid stays centred and keeps
-the same rule.
+both directions. With the outline of the first synthesis, 571.10 x 190.89 um,
+the grid has 12 columns and 4 rows, centred on the die. The bump in column i
+and row j stands at x = 10.552 + 50 i um and y = 20.445 + 50 j um from the
+block's south-west corner, and it is VDD when i + j is even and VSS
+otherwise. The south-west bump is therefore VDD. Each bump lands on a 16 um
+square of M9. If the outline changes, the grid stays centred and keeps the
+same rule, and the flow writes the bump map for the outline it builds.
 
 ======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Row     0      1      2      3      4      5      6      7      8      9      10     11
@@ -121,13 +121,17 @@ Until the first commit, the tree masks are zero and every frame is dropped.
 The alias memories are not cleared by any reset.
 
 A core reset alone cuts off all frames in the block and clears all credit
-counters. ``eg_live`` of each port is 0 while its partition is in reset. When
+counters. ``eg_live`` of each port is 0 while its partition is in reset, and
+the 16 ports of a partition switch together. When
 ``eg_live`` rises, the MAC must discard any partial frame it has received and
 return one credit, by a ``cr_return`` pulse, for each free frame buffer it
 holds. Pulses sent while ``eg_live`` is 0 are ignored, and a counter holds at
 most 255 credits, so a MAC must not offer more than 255 frame buffers to one
 port.
-The tables must be programmed again after a core reset.
+The tables must be programmed again after a core reset. A register access
+that a core reset overlaps is acknowledged exactly once. It may have taken
+effect before the reset, which then cleared it, so read the register if you
+need its state.
 
 A management reset alone leaves the traffic and the tables as they are. An
 access that it cuts off is never acknowledged, so the management bus must

@@ -12,7 +12,8 @@ Partition k stores the frame once and copies it to each of its ports
 This page states what you see at the pins of ``hoopoe_mre`` and of
 ``mre_egress``, and what the registers do. A testbench that checks the
 rules below checks the block. Where two requests can meet on one resource,
-the outcome is given in `Requests that meet`_.
+the outcome is given in `Requests that meet`_. The structure behind these
+rules is described in *Hoopoe-MRE specification*.
 
 Clocks
 ------
@@ -82,11 +83,12 @@ A word is transferred at an edge where ``in_valid`` and ``in_ready`` are both
 while ``in_ready`` is 0, and may change the offered word at any edge at which
 no transfer takes place, since a word is taken only at a transfer.
 
-``in_ready`` falls when the ingress buffer (64 bus words) cannot take another
-word, while the ingress is closed for a table flip, and during a core reset.
-The buffer's exact fill threshold is not specified, so you must not rely on
-the cycle in which back-pressure starts. An idle engine with no flip pending
-holds ``in_ready`` at 1.
+``in_ready`` falls when the ingress buffer holds 61 of its 64 bus words or
+the lookup records of five frames, while the ingress is closed for a table
+flip, and during a core reset. The thresholds leave room for the words that
+are already on their way when the registered ``in_ready`` falls. You must
+not rely on the cycle in which back-pressure starts. An idle engine with no
+flip pending holds ``in_ready`` at 1.
 
 Word and byte order
 ~~~~~~~~~~~~~~~~~~~
@@ -120,7 +122,9 @@ The final mask of a frame is
 
 where the alias entry and both tree masks are read from the active copies.
 The frame is tagged with the active epoch. A frame whose final mask is zero
-is read out of the ingress buffer, discarded and counted in ``DROP_COUNT``.
+is read out of the ingress buffer and discarded. ``DROP_COUNT`` counts it
+when it is looked up, a few cycles after its first word is transferred and
+possibly before its last word arrives.
 Any other frame goes to each partition k whose slice
 ``mask[16k+15:16k]`` is not zero. Port disable is applied later, in the
 partitions, and does not change the final mask or ``DROP_COUNT``.
@@ -139,6 +143,19 @@ entry and 136 bank words. When it sends the frame's last word it gives back
 136 - 2n bank words, and the retirement in the partition gives back one entry
 and 2n words, so the net charge is 2n. Frames go on the write bus whole, in
 arrival order, at most one bus word a cycle.
+
+Two cases ask for more room:
+
+* The lookup record of a frame arrives one cycle after its first word can
+  leave the ingress buffer. A frame that starts before its record is ready
+  needs room in all four partitions and is charged to all four. On the next
+  edge the partitions that it does not target get their charge back, and a
+  dropped frame gives back all four.
+* Every adjustment passes through a register before it reaches the counters.
+  While a charge is still on its way, a partition must have room for two
+  frames (two entries and 272 bank words).
+
+Neither case changes which frames a port receives or their order.
 
 Egress ports
 ------------
@@ -191,25 +208,29 @@ Each port sends, in arrival order, exactly the frames whose final mask names
 it, less the copies that port disable removes. Frames on one port never
 interleave. A frame's egress words may have gaps with ``eg_valid`` at 0,
 because 16 ports share the read bandwidth of a partition's banks. A port that
-has sent ``eg_sof`` always finishes the frame, without needing further
-credits and whatever its disable bit does. Ports run independently, so the
-order of frames across ports is free.
+has picked a frame always sends it whole, without needing further credits
+and whatever its disable bit does. Ports run independently, so the order of
+frames across ports is free.
 
 Credits
 ~~~~~~~
 
 Each port has an 8-bit frame-credit counter. It is 0 after reset, rises by
 one for each ``cr_return`` pulse and falls by one for each frame that the port
-starts. A port starts a frame only while its counter is at least 1. A return
-at 255 is lost, so the counter saturates. ``cr_return`` passes through an
-input register, so a return can be used for a start a few cycles after its
-pulse. You must not rely on that delay.
+starts. A port starts a frame when it picks it from the queue, at least four
+cycles before the frame's ``eg_sof``, and only while its counter is at least
+1. A return at 255 is lost, so the counter saturates. Because the credit is
+taken at the pick, a return that arrives between the pick and ``eg_sof``
+counts even if the counter read 255 before the pick. ``cr_return`` passes
+through an input register, so a return can be used for a start a few cycles
+after its pulse. You must not rely on that delay.
 
 ``eg_live[p]`` is 0 while port p's partition is in reset and rises one cycle
-after the partition's internal reset releases. Returns are counted only while
-``eg_live`` is 1, and pulses seen while it is 0 are ignored. When
-``eg_live[p]`` rises, the MAC must discard any partial frame it holds and
-return one credit for each free frame buffer it has. A testbench acts as the
+after the partition's internal reset releases. One flop drives the
+``eg_live`` bits of a partition, so its 16 ports rise and fall together.
+Returns are counted only while ``eg_live`` is 1, and pulses seen while it is
+0 are ignored. When ``eg_live[p]`` rises, the MAC must discard any partial
+frame it holds and return one credit for each free frame buffer it has. A testbench acts as the
 MAC and follows the same rule.
 
 Port disable
@@ -218,9 +239,12 @@ Port disable
 A port is disabled while its bit in ``PORT_DISABLE_LO`` or
 ``PORT_DISABLE_HI`` is 1. A disabled port takes no new frame. Its bit is
 cleared in all queued entries, and in each entry allocated while it is
-disabled, without sending and without taking a credit. A copy already started
-finishes normally. A disabled port therefore never holds back a retirement or
-a table flip. Credits are still counted while the port is disabled.
+disabled, without sending and without taking a credit. A copy that the port
+picked before the disable reached its partition counts as started, because
+its credit is already taken, so it is sent whole even if its ``eg_sof`` comes
+after the ``reg_ack`` of the write. A disabled port therefore never holds
+back a retirement or a table flip. Credits are still counted while the port
+is disabled.
 
 Every frame is delivered to a port whole or not at all. A frame whose first
 word is transferred after the ``reg_ack`` of the write that disables the port
@@ -235,13 +259,12 @@ Latency and throughput
 
 Latency counts from the edge that transfers a frame's first word (edge 0) to
 the first edge at which ``eg_valid`` and ``eg_sof`` are 1 at any port that
-the frame goes to, with the engine idle and credits open. It is at most 13
-cycles, and the pipeline is built for 11.
+the frame goes to, with the engine idle and credits open.
 
 ===========================  ==================================================
 Figure                       Value
 ===========================  ==================================================
-Latency                      at most 13 cycles (11 planned)
+Latency                      at most 13 cycles (the pipeline takes 10)
 Ingress and write bus        one bus word a cycle
 Egress port                  one 64-bit word a cycle at most
 Storm frame time             at most 600 cycles per 2,148-byte frame per partition
@@ -277,7 +300,8 @@ k+2      1 or 0       0                           earliest next request
 =======  ===========  ===========  =============  ======================================
 
 The edge that ends cycle k still samples the old request, and the block
-ignores it. A synchronous master that sees ``reg_ack`` at that edge and
+ignores it. The block takes the next request only after it has seen
+``reg_req`` low. A synchronous master that sees ``reg_ack`` at that edge and
 drops ``reg_req`` right after it meets the rule. Each access is
 acknowledged within 40 cycles of ``mgmt_clk`` when no core reset is in
 progress (about 12 is expected). Accesses never wait for a table flip.
@@ -324,9 +348,9 @@ Write acknowledge
 
 For a write, ``reg_rdata`` with ``reg_ack`` is 0 when the write was performed
 and 1 (BUSY) when it was refused. While a flip is pending, writes to the
-shadow tree masks, to ``ALIAS_LO[g]`` and to ``COMMIT`` with bit 0 set are
-refused and change nothing. All other writes are performed, including the
-staging register and ``PORT_DISABLE``.
+shadow tree masks, to ``ALIAS_LO[g]`` and every write to ``COMMIT``, whatever
+its bit 0, are refused and change nothing. All other writes are performed,
+including ``ALIAS_HI[g]`` into the staging register and ``PORT_DISABLE``.
 
 Table update
 ------------
@@ -336,13 +360,15 @@ twice, in flops. The lookup reads the active copy and the register port writes
 the shadow copy. To change the tables you write the shadow and then write
 ``COMMIT``.
 
-#. The commit sets the flip pending (``STATUS`` bit 0). Its ``reg_ack`` comes
-   only after the core domain has done so.
+#. The commit sets the flip pending (``STATUS`` bit 0) and takes effect from
+   the cycle after the core domain performs it. Its ``reg_ack`` comes only
+   after that.
 #. The ingress closes at the next frame boundary. If no frame is open, it
    closes at once. Otherwise it closes at the edge that transfers the open
-   frame's last word, which is its ``in_eof`` word or, for a frame cut short,
-   the ``in_eof`` word that ends the discarded tail. While closed,
-   ``in_ready`` is 0 and ``STATUS`` bit 2 is 1. A frame is never split.
+   frame's last word. That is its ``in_eof`` word, a word with ``in_sof``
+   that ends it (see `Framing errors`_) or, for a frame cut short, the
+   ``in_eof`` word that ends the discarded tail. While closed, ``in_ready``
+   is 0 and ``STATUS`` bit 2 is 1. A frame is never split.
 #. The engine drains. It waits until the ingress buffer, the lookup and the
    write pipeline are empty and all four partitions have all 32 entries free,
    which means all frames have left all ports.
@@ -350,9 +376,12 @@ the shadow copy. To change the tables you write the shadow and then write
    masks, toggles the epoch (``STATUS`` bit 1), clears the flip pending and
    reopens the ingress.
 
-A frame whose first word is transferred before the ingress closes is looked
-up in the old tables, and a frame after the flip in the new ones.
-A port without credits holds the flip, and the ingress with it, until its
+A frame whose first word is transferred before you raise ``reg_req`` for a
+commit that is performed is looked up in the old tables, and a frame whose
+first word is transferred after its ``reg_ack`` in the new ones. Of the
+frames in between, any number of the earliest may use the old tables, and
+all the others use the new ones. Each frame uses one set of tables whole. A
+port without credits holds the flip, and the ingress with it, until its
 credits return or it is disabled.
 
 The hardware copies nothing at a flip. The shadow then holds the tables that
@@ -379,8 +408,9 @@ Word with ``in_sof`` while a frame is open         stored as the open frame's la
 =================================================  ==================================================
 
 A frame with the error mark is sent like any other, with ``eg_err`` on its
-last egress word. A word with ``in_sof`` inside a discarded tail is discarded
-with the tail and is not counted again. When two rules apply to one word, the
+last egress word. Words of a discarded tail are discarded up to and
+including its ``in_eof`` word, even when they carry ``in_sof``, and are not
+counted again. When two rules apply to the word that ends a frame, the
 ``in_sof`` rule wins. A frame of 68 words whose last word has ``in_eof`` and
 an ``in_words`` of 1 is legal.
 
@@ -395,17 +425,18 @@ Several ports pick in one cycle                    all picks succeed, on one ent
                                                    The descriptor memory gives one read a cycle,
                                                    to the oldest entry that a picking port waits for,
                                                    and every port waiting for that entry takes it. A
-                                                   port gets its descriptor within 16 cycles of its
-                                                   pick. The order of their first words is free
+                                                   port has its descriptor at most 17 edges after
+                                                   its pick. The order of their first words is free
 A pick and a retirement in one cycle               independent, because they concern different
                                                    entries. An entry retires only when its mask is
                                                    zero and no port is copying it, so an entry that
                                                    a port picks cannot retire in that cycle
 Credit return at 255                               lost, the counter stays at 255
-Credit return and frame start in one cycle         the counter does not change (also at 255 and at 1)
+Credit return and pick in one cycle                the counter does not change (also at 1)
 Credit return while ``eg_live`` is 0               ignored
 Shadow register write while a flip is pending      refused with BUSY, shadow unchanged
-``COMMIT`` while a flip is pending                 refused with BUSY, the pending flip is unchanged
+``COMMIT`` while a flip is pending                 refused with BUSY whatever its bit 0, the pending
+                                                   flip is unchanged
 ``COMMIT`` with the ingress idle                   the ingress closes at once and the flip follows
                                                    the drain
 ``COMMIT`` during a frame                          the frame is transferred whole, then the ingress
@@ -414,15 +445,18 @@ Bank write and bank reads in one cycle             the write takes the bank, rea
                                                    want one bank are served in round-robin order
 Read of a bank word not yet written                never issued, the port waits for the write path
                                                    (cut-through)
-Descriptor write and read of one entry in a cycle  the read returns old data, so the write path
-                                                   supplies the descriptor of the entry it is writing
+Descriptor write and read of one entry in a cycle  never happens. The write path supplies the
+                                                   descriptor of the most recently written frame,
+                                                   complete or not, and the register file serves
+                                                   only older entries
 Frame for a partition without room                 the frame waits at the head of the ingress buffer
                                                    and all later frames wait behind it, even one
-                                                   for other partitions. ``in_ready`` falls when the
-                                                   buffer fills
+                                                   for other partitions. ``in_ready`` falls at the
+                                                   thresholds given under Transfers
 Register write and lookup on one alias entry       the write goes to the shadow memory and the lookup
                                                    reads the active one, so they never meet
-``PORT_DISABLE`` write during a copy               the copy finishes
+``PORT_DISABLE`` write during a copy               the copy finishes, also when the port has picked
+                                                   the frame but not yet sent ``eg_sof``
 =================================================  ==================================================
 
 Resets
@@ -457,7 +491,8 @@ of the rise of ``rst_n``.
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``reg_ack`` are 0 from the edge before their logic enters
 reset until that logic has left it, and ``cr_return`` is ignored while
-``eg_live`` is 0.
+``eg_live`` is 0. No register access is performed while the core side is in
+reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -488,12 +523,21 @@ Register handshake              core side cleared                     management
                                                                       ``reg_ack`` 0
 ==============================  ====================================  ==============================
 
-A core reset alone does not disturb the management side. An access that is
-in progress, or that starts during the core reset, is performed after the
-core reset ends, on the reset state, and acknowledged exactly once. It may
-also have been performed once before the reset, but the reset then cleared
-its effect. A frame that a port was sending is cut off, and the MAC discards
-it when ``eg_live`` rises.
+A core reset alone does not disturb the management side, which holds an
+access that is in progress, or that starts during the core reset, until the
+core side has left reset. The core side then performs it on the reset state
+and acknowledges it exactly once. It may also have been performed once
+before the reset, but the reset then cleared its effect.
+
+An access that the core side performed just before ``rst_n`` fell may
+instead be acknowledged from before the reset. It is then not performed
+again, and the reset clears its effect, so you must read the register to
+learn its state. Such a ``reg_ack`` comes at most 4 cycles of ``clk`` plus 5
+cycles of ``mgmt_clk`` after ``rst_n`` falls. Every later ``reg_ack``
+acknowledges an access performed after the core reset.
+
+A frame that a port was sending when the core reset came is cut off, and the
+MAC discards it when ``eg_live`` rises.
 
 A management reset alone does not disturb the core domain. Traffic, the
 tables and a pending flip go on. An access in progress when it asserts is
@@ -544,10 +588,13 @@ Port               Dir  Width  Meaning
 The write bus is shared by all four partitions. ``wr_epoch``, ``wr_port``
 and ``wr_mask`` are held for all words of a frame. A partition
 takes a word only when ``wr_valid`` is 1 and its ``wr_mask`` is not zero, so a
-frame for other partitions passes it by. A frame starts on an even bank-word
-address, and bank word a is in bank a mod ``BANKS`` (4), so each bus word
-writes two banks in one cycle. ``pt_ret_valid`` pulses at most once a cycle, for the
-oldest entry, and entries retire in arrival order.
+frame for other partitions passes it by. The partition makes no framing
+checks, since the top puts only well-framed frames on the write bus. A frame
+starts on an even bank-word address, and bank word a is in bank a mod
+``BANKS`` (4), so each bus word writes two banks in one cycle.
+``pt_ret_valid`` pulses at most once a cycle, for the oldest entry, and
+entries retire in arrival order. The top reads ``pt_ret_epoch`` only in an
+assertion that every retired entry belongs to the active epoch.
 
 All partition outputs come straight from flops, and all inputs go into
 flops before any logic, so no path runs from an input pin to an output pin.

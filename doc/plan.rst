@@ -10,10 +10,11 @@ its banks and copies it to each of its 16 ports that the mask names, as
 the port's credits allow. The block is built in ASAP7 for 1.0 GHz at the slow
 corner.
 
-What you see at the pins and registers is specified in ``interface.rst``.
-This page gives the structure behind it, the floorplan, the clocking and the
-power grid, and derives their sizes. Figures that rest on the typical-only
-memory views, or on cell counts before synthesis, are marked as estimates.
+What you see at the pins and registers is specified in *Hoopoe-MRE
+interface*. This page gives the structure behind it, the floorplan, the
+clocking and the power grid, and derives their sizes. Figures that rest on
+the typical-only memory views, or on cell counts before synthesis, are marked
+as estimates, and figures of the first synthesis are marked as such.
 
 Levels
 ------
@@ -30,6 +31,26 @@ port numbers rise from west to east in MAC order. Partition k serves ports
 16k to 16k+15. The locked ceiling is twice the planned size, because
 synthesis settings alone move the count by half. The planned size and the
 partition utilization of 54% are the targets that the floorplan is built for.
+
+Size at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the RTL at SS gives the sizes below. They are
+first-synthesis figures, and they move with the synthesis settings and with
+placement. The top was synthesized with the partitions as black boxes.
+
+=================  ==================  =========  ============
+Level              Cells               Registers  Placed cells
+=================  ==================  =========  ============
+Egress partition   25,745 to 27,378    4,592      about 30,500
+Top                about 7,700         2,421      about 8,000
+Block                                             about 130,000
+=================  ==================  =========  ============
+
+The placed block is above the planned 111,000 cells, and each level is
+below its locked ceiling. ``BANKS`` therefore stays at 4, the smallest count
+that the storm allows (see `Frame buffer`_), because each further bank would
+add a 256 x 128 memory and more cells to every partition.
 
 Clocks, modes and corners
 -------------------------
@@ -52,7 +73,7 @@ assertion and release both on the clock. The ready and acknowledge flops are
 cleared by an early copy of the reset, one cycle before the logic behind them
 enters reset. The top sends each partition a copy of the core reset through
 two flops, and the partition registers it once more. The reset sequence and
-minimum lengths are in ``interface.rst``.
+minimum lengths are in *Hoopoe-MRE interface*, section Resets.
 
 Data flow
 ---------
@@ -63,9 +84,11 @@ Top unit         Function
 Ingress          registers the bus, checks framing, writes the ingress buffer, drives
                  ``in_ready`` from a flop
 Lookup           reads the group mask from the active alias table, ANDs it with the active
-                 tree mask, clears the arrival port, tags the epoch
+                 tree mask, clears the arrival port, tags the epoch, queues the frame's
+                 record
 Admission        counts each partition's free entries and bank words, starts a frame only
-                 when each target has room, launches the write bus
+                 when each target has room, launches the write bus, checks the epoch of
+                 each retirement
 Table control    shadow writes, commit, drain and flip
 Register port    request and acknowledge on ``mgmt_clk``, crossing to ``clk``, register map
 ===============  ==========================================================================
@@ -74,25 +97,47 @@ Register port    request and acknowledge on ``mgmt_clk``, crossing to ``clk``, r
 Partition unit     Function
 =================  =========================================================================
 Write path         registers the write bus, allocates an entry and bank words, writes two
-                   bank words per bus word, writes the descriptor
+                   bank words per bus word, writes the descriptor, supplies the descriptor
+                   of the most recent frame
 Replication queue  32 entries in arrival order, one pick per port per cycle, retirement in
                    order, returns to the top
 Port credits       one 8-bit frame-credit counter per port
-Bank arbiter       per bank, a write first, then round-robin among the reading ports
-Crossbar and port  4 x 16 crossbar of 128 bits, a small FIFO of 128-bit words per port,
-                   the 64-bit egress register
+Bank arbiter       per bank, a write first, then round-robin among the reading ports,
+                   starting at port 0 after reset
+Crossbar and port  4 x 16 crossbar of 128 bits, a 64-bit hold register per port, the 64-bit
+                   egress register
 =================  =========================================================================
 
-The header is looked up while the frame is written into the ingress buffer,
-so the mask is ready when the first word leaves the buffer.
+The header is looked up while the frame is written into the ingress buffer.
+Each frame's record (final mask, epoch, arrival port) waits in a record queue
+of eight entries beside the buffer, and reaches admission one cycle after
+the frame's first word can leave the buffer. A frame may start before its
+record, at the cost of room in all four partitions, as *Hoopoe-MRE
+interface* states under Admission. Every adjustment of the admission
+counters is registered before it reaches them.
+
+The top holds ``BANKS`` as a local parameter equal to the partition's
+default, and instantiates the partition without a parameter override. The
+partitions return each retired entry's epoch, which the top uses only in an
+assertion that every retirement belongs to the active epoch, since the drain
+retires every frame of the old epoch before a flip.
+
+The register port passes each request from ``mgmt_clk`` to ``clk`` through a
+synchronizer. The core side captures the address and data, performs the
+access and then returns the acknowledge through a synchronizer. Alias reads
+take the same three steps. The management side takes a new request only
+after ``reg_req`` has fallen. The core reset input is also synchronized on
+``mgmt_clk``, so the management side holds a request through a core reset
+and the core side performs it once its reset ends.
 
 Latency
 ~~~~~~~
 
 Edge 0 is the edge that transfers a frame's first word into an idle engine
-with credits open. The pipeline reaches the MAC in 11 cycles against the
-specification's 13, which leaves two spare cycles. A repeater stage on the
-write bus, if placement needs one, spends one of them.
+with credits open. The pipeline reaches the MAC in 10 cycles against the
+specification's 13, which leaves three spare cycles. A repeater stage on the
+write bus, if placement needs one, spends one of them. The ``latency`` run
+measures 10.
 
 ====  ==========  ======================================================================
 Edge  Level       Event
@@ -104,12 +149,11 @@ Edge  Level       Event
 4     partition   partition input register
 5     partition   bank words 0 and 1 written, entry valid, descriptor written
 6     partition   each named port picks the entry, takes a credit, clears its mask bit
-7     partition   descriptor memory read, or bypass from the write path for the entry
-                  being written
-8     partition   bank samples the read address
-9     partition   bank data through the crossbar into the port FIFO
-10    partition   egress register loaded
-11    MAC         ``eg_valid`` and ``eg_sof`` sampled
+7     partition   descriptor from the write path's bypass, or loaded from the descriptor
+                  memory
+8     partition   bank granted, bank samples the read address
+9     partition   bank data through the crossbar into the egress register
+10    MAC         ``eg_valid`` and ``eg_sof`` sampled
 ====  ==========  ======================================================================
 
 Egress partition
@@ -118,15 +162,20 @@ Egress partition
 Frame buffer
 ~~~~~~~~~~~~
 
-The frame buffer is ``BANKS`` banks of 256 words of 128 bits. ``BANKS`` is 4.
-Trial synthesis may raise it to 5 or 6, and the top instantiates the partition
-without overriding it. Bank-word addresses are interleaved over the banks, so
-word a lies in bank a mod ``BANKS`` and consecutive words fall in different
-banks. A frame starts on an even address and holds at most 136 bank words.
-Each bus word writes two consecutive bank words in one cycle. Writes take
-their banks unconditionally, because the top starts only a frame that fits.
-Reads fill each port's FIFO one bank word at a time, and a port never reads a
-word that is not yet written, so frames cut through.
+The frame buffer is ``BANKS`` banks of 256 words of 128 bits. ``BANKS`` is 4
+(see `Size at first synthesis`_). Bank-word addresses are interleaved over
+the banks, so word a lies in bank a mod ``BANKS`` and consecutive words fall
+in different banks. A frame starts on an even address and holds at most 136
+bank words. Each bus word writes two consecutive bank words in one cycle.
+Writes take their banks unconditionally, because the top starts only a frame
+that fits.
+
+A port reads one bank word at a time. It has no word FIFO. The crossbar
+feeds the egress register directly, and a 64-bit hold register keeps the
+second half of the bank word for the next cycle, so the port rests for one
+cycle after each bank grant. A port never reads a word that is not yet
+written, so frames cut through. The readers see the write count one cycle
+late, which costs nothing on the latency path.
 
 The storm fixes the bank count. A 2,148-byte frame costs a partition 136
 bank writes and 16 x 135 bank reads.
@@ -141,37 +190,65 @@ bank writes and 16 x 135 bank reads.
 ===========  ============  ================  ===============
 
 With four banks, bank arbitration may lose at most 26 cycles a frame. The
-storm run measures the real figure. A partition holds 1,024 bank words, which
-is seven frames of the largest size.
+16 ports at half rate ask for eight bank reads a cycle, so the storm stays
+bank-bound without a FIFO. A partition holds 1,024 bank words, which is
+seven frames of the largest size.
+
+The ``storm`` run reports 558 cycles a frame with four banks. That is below
+the bound, because the run averages over the last ten of its 14 frames, and
+a partition holds seven frames, so most of those ten were written into the
+banks before the window began. An earlier smoke test of the RTL gave 573.8
+with four banks, 457 with five and 381 with six.
 
 Queue and picks
 ~~~~~~~~~~~~~~~
 
 Each of the 32 entries holds in flops its valid and complete bits, its epoch,
 its allocated length in bank words and its 16-bit remaining-port mask. The
-descriptor (start address, read length R, last-word size, error, epoch and
-arrival port) is in the 32 x 46 register file, which gives one read and one
+descriptor is in the 32 x 46 register file, which gives one read and one
 write a cycle.
+
+==========  =====================================================
+Bits        Field
+==========  =====================================================
+2:0         bank of the first bank word
+10:3        row of the first bank word
+18:11       read length R in bank words
+20:19       32-bit words valid in the last bank word, minus 1
+21          error mark
+22          epoch
+28:23       arrival port
+45:29       0
+==========  =====================================================
 
 In one cycle each port that is idle, holds a credit and is not disabled picks
 the oldest entry whose mask bit for it is set. The same cycle takes the credit
 and clears the bit. The pick, with its credit check and mask clear, must close
 in one cycle, because a port may start a copy every cycle. A descriptor-read
 arbiter grants one entry a cycle, the oldest that a picking port waits for,
-and every port waiting for that entry takes the result. A port therefore
-waits at most 16 cycles for its descriptor when ports pick different entries
-in one cycle. For the entry being written, the write path supplies the start
-address and the length written so far.
+and every port waiting for that entry takes the result. If 16 ports pick 16
+different older entries at edge p, the last read is at edge p + 16 and the
+port loads it at p + 17, so a port has its descriptor at most 17 edges after
+its pick. For the most recently written frame, complete or not, the write
+path supplies the start address and the length written so far, and the
+register file serves only older entries.
+
+The credit counter applies a pick's decrement one cycle after the pick. No
+pick sees the late value, because the port is busy in that cycle. A pick
+comes at least four cycles before the frame's ``eg_sof``, more when the port
+waits for its descriptor or a bank, and a copy counts as started from its
+pick, also for port disable.
 
 An entry retires when it is complete, its mask is zero and no port is still
 copying it. Entries retire in queue order, one a cycle at most, and each
 retirement returns the entry, its allocated bank words and its epoch to the
 top. Retirement reads the length from the flops, never from the register
 file. Port disable clears the port's mask bit in all entries, so a port
-without credits cannot hold a retirement while it is disabled.
+without credits cannot hold a retirement while it is disabled. One flop
+drives ``eg_live`` for all 16 ports. The partition makes no framing checks,
+because the top sends only well-framed frames.
 
-The queue and the table update are model-checked before their RTL, and
-``models.rst`` gives what the models cover and what they found.
+The table-update protocol is model-checked, and its model is in ``models/``.
 
 Table update
 ~~~~~~~~~~~~
@@ -181,8 +258,9 @@ masks in flops. A commit closes the ingress at the next frame boundary, the
 engine drains all frames of the current epoch from the ingress buffer, the
 lookup, the write pipeline and all four queues, and then swaps active and
 shadow copies and flips the epoch. The hardware copies nothing, and register
-writes never wait for the flip. The rules that software sees are in
-``interface.rst``.
+writes never wait for the flip. A commit takes effect from the cycle after
+the core side performs it. The rules that software sees are in *Hoopoe-MRE
+interface*, section Table update.
 
 Memories
 --------
@@ -213,27 +291,32 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 Utilization is counted as sign-off counts it, with standard cells, taps and
-macros over the core area. The cell area is an estimate until the first
-synthesis. About 30% of a partition's cells are flops, mostly the port FIFOs,
-the egress registers, the input register and the queue. At 0.36 um2 for a scan
-flop and about 0.10 um2 for the rest, the mean cell is about 0.18 um2.
+macros over the core area. The floorplan sums the synthesized cells, each
+flop at the area of its scan twin, and sets the core width so that cells and
+macros fill 54% of a core of fixed height. Before synthesis the cells were
+estimated at 25,000 of 0.18 um2 on average (4,500 um2), with 30% flops. At
+the first synthesis about 17% of the cells are flops, mostly the ports' hold
+and egress registers, the input register and the queue. The table gives the
+outline that the first synthesis sets.
 
-==================================  ====================
-Item                                Partition
-==================================  ====================
-Standard cells (25,000 x 0.18 um2)  4,500 um2
-Macros (4 banks, 1 descriptor)      5,720 um2
-Core at 54%                         18,930 um2
-Height (500 rows of 0.27 um)        135.00 um
-Width (2,596 sites of 0.054 um)     140.18 um
-Utilization                         54.0%
-==================================  ====================
+=============================================  ====================
+Item                                           Partition
+=============================================  ====================
+Standard cells, first synthesis, scan flops    3,999 um2
+Macros (4 banks, 1 descriptor)                 5,720 um2
+Core at 54%                                    17,998 um2
+Core height (496 rows of 0.27 um)              133.92 um
+Core width (2,490 sites of 0.054 um)           134.46 um
+Die, with a margin of 0.54 um                  135.54 x 135.00 um
+Utilization                                    54.0%
+=============================================  ====================
 
-The height follows from the banks. A bank is 84 um tall and cannot be turned,
-so the banks stand in a row across a north band of 86.4 um (320 rows), which
-leaves 1.2 um above and below each bank for its keep-out. The port logic and
-the crossbar take the south band of 48.6 um (180 rows). The width then follows
-from the area.
+The height follows from the banks. A bank is 84 um tall and cannot be
+turned, so the banks stand in a row at the top of the core under their 1.2 um
+keep-out. Their lower edges sit on the 2.16 um grid that the rows and the M4
+tracks share, at y = 47.52 um, which gives a bank band of 86.94 um up to the
+core's top edge. The port logic and the crossbar take the 45.78 um below the
+banks' keep-out. The width then follows from the area.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -249,21 +332,23 @@ file, placed R0 with its pins towards the queue.
 =================  ===========  ============================================
 Column             Width (um)   Holds
 =================  ===========  ============================================
-West margin        7.65         logic
+West margin        4.74         logic
 Bank 0 (MY)        16.72        bank
-Channel A          14.00        pin logic of banks 0 and 1
+Channel A          14.04        pin logic of banks 0 and 1
 Bank 1 (R0)        16.72        bank
-Centre             30.00        write path, queue, descriptor register file
+Centre             30.02        write path, queue, descriptor register file
 Bank 2 (MY)        16.72        bank
-Channel B          14.00        pin logic of banks 2 and 3
+Channel B          14.04        pin logic of banks 2 and 3
 Bank 3 (R0)        16.72        bank
-East margin        7.65         logic
+East margin        4.74         logic
 =================  ===========  ============================================
 
-The read data of all four banks (512 bits) run east and west along the top of
-the south band to 16 port columns of 8.76 um, one per port in MAC order.
-Each port column holds its crossbar slice, FIFO, credit counter and egress
-register, right above its pins.
+The channels and the centre column are whole multiples of two sites, and
+the margins take what is left of the core width. The read data of all four
+banks (512 bits) run east and west along the top of the south band to 16
+port columns of 8.40 um (a sixteenth of the core width), one per port in MAC
+order. Each port column holds its crossbar slice, hold register, credit
+counter and egress register, right above its pins.
 
 Die outline
 ~~~~~~~~~~~
@@ -273,22 +358,25 @@ specification's limit of 12 um. The north strip is set by the alias memories,
 which are 42 um tall, with room for their keep-outs and the ingress bus pins.
 The south strip holds one buffer for each egress and credit port.
 
-========================  ============  ============
-Region                    Width (um)    Height (um)
-========================  ============  ============
-Partition                 140.18        135.00
-Partition row             578.74        135.00
-Die (5.4 um each side)    589.54        190.89
-North strip (185 rows)    589.54        49.95
-South strip (22 rows)     589.54        5.94
-========================  ============  ============
+========================================  ============  ============
+Region                                    Width (um)    Height (um)
+========================================  ============  ============
+Partition                                 135.54        135.00
+Partition row                             560.16        135.00
+Die (5.4 um each side)                    571.10        190.89
+North strip (185 rows)                    571.10        49.95
+South strip (22 rows)                     571.10        5.94
+========================================  ============  ============
 
-The die is 3.09 times as wide as it is tall. The north strip holds the
-ingress, the lookup and the admission at the centre, the alias memories and
-the ingress buffer beside them, and the register port to the west. Its cells
-take about 1,650 um2 and its macros 2,341 um2 of about 29,400 um2, so the
-strip is sized by its macros and by the wiring of the 256-bit buses, not by
-its logic.
+The die width is rounded up to a whole number of M5 tracks at 0.432 um, and
+the die is 2.99 times as wide as it is tall. The four ingress buffer memories
+stand in a row at the centre of the north strip against its top edge, each
+under the ingress pins of the 64 bits that it holds, with an alias memory at
+each end. The memories west of the centre are mirrored, so every pin edge
+faces a gap of logic. The register port sits to the west. At the first
+synthesis the top's cells take about 1,300 um2 and its memories 2,341 um2 of
+about 28,500 um2, so the strip is sized by its memories and by the wiring of
+the 256-bit buses, not by its logic.
 
 Pins
 ~~~~
@@ -296,16 +384,16 @@ Pins
 The south edges carry the egress ports in MAC order, port 0 at the west end.
 Each port has 71 pins (``eg_valid``, ``eg_sof``, ``eg_eof``, ``eg_half``,
 ``eg_err``, 64 bits of ``eg_data``, ``eg_live`` and ``cr_return``), which
-stand together in the port's 8.76 um column in the order that
-``integration.rst`` gives. Each top pin stands straight
-below its partition pin, with one buffer between them in the south strip.
+stand together in the port's 8.40 um column in the order that *Hoopoe-MRE
+integration* gives under Pin map. Each top pin stands straight below its
+partition pin, with one buffer between them in the south strip.
 
 ==================  ==============  =====  ===========  ===========================================
 Edge                Level           Pins   Layer        Pitch
 ==================  ==============  =====  ===========  ===========================================
-South               partition       1,136  M5           0.096 um in a group of 6.82 um, groups 8.76 um apart
+South               partition       1,136  M5           0.096 um in a group of 6.82 um, groups 8.40 um apart
 South               top             4,544  M5           as the partition pins above them
-North               partition       314    M5           0.432 um over 135.6 um
+North               partition       314    M5           0.384 um over 120.2 um
 West, east          partition       9, 8   M4           scan ports, 0.96 um
 North, ingress      top             269    M5           0.48 um, centred on the die
 North, register     top             85     M5           0.96 um, west part
@@ -313,14 +401,17 @@ North, scan         top             19     M5           0.96 um, east of the ing
 ==================  ==============  =====  ===========  ===========================================
 
 On the partition's north edge the write bus, ``pt_disable`` and the
-``pt_ret`` outputs spread over the whole width, with ``clk`` and ``rst_n`` at
-the centre. The top's ``clk`` and ``rst_n`` pins stand at the centre of the north edge, and
-``mgmt_clk`` and ``mgmt_rst_n`` with the register port.
+``pt_ret`` outputs spread over most of the width, with ``clk`` and ``rst_n``
+at the centre. The 314 pins would need 135.6 um at 0.432 um, more than the
+core is wide, so they stand at the widest multiple of the 0.048 um M5 track
+pitch that fits. The top's ``clk`` and ``rst_n`` pins stand at the centre of
+the north edge, and ``mgmt_clk`` and ``mgmt_rst_n`` with the register port.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+Partitions route signals on M2 to M6 and the top on M2 to M7, and clocks on
+M4 and above. M1 holds only the cells' pins and the rails. M8 and M9 carry
 power only. The 256-bit write bus runs along the north strip on M6 and M7 and
 drops into each partition's north pins. Keep-outs around each macro leave
 room for hold buffers at its pins.
@@ -385,6 +476,17 @@ Port                   Level   External delay (max)        Left inside, after 30
 Every minimum delay is 0, so each level holds its hold margin at its
 pins. Flat timing across the hierarchy checks the budgets together.
 
+In mode ``func`` the scan ports carry no data. The top times chains 0 to 7
+like the ingress bus beside them and chain 8 like the register port, and the
+partition times its scan ports like the write bus, since neighbouring
+partitions abut.
+
+The reset inputs enter through synchronizers and are bounded by one period
+of their clock. The register port crosses between the clocks through
+synchronized request and acknowledge signals, and the words they qualify are
+bounded by one period of ``clk``, so that the words settle before the
+synchronized signal arrives. Hold is not checked on these paths.
+
 Power and grid
 --------------
 
@@ -398,6 +500,8 @@ replaced by the sign-off power figure of the storm run. At TT and 1 GHz a
 scan flop costs about 1.8 uW (clock pin, internal energy and its share of the
 clock tree) and a gate about 0.3 uW at an activity of 0.25. With 30% flops
 that is about 0.8 uW per cell. Leakage at TT is under 1% and is left out.
+The first synthesis has more cells but fewer flops, which gives about 17 mW
+for a placed partition, so the table below keeps a margin.
 
 ===================  =============  =============  ===========
 Level                Memories (mW)  Logic (mW)     Total (mW)
@@ -490,58 +594,171 @@ Scan
 Eight chains on ``clk`` run through the top and then partitions 0 to 3, and
 one chain on ``mgmt_clk`` covers the management side. Each partition passes
 its eight chains from its west edge to its east edge. Synchronizer flops stay
-off the chains. At about 7,500 flops a partition and 3,300 at the top (an
-estimate), a chain holds about 4,200 flops and takes about 42 us to load at
-100 MHz.
+off the chains. At the first synthesis a chain holds about 290 top flops and
+580 in each partition, about 2,600 in all, and takes about 26 us to load at
+100 MHz. The management chain holds 85 flops.
 
 Values the flow sets
 --------------------
 
-These are the planned values. The flow sets them, and they are updated here
-after the first synthesis and placement.
+The flow sets the values below. The planned column gives the value derived
+before synthesis. Where the first synthesis and placement moved a value away
+from it, the table gives the reason. A blank in the planned column marks a
+value that only the flow sets.
 
-======================================  ===================
-Value                                   Planned
-======================================  ===================
-Partition outline                       140.18 x 135.00 um
-Partition utilization                   54%
-Die outline                             589.54 x 190.89 um
-Channel between partitions              6.0 um
-North strip, south strip                49.95 um, 5.94 um
-Bank band, port band                    86.4 um, 48.6 um
-Macro keep-out                          1.2 um
-Partition M5 straps                     0.12 um at 2.16 um
-Partition M6 straps                     0.288 um at 4.32 um
-Partition M7 straps (supply pins)       0.544 um at 10.8 um
-Top M8 and M9 straps                    1.6 um at 8.0 um
-Bump pitch, bump pad                    50 um, 16 um
-Partition clock insertion target        350 ps at most
-Top pin latency L                       590 - I_max - 10 ps
-======================================  ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 26 30
+
+   * - Value
+     - Planned
+     - Set by the flow
+     - Reason for a change
+   * - Partition outline
+     - 140.18 x 135.00 um
+     - 135.54 x 135.00 um, core 134.46 x 133.92 um
+     - the width follows the synthesized cell area, and the core keeps a
+       0.54 um margin
+   * - Partition utilization
+     - 54%
+     - 54%
+     -
+   * - Die outline
+     - 589.54 x 190.89 um
+     - 571.10 x 190.89 um, core margin 1.08 um
+     - follows the partition width
+   * - Channel between partitions
+     - 6.0 um
+     - 6.0 um
+     -
+   * - North strip, south strip
+     - 49.95 um, 5.94 um
+     - 49.95 um, 5.94 um
+     -
+   * - Bank band, port band
+     - 86.4 um, 48.6 um
+     - 86.94 um, 45.78 um
+     - the banks sit on the 2.16 um grid below the core's top edge
+   * - Bank channels, centre column
+     - 14.00 um, 30.00 um
+     - 14.04 um, 30.02 um
+     - whole multiples of two sites
+   * - Macro keep-out
+     - 1.2 um
+     - 1.2 um in the partition, 1.08 um at the top
+     -
+   * - Gap at the top memories' pin edges
+     -
+     - 10 um, of which the first 2 um is kept for the memories' hold
+       buffers
+     -
+   * - Egress pin slot, north pin pitch
+     - 8.76 um, 0.432 um
+     - 8.40 um, 0.384 um
+     - the narrower partition
+   * - Partition M5 straps
+     - 0.12 um at 2.16 um
+     - 0.12 um at 2.16 um
+     -
+   * - Partition M6 straps
+     - 0.288 um at 4.32 um
+     - 0.288 um at 4.32 um
+     -
+   * - Partition M7 straps (supply pins)
+     - 0.544 um at 10.8 um
+     - 0.544 um at 10.8 um
+     -
+   * - Top M8 and M9 straps
+     - 1.6 um at 8.0 um
+     - 1.6 um at 8.0 um
+     -
+   * - Bump pitch, bump pad
+     - 50 um, 16 um
+     - 50 um, 16 um
+     -
+   * - Taps and end caps
+     -
+     - ``TAPCELL_ASAP7_75t_L`` every 20 um
+     -
+   * - Routing layers, partition
+     - M1 to M6
+     - signals M2 to M6, clocks M4 to M6
+     - M1 holds only cell pins and rails
+   * - Routing layers, top
+     - M1 to M7
+     - signals M2 to M7, clocks M4 to M7
+     - as for the partition
+   * - Placement density
+     -
+     - 0.60 in the partition, 0.55 at the top
+     -
+   * - Partition clock insertion
+     - 350 ps at most
+     - not set, checked at sign-off
+     -
+   * - Clock skew bound of the tree builder
+     -
+     - 40 ps in the partition, 30 ps at the top
+     - bounds the builder, while the budgets under Clocking are checked on
+       the result
+   * - Top pin latency L
+     - 590 - I_max - 10 ps
+     - not set, the tree builder balances the top's sinks to each
+       partition's insertion from its timing view
+     -
+   * - Hold margin of timing repair
+     -
+     - 10 ps at both levels
+     -
+   * - Port drivers and loads
+     -
+     - ``BUFx2_ASAP7_75t_R``, 10 fF on egress ports and 4 fF on the others
+     -
 
 Verification
 ------------
 
-One self-checking testbench of the top, written from ``interface.rst``, tests
-every partition in place. Its runs are selected by ``+test=NAME``.
+One self-checking testbench of the top, written from *Hoopoe-MRE interface*,
+tests every partition in place against its own model of the engine. Its runs
+are selected by ``+test=NAME``.
 
 =================  ======================================================================
 Run                Checks
 =================  ======================================================================
-``latency``        single frames into an idle engine, ``FIGURE latency_cycles`` (13 at most)
-``storm``          2,148-byte frames to all 64 ports, credits open, ``FIGURE frame_cycles``
-                   (600 at most), and the activity for power and IR drop
-``random``         random traffic, lengths, masks and credit returns against the model
-``credits``        credit stalls, returns to several ports at once, returns at the maximum
-``tables``         commits under traffic, on an idle bus and during a frame, BUSY answers
-``framing``        each framing error and the frame lengths at the 68-word limit
-``disable``        port disable during traffic and during a drain
-``core_reset``     the core reset alone in mid-traffic and during register accesses
-``mgmt_reset``     the management reset alone in mid-traffic and during register accesses
-``resets``         both resets at the minimum length, alone and together, from a random start
-``leak``           many frames with short last words, then full throughput and a commit
-``registers``      all registers, the handshake timing and the staging register
+``latency``        twelve single frames of 1 to 68 words into an idle engine,
+                   ``FIGURE latency_cycles`` (13 at most)
+``storm``          14 frames of 2,148 bytes to all 64 ports, credits open,
+                   ``FIGURE frame_cycles`` (600 at most), and the activity for power and
+                   IR drop
+``random``         random lengths, gaps, ports and masks under two sets of tables, with
+                   stalling MACs, against the model
+``credits``        returns to the 16 ports of a partition in one cycle while they wait for
+                   different entries, 260 returns against a counter that saturates at 255,
+                   and stalls under random traffic
+``tables``         commits on an idle bus, during an open frame and with the ingress backed
+                   up behind a stalled port, BUSY answers while a flip is pending, and two
+                   commits in a row under one-word traffic
+``framing``        legal frames of 1 to 68 words, frames of 2,148, 2,152 and 2,176 bytes,
+                   frames without an end, stray words, ``in_sof`` inside open frames and
+                   discarded tails, zero final masks, and random framing errors
+``disable``        a port without credits that holds a commit until it is disabled, zero
+                   final masks, the port enabled again, and ports disabled and enabled
+                   under traffic
+``resets``         the core reset alone in mid-traffic with accesses right after it, the
+                   management reset while a write waits, the core reset during a register
+                   write, and both resets together
+``reset_sweep``    each reset at the minimum length, alone and together, started in each
+                   cycle of a register write, with traffic running
+``long``           1,300 frames of one to three words with short last words, all delivered,
+                   which shows that admission loses no bank words
+``registers``      reset values, read and write patterns, the staging register, read-only
+                   and unmapped addresses, the swap at a commit, the counters, and what
+                   each reset clears
 =================  ======================================================================
 
-The review findings and the run that covers each are in
-``design_review.rst``.
+In every run the testbench also checks that ``in_ready`` and ``reg_ack``
+change only on their clock edges and are 0 from the third edge of a reset,
+that ``eg_live`` and ``in_ready`` rise in time after the core reset, and
+that each access is acknowledged within 40 cycles of ``mgmt_clk``.
+
+The review findings and the run that covers each are in *Design review*.
