@@ -1,0 +1,2 @@
+# List the failing registers and ports with where their time goes
+report_failing_paths -format tsv -max_count 400 -file $::reports/final.failing.tsv
