@@ -1,0 +1,35 @@
+# Hoopoe-MRE build
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_ROOT := $(ROOT)
+
+# Each fragment adds its continuous-integration targets to CI_TARGETS
+CI_TARGETS :=
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/common/platform.mk
+include $(sort $(wildcard $(ROOT)/mk/*.mk))
+
+# Continuous integration: every fragment's targets, in the order of the fragments
+.PHONY: ci
+ci: $(CI_TARGETS)
+	@echo "ci: $(words $(CI_TARGETS)) targets passed: $(CI_TARGETS)"
+
+.PHONY: help
+help:
+	@echo "Targets:"
+	@echo "  egress-synth egress-floorplan egress-place egress-cts egress-route egress-final egress-views"
+	@echo "  egress-ci       partition through global placement, with its flow checks"
+	@echo "  egress-early    early sign-off of the placed partition"
+	@echo "  egress-equiv    equivalence of the placed netlist with the RTL"
+	@echo "  ci              every fragment's continuous-integration targets"
+	@echo "  egress-clean    remove the partition's build"
+	@echo "Other fragments in mk/ add their own targets."

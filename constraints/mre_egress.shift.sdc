@@ -1,0 +1,53 @@
+# Egress partition, scan shift mode (ps, fF)
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable held on
+# Shift times the chains alone at 100 MHz, so the scan muxes stay on their scan inputs.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The bank and descriptor macros have a typical view only, so they carry twice the cell derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+
+# Drivers and loads
+set data_inputs [get_ports {rst_n wr_* pt_disable* cr_return* scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk scan_en}]
+set_load 10 [get_ports {eg_*}]
+set_load 4 [get_ports {pt_ret_* scan_out*}]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Egress ports and credit returns
+# The MACs take 500 ps, and the top's buffer and wire in the south strip 40 ps more.
+set_output_delay {*}$outside -max 540 [get_ports {eg_*}]
+set_output_delay {*}$outside -min 0 [get_ports {eg_*}]
+set_input_delay {*}$outside -max 540 [get_ports {cr_return*}]
+set_input_delay {*}$outside -min 0 [get_ports {cr_return*}]
+
+# Write bus and control from the top
+# The launch register sits at the centre of the north strip, about 300 um from the far end of an
+# outer partition: clock to output, repeaters and the fork to four partitions take 650 ps.
+set_input_delay {*}$outside -max 650 [get_ports {wr_* pt_disable* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {wr_* pt_disable* rst_n}]
+
+# Returns to the top's admission counters
+# The same wire back to the centre of the north strip and the counter update take 650 ps.
+set_output_delay {*}$outside -max 650 [get_ports {pt_ret_*}]
+set_output_delay {*}$outside -min 0 [get_ports {pt_ret_*}]
+
+# Scan chain ends
+# The chains cross the top and the neighbouring partitions at 100 MHz, which leaves 4 ns outside.
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

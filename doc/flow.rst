@@ -1,0 +1,290 @@
+Implementation flow of the egress partition
+===========================================
+
+The egress partition ``mre_egress`` is hardened once and placed four times by the top. Its flow is
+a sequence of Tcl scripts, one for each stage, driven by make. Each stage starts from the database
+that the stage before it saved, so a change to one script reruns that stage and the ones after
+it only. The tools that run each step, and their versions, are listed in ``tools/README.rst``.
+
+Running the flow
+----------------
+
+Run every target from the repository root. Products go to ``build/mre_egress/``, logs to
+``build/mre_egress/logs/`` and reports and pictures to ``build/mre_egress/reports/``.
+
+======================= ================================================================ ==========================
+Target                  What it does                                                      Writes
+======================= ================================================================ ==========================
+``egress-synth``        Synthesis at the slow corner, then cell count and SLVT share     ``synth.v``
+``egress-floorplan``    Die, macros, taps, power grid, pins, scan swap                   ``floorplan.odb``
+``egress-place``        Placement, scan stitching, port buffers, repair                  ``place.odb``, ``place.def``
+``egress-cts``          Clock tree, then setup and hold repair at SS and FF              ``cts.odb``
+``egress-route``        Global route, repair, detailed route                             ``route.odb``
+``egress-final``        Repair on extracted wires, fill, netlist, parasitics, GDS        ``final.def``, ``final.v``,
+                                                                                          ``final.spef``, ``final.gds``
+``egress-views``        LEF, and Liberty at SS, TT and FF, each in a session of its own  ``views/``
+``egress-ci``           Constraint check of both modes and the floorplan check
+``egress-early``        ``signoff run signoff/mre_egress.toml --early`` on ``place.def``
+``egress-equiv``        Equivalence of the placed, scan-stitched netlist with the RTL     ``equiv/``
+``egress-report``       Congestion, worst paths and pictures of the placement            ``reports/place.*``
+======================= ================================================================ ==========================
+
+``make egress-views egress-final`` runs the whole flow, in under a minute on eight threads at the
+current size. Set ``THREADS`` to change the thread count, which is fixed for every run, and
+``STAGE_TIMEOUT`` (3,600 s) to change the time after which a layout stage is killed.
+
+A stage passes only if the tool exits cleanly, its log ends with ``flow: done STAGE``, it printed
+no ``flow: FAIL`` line, and none of the messages listed in ``tools/README.rst`` appears. A crash, a
+kill or a time-out therefore fails the stage. ``make ci`` runs ``egress-ci``, ``egress-equiv`` and
+``egress-early`` with the other fragments' checks.
+
+Floorplan
+---------
+
+Data flow
+~~~~~~~~~
+
+The write bus arrives on the north edge and is written into the banks. The banks' read data
+leaves from the lower part of their pin edge and runs south to the crossbar, the port FIFOs and
+the egress registers, which face the MACs on the south edge. The floorplan follows that order:
+the banks stand in a row across the north band, and the port logic fills a band along the south.
+
+The plan (section Floorplan) derives the outline, the columns and the bands. The script keeps
+its figures, lets the width follow the cell area, and gives the width left over the macro row to
+the centre column rather than to margins beside the outer banks (see Macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Holds
+   * - Die
+     - 135.5 x 135.0 um (core 134.5 x 133.9 um, 0.54 um margin)
+     -
+   * - North band
+     - 87.5 um, from the bank bottoms at y = 47.52 um to the core top
+     - Banks in facing pairs, and the write path, the queue and the descriptor macro in a centre
+       column of 39.5 um
+   * - South band
+     - 45.8 um below the banks' keep-outs
+     - Crossbar, port FIFOs, credit counters and egress registers
+
+Size
+~~~~
+
+The die height is fixed at 500 rows (135.0 um), of which 496 are core rows inside a 0.54 um
+margin. The floorplan script sums the netlist's cell area, counting every flop at the area of its
+scan twin, adds the macro area, and sets the core width so that cells and macros fill 54% of the
+core. The width never falls below the macro row (four banks, two 14.04 um channels and a
+30.02 um centre column), and it is rounded up to two sites. With the first synthesis (3,999 um2 of
+cells with scan flops and 5,720 um2 of macros), the core is 134.5 um wide and the centre column
+39.5 um. Port buffers, the scan enable tree and repair bring the placed utilization to 55.9%.
+
+Macros
+~~~~~~
+
+The script finds the banks by their master ``fakeram_256x128`` and orders them by instance name.
+Bank i is placed MY (pins east) when i is even and R0 (pins west) when i is odd, so each pair faces
+one 14.04 um channel that takes the pins of both banks and their hold buffers. The first half of
+the pairs stands at the west and the rest at the east, the outer banks flush with the core, with
+the centre column between them. The outer banks' backs carry no pins, so the plan's logic margins
+beside them stayed nearly empty in the first placement, while the centre column, which holds the
+queue and the write path, was the most crowded place on the die. The width of the margins went
+to the centre column, which took the global route from 662 to 22 gcell edges over capacity. The
+descriptor macro ``fakeregfile_32x46`` stands R0 in the middle of the centre column, at the height
+of the banks' middle, beside the queue that reads it. Every macro stands on a two-site step in x,
+and in y on the 2.16 um grid that the rows and the M4 tracks share, so that its M4 pins land on
+tracks. The script then moves each macro by two sites at a time, east or west and never out of the
+core, until neither end of its M4 supply stripes stops under an M5 strap, where no via would fit.
+
+Every macro has a 1.2 um keep-out, in which the rows are cut. The channels and the centre column
+leave room beyond the keep-outs for the hold buffers that the macros' 50 ps hold time needs at
+their inputs.
+
+Pins
+~~~~
+
+The script places every pin by name at a computed position, on the nearest free track of its
+layer, and fails if a port is left without a place.
+
+===================================== ====== =====================================================
+Pins                                  Edge   Placement
+===================================== ====== =====================================================
+``eg_*``, ``cr_return``               south  M5, one slot of 1/16 of the core width per port, port 0
+                                             at the west; each port's 71 pins at 0.096 um in the
+                                             middle of its slot, in the order ``eg_valid``,
+                                             ``eg_sof``, ``eg_eof``, ``eg_half``, ``eg_err``,
+                                             ``eg_data[0]`` to ``eg_data[63]``, ``eg_live``,
+                                             ``cr_return``
+``wr_data[127:0]``, write control     north  M5, west of the centre
+``clk``, ``rst_n``                    north  M5, at the centre
+``pt_disable``, ``pt_ret_*``,         north  M5, east of the centre; the north pins stand at the
+``wr_data[255:128]``                         plan's 0.432 um pitch or, on a narrower die, at the
+                                             widest track multiple at which the longer half fits
+``scan_in[7:0]``, ``scan_en``         west   M4 at 0.96 um around mid-height, chain 0 at the south
+``scan_out[7:0]``                     east   M4 at the heights of the matching ``scan_in``, so that
+                                             the chains of neighbouring partitions join straight
+===================================== ====== =====================================================
+
+Power grid
+~~~~~~~~~~
+
+The grid is the plan's (section Partition grid), where the widths and pitches are derived from the
+storm current and the partition's 1.0% share of the static drop. Pitches are per rail, with VDD and
+VSS straps alternating at half the pitch.
+
+============ ============ ============ ===============================================
+Layer        Width (um)   Pitch (um)   Use
+============ ============ ============ ===============================================
+M1, M2       0.018        rows         Rails
+M5           0.12         2.16         Straps; over the macros they take the macros'
+                                       M4 supply stripes
+M6           0.288        4.32         Straps
+M7           0.544        10.8         Straps, the partition's supply pins
+============ ============ ============ ===============================================
+
+The M6 to M7 cuts are spaced 80 nm apart, since the default array breaks the deck's V6 spacing.
+
+Taps and end caps are ``TAPCELL_ASAP7_75t_L`` every 20 um, which keeps every cell within 10 um of
+a tap, a third of the kit's 30 um rule.
+
+Scan
+----
+
+Synthesis maps every register to a ``DFFHQN`` of LVT: the flops without a scan twin (``DFFHQx4``),
+those of the other flavours, the scan flops themselves, and set/reset, falling-edge and latch
+cells are barred. The floorplan stage rebuilds each ``DFFHQNxN`` as the ``SDFHxN`` of the same
+drive under the same name, with ``SE`` on ``scan_en``. Both cells have only QN, so the function keeps
+its polarity.
+
+After a first global placement the flops are stitched into eight chains by location. The flops are
+sorted from south to north and cut into eight bands of equal count; chain i takes band i, runs
+from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge, and snakes up and down
+through columns about as wide as the band is tall. The RTL ties ``scan_out`` to 0, and the
+stitching replaces that tie. Every SDFH inverts, so a chain of n flops inverts n times. The
+partition has no synchronizer, so no chain can end on a first stage. ``repair_design`` then builds
+the buffer tree of ``scan_en``.
+
+Constraints
+-----------
+
+``constraints/mre_egress.func.sdc`` and ``constraints/mre_egress.shift.sdc`` hold the two modes in
+ps and fF. They differ only in the period of ``clk`` (1,000 and 10,000 ps) and in the case analysis
+of ``scan_en`` (0 and 1). The setup uncertainty is 30 ps and the hold uncertainty 8 ps. Cells and
+nets carry a 5% derate early and late, and the typical-only macros 10%.
+
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). Every
+minimum delay is 0. Drivers are ``BUFx2_ASAP7_75t_R``, and loads are 10 fF on the egress ports and
+4 fF on the others.
+
+============================= ============= =======================================================
+Ports                         Delay (ps)    Reason
+============================= ============= =======================================================
+``eg_*`` outputs              540           The MACs take 500 ps, and the top's south-strip buffer
+                                            and its wire 40 ps (the plan, section Port budgets)
+``cr_return`` inputs          540           The same path in the other direction
+``wr_*``, ``pt_disable``,     650           The top's launch register at the centre of the north
+``rst_n`` inputs                            strip is about 300 um from the far end of an outer
+                                            partition
+``pt_ret_*`` outputs          650           The same wire back to the top's admission counters
+``scan_in``, ``scan_out``     4,000 (shift) The plan's scan budget; in mode ``func`` they take the
+                              650 (func)    write bus's, since neighbouring partitions abut
+============================= ============= =======================================================
+
+The layout stages read ``build/mre_egress/flow.sdc``, which make writes from the functional file
+with ``scan_en`` given an input delay in place of its case analysis. The shift paths into the scan
+inputs then get hold repair, and ``scan_en`` gets a buffer tree. Each stage reads the constraints
+once the parasitics it times with exist, after the clock tree with ``clock_tree_built`` set, so that
+the port budgets count from that stage's mean latency.
+
+The views are written from a copy of the functional file without its ``set_driving_cell`` lines,
+one corner a session, because the timing model would otherwise count the driver into every arc
+and, with several corners loaded, give every view the slow clock-to-output delay.
+
+Views for the top
+-----------------
+
+The top reads the partition from these files, all written by ``make egress-views egress-final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``build/mre_egress/views/mre_egress.lef``
+     - Abstract with signal pins on M4 and M5, VDD and VSS pins on the M7 straps, and every used layer blocked over the die
+   * - ``build/mre_egress/views/mre_egress_SS.lib``
+     - Timing model at SS, likewise ``_TT`` and ``_FF``
+   * - ``build/mre_egress/final.v``
+     - Routed netlist with scan
+   * - ``build/mre_egress/final.def``
+     - Routed layout
+   * - ``build/mre_egress/final.gds``
+     - Layout with the cells merged; the macros are empty cells, since the kit has no layout for them
+   * - ``build/mre_egress/final.spef``
+     - Parasitics of the routed layout
+   * - ``build/mre_egress/scan_chains.tsv``
+     - Flops of each chain in shift order, from ``scan_in[i]``
+
+The Liberty models carry the partition's clock insertion, so the top's tree balances its own
+registers to its pin latency plus that insertion.
+
+Checks
+------
+
+``make egress-ci`` takes the partition through placement and fails on:
+
+* an endpoint without a constraint, in either committed mode or in the layout constraints
+  (``check_setup``);
+* a constraint that names an object the design lacks, or an exception that matches nothing
+  (the messages listed in ``tools/README.rst``);
+* a macro outside the core, off the manufacturing grid, overlapping another, or in an orientation
+  other than R0 or MY;
+* a supply pin left unconnected or a grid that ``check_power_grid`` rejects;
+* an SLVT share over 25% of the cells, or a flop without a scan twin (``scripts/check_netlist.py``,
+  after synthesis, placement and the final stage).
+
+``scripts/check_floorplan.py`` then holds ``place.def`` and ``flow/egress/settings.tcl`` to the
+floorplan and scan targets: utilization within 4 points below and 10 above 54%, no cell in a macro
+keep-out, every pin on its edge and in MAC order, macros R0 or MY, signal routing and pins no
+higher than M6, eight chains of equal length from ``scan_in[i]`` to ``scan_out[i]`` that hold every
+scan flop once (through buffers and inverters that repair may add), and a buffered ``scan_en``.
+
+Results
+-------
+
+Figures of the run on the first committed RTL of the partition. Timing is at SS with the derates,
+by the router's own extraction; hold is the worst of SS and FF. Figures near the macros rest on
+their typical-only models and are estimates.
+
+============================== ======================================
+Figure                         Value
+============================== ======================================
+Cells after synthesis          27,888 (4,617 flops)
+Cells placed                   30,942
+Cells final                    32,914
+Cell area, placed              4,252 um2, beside 5,720 um2 of macros
+Utilization, placed            55.9%
+SLVT share, final              0.1%
+WNS, TNS at placement          +53 ps, 0
+WNS at global route            +10 ps (placement), +46 ps (routing)
+Overflow at global route       22 gcell edges, 22 tracks
+WNS final                      +56 ps
+Worst hold final               +10.8 ps
+Clock insertion, SS            209 to 227 ps (skew 18 ps)
+Port registers, SS             within 11 ps of their mean
+Router violations              0
+Sign-off slack, setup and hold +72 ps, +10 ps
+============================== ======================================
+
+The worst paths at placement run from the queue's head pointer through the oldest-entry pick to
+the descriptor-read request (``u_queue.after_head`` to ``u_desc.wanted_q``), about 20 gates, and
+from the head pointer through a row of AO21 cells to the remaining-port masks
+(``reports/place.paths.rpt``).
+
+Not done
+--------
+
+Static IR drop and power are left to the sign-off command, which needs the testbench's storm
+run. They were not run on this layout.

@@ -1,0 +1,38 @@
+# Egress partition clock tree
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/egress/settings.tcl
+source $::env(FLOW_ROOT)/flow/common/clocks.tcl
+
+open_stage place {SS FF}
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook cts_start
+
+# Estimate clock wires on M5, where the tree is routed, rather than by the kit's mean
+set_wire_rc -clock -layer M5
+
+# Build the tree from LVT buffers, skew bounded to half the partition's 80 ps to leave room for routing
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Read the constraints again behind the tree, so that port budgets count from the mean register latency
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup, then hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+flow_hook cts_end
+
+report_clock_skew -setup > $reports/cts.skew.rpt
+report_clock_skew -hold >> $reports/cts.skew.rpt
+report_clock_latency -include_internal_latency >> $reports/cts.skew.rpt
+report_clock_figures clk $reports/cts.clock.rpt
+report_stage cts
+write_db $build/cts.odb
+puts "flow: done cts"

@@ -1,0 +1,45 @@
+# Egress partition placement
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/egress/settings.tcl
+source $::env(FLOW_ROOT)/flow/egress/scan.tcl
+
+open_stage floorplan SS
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+flow_hook place_start
+
+# Place once to find where the flops sit, then stitch the chains by location
+global_placement -density $place_density
+stitch_scan_chains $block $scan_chains $build/scan_chains.tsv
+
+# Buffer the ports and place again for timing, from the stitched netlist
+buffer_ports
+global_placement -timing_driven -virtual_cts -density $place_density
+flow_hook place_global
+
+# Repair slew, capacitance and fanout, which also builds the scan enable tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup at placement, against ideal clocks
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+flow_hook place_end
+
+# Check that every timing endpoint is constrained
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  flow_fail "the layout constraints leave endpoints unconstrained"
+}
+
+report_stage place
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v
+puts "flow: done place"

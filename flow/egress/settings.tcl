@@ -1,0 +1,61 @@
+# Egress partition layout settings
+
+# Floorplan
+set utilization     0.54
+set core_rows       496
+set core_margin     0.54
+set bank_master     fakeram_256x128
+set desc_master     fakeregfile_32x46
+set bank_channel    14.04
+set centre_width    30.024
+set macro_halo      1.2
+set macro_orients   {R0 MY}
+
+# Taps
+set tap_master      TAPCELL_ASAP7_75t_L
+set tap_distance    20
+
+# Pins
+set pin_hor_layer   M4
+set pin_ver_layer   M5
+set south_pitch     0.096
+set north_pitch     0.432
+set side_pitch      0.96
+set pin_corner      1.08
+set port_pins       {eg_valid eg_sof eg_eof eg_half eg_err eg_data eg_live cr_return}
+set ports           16
+
+# Power grid
+set rail_width      0.018
+set m5_width        0.12
+set m5_pitch        2.16
+set m6_width        0.288
+set m6_pitch        4.32
+set m7_width        0.544
+set m7_pitch        10.8
+
+# Routing
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+
+# Scan
+set scan_chains     8
+set scan_enable     scan_en
+
+# Placement
+set place_density   0.60
+
+# Clock tree and repair
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew    40
+set hold_margin       10
+set route_adjustment  0.25
+
+# Fill, in every flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

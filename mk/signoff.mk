@@ -1,0 +1,41 @@
+# Sign-off of both levels and the project's own checks
+
+SIGNOFF_CMD := signoff
+SO_LEVELS   := mre_egress hoopoe_mre
+
+CI_TARGETS += ci-bench ci-early-top
+
+.PHONY: signoff signoff-build signoff-egress signoff-top ci-bench ci-early-top
+
+# Rebuild every level to GDS, sign off the partition and then the top, then run the own checks.
+# Every step runs even after a failure, so that one run shows every miss; the target fails at the end.
+signoff:
+	@status=0 ; \
+	$(MAKE) --no-print-directory egress-final egress-views || status=1 ; \
+	$(MAKE) --no-print-directory signoff-egress || status=1 ; \
+	$(MAKE) --no-print-directory top-final || status=1 ; \
+	$(MAKE) --no-print-directory signoff-top || status=1 ; \
+	$(MAKE) --no-print-directory -k own-checks || status=1 ; \
+	if [ $$status -ne 0 ]; then echo "signoff: one or more steps failed" ; exit 1 ; fi ; \
+	echo "signoff: every level and every own check passed"
+
+signoff-egress:
+	@echo "signoff: mre_egress"
+	$(SIGNOFF_CMD) run signoff/mre_egress.toml
+
+signoff-top:
+	@echo "signoff: hoopoe_mre"
+	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml
+
+# Continuous integration: the lock, the design descriptions and the bench (with mutants) on the RTL
+ci-bench:
+	@echo "ci: lock, design and bench of both levels"
+	$(SIGNOFF_CMD) run signoff/mre_egress.toml --only lock,design --out $(BUILD)/ci/so_egress
+	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/ci/so_top
+
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+# Early sign-off of the top on its synthesized netlist
+ci-early-top: $(BUILD)/hoopoe_mre/synth.v
+	@echo "ci: early sign-off of hoopoe_mre"
+	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --early $(BUILD)/hoopoe_mre/synth.v

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Timing is at SS with 5% OCV
+(10% on the macros), by the router's own extraction after routing; hold is the worst of SS and
+FF. Figures near the macros rest on their typical-only models and are estimates. Records of single
+runs stand beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router violations
+     - Cells
+     - Area (um2)
+     - Record
+   * - ``mre_egress`` first synthesis
+     - synthesis
+     - 0 (estimate)
+     - 0
+     -
+     -
+     -
+     - 27,888
+     - 3,662 cells, 5,720 macros
+     - ``egress_first_layout.rst``
+   * - ``mre_egress`` layout with the plan's margins
+     - GDS and views
+     - +59.7
+     - 0
+     - +8.9
+     - 662 gcell edges at placement
+     - 0
+     - 32,762
+     - 4,454 cells, 5,720 macros
+     - ``egress_first_layout.rst``
+   * - ``mre_egress`` layout with a wider centre column
+     - GDS and views
+     - +56.1
+     - 0
+     - +10.8
+     - 22 gcell edges at placement
+     - 0
+     - 32,914
+     - 4,447 cells, 5,720 macros
+     - ``egress_first_layout.rst``
