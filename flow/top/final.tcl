@@ -1,0 +1,37 @@
+# Top fill, netlist, DEF and parasitics
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/top/settings.tcl
+source $::env(FLOW_ROOT)/flow/common/clocks.tcl
+
+open_stage route {SS FF}
+flow_hook final_start
+
+# Extract, then read the constraints, so that port budgets count from the extracted tree
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_stage routed
+flow_hook final_repair
+
+# Fill the rows and join the fillers to the supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the layout before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Extract the filled layout and time both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+report_stage final
+report_clock_skew -setup > $reports/final.skew.rpt
+report_clock_skew -hold >> $reports/final.skew.rpt
+report_clock_latency -include_internal_latency >> $reports/final.skew.rpt
+report_clock_figures clk $reports/final.clock.rpt
+flow_hook final_end
+puts "flow: done final"

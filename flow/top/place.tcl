@@ -1,0 +1,46 @@
+# Top placement
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/top/settings.tcl
+source $::env(FLOW_ROOT)/flow/top/scan.tcl
+
+open_stage floorplan SS
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+flow_hook place_start
+
+# Place once to find where the flops sit, then stitch the chains by location
+global_placement -density $place_density
+stitch_top_chains $block $scan_chains
+
+# Buffer every port and place again for timing, from the stitched netlist
+# Each egress and credit buffer then stands in the south strip below its partition pin.
+buffer_ports
+global_placement -timing_driven -virtual_cts -density $place_density
+flow_hook place_global
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup at placement, against ideal clocks
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+flow_hook place_end
+
+# Check that every timing endpoint is constrained
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  flow_fail "the layout constraints leave endpoints unconstrained"
+}
+
+report_stage place
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v
+puts "flow: done place"

@@ -1,0 +1,29 @@
+# Top routing
+
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/top/settings.tcl
+
+open_stage cts {SS FF}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+flow_hook route_start
+
+# Global route, then read the constraints on the routed estimate and repair
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports/route.congestion.rpt
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/route.congestion.rpt
+report_stage groute
+
+# Detailed route on the signal layers, below the supply layers M8 and M9
+detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+flow_hook route_end
+
+write_db $build/route.odb
+puts "flow: done route"

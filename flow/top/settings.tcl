@@ -1,0 +1,68 @@
+# Top layout settings
+
+# Floorplan
+set edge_margin      5.4
+set channel          6.0
+set south_strip      5.94
+set north_strip      49.95
+set core_margin      1.08
+set partition_master mre_egress
+set alias_master     fakeram_256x64
+set buffer_master    fakeregfile_64x64
+set macro_orients    {R0 MY}
+set macro_halo       1.08
+set pin_gap          10.0
+set pin_keepout      2.0
+
+# Taps
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     20
+
+# Pins
+set pin_layer        M5
+set ingress_pitch    0.48
+set register_pitch   0.96
+set scan_pitch       0.96
+set port_pins        {eg_valid eg_sof eg_eof eg_half eg_err eg_data eg_live cr_return}
+
+# Power grid, pitches per rail
+set rail_width       0.018
+set m5_width         0.12
+set m5_pitch         2.16
+set m6_width         0.288
+set m6_pitch         4.32
+set m7_width         0.544
+set m7_pitch         10.8
+set m8_width         1.6
+set m8_pitch         5.2
+set m9_width         1.6
+set m9_pitch         5.2
+set bump_pitch       50.0
+set bump_pad         16.0
+
+# Routing
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+
+# Placement
+set place_density    0.55
+
+# Scan: eight core chains through the partitions, one management chain
+set scan_chains      8
+set scan_enable      scan_en
+set unscanned_flops  {*_sync.stage0$* *_sync.q$* *.u_sync.stage0$* *.u_sync.q$*}
+
+# Clock tree and repair
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew    30
+set hold_margin       10
+set route_adjustment  0.25
+
+# Fill, in every flavour, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
