@@ -1,0 +1,2926 @@
+// Hoopoe-MRE top-level testbench
+
+`timescale 1ns/1ps
+
+module hoopoe_mre_tb;
+
+  import mre_tb_pkg::*;
+
+  localparam int PORTS = 64;
+  localparam int FRAMES = 8192;
+  localparam int WORDS = 16384;
+  localparam int CUTS = 64;
+  localparam int CAND = 256;
+  localparam real MGMT_PERIOD = 5.0;
+
+  // A value of in_ready or reg_ack launched by this clock edge after its reset
+  // input falls, or by any later edge up to RELEASE_OUTPUT_EDGE edges after the
+  // input rises, must be 0. Edges are counted from 1.
+  localparam int RESET_OUTPUT_EDGE = 3;
+  localparam int RELEASE_OUTPUT_EDGE = 2;
+
+  // A reg_ack this long after the core reset input falls may still come from an
+  // access that the core side performed before its reset took effect.
+  localparam int CORE_ACK_MARGIN_CLK = 4;
+  localparam int CORE_ACK_MARGIN_MGMT = 5;
+
+  // MAC behaviour of a port
+  localparam int MAC_OPEN = 0;
+  localparam int MAC_NORMAL = 1;
+  localparam int MAC_STALL = 2;
+  localparam int MAC_MANUAL = 3;
+
+  // Register master states
+  localparam int MS_IDLE = 0;
+  localparam int MS_WAIT = 1;
+  localparam int MS_ACKED = 2;
+  localparam int MS_ABANDON = 3;
+
+  // Loop bounds held in variables, so that the compiler keeps the loops rolled
+  int          port_count;
+  int          frame_slots;
+
+  // Run settings
+  real         period_ns;
+  string       test_name;
+  int          seed;
+  logic [31:0] salt;
+  logic [31:0] rng_state;
+  logic [31:0] mac_rng_state;
+  int          fail_count;
+  logic        trace_on;
+  longint      watchdog_cycles;
+
+  // Clocks
+  logic clk;
+  logic mgmt_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start the management clock at a phase drawn from the seed, because the two
+  // clocks are asynchronous and a fixed phase would test one crossing only.
+  initial begin
+    int phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) begin
+      phase_seed = 1;
+    end
+    mgmt_clk = 1'b0;
+    #(0.13 + 0.0371 * real'((phase_seed * 37) % 131));
+    forever #(MGMT_PERIOD / 2.0) mgmt_clk = ~mgmt_clk;
+  end
+
+  // Design ports
+  logic          rst_n;
+  logic          mgmt_rst_n;
+  logic          in_valid;
+  logic          in_sof;
+  logic          in_eof;
+  logic [5:0]    in_port;
+  logic [2:0]    in_words;
+  logic [255:0]  in_data;
+  logic          in_ready;
+  logic [63:0]   eg_valid;
+  logic [63:0]   eg_sof;
+  logic [63:0]   eg_eof;
+  logic [63:0]   eg_half;
+  logic [63:0]   eg_err;
+  logic [4095:0] eg_data;
+  logic [63:0]   eg_live;
+  logic [63:0]   cr_return;
+  logic          reg_req;
+  logic          reg_write;
+  logic [15:0]   reg_addr;
+  logic [31:0]   reg_wdata;
+  logic          reg_ack;
+  logic [31:0]   reg_rdata;
+  logic          scan_en;
+  logic [8:0]    scan_in;
+  logic [8:0]    scan_out;
+
+  hoopoe_mre dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mgmt_clk   (mgmt_clk),
+    .mgmt_rst_n (mgmt_rst_n),
+    .in_valid   (in_valid),
+    .in_sof     (in_sof),
+    .in_eof     (in_eof),
+    .in_port    (in_port),
+    .in_words   (in_words),
+    .in_data    (in_data),
+    .in_ready   (in_ready),
+    .eg_valid   (eg_valid),
+    .eg_sof     (eg_sof),
+    .eg_eof     (eg_eof),
+    .eg_half    (eg_half),
+    .eg_err     (eg_err),
+    .eg_data    (eg_data),
+    .eg_live    (eg_live),
+    .cr_return  (cr_return),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Failure reporting
+
+  longint core_cycle;
+  longint mgmt_cycle;
+
+  function automatic void fail(input string message);
+    fail_count++;
+    if (fail_count <= 25) begin
+      $display("BENCH FAIL cycle %0d: %s", core_cycle, message);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s", core_cycle, message);
+  endfunction
+
+  // Frame records
+
+  logic [31:0] fr_serial [FRAMES];
+  int          fr_words [FRAMES];
+  int          fr_last [FRAMES];
+  logic        fr_err [FRAMES];
+  logic        fr_closed [FRAMES];
+  logic [7:0]  fr_group [FRAMES];
+  logic [5:0]  fr_port [FRAMES];
+  logic        fr_last_sof [FRAMES];
+  logic [7:0]  fr_last_low [FRAMES];
+  logic [63:0] fr_mask_old [FRAMES];
+  logic [63:0] fr_mask_new [FRAMES];
+  int          fr_cut [FRAMES];
+  longint      fr_accept_cycle [FRAMES];
+  logic        fr_started [FRAMES];
+  int          fr_done [FRAMES][4];
+  int          frame_count;
+
+  // Commit windows. A commit whose request overlaps frame arrivals leaves open
+  // which frame is the first of the new epoch, so every candidate boundary is
+  // kept until egress traffic rules it out.
+  int              cut_first [CUTS];
+  logic [CAND-1:0] cut_cand [CUTS];
+  int              cut_total;
+  int              cut_open;
+
+  // Bench model of the top
+
+  logic        ing_open;
+  logic        ing_tail;
+  int          ing_frame;
+  int          ing_count;
+  int          error_count;
+  int          drop_low;
+  int          drop_high;
+  logic [63:0] alias_table [2][256];
+  logic        alias_known [2][256];
+  logic [63:0] tree_isl [2];
+  logic [63:0] tree_fport [2];
+  int          active_table;
+  int          epoch;
+  logic [31:0] staging_high;
+  logic [63:0] port_disable;
+  int          flip_state;
+
+  // Write whose outcome a management reset left open
+  logic        unknown_valid;
+  logic [15:0] unknown_addr;
+  logic [31:0] unknown_value;
+
+  // Egress ports and their MACs
+
+  logic        pt_busy [PORTS];
+  int          pt_frame [PORTS];
+  int          pt_word [PORTS];
+  logic [31:0] pt_hash [PORTS];
+  int          next_frame [PORTS];
+  logic        skip_all [PORTS];
+  int          skip_below [PORTS];
+  int          forbid_from [PORTS];
+  int          forbid_to [PORTS];
+  int          received [PORTS];
+  longint      last_start_cycle [PORTS];
+
+  int          mac_mode [PORTS];
+  int          mac_buffers [PORTS];
+  int          mac_busy [PORTS];
+  int          mac_owed [PORTS];
+  int          mac_delay [PORTS];
+  logic        mac_partial [PORTS];
+  longint      mac_release [PORTS][16];
+  int          mac_pending [PORTS];
+  int          credit [PORTS];
+  logic [63:0] live_vec;
+
+  longint      last_egress_cycle;
+
+  // Figures
+  logic        measure_latency;
+  int          latency_worst;
+  int          latency_frames;
+  logic        measure_storm;
+  longint      storm_done [4][64];
+  int          storm_count [4];
+
+  // Reset bookkeeping
+  realtime clk_edge_time;
+  realtime mgmt_edge_time;
+
+  logic   core_judge;
+  logic   mgmt_judge;
+  int     core_reset_state;
+  int     core_reset_edges;
+  int     core_reset_count;
+  real    core_fall_time;
+  longint core_rise_cycle;
+  logic   core_live_window;
+  logic   ready_window;
+  int     mgmt_reset_state;
+  int     mgmt_reset_edges;
+
+  // Ingress word queue and driver
+
+  logic        wq_sof [WORDS];
+  logic        wq_eof [WORDS];
+  logic [2:0]  wq_words [WORDS];
+  logic [5:0]  wq_port [WORDS];
+  logic [7:0]  wq_low [WORDS];
+  int          wq_gap [WORDS];
+  logic        wq_first [WORDS];
+  logic        wq_last [WORDS];
+  int          wq_head;
+  int          wq_tail;
+  logic        drv_valid;
+  logic        drv_hold;
+  int          words_accepted;
+
+  logic [31:0] item_serial;
+  logic [31:0] item_hash;
+  int          item_words;
+  logic [5:0]  item_port;
+  logic [7:0]  item_group;
+  logic        item_sof;
+
+  // Background traffic
+  logic        traffic_on;
+  logic        traffic_errors;
+  int          traffic_profile;
+  int          traffic_gap;
+  int          traffic_port_low;
+  int          traffic_port_high;
+  int          group_count;
+  logic [7:0]  group_list [64];
+  logic [63:0] group_mask [64];
+  int          group_low;
+  int          group_high;
+
+  // Register master
+
+  logic        rq_go;
+  logic        rq_write;
+  logic [15:0] rq_addr;
+  logic [31:0] rq_wdata;
+  logic [31:0] rq_rdata;
+  logic        rq_acked;
+  int          ms_state;
+  int          ms_wait_cycles;
+  int          ms_req_words;
+  int          ms_req_drop;
+  int          ms_req_errors;
+  int          ms_req_core_resets;
+  logic [63:0] ms_req_disable;
+  longint      ms_req_cycle;
+  logic        busy_expected;
+  int          access_count;
+  int          count_history [32][2];
+
+  task automatic finish_run();
+    int copies;
+    copies = 0;
+    for (int p = 0; p < port_count; p++) begin
+      copies += received[p];
+    end
+    note($sformatf("%0d frames and %0d bus words in, %0d copies checked, %0d register accesses",
+                   frame_count, words_accepted, copies, access_count));
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", fail_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // Mask helpers
+
+  // Candidate bits 0 .. count-1
+  function automatic logic [CAND-1:0] below_mask(input int count);
+    if (count <= 0) begin
+      return '0;
+    end
+    if (count >= CAND) begin
+      return '1;
+    end
+    return ~({CAND{1'b1}} << count);
+  endfunction
+
+  function automatic logic [63:0] lookup(input int table_sel, input logic [7:0] group,
+                                         input logic [5:0] port);
+    logic [63:0] tree;
+    logic [63:0] mask;
+    tree = tree_isl[table_sel] | tree_fport[table_sel];
+    if (tree != 0 && !alias_known[table_sel][group]) begin
+      fail($sformatf("stimulus used alias entry %0d of table %0d before writing it", group, table_sel));
+    end
+    mask = alias_table[table_sel][group] & tree;
+    mask[port] = 1'b0;
+    return mask;
+  endfunction
+
+  function automatic logic skippable(input int port, input int frame);
+    return skip_all[port] || frame < skip_below[port];
+  endfunction
+
+  // Whether frame can name port under some open commit boundary
+  function automatic logic possibly_names(input int port, input int frame);
+    int slot;
+    int cut;
+    logic [CAND-1:0] at_or_below;
+    slot = frame % FRAMES;
+    cut = fr_cut[slot];
+    if (cut < 0 || fr_mask_old[slot][port] == fr_mask_new[slot][port]) begin
+      return fr_mask_old[slot][port];
+    end
+    at_or_below = below_mask(frame - cut_first[cut % CUTS] + 1);
+    if (fr_mask_new[slot][port] && (cut_cand[cut % CUTS] & at_or_below) != 0) begin
+      return 1'b1;
+    end
+    if (fr_mask_old[slot][port] && (cut_cand[cut % CUTS] & ~at_or_below) != 0) begin
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Whether frame names port under every open commit boundary
+  function automatic logic surely_names(input int port, input int frame);
+    int slot;
+    int cut;
+    logic [CAND-1:0] at_or_below;
+    slot = frame % FRAMES;
+    cut = fr_cut[slot];
+    if (cut < 0 || fr_mask_old[slot][port] == fr_mask_new[slot][port]) begin
+      return fr_mask_old[slot][port];
+    end
+    at_or_below = below_mask(frame - cut_first[cut % CUTS] + 1);
+    if (fr_mask_new[slot][port]) begin
+      return (cut_cand[cut % CUTS] & ~at_or_below) == 0;
+    end
+    return (cut_cand[cut % CUTS] & at_or_below) == 0;
+  endfunction
+
+  // Keep only the boundaries under which frame names port exactly when wanted
+  function automatic logic constrain(input int frame, input int port, input logic wanted);
+    int slot;
+    int cut;
+    logic [CAND-1:0] at_or_below;
+    logic [CAND-1:0] keep;
+    slot = frame % FRAMES;
+    cut = fr_cut[slot];
+    if (cut < 0 || fr_mask_old[slot][port] == fr_mask_new[slot][port]) begin
+      return fr_mask_old[slot][port] == wanted;
+    end
+    at_or_below = below_mask(frame - cut_first[cut % CUTS] + 1);
+    keep = '0;
+    if (fr_mask_new[slot][port] == wanted) begin
+      keep = keep | at_or_below;
+    end
+    if (fr_mask_old[slot][port] == wanted) begin
+      keep = keep | ~at_or_below;
+    end
+    keep = keep & cut_cand[cut % CUTS];
+    if (keep == 0) begin
+      return 1'b0;
+    end
+    cut_cand[cut % CUTS] = keep;
+    return 1'b1;
+  endfunction
+
+  // Move a port's cursor past frames that cannot name it
+  function automatic void advance_cursor(input int port);
+    while (next_frame[port] < frame_count && !possibly_names(port, next_frame[port])) begin
+      next_frame[port]++;
+    end
+  endfunction
+
+  // Frame data
+
+  function automatic logic [31:0] frame_lane(input int slot, input int word_index, input int lane);
+    logic [31:0] value;
+    value = lane_word(fr_serial[slot] + 32'(word_index), lane, salt);
+    if (lane == 0 && word_index == 0) begin
+      value[7:0] = fr_group[slot];
+    end else if (lane == 0 && fr_closed[slot] && fr_last_sof[slot] && word_index == fr_words[slot] - 1) begin
+      value[7:0] = fr_last_low[slot];
+    end
+    return value;
+  endfunction
+
+  function automatic int data_words(input int slot);
+    return 8 * (fr_words[slot] - 1) + fr_last[slot];
+  endfunction
+
+  function automatic logic [63:0] egress_word(input int slot, input int index);
+    int low_index;
+    logic [63:0] value;
+    low_index = 2 * index;
+    value[31:0] = frame_lane(slot, low_index / 8, low_index % 8);
+    if (fr_closed[slot] && low_index + 1 >= data_words(slot)) begin
+      value[63:32] = '0;
+    end else begin
+      value[63:32] = frame_lane(slot, (low_index + 1) / 8, (low_index + 1) % 8);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [255:0] bus_word(input logic [31:0] serial, input logic sof,
+                                            input logic [7:0] low);
+    logic [255:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      value[32 * lane +: 32] = lane_word(serial, lane, salt);
+    end
+    if (sof) begin
+      value[7:0] = low;
+    end
+    return value;
+  endfunction
+
+  // Ingress model
+
+  function automatic void open_frame(input logic [31:0] serial, input logic [5:0] port,
+                                     input logic [7:0] group);
+    int slot;
+    int oldest;
+    slot = frame_count % FRAMES;
+
+    // Refuse to reuse a record that some port may still receive
+    if (frame_count >= FRAMES) begin
+      oldest = frame_count - FRAMES;
+      for (int p = 0; p < port_count; p++) begin
+        advance_cursor(p);
+        if (next_frame[p] <= oldest || (pt_busy[p] && pt_frame[p] <= oldest)) begin
+          fail($sformatf("scoreboard ring full: port %0d still waits for frame %0d", p, next_frame[p]));
+          next_frame[p] = oldest + 1;
+        end
+      end
+    end
+
+    fr_serial[slot] = serial;
+    fr_port[slot] = port;
+    fr_group[slot] = group;
+    fr_closed[slot] = 1'b0;
+    fr_words[slot] = 0;
+    fr_last[slot] = 8;
+    fr_err[slot] = 1'b0;
+    fr_last_sof[slot] = 1'b0;
+    fr_last_low[slot] = 8'h00;
+    fr_accept_cycle[slot] = core_cycle;
+    fr_started[slot] = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      fr_done[slot][part] = 0;
+    end
+
+    // Look up under the active tables and, during a commit, the shadow ones
+    fr_mask_old[slot] = lookup(active_table, group, port);
+    if (cut_open >= 0) begin
+      fr_mask_new[slot] = lookup(1 - active_table, group, port);
+      fr_cut[slot] = cut_open;
+      if (frame_count - cut_first[cut_open % CUTS] >= CAND - 1) begin
+        fail("commit window holds too many frames for the scoreboard");
+      end
+    end else begin
+      fr_mask_new[slot] = fr_mask_old[slot];
+      fr_cut[slot] = -1;
+    end
+
+    // Count drops
+    if (fr_mask_old[slot] == 0 && fr_mask_new[slot] == 0) begin
+      drop_low++;
+      drop_high++;
+    end else if (fr_mask_old[slot] == 0 || fr_mask_new[slot] == 0) begin
+      drop_high++;
+    end
+
+    ing_open = 1'b1;
+    ing_frame = frame_count;
+    ing_count = 1;
+    frame_count++;
+  endfunction
+
+  function automatic void close_frame(input int words, input int last, input logic err,
+                                      input logic last_sof, input logic [7:0] last_low);
+    int slot;
+    slot = ing_frame % FRAMES;
+    fr_words[slot] = words;
+    fr_last[slot] = last;
+    fr_err[slot] = err;
+    fr_last_sof[slot] = last_sof;
+    fr_last_low[slot] = last_low;
+    fr_closed[slot] = 1'b1;
+    ing_open = 1'b0;
+  endfunction
+
+  function automatic void model_word(input logic [31:0] serial, input logic sof, input logic eof,
+                                     input logic [2:0] words, input logic [5:0] port,
+                                     input logic [7:0] low);
+    int last;
+    last = (words == 0) ? 8 : int'(words);
+
+    // Discard the tail of a truncated frame
+    if (ing_tail) begin
+      if (eof) begin
+        ing_tail = 1'b0;
+      end
+      return;
+    end
+
+    // Start a frame or count a stray word
+    if (!ing_open) begin
+      if (!sof) begin
+        error_count++;
+        return;
+      end
+      open_frame(serial, port, low);
+      if (eof) begin
+        close_frame(1, last, 1'b0, 1'b0, 8'h00);
+      end
+      return;
+    end
+
+    ing_count++;
+
+    // End the open frame on a start word
+    if (sof) begin
+      error_count++;
+      close_frame(ing_count, 8, 1'b1, 1'b1, low);
+      return;
+    end
+
+    // Truncate at the 68th word
+    if (ing_count == 68) begin
+      if (eof && last == 1) begin
+        close_frame(68, 1, 1'b0, 1'b0, 8'h00);
+      end else begin
+        error_count++;
+        close_frame(68, eof ? last : 8, 1'b1, 1'b0, 8'h00);
+        if (!eof) begin
+          ing_tail = 1'b1;
+        end
+      end
+    end else if (eof) begin
+      close_frame(ing_count, last, 1'b0, 1'b0, 8'h00);
+    end
+  endfunction
+
+  function automatic void reset_core_model();
+    for (int index = 0; index < 32; index++) begin
+      count_history[index][0] = 0;
+      count_history[index][1] = 0;
+    end
+    ing_open = 1'b0;
+    ing_tail = 1'b0;
+    error_count = 0;
+    drop_low = 0;
+    drop_high = 0;
+    active_table = 0;
+    epoch = 0;
+    for (int copy = 0; copy < 2; copy++) begin
+      tree_isl[copy] = '0;
+      tree_fport[copy] = '0;
+    end
+    staging_high = '0;
+    port_disable = '0;
+    flip_state = 0;
+    if (cut_open >= 0) begin
+      fail("bench cannot follow a commit across a core reset");
+      cut_open = -1;
+    end
+    for (int p = 0; p < port_count; p++) begin
+      if (core_judge && live_vec[p]) begin
+        fail($sformatf("eg_live[%0d] still high when the core reset ends", p));
+      end
+      next_frame[p] = frame_count;
+      skip_all[p] = 1'b0;
+      skip_below[p] = 0;
+      forbid_from[p] = 0;
+      forbid_to[p] = 0;
+    end
+  endfunction
+
+  // Egress checks
+
+  // Find the frame whose copy has just started at port
+  function automatic int find_started(input int port, input logic [23:0] serial_bits);
+    int frame;
+    frame = next_frame[port];
+    while (frame < frame_count) begin
+      if (fr_serial[frame % FRAMES][23:0] == serial_bits) begin
+        if (!constrain(frame, port, 1'b1)) begin
+          fail($sformatf("port %0d received frame %0d, which its mask does not name", port, frame));
+        end
+        return frame;
+      end
+      if (!skippable(port, frame) && !constrain(frame, port, 1'b0)) begin
+        fail($sformatf("port %0d skipped frame %0d (serial %0d) and started serial %0d",
+                       port, frame, fr_serial[frame % FRAMES], serial_bits));
+        return -1;
+      end
+      frame++;
+    end
+    fail($sformatf("port %0d started an unexpected frame (serial field %0d)", port, serial_bits));
+    return -1;
+  endfunction
+
+  function automatic void mac_frame_start(input int port);
+    if (mac_mode[port] == MAC_OPEN) begin
+      mac_owed[port]++;
+    end else if (mac_mode[port] != MAC_MANUAL) begin
+      mac_busy[port]++;
+      mac_partial[port] = 1'b1;
+    end
+  endfunction
+
+  function automatic void mac_frame_end(input int port);
+    if (mac_partial[port]) begin
+      mac_partial[port] = 1'b0;
+      if (mac_pending[port] < 16) begin
+        mac_release[port][mac_pending[port]] = core_cycle + longint'(draw(mac_rng_state, 0, mac_delay[port]));
+        mac_pending[port]++;
+      end else begin
+        mac_busy[port]--;
+        mac_owed[port]++;
+      end
+    end
+  endfunction
+
+  function automatic void port_word(input int port, input logic sof, input logic eof,
+                                    input logic half, input logic err, input logic [63:0] data);
+    int slot;
+    int frame;
+    int total;
+    int last_index;
+    logic [63:0] expected;
+    logic expected_eof;
+    int part;
+
+    // Start of a copy
+    if (sof) begin
+      if (pt_busy[port]) begin
+        fail($sformatf("port %0d started a frame inside frame %0d", port, pt_frame[port]));
+      end
+      frame = find_started(port, data[31:8]);
+      if (frame < 0) begin
+        pt_busy[port] = 1'b0;
+        return;
+      end
+      if (credit[port] <= 0) begin
+        fail($sformatf("port %0d started frame %0d without a credit", port, frame));
+      end else begin
+        credit[port]--;
+      end
+      if (frame >= forbid_from[port] && frame < forbid_to[port]) begin
+        fail($sformatf("port %0d sent frame %0d, which arrived while the port was disabled", port, frame));
+      end
+      next_frame[port] = frame + 1;
+      pt_busy[port] = 1'b1;
+      pt_frame[port] = frame;
+      pt_word[port] = 0;
+      pt_hash[port] = 32'h811c_9dc5;
+      last_start_cycle[port] = core_cycle;
+      mac_frame_start(port);
+      slot = frame % FRAMES;
+      if (!fr_started[slot]) begin
+        fr_started[slot] = 1'b1;
+        if (measure_latency) begin
+          latency_frames++;
+          if (int'(core_cycle - fr_accept_cycle[slot]) > latency_worst) begin
+            latency_worst = int'(core_cycle - fr_accept_cycle[slot]);
+          end
+        end
+      end
+    end else if (!pt_busy[port]) begin
+      fail($sformatf("port %0d sent a word outside a frame", port));
+      return;
+    end
+
+    frame = pt_frame[port];
+    slot = frame % FRAMES;
+
+    // Data may not run ahead of the ingress
+    if (!fr_closed[slot] && (!ing_open || ing_frame != frame || (2 * pt_word[port]) / 8 >= ing_count)) begin
+      fail($sformatf("port %0d sent word %0d of frame %0d before it arrived", port, pt_word[port], frame));
+    end
+
+    expected = egress_word(slot, pt_word[port]);
+    if (data !== expected) begin
+      fail($sformatf("port %0d frame %0d word %0d: data %h, expected %h",
+                     port, frame, pt_word[port], data, expected));
+    end
+
+    // Framing of the last word
+    expected_eof = 1'b0;
+    if (fr_closed[slot]) begin
+      total = data_words(slot);
+      last_index = (total + 1) / 2 - 1;
+      expected_eof = (pt_word[port] == last_index);
+      if (pt_word[port] > last_index) begin
+        fail($sformatf("port %0d frame %0d: word %0d beyond the end", port, frame, pt_word[port]));
+      end
+      if (eof !== expected_eof) begin
+        fail($sformatf("port %0d frame %0d word %0d: eg_eof %0d, expected %0d",
+                       port, frame, pt_word[port], eof, expected_eof));
+      end
+      if (eof && half !== 1'(total % 2)) begin
+        fail($sformatf("port %0d frame %0d: eg_half %0d, expected %0d", port, frame, half, total % 2));
+      end
+      if (eof && err !== fr_err[slot]) begin
+        fail($sformatf("port %0d frame %0d: eg_err %0d, expected %0d", port, frame, err, fr_err[slot]));
+      end
+    end else if (eof) begin
+      fail($sformatf("port %0d ended frame %0d before its last word arrived", port, frame));
+    end
+    if (!eof && (half || err)) begin
+      fail($sformatf("port %0d frame %0d: eg_half or eg_err without eg_eof", port, frame));
+    end
+
+    pt_hash[port] = fold32(pt_hash[port], data[31:0]);
+    if (!(eof && half)) begin
+      pt_hash[port] = fold32(pt_hash[port], data[63:32]);
+    end
+    pt_word[port]++;
+
+    // End of a copy
+    if (eof) begin
+      pt_busy[port] = 1'b0;
+      received[port]++;
+      mac_frame_end(port);
+      if (trace_on) begin
+        $display("TRACE EG %0d %0d %0d %0d %0d %08h", port, fr_serial[slot], pt_word[port],
+                 half, err, pt_hash[port]);
+      end
+      part = port / 16;
+      fr_done[slot][part]++;
+      if (measure_storm && fr_done[slot][part] == count_ones({48'h0, fr_mask_old[slot][16 * part +: 16]})
+          && storm_count[part] < 64) begin
+        storm_done[part][storm_count[part]] = core_cycle;
+        storm_count[part]++;
+      end
+    end
+  endfunction
+
+  // eg_live changes of one port
+  function automatic void live_change(input int port, input logic live);
+    if (!core_live_window) begin
+      fail($sformatf("eg_live[%0d] changed to %0d outside a core reset", port, live));
+    end
+    if (!live) begin
+      if (pt_busy[port]) begin
+        pt_busy[port] = 1'b0;
+      end
+      if (mac_partial[port]) begin
+        mac_partial[port] = 1'b0;
+        mac_busy[port]--;
+      end
+      credit[port] = 0;
+      mac_owed[port] = 0;
+    end else begin
+      // Return a credit for every free buffer
+      credit[port] = 0;
+      mac_owed[port] = (mac_mode[port] == MAC_MANUAL) ? 0 : mac_buffers[port] - mac_busy[port];
+    end
+  endfunction
+
+  // Core clock domain. Inputs change a quarter period after the rising edge
+  // and outputs are sampled just before the next one, so that the bench also
+  // runs against a netlist.
+
+  function automatic void drive_ingress();
+    int slot;
+    if (!drv_valid && wq_head != wq_tail && !drv_hold) begin
+      slot = wq_head % WORDS;
+      if (wq_gap[slot] > 0) begin
+        wq_gap[slot]--;
+      end else begin
+        drv_valid = 1'b1;
+        in_sof = wq_sof[slot];
+        in_eof = wq_eof[slot];
+        in_words = wq_words[slot];
+        in_port = wq_port[slot];
+        in_data = bus_word(32'(words_accepted), wq_sof[slot], wq_low[slot]);
+      end
+    end
+    in_valid = drv_valid;
+  endfunction
+
+  function automatic void release_buffers(input int port);
+    int index;
+    index = 0;
+    while (index < mac_pending[port]) begin
+      if (mac_release[port][index] <= core_cycle) begin
+        mac_pending[port]--;
+        mac_release[port][index] = mac_release[port][mac_pending[port]];
+        mac_busy[port]--;
+        mac_owed[port]++;
+      end else begin
+        index++;
+      end
+    end
+  endfunction
+
+  function automatic void drive_credits();
+    logic [63:0] pulses;
+    pulses = '0;
+    for (int p = 0; p < port_count; p++) begin
+      if (mac_pending[p] > 0) begin
+        release_buffers(p);
+      end
+      if (live_vec[p] && mac_owed[p] > 0 && mac_mode[p] != MAC_STALL) begin
+        if (mac_mode[p] != MAC_NORMAL || draw(mac_rng_state, 0, 3) != 0) begin
+          pulses[p] = 1'b1;
+          mac_owed[p]--;
+          if (credit[p] < 255) begin
+            credit[p]++;
+          end
+        end
+      end
+    end
+    cr_return = pulses;
+  endfunction
+
+  function automatic void take_word();
+    int slot;
+    logic [31:0] serial;
+    slot = wq_head % WORDS;
+    serial = 32'(words_accepted);
+    words_accepted++;
+    wq_head++;
+    drv_valid = 1'b0;
+
+    // Trace whole items as sent
+    if (wq_first[slot]) begin
+      item_serial = serial;
+      item_hash = 32'h811c_9dc5;
+      item_words = 0;
+      item_port = in_port;
+      item_group = in_data[7:0];
+      item_sof = in_sof;
+    end
+    if (trace_on) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        item_hash = fold32(item_hash, in_data[32 * lane +: 32]);
+      end
+    end
+    item_words++;
+    if (wq_last[slot] && trace_on) begin
+      $display("TRACE IN %0d %0d %0d %0d %0d %0d %0d %08h", item_serial, item_words, item_port,
+               item_group, in_words, item_sof, in_eof, item_hash);
+    end
+
+    model_word(serial, in_sof, in_eof, in_words, in_port, in_data[7:0]);
+  endfunction
+
+  function automatic void sample_core();
+    logic [63:0] live_now;
+    logic [63:0] loose;
+
+    // Ingress transfer on the coming edge
+    if (drv_valid && in_ready === 1'b1) begin
+      take_word();
+    end
+    count_history[core_cycle % 32][0] = drop_low;
+    count_history[core_cycle % 32][1] = error_count;
+
+    if (!core_judge) begin
+      return;
+    end
+
+    // in_ready around a core reset
+    if ($isunknown(in_ready)) begin
+      fail("in_ready is unknown");
+    end
+    if (in_ready !== 1'b0 && ((core_reset_state == 1 && core_reset_edges >= RESET_OUTPUT_EDGE)
+                              || (core_reset_state == 2 && core_reset_edges <= RELEASE_OUTPUT_EDGE))) begin
+      fail($sformatf("in_ready high %0d edges into a core reset (state %0d)", core_reset_edges, core_reset_state));
+    end
+
+    // Control outputs
+    if ($isunknown({eg_valid, eg_sof, eg_eof, eg_half, eg_err, eg_live})) begin
+      fail("an egress control output is unknown");
+    end
+    loose = (eg_sof | eg_eof | eg_half | eg_err) & ~eg_valid;
+    if (loose != 0) begin
+      fail($sformatf("egress flags without eg_valid: %h", loose));
+    end
+    live_now = eg_live;
+    for (int part = 0; part < 4; part++) begin
+      if (live_now[16 * part +: 16] != '0 && live_now[16 * part +: 16] != '1) begin
+        fail($sformatf("eg_live of partition %0d differs between its ports: %h", part, live_now[16 * part +: 16]));
+      end
+    end
+    if ((eg_valid & ~live_now) != 0) begin
+      fail($sformatf("eg_valid while eg_live is low: %h", eg_valid & ~live_now));
+    end
+
+    // eg_live changes
+    if (live_now != live_vec) begin
+      for (int p = 0; p < port_count; p++) begin
+        if (live_now[p] != live_vec[p]) begin
+          live_change(p, live_now[p]);
+        end
+      end
+      live_vec = live_now;
+    end
+    if (core_live_window && core_reset_state != 1) begin
+      if (live_vec == '1) begin
+        core_live_window = 1'b0;
+      end else if (core_cycle - core_rise_cycle > 10) begin
+        fail("eg_live did not rise within 10 cycles of rst_n rising");
+        core_live_window = 1'b0;
+      end
+    end
+    if (ready_window && core_reset_state != 1) begin
+      if (in_ready === 1'b1) begin
+        ready_window = 1'b0;
+      end else if (core_cycle - core_rise_cycle > 16) begin
+        fail("in_ready did not rise within 16 cycles of rst_n rising");
+        ready_window = 1'b0;
+      end
+    end
+
+    // Egress words
+    if (eg_valid != 0) begin
+      last_egress_cycle = core_cycle;
+      for (int p = 0; p < port_count; p++) begin
+        if (eg_valid[p]) begin
+          port_word(p, eg_sof[p], eg_eof[p], eg_half[p], eg_err[p], eg_data[64 * p +: 64]);
+        end
+      end
+    end
+  endfunction
+
+  always begin : core_loop
+    @(posedge clk);
+    core_cycle++;
+    if (core_reset_state != 0) begin
+      core_reset_edges++;
+      if (core_reset_state == 1 && core_reset_edges >= 16 && !core_judge) begin
+        core_judge = 1'b1;
+        live_vec = '0;
+      end
+      if (core_reset_state == 2 && core_reset_edges > RELEASE_OUTPUT_EDGE + 1) begin
+        core_reset_state = 0;
+      end
+    end
+    #(period_ns * 0.25);
+    drive_ingress();
+    drive_credits();
+    #(period_ns * 0.6);
+    sample_core();
+    if (core_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles (in_ready %b, %0d words queued, %0d frames)",
+                     test_name, watchdog_cycles, in_ready, wq_tail - wq_head, frame_count));
+      for (int p = 0; p < port_count; p++) begin
+        advance_cursor(p);
+        if (pt_busy[p] || next_frame[p] < frame_count) begin
+          note($sformatf("port %0d: credit %0d, owed %0d, copying %0d, waits for frame %0d", p, credit[p],
+                         mac_owed[p], pt_busy[p], next_frame[p]));
+        end
+      end
+      finish_run();
+    end
+  end
+
+  // Management clock domain: register master
+
+  function automatic logic refusable(input logic [15:0] addr, input logic [31:0] data);
+    if (addr == REG_COMMIT) begin
+      return 1'b1;
+    end
+    if (addr >= REG_TREE_ISL_LO && addr <= REG_LOCAL_FPORT_HI) begin
+      return 1'b1;
+    end
+    return addr >= REG_ALIAS_BASE && addr < REG_ALIAS_BASE + 16'd512 && !addr[0];
+  endfunction
+
+  function automatic void start_access();
+    logic [63:0] disabled;
+    reg_req = 1'b1;
+    reg_write = rq_write;
+    reg_addr = rq_addr;
+    reg_wdata = rq_wdata;
+    ms_state = MS_WAIT;
+    ms_wait_cycles = 0;
+    ms_req_words = words_accepted;
+    ms_req_drop = (core_cycle < 24) ? 0 : count_history[(core_cycle - 24) % 32][0];
+    ms_req_errors = (core_cycle < 24) ? 0 : count_history[(core_cycle - 24) % 32][1];
+    ms_req_core_resets = core_reset_count;
+    ms_req_disable = port_disable;
+    ms_req_cycle = core_cycle;
+
+    // Open a commit window
+    if (rq_write && rq_addr == REG_COMMIT && rq_wdata[0]) begin
+      cut_open = cut_total;
+      cut_first[cut_total % CUTS] = frame_count;
+      cut_cand[cut_total % CUTS] = '1;
+      cut_total++;
+    end
+
+    // A port being switched off may drop any queued copy from now on. Once a
+    // port is being switched on, any frame still in the engine may reach it.
+    if (rq_write && (rq_addr == REG_PORT_DISABLE_LO || rq_addr == REG_PORT_DISABLE_HI)) begin
+      disabled = port_disable;
+      if (rq_addr == REG_PORT_DISABLE_LO) begin
+        disabled[31:0] = rq_wdata;
+      end else begin
+        disabled[63:32] = rq_wdata;
+      end
+      for (int p = 0; p < port_count; p++) begin
+        if (disabled[p]) begin
+          skip_all[p] = 1'b1;
+        end else if (port_disable[p]) begin
+          forbid_to[p] = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_status(input logic [31:0] data);
+    logic stable;
+    stable = (words_accepted == ms_req_words);
+    if (data[31:3] != 0) begin
+      fail($sformatf("STATUS reads %h: unused bits set", data));
+    end
+    if (flip_state == 0) begin
+      if (data[2:0] !== {1'b0, 1'(epoch), 1'b0}) begin
+        fail($sformatf("STATUS reads %h, expected %h", data, {1'b0, 1'(epoch), 1'b0}));
+      end
+    end else if (data[0]) begin
+      if (data[1] !== 1'(1 - epoch)) begin
+        fail($sformatf("STATUS reads %h during a flip: epoch should still be %0d", data, 1 - epoch));
+      end
+      if (stable && data[2] !== !(ing_open || ing_tail)) begin
+        fail($sformatf("STATUS reads %h: ingress closed bit wrong with a frame %s", data,
+                       (ing_open || ing_tail) ? "open" : "not open"));
+      end
+    end else begin
+      if (data[2:1] !== {1'b0, 1'(epoch)}) begin
+        fail($sformatf("STATUS reads %h after a flip, expected epoch %0d and ingress open", data, epoch));
+      end
+      flip_state = 0;
+    end
+  endfunction
+
+  function automatic void check_read(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] expected;
+    logic [31:0] other;
+    logic either;
+    int lowest;
+    int shadow;
+    int group;
+    shadow = 1 - active_table;
+    either = 1'b0;
+    other = '0;
+
+    // Counters may move during the access
+    if (addr == REG_DROP_COUNT || addr == REG_ERROR_COUNT) begin
+      lowest = (ms_req_core_resets != core_reset_count) ? 0
+             : (addr == REG_DROP_COUNT) ? ms_req_drop : ms_req_errors;
+      if (addr == REG_DROP_COUNT && (int'(data) < lowest || int'(data) > drop_high)) begin
+        fail($sformatf("DROP_COUNT reads %0d, expected %0d to %0d", data, lowest, drop_high));
+      end
+      if (addr == REG_ERROR_COUNT && (int'(data) < lowest || int'(data) > error_count)) begin
+        fail($sformatf("ERROR_COUNT reads %0d, expected %0d to %0d", data, lowest, error_count));
+      end
+      return;
+    end
+    if (addr == REG_STATUS) begin
+      check_status(data);
+      return;
+    end
+
+    // Expected value of every other address
+    case (addr)
+      REG_ID: expected = ID_VALUE;
+      REG_PORT_DISABLE_LO: expected = port_disable[31:0];
+      REG_PORT_DISABLE_HI: expected = port_disable[63:32];
+      REG_TREE_ISL_LO: begin
+        expected = tree_isl[shadow][31:0];
+        other = tree_isl[active_table][31:0];
+      end
+      REG_TREE_ISL_HI: begin
+        expected = tree_isl[shadow][63:32];
+        other = tree_isl[active_table][63:32];
+      end
+      REG_LOCAL_FPORT_LO: begin
+        expected = tree_fport[shadow][31:0];
+        other = tree_fport[active_table][31:0];
+      end
+      REG_LOCAL_FPORT_HI: begin
+        expected = tree_fport[shadow][63:32];
+        other = tree_fport[active_table][63:32];
+      end
+      default: expected = '0;
+    endcase
+    if (addr >= REG_ALIAS_BASE && addr < REG_ALIAS_BASE + 16'd512) begin
+      group = int'(addr - REG_ALIAS_BASE) / 2;
+      if (!alias_known[shadow][group]) begin
+        return;
+      end
+      expected = addr[0] ? alias_table[shadow][group][63:32] : alias_table[shadow][group][31:0];
+      if (alias_known[active_table][group]) begin
+        other = addr[0] ? alias_table[active_table][group][63:32] : alias_table[active_table][group][31:0];
+      end
+    end
+    if (addr >= REG_TREE_ISL_LO && addr < REG_ALIAS_BASE + 16'd512) begin
+      // The shadow may not have swapped yet during a flip
+      either = (flip_state != 0);
+    end
+
+    // Settle a write that a management reset left open
+    if (unknown_valid && addr == unknown_addr) begin
+      unknown_valid = 1'b0;
+      if (data === unknown_value && data !== expected) begin
+        note($sformatf("register %h: the write cut by the reset was performed", addr));
+        case (addr)
+          REG_TREE_ISL_LO: tree_isl[shadow][31:0] = data;
+          REG_TREE_ISL_HI: tree_isl[shadow][63:32] = data;
+          REG_LOCAL_FPORT_LO: tree_fport[shadow][31:0] = data;
+          REG_LOCAL_FPORT_HI: tree_fport[shadow][63:32] = data;
+          REG_PORT_DISABLE_LO: port_disable[31:0] = data;
+          REG_PORT_DISABLE_HI: port_disable[63:32] = data;
+          default: ;
+        endcase
+        for (int p = 0; p < port_count; p++) begin
+          if (port_disable[p]) begin
+            skip_all[p] = 1'b1;
+          end
+        end
+        return;
+      end
+    end
+
+    if (data !== expected && !(either && data === other)) begin
+      fail($sformatf("register %h reads %h, expected %h", addr, data, expected));
+    end
+  endfunction
+
+  function automatic void apply_write(input logic [15:0] addr, input logic [31:0] data,
+                                      input logic [31:0] ack_data);
+    int shadow;
+    int group;
+    logic [63:0] enabled;
+
+    // Acknowledge data
+    if (ack_data !== 32'd0 && !(ack_data === 32'd1 && refusable(addr, data))) begin
+      fail($sformatf("write to %h acknowledged with %h", addr, ack_data));
+      return;
+    end
+    if (ack_data == 32'd1) begin
+      if (flip_state == 0 && !busy_expected) begin
+        fail($sformatf("write to %h refused with BUSY while no flip is pending", addr));
+      end
+      if (addr == REG_COMMIT && data[0]) begin
+        cut_cand[cut_open % CUTS] = '0;
+        cut_cand[cut_open % CUTS][frame_count - cut_first[cut_open % CUTS]] = 1'b1;
+        cut_open = -1;
+      end
+      return;
+    end
+
+    // A performed shadow write or commit shows that no flip is pending
+    if (refusable(addr, data)) begin
+      if (busy_expected) begin
+        fail($sformatf("write to %h performed while a flip must still be pending", addr));
+      end
+      flip_state = 0;
+    end
+
+    shadow = 1 - active_table;
+    case (addr)
+      REG_COMMIT: begin
+        if (data[0]) begin
+          cut_cand[cut_open % CUTS] = cut_cand[cut_open % CUTS]
+                                      & below_mask(frame_count - cut_first[cut_open % CUTS] + 1);
+          cut_open = -1;
+          active_table = shadow;
+          epoch = 1 - epoch;
+          flip_state = 1;
+          if (trace_on) begin
+            $display("TRACE FLIP %0d", epoch);
+          end
+        end
+      end
+      REG_PORT_DISABLE_LO, REG_PORT_DISABLE_HI: begin
+        if (addr == REG_PORT_DISABLE_LO) begin
+          port_disable[31:0] = data;
+        end else begin
+          port_disable[63:32] = data;
+        end
+        // Frames arriving after reg_ack: none to a disabled port, all to an enabled one
+        enabled = ms_req_disable & ~port_disable;
+        for (int p = 0; p < port_count; p++) begin
+          if (port_disable[p] && !ms_req_disable[p]) begin
+            forbid_from[p] = frame_count;
+            forbid_to[p] = 32'h7FFF_FFFF;
+          end
+          if (port_disable[p]) begin
+            skip_all[p] = 1'b1;
+          end else if (enabled[p] || skip_all[p]) begin
+            skip_all[p] = 1'b0;
+            skip_below[p] = frame_count;
+          end
+        end
+      end
+      REG_TREE_ISL_LO: tree_isl[shadow][31:0] = data;
+      REG_TREE_ISL_HI: tree_isl[shadow][63:32] = data;
+      REG_LOCAL_FPORT_LO: tree_fport[shadow][31:0] = data;
+      REG_LOCAL_FPORT_HI: tree_fport[shadow][63:32] = data;
+      default: begin
+        if (addr >= REG_ALIAS_BASE && addr < REG_ALIAS_BASE + 16'd512) begin
+          group = int'(addr - REG_ALIAS_BASE) / 2;
+          if (addr[0]) begin
+            staging_high = data;
+          end else begin
+            alias_table[shadow][group] = {staging_high, data};
+            alias_known[shadow][group] = 1'b1;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic logic near_core_fall();
+    return ms_req_core_resets != core_reset_count
+           && mgmt_edge_time <= core_fall_time + CORE_ACK_MARGIN_CLK * period_ns + CORE_ACK_MARGIN_MGMT * MGMT_PERIOD;
+  endfunction
+
+  function automatic void finish_access(input logic acked);
+    access_count++;
+    rq_acked = acked;
+    rq_rdata = reg_rdata;
+
+    // An acknowledge just after a core reset fell may belong to an access
+    // performed before it, so its outcome is settled by a later read.
+    if (acked && near_core_fall()) begin
+      if (trace_on) begin
+        fail("bench cannot trace an access cut by a core reset");
+      end
+      if (rq_write && rq_addr == REG_COMMIT) begin
+        fail("bench cannot follow a commit cut by a core reset");
+      end
+      if (rq_write && reg_rdata == 32'd0) begin
+        unknown_valid = 1'b1;
+        unknown_addr = rq_addr;
+        unknown_value = rq_wdata;
+      end
+      return;
+    end
+
+    if (acked) begin
+      if (trace_on) begin
+        $display("TRACE REG %s %04h %08h %08h", rq_write ? "W" : "R", rq_addr,
+                 rq_write ? rq_wdata : reg_rdata, reg_rdata);
+      end
+      if (rq_write) begin
+        apply_write(rq_addr, rq_wdata, reg_rdata);
+      end else begin
+        check_read(rq_addr, reg_rdata);
+      end
+    end else begin
+      // Performed completely or not at all
+      if (rq_write && rq_addr == REG_COMMIT) begin
+        fail("bench cannot follow a commit cut by a management reset");
+      end
+      if (rq_write) begin
+        unknown_valid = 1'b1;
+        unknown_addr = rq_addr;
+        unknown_value = rq_wdata;
+      end
+    end
+  endfunction
+
+  function automatic void drive_mgmt();
+    case (ms_state)
+      MS_ACKED: begin
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+        ms_state = MS_IDLE;
+        rq_go = 1'b0;
+      end
+      MS_WAIT: begin
+        if (mgmt_rst_n !== 1'b1) begin
+          reg_req = 1'b0;
+          reg_write = 1'b0;
+          ms_state = MS_ABANDON;
+        end
+      end
+      MS_IDLE: begin
+        if (rq_go && mgmt_rst_n === 1'b1 && mgmt_judge) begin
+          start_access();
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void sample_mgmt();
+    logic ack;
+    if (!mgmt_judge) begin
+      return;
+    end
+    if ($isunknown(reg_ack)) begin
+      fail("reg_ack is unknown");
+    end
+    ack = (reg_ack === 1'b1);
+    if (ack && ((mgmt_reset_state == 1 && mgmt_reset_edges >= RESET_OUTPUT_EDGE)
+                || (mgmt_reset_state == 2 && mgmt_reset_edges <= RELEASE_OUTPUT_EDGE))) begin
+      fail($sformatf("reg_ack high %0d edges into a management reset", mgmt_reset_edges));
+    end
+    if (ack && core_reset_state == 1
+        && mgmt_edge_time > core_fall_time + CORE_ACK_MARGIN_CLK * period_ns + CORE_ACK_MARGIN_MGMT * MGMT_PERIOD) begin
+      fail("reg_ack while the core side is in reset");
+    end
+    case (ms_state)
+      MS_WAIT: begin
+        if (ack) begin
+          finish_access(1'b1);
+          ms_state = MS_ACKED;
+        end else begin
+          ms_wait_cycles++;
+          if (core_reset_state != 0) begin
+            ms_wait_cycles = 0;
+          end
+          if (ms_wait_cycles == 41) begin
+            fail($sformatf("no reg_ack within 40 cycles for %s of %h", rq_write ? "write" : "read", rq_addr));
+          end
+        end
+      end
+      MS_ABANDON: begin
+        if (ack && mgmt_reset_edges < RESET_OUTPUT_EDGE) begin
+          finish_access(1'b1);
+          ms_state = MS_IDLE;
+          rq_go = 1'b0;
+        end else if (mgmt_reset_edges >= RESET_OUTPUT_EDGE) begin
+          finish_access(1'b0);
+          ms_state = MS_IDLE;
+          rq_go = 1'b0;
+        end
+      end
+      default: begin
+        if (ack) begin
+          fail("reg_ack without a request");
+        end
+      end
+    endcase
+  endfunction
+
+  always begin : mgmt_loop
+    @(posedge mgmt_clk);
+    mgmt_cycle++;
+    if (mgmt_reset_state != 0) begin
+      mgmt_reset_edges++;
+      if (mgmt_reset_state == 1 && mgmt_reset_edges >= 16 && !mgmt_judge) begin
+        mgmt_judge = 1'b1;
+      end
+      if (mgmt_reset_state == 2 && mgmt_reset_edges > RELEASE_OUTPUT_EDGE + 1) begin
+        mgmt_reset_state = 0;
+      end
+    end
+    #(MGMT_PERIOD * 0.25);
+    drive_mgmt();
+    #(MGMT_PERIOD * 0.65);
+    sample_mgmt();
+  end
+
+  // Outputs of the reset-gated handshakes change on their own clock edges only
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(posedge mgmt_clk) mgmt_edge_time = $realtime;
+
+  always @(in_ready) begin
+    if (core_judge && $realtime != clk_edge_time) begin
+      fail($sformatf("in_ready changed at %0.3f ns, between clock edges", $realtime));
+    end
+  end
+
+  always @(reg_ack) begin
+    if (mgmt_judge && $realtime != mgmt_edge_time) begin
+      fail($sformatf("reg_ack changed at %0.3f ns, between clock edges", $realtime));
+    end
+  end
+
+  // Test steps
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    core_reset_state = 1;
+    core_reset_edges = 0;
+    core_fall_time = $realtime;
+    core_reset_count++;
+    core_live_window = 1'b1;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    core_rise_cycle = core_cycle;
+    ready_window = 1'b1;
+    core_reset_state = 2;
+    core_reset_edges = 0;
+    reset_core_model();
+  endtask
+
+  task automatic mgmt_reset_begin();
+    mgmt_rst_n = 1'b0;
+    mgmt_reset_state = 1;
+    mgmt_reset_edges = 0;
+  endtask
+
+  task automatic mgmt_reset_end();
+    mgmt_rst_n = 1'b1;
+    mgmt_reset_state = 2;
+    mgmt_reset_edges = 0;
+  endtask
+
+  // Core reset of a given length, asserted at a random point inside a cycle
+  task automatic core_reset_pulse(input int length);
+    @(posedge clk);
+    #(period_ns * (0.05 + 0.9 * real'(draw(rng_state, 0, 99)) / 100.0));
+    core_reset_begin();
+    #(period_ns * real'(length));
+    core_reset_end();
+  endtask
+
+  task automatic mgmt_reset_pulse(input int length);
+    @(posedge mgmt_clk);
+    #(MGMT_PERIOD * (0.05 + 0.9 * real'(draw(rng_state, 0, 99)) / 100.0));
+    mgmt_reset_begin();
+    #(MGMT_PERIOD * real'(length));
+    mgmt_reset_end();
+  endtask
+
+  task automatic wait_live();
+    int waited;
+    waited = 0;
+    while (core_live_window || core_reset_state != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("eg_live did not rise after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  // Register accesses
+  task automatic start_reg(input logic write, input logic [15:0] addr, input logic [31:0] data);
+    while (rq_go) @(posedge mgmt_clk);
+    rq_write = write;
+    rq_addr = addr;
+    rq_wdata = data;
+    rq_go = 1'b1;
+  endtask
+
+  task automatic finish_reg(output logic [31:0] data, output logic acked);
+    while (rq_go) @(posedge mgmt_clk);
+    data = rq_rdata;
+    acked = rq_acked;
+  endtask
+
+  task automatic write_reg(input logic [15:0] addr, input logic [31:0] data, output logic [31:0] ack_data);
+    logic acked;
+    start_reg(1'b1, addr, data);
+    finish_reg(ack_data, acked);
+  endtask
+
+  task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
+    logic acked;
+    start_reg(1'b0, addr, 32'h0);
+    finish_reg(data, acked);
+  endtask
+
+  task automatic check_reg(input logic [15:0] addr);
+    logic [31:0] data;
+    read_reg(addr, data);
+  endtask
+
+  // Write, repeating while the flip refuses it
+  task automatic do_write_retry(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] ack_data;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      write_reg(addr, data, ack_data);
+      if (ack_data == 0) begin
+        return;
+      end
+      cycles(10);
+    end
+    fail($sformatf("write to %h refused 400 times", addr));
+  endtask
+
+  task automatic do_expect_busy(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] ack_data;
+    busy_expected = 1'b1;
+    write_reg(addr, data, ack_data);
+    busy_expected = 1'b0;
+    if (ack_data !== 32'd1) begin
+      fail($sformatf("write to %h while a flip is held: acknowledged %h, expected BUSY", addr, ack_data));
+    end
+  endtask
+
+  task automatic do_status_expect_pending();
+    logic [31:0] data;
+    read_reg(REG_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h while a flip is held", data));
+    end
+  endtask
+
+  task automatic do_wait_flip();
+    logic [31:0] data;
+    for (int poll = 0; poll < 400; poll++) begin
+      read_reg(REG_STATUS, data);
+      if (data[0] == 1'b0) begin
+        return;
+      end
+    end
+    fail("flip did not complete");
+  endtask
+
+  // Tables
+  task automatic write_alias(input int group, input logic [63:0] mask);
+    int shadow;
+    shadow = 1 - active_table;
+    if (alias_known[shadow][group] && alias_table[shadow][group] == mask) begin
+      return;
+    end
+    if (staging_high != mask[63:32]) begin
+      do_write_retry(REG_ALIAS_BASE + 16'(2 * group + 1), mask[63:32]);
+    end
+    do_write_retry(REG_ALIAS_BASE + 16'(2 * group), mask[31:0]);
+  endtask
+
+  task automatic write_tree(input logic [63:0] isl, input logic [63:0] fport);
+    int shadow;
+    shadow = 1 - active_table;
+    if (tree_isl[shadow][31:0] != isl[31:0]) do_write_retry(REG_TREE_ISL_LO, isl[31:0]);
+    if (tree_isl[shadow][63:32] != isl[63:32]) do_write_retry(REG_TREE_ISL_HI, isl[63:32]);
+    if (tree_fport[shadow][31:0] != fport[31:0]) do_write_retry(REG_LOCAL_FPORT_LO, fport[31:0]);
+    if (tree_fport[shadow][63:32] != fport[63:32]) do_write_retry(REG_LOCAL_FPORT_HI, fport[63:32]);
+  endtask
+
+  task automatic do_load_tables(input logic [63:0] isl, input logic [63:0] fport);
+    for (int index = 0; index < group_count; index++) begin
+      write_alias(group_list[index], group_mask[index]);
+    end
+    write_tree(isl, fport);
+  endtask
+
+  task automatic do_commit_tables();
+    do_write_retry(REG_COMMIT, 32'h1);
+    do_wait_flip();
+  endtask
+
+  // Groups
+  function automatic void add_group(input logic [7:0] group, input logic [63:0] mask);
+    for (int index = 0; index < group_count; index++) begin
+      if (group_list[index] == group) begin
+        group_mask[index] = mask;
+        return;
+      end
+    end
+    group_list[group_count] = group;
+    group_mask[group_count] = mask;
+    group_count++;
+  endfunction
+
+  function automatic logic [63:0] random_mask();
+    logic [63:0] mask;
+    case (draw(rng_state, 0, 9))
+      0: mask = '1;
+      1: mask = 64'h1 << draw(rng_state, 0, 63);
+      2: mask = 64'hFFFF << (16 * draw(rng_state, 0, 3));
+      3: mask = draw64(rng_state) & draw64(rng_state);
+      4: mask = draw64(rng_state) & draw64(rng_state) & draw64(rng_state);
+      5: mask = (64'h1 << draw(rng_state, 0, 63)) | (64'h1 << draw(rng_state, 0, 63));
+      default: mask = draw64(rng_state) | draw64(rng_state);
+    endcase
+    return mask;
+  endfunction
+
+  function automatic logic [7:0] fresh_group();
+    logic [7:0] group;
+    logic taken;
+    do begin
+      group = 8'(draw(rng_state, 0, 255));
+      taken = 1'b0;
+      for (int index = 0; index < group_count; index++) begin
+        if (group_list[index] == group) begin
+          taken = 1'b1;
+        end
+      end
+    end while (taken);
+    return group;
+  endfunction
+
+  // Ingress stimulus
+  task automatic push_word(input logic sof, input logic eof, input int words, input int port,
+                           input logic [7:0] low, input int gap, input logic first, input logic last);
+    int slot;
+    while (wq_tail - wq_head >= WORDS - 4) @(posedge clk);
+    slot = wq_tail % WORDS;
+    wq_sof[slot] = sof;
+    wq_eof[slot] = eof;
+    wq_words[slot] = 3'(words);
+    wq_port[slot] = 6'(port);
+    wq_low[slot] = low;
+    wq_gap[slot] = gap;
+    wq_first[slot] = first;
+    wq_last[slot] = last;
+    wq_tail++;
+  endtask
+
+  // Queue one frame, with random in_port and in_words on the words that must ignore them
+  task automatic do_queue_frame(input int words, input int last_words, input int port, input logic [7:0] group,
+                             input int gap_first, input int gap_max, input logic with_eof);
+    for (int index = 0; index < words; index++) begin
+      push_word(index == 0, with_eof && index == words - 1,
+                (index == words - 1) ? last_words : draw(rng_state, 0, 7),
+                (index == 0) ? port : draw(rng_state, 0, 63), group,
+                (index == 0) ? gap_first : ((gap_max > 0 && draw(rng_state, 0, 3) == 0) ? draw(rng_state, 1, gap_max) : 0),
+                index == 0, index == words - 1);
+    end
+  endtask
+
+  task automatic random_frame();
+    int words;
+    int index;
+
+    // Now and then a framing error: a stray word, a frame without an end, or one too long
+    if (traffic_errors && draw(rng_state, 0, 15) == 0) begin
+      case (draw(rng_state, 0, 2))
+        0: push_word(1'b0, draw(rng_state, 0, 1) == 1, draw(rng_state, 0, 7), draw(rng_state, 0, 63), 8'h00,
+                     draw(rng_state, 0, 2), 1'b1, 1'b1);
+        1: do_queue_frame(draw(rng_state, 1, 30), draw(rng_state, 0, 7), draw(rng_state, 0, 63),
+                          group_list[draw(rng_state, group_low, group_high)], 0, traffic_gap, 1'b0);
+        default: do_queue_frame(draw(rng_state, 68, 74), draw(rng_state, 0, 7), draw(rng_state, 0, 63),
+                                group_list[draw(rng_state, group_low, group_high)], 0, traffic_gap, 1'b1);
+      endcase
+      return;
+    end
+
+    case (traffic_profile)
+      1: words = 1;
+      2: words = draw(rng_state, 1, 3);
+      3: words = draw(rng_state, 1, 8);
+      default: words = (draw(rng_state, 0, 1) == 0) ? draw(rng_state, 1, 8) : draw(rng_state, 1, 68);
+    endcase
+    index = draw(rng_state, group_low, group_high);
+    do_queue_frame(words,
+                (traffic_profile == 2) ? draw(rng_state, 1, 4) : ((words == 68 && draw(rng_state, 0, 3) != 0) ? 1 : draw(rng_state, 0, 7)),
+                draw(rng_state, traffic_port_low, traffic_port_high), group_list[index],
+                (traffic_gap > 0 && draw(rng_state, 0, 2) == 0) ? draw(rng_state, 0, traffic_gap) : 0, traffic_gap, 1'b1);
+  endtask
+
+  always begin : traffic_source
+    @(posedge clk);
+    if (traffic_on && group_count > 0 && wq_tail - wq_head < 160) begin
+      random_frame();
+    end
+  end
+
+  // End an open frame or discarded tail with one start-and-end word, which
+  // is a whole frame of its own when nothing is open
+  task automatic close_ingress();
+    while (wq_head != wq_tail || drv_valid) @(posedge clk);
+    if (ing_open || ing_tail) begin
+      push_word(1'b1, 1'b1, 1, 0, group_list[group_low], 0, 1'b1, 1'b1);
+    end
+  endtask
+
+  task automatic wait_ingress_idle();
+    while (wq_head != wq_tail || drv_valid) @(posedge clk);
+  endtask
+
+  // MAC settings
+  function automatic void set_mac(input int port, input int mode, input int buffers, input int delay);
+    mac_mode[port] = mode;
+    mac_buffers[port] = buffers;
+    mac_delay[port] = delay;
+  endfunction
+
+  function automatic void open_credits();
+    for (int p = 0; p < port_count; p++) begin
+      if (mac_mode[p] != MAC_OPEN) begin
+        mac_mode[p] = MAC_OPEN;
+        mac_partial[p] = 1'b0;
+      end
+      if (credit[p] + mac_owed[p] < 2) begin
+        mac_owed[p] = 2;
+      end
+    end
+  endfunction
+
+  // First port that still owes a frame, or -1
+  function automatic int unsettled_port();
+    for (int p = 0; p < port_count; p++) begin
+      advance_cursor(p);
+      if (pt_busy[p]) begin
+        return p;
+      end
+      for (int frame = next_frame[p]; frame < frame_count; frame++) begin
+        if (!skippable(p, frame) && surely_names(p, frame)) begin
+          return p;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic do_wait_delivered(input int limit);
+    longint start;
+    int port;
+    start = core_cycle;
+    forever begin
+      cycles(8);
+      port = unsettled_port();
+      if (port < 0 && wq_head == wq_tail && !drv_valid && core_cycle - last_egress_cycle > 48) begin
+        return;
+      end
+      if (core_cycle - start > limit) begin
+        if (port >= 0) begin
+          fail($sformatf("port %0d still owes frame %0d after %0d cycles (credit %0d, busy %0d)",
+                         port, next_frame[port], limit, credit[port], pt_busy[port]));
+        end else begin
+          fail($sformatf("traffic did not settle within %0d cycles", limit));
+        end
+        return;
+      end
+    end
+  endtask
+
+  // Every frame owed to a port must have arrived
+  task automatic final_scan();
+    for (int p = 0; p < port_count; p++) begin
+      for (int frame = next_frame[p]; frame < frame_count; frame++) begin
+        if (!skippable(p, frame) && possibly_names(p, frame) && !constrain(frame, p, 1'b0)) begin
+          fail($sformatf("port %0d never received frame %0d (serial %0d)", p, frame, fr_serial[frame % FRAMES]));
+        end
+      end
+    end
+  endtask
+
+  task automatic do_drain(input int limit);
+    note("draining with credits open");
+    traffic_on = 1'b0;
+    drv_hold = 1'b0;
+    open_credits();
+    close_ingress();
+    wait_ingress_idle();
+    do_wait_delivered(limit);
+    final_scan();
+    check_reg(REG_ERROR_COUNT);
+    check_reg(REG_DROP_COUNT);
+    check_reg(REG_STATUS);
+  endtask
+
+  task automatic do_bring_up();
+    note("bring-up: resets released");
+    repeat (20) @(posedge mgmt_clk);
+    #(period_ns * real'(draw(rng_state, 1, 9)) / 10.0);
+    core_reset_end();
+    #(MGMT_PERIOD * real'(draw(rng_state, 1, 9)) / 10.0);
+    mgmt_reset_end();
+    wait_live();
+    note("bring-up: every eg_live high");
+  endtask
+
+  task automatic do_setup_random_groups(input int count);
+    for (int index = 0; index < count; index++) begin
+      add_group(fresh_group(), random_mask());
+    end
+    group_low = 0;
+    group_high = group_count - 1;
+  endtask
+
+  task automatic run_traffic(input int length);
+    traffic_on = 1'b1;
+    cycles(length);
+    traffic_on = 1'b0;
+  endtask
+
+  task automatic do_randomize_macs(input int stall_percent);
+    for (int p = 0; p < port_count; p++) begin
+      set_mac(p, (draw(rng_state, 0, 99) < stall_percent) ? MAC_STALL : MAC_NORMAL, draw(rng_state, 1, 4), draw(rng_state, 0, 30));
+    end
+  endtask
+
+  task automatic release_stalls();
+    for (int p = 0; p < port_count; p++) begin
+      if (mac_mode[p] == MAC_STALL) begin
+        mac_mode[p] = MAC_NORMAL;
+      end
+    end
+  endtask
+
+  function automatic void do_random_masks(input int low, input int high);
+    for (int index = low; index <= high; index++) begin
+      group_mask[index] = random_mask();
+    end
+  endfunction
+
+  // Service process. Long steps run here, so that the compiled bench holds
+  // their code once rather than at every call site of the runs.
+
+  localparam int OP_QUEUE_FRAME = 1;
+  localparam int OP_WRITE_RETRY = 2;
+  localparam int OP_EXPECT_BUSY = 3;
+  localparam int OP_EXPECT_PENDING = 4;
+  localparam int OP_WAIT_FLIP = 5;
+  localparam int OP_LOAD_TABLES = 6;
+  localparam int OP_COMMIT_TABLES = 7;
+  localparam int OP_WAIT_DELIVERED = 8;
+  localparam int OP_DRAIN = 9;
+  localparam int OP_BRING_UP = 10;
+  localparam int OP_RANDOM_GROUPS = 11;
+  localparam int OP_RANDOM_MACS = 12;
+  localparam int OP_RANDOM_MASKS = 13;
+
+  logic        svc_go;
+  int          svc_op;
+  int          svc_arg [7];
+  logic [63:0] svc_x;
+  logic [63:0] svc_y;
+
+  task automatic service(input int op, input int a, input int b, input int c, input int d,
+                         input int e, input int f, input int g, input logic [63:0] x, input logic [63:0] y);
+    svc_op = op;
+    svc_arg[0] = a;
+    svc_arg[1] = b;
+    svc_arg[2] = c;
+    svc_arg[3] = d;
+    svc_arg[4] = e;
+    svc_arg[5] = f;
+    svc_arg[6] = g;
+    svc_x = x;
+    svc_y = y;
+    svc_go = 1'b1;
+    wait (!svc_go);
+  endtask
+
+  // Take requests on clock edges, because hundreds of hand-offs inside one
+  // time step would never let the simulator's active region settle.
+  always begin : service_loop
+    @(posedge clk);
+    if (svc_go) begin
+      case (svc_op)
+        OP_QUEUE_FRAME: do_queue_frame(svc_arg[0], svc_arg[1], svc_arg[2], 8'(svc_arg[3]), svc_arg[4],
+                                       svc_arg[5], svc_arg[6] != 0);
+        OP_WRITE_RETRY: do_write_retry(svc_x[15:0], svc_y[31:0]);
+        OP_EXPECT_BUSY: do_expect_busy(svc_x[15:0], svc_y[31:0]);
+        OP_EXPECT_PENDING: do_status_expect_pending();
+        OP_WAIT_FLIP: do_wait_flip();
+        OP_LOAD_TABLES: do_load_tables(svc_x, svc_y);
+        OP_COMMIT_TABLES: do_commit_tables();
+        OP_WAIT_DELIVERED: do_wait_delivered(svc_arg[0]);
+        OP_DRAIN: do_drain(svc_arg[0]);
+        OP_BRING_UP: do_bring_up();
+        OP_RANDOM_GROUPS: do_setup_random_groups(svc_arg[0]);
+        OP_RANDOM_MACS: do_randomize_macs(svc_arg[0]);
+        OP_RANDOM_MASKS: do_random_masks(svc_arg[0], svc_arg[1]);
+        default: fail($sformatf("unknown service %0d", svc_op));
+      endcase
+      svc_go = 1'b0;
+    end
+  end
+
+  task automatic queue_frame(input int words, input int last_words, input int port, input logic [7:0] group,
+                             input int gap_first, input int gap_max, input logic with_eof);
+    service(OP_QUEUE_FRAME, words, last_words, port, int'(group), gap_first, gap_max, int'(with_eof), 0, 0);
+  endtask
+
+  task automatic write_retry(input logic [15:0] addr, input logic [31:0] data);
+    service(OP_WRITE_RETRY, 0, 0, 0, 0, 0, 0, 0, 64'(addr), 64'(data));
+  endtask
+
+  task automatic expect_busy(input logic [15:0] addr, input logic [31:0] data);
+    service(OP_EXPECT_BUSY, 0, 0, 0, 0, 0, 0, 0, 64'(addr), 64'(data));
+  endtask
+
+  task automatic status_expect_pending();
+    service(OP_EXPECT_PENDING, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic wait_flip();
+    service(OP_WAIT_FLIP, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic load_tables(input logic [63:0] isl, input logic [63:0] fport);
+    service(OP_LOAD_TABLES, 0, 0, 0, 0, 0, 0, 0, isl, fport);
+  endtask
+
+  task automatic commit_tables();
+    service(OP_COMMIT_TABLES, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic wait_delivered(input int limit);
+    service(OP_WAIT_DELIVERED, limit, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic drain(input int limit);
+    service(OP_DRAIN, limit, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic bring_up();
+    service(OP_BRING_UP, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic setup_random_groups(input int count);
+    service(OP_RANDOM_GROUPS, count, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic randomize_macs(input int stall_percent);
+    service(OP_RANDOM_MACS, stall_percent, 0, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic random_masks(input int low, input int high);
+    service(OP_RANDOM_MASKS, low, high, 0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // Runs
+
+  task automatic test_latency();
+    int sizes [12];
+    sizes = '{1, 2, 8, 68, 3, 17, 1, 40, 68, 9, 2, 5};
+    bring_up();
+    add_group(8'h11, '1);
+    add_group(8'h22, 64'hFFFF_0000_0000_0000);
+    add_group(8'h33, 64'h0000_0000_0100_0000);
+    load_tables('1, '0);
+    commit_tables();
+    cycles(50);
+    measure_latency = 1'b1;
+    for (int index = 0; index < 12; index++) begin
+      queue_frame(sizes[index], (sizes[index] == 68) ? 1 : draw(rng_state, 0, 7), draw(rng_state, 0, 63),
+                  group_list[index % 3], 0, 0, 1'b1);
+      wait_delivered(3000);
+      cycles(20);
+    end
+    measure_latency = 1'b0;
+    note($sformatf("latency measured over %0d frames", latency_frames));
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_frames == 0) begin
+      fail("no frame reached an egress port");
+    end
+    drain(3000);
+  endtask
+
+  task automatic test_storm();
+    int frames;
+    real worst;
+    real mean;
+    frames = 14;
+    bring_up();
+    add_group(8'hB5, '1);
+    load_tables('1, '1);
+    commit_tables();
+    for (int p = 0; p < port_count; p++) begin
+      set_mac(p, MAC_OPEN, 4, 0);
+    end
+    measure_storm = 1'b1;
+    note("storm: 2,148-byte broadcast frames back to back");
+    for (int index = 0; index < frames; index++) begin
+      queue_frame(68, 1, index % 16, 8'hB5, 0, 0, 1'b1);
+    end
+    wait_delivered(frames * 1200);
+    measure_storm = 1'b0;
+
+    // Mean over steady state in partitions 1 to 3, whose 16 ports all receive
+    worst = 0.0;
+    for (int part = 1; part < 4; part++) begin
+      if (storm_count[part] != frames) begin
+        fail($sformatf("storm: partition %0d completed %0d of %0d frames", part, storm_count[part], frames));
+      end else begin
+        mean = real'(storm_done[part][frames - 1] - storm_done[part][3]) / real'(frames - 4);
+        note($sformatf("storm: partition %0d takes %0.1f cycles a frame", part, mean));
+        if (mean > worst) begin
+          worst = mean;
+        end
+      end
+    end
+    $display("FIGURE frame_cycles %0d", int'(worst + 0.5));
+    drain(3000);
+  endtask
+
+
+  task automatic test_random();
+    logic [63:0] isl;
+    logic [63:0] fport;
+    trace_on = 1'b1;
+    $display("TRACE SALT %08h", salt);
+    bring_up();
+    setup_random_groups(20);
+    add_group(fresh_group(), '0);
+    add_group(fresh_group(), 64'h1 << 7);
+    group_low = 0;
+    group_high = group_count - 1;
+    traffic_errors = 1'b1;
+    isl = draw64(rng_state) | draw64(rng_state);
+    fport = ~isl & ~(64'h1 << draw(rng_state, 0, 63));
+    load_tables(isl, fport);
+    commit_tables();
+    randomize_macs(10);
+    traffic_profile = 0;
+    traffic_gap = 3;
+    traffic_port_low = 0;
+    traffic_port_high = 63;
+    note("random: first table");
+    run_traffic(5000);
+    release_stalls();
+    close_ingress();
+    wait_ingress_idle();
+    wait_delivered(20000);
+
+    // New tables while idle
+    note("random: second table");
+    random_masks(0, group_count - 1);
+    load_tables(draw64(rng_state) | draw64(rng_state), draw64(rng_state));
+    commit_tables();
+    randomize_macs(15);
+    run_traffic(5000);
+    release_stalls();
+    drain(30000);
+    $display("TRACE END");
+  endtask
+
+  task automatic test_credits();
+    int base;
+    int waiting;
+    longint returned_at;
+
+    // Ports 16 to 31 and 40 get credits only from the test
+    for (int p = 16; p < 32; p++) begin
+      set_mac(p, MAC_MANUAL, 0, 0);
+    end
+    set_mac(40, MAC_MANUAL, 0, 0);
+    bring_up();
+    setup_random_groups(12);
+    for (int p = 0; p < 16; p++) begin
+      add_group(8'(p + 16), 64'h1 << (16 + p));
+    end
+    add_group(8'hC8, 64'h1 << 40);
+    load_tables('1, '0);
+    commit_tables();
+
+    // Ports of partition 1 wait for different entries and get credits in one cycle
+    note("credits: simultaneous returns to ports waiting for different entries");
+    // Hold at most 32 frames, which is the depth of the partition's queue
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 16 * (round % 2 + 1); index++) begin
+        queue_frame(draw(rng_state, 1, 4), draw(rng_state, 0, 7), 0, 8'(16 + (15 - (index * 7 + round) % 16)),
+                    0, 0, 1'b1);
+      end
+      wait_ingress_idle();
+      cycles(60);
+      returned_at = core_cycle;
+      for (int p = 16; p < 32; p++) begin
+        mac_owed[p] = round % 2 + 1;
+      end
+      wait_delivered(5000);
+      for (int p = 16; p < 32; p++) begin
+        if (credit[p] != 0) begin
+          fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
+        end
+        if (last_start_cycle[p] - returned_at > 64 * (round % 2 + 1)) begin
+          fail($sformatf("port %0d waited %0d cycles for its frames after the credits returned",
+                         p, last_start_cycle[p] - returned_at));
+        end
+      end
+    end
+
+    // Counter saturation at 255
+    note("credits: 260 returns saturate the counter at 255");
+    mac_owed[40] = 260;
+    cycles(300);
+    if (credit[40] != 255) begin
+      fail("bench credit model did not saturate");
+    end
+    base = received[40];
+    for (int index = 0; index < 258; index++) begin
+      queue_frame(1, draw(rng_state, 0, 7), 0, 8'hC8, 0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    waiting = 0;
+    while (received[40] - base < 255 && waiting < 6000) begin
+      cycles(10);
+      waiting += 10;
+    end
+    cycles(300);
+    if (received[40] - base != 255) begin
+      fail($sformatf("port 40 sent %0d frames on 255 credits", received[40] - base));
+    end
+    mac_owed[40] = 3;
+    wait_delivered(3000);
+    if (received[40] - base != 258) begin
+      fail($sformatf("port 40 sent %0d of 258 frames", received[40] - base));
+    end
+
+    // Stall random ports under traffic, then free them one by one
+    note("credits: stalls under random traffic");
+    randomize_macs(30);
+    for (int p = 16; p < 32; p++) begin
+      mac_owed[p] = mac_buffers[p];
+    end
+    mac_owed[40] = mac_buffers[40];
+    group_low = 0;
+    group_high = 11;
+    traffic_profile = 3;
+    traffic_gap = 2;
+    traffic_port_low = 0;
+    traffic_port_high = 63;
+    run_traffic(3000);
+    for (int p = 0; p < port_count; p++) begin
+      if (mac_mode[p] == MAC_STALL) begin
+        mac_mode[p] = MAC_NORMAL;
+        cycles(5);
+      end
+    end
+    drain(20000);
+  endtask
+
+  task automatic test_tables();
+    logic [31:0] data;
+    int stalled;
+    int blocked;
+    bring_up();
+    setup_random_groups(16);
+    load_tables('1, '0);
+    commit_tables();
+    randomize_macs(0);
+    traffic_profile = 0;
+    traffic_gap = 4;
+    traffic_port_low = 0;
+    traffic_port_high = 63;
+    run_traffic(1500);
+
+    // Commit on an idle bus
+    note("tables: commit on an idle bus");
+    wait_ingress_idle();
+    random_masks(0, group_count - 1);
+    load_tables('1, '0);
+    commit_tables();
+    check_reg(REG_STATUS);
+    run_traffic(1000);
+
+    // Commit with a frame open: the ingress closes at its end
+    note("tables: commit while a frame is open");
+    wait_ingress_idle();
+    random_masks(0, group_count - 1);
+    load_tables('1, '0);
+    drv_hold = 1'b0;
+    for (int index = 0; index < 10; index++) begin
+      push_word(index == 0, 1'b0, draw(rng_state, 0, 7), 5, group_list[0], 0, index == 0, 1'b0);
+    end
+    wait_ingress_idle();
+    write_retry(REG_COMMIT, 32'h1);
+    cycles(40);
+    check_reg(REG_STATUS);
+    for (int index = 10; index < 20; index++) begin
+      push_word(1'b0, index == 19, 3, draw(rng_state, 0, 63), 8'h00, 0, 1'b0, index == 19);
+    end
+    queue_frame(4, 2, 9, group_list[1], 0, 0, 1'b1);
+    wait_flip();
+    run_traffic(1000);
+
+    // Commit while the ingress buffer holds frames and a port is stalled
+    note("tables: commit with the ingress backed up behind a stalled port");
+    stalled = 20;
+    add_group(8'hE7, (64'h1 << stalled) | 64'h0000_0001_0000_0001);
+    group_low = group_count - 1;
+    group_high = group_count - 1;
+    wait_ingress_idle();
+    load_tables('1, '0);
+    commit_tables();
+    mac_mode[stalled] = MAC_STALL;
+    traffic_profile = 3;
+    traffic_gap = 0;
+    traffic_on = 1'b1;
+    blocked = 0;
+    while (blocked < 60) begin
+      @(posedge clk);
+      blocked = (drv_valid && in_ready !== 1'b1) ? blocked + 1 : 0;
+    end
+    traffic_on = 1'b0;
+    group_low = 0;
+    group_high = group_count - 2;
+    random_masks(0, group_count - 1);
+    load_tables('1, '0);
+    write_retry(REG_COMMIT, 32'h1);
+    status_expect_pending();
+    expect_busy(REG_ALIAS_BASE + 16'(2 * group_list[0]), 32'h1234_5678);
+    expect_busy(REG_TREE_ISL_LO, 32'hFFFF_FFFF);
+    expect_busy(REG_COMMIT, 32'h1);
+    expect_busy(REG_COMMIT, 32'h0);
+    cycles(200);
+    status_expect_pending();
+    note("tables: stalled port released");
+    mac_mode[stalled] = MAC_NORMAL;
+    wait_flip();
+    wait_delivered(20000);
+
+    // Two commits in a row under one-word traffic
+    note("tables: two commits in a row under one-word traffic");
+    randomize_macs(0);
+    for (int p = 0; p < port_count; p++) begin
+      set_mac(p, MAC_OPEN, 4, 0);
+    end
+    group_low = 0;
+    group_high = group_count - 1;
+    traffic_profile = 1;
+    traffic_gap = 0;
+    traffic_on = 1'b1;
+    cycles(200);
+    random_masks(0, group_count - 1);
+    load_tables(draw64(rng_state) | draw64(rng_state), draw64(rng_state));
+    write_retry(REG_COMMIT, 32'h1);
+    write_retry(REG_COMMIT, 32'h1);
+    cycles(100);
+    random_masks(0, group_count - 1);
+    load_tables('1, draw64(rng_state));
+    write_retry(REG_COMMIT, 32'h1);
+    cycles(300);
+    traffic_on = 1'b0;
+    wait_flip();
+    drain(30000);
+  endtask
+
+  task automatic test_framing();
+    logic [7:0] group;
+    bring_up();
+    setup_random_groups(6);
+    add_group(8'h5A, '1);
+    load_tables('1, '0);
+    commit_tables();
+    randomize_macs(0);
+    group = 8'h5A;
+
+    // Legal frames of every size, in_words 0 meaning eight words
+    note("framing: legal frames of 1 to 68 words");
+    for (int words = 1; words <= 68; words++) begin
+      queue_frame(words, (words == 68) ? 1 : (words % 8), draw(rng_state, 0, 63), group_list[draw(rng_state, 0, group_count - 1)],
+                  draw(rng_state, 0, 2), 2, 1'b1);
+    end
+
+    // 2,148, 2,152 and 2,176 bytes
+    note("framing: 2,148, 2,152 and 2,176-byte frames");
+    queue_frame(68, 1, 3, group, 0, 0, 1'b1);
+    queue_frame(68, 2, 4, group, 0, 0, 1'b1);
+    queue_frame(68, 0, 5, group, 0, 1, 1'b1);
+
+    // A frame with no end within 68 words, then one ending at word 69
+    note("framing: frames without an end by word 68");
+    queue_frame(80, 3, 6, group, 0, 0, 1'b0);
+    push_word(1'b0, 1'b1, 4, 0, 8'h00, 0, 1'b1, 1'b1);
+    queue_frame(69, 5, 7, group, 0, 0, 1'b1);
+    queue_frame(3, 7, 8, group, 2, 0, 1'b1);
+
+    // Stray words
+    note("framing: stray words");
+    push_word(1'b0, 1'b0, 1, 9, 8'h00, 1, 1'b1, 1'b1);
+    push_word(1'b0, 1'b1, 2, 9, 8'h00, 0, 1'b1, 1'b1);
+    push_word(1'b0, 1'b1, 0, 9, 8'h00, 3, 1'b1, 1'b1);
+    queue_frame(2, 1, 10, group, 0, 0, 1'b1);
+
+    // Start words inside open frames
+    note("framing: start of frame inside an open frame");
+    queue_frame(5, 0, 11, group, 0, 0, 1'b0);
+    queue_frame(4, 6, 12, group, 0, 0, 1'b1);
+    queue_frame(1, 0, 13, group, 0, 0, 1'b0);
+    queue_frame(66, 3, 14, group, 0, 0, 1'b0);
+    queue_frame(2, 0, 15, group, 0, 0, 1'b1);
+    queue_frame(67, 2, 16, group, 0, 0, 1'b0);
+    queue_frame(1, 3, 17, group, 0, 0, 1'b1);
+
+    // A start word inside a discarded tail
+    note("framing: start of frame inside a discarded tail");
+    queue_frame(70, 4, 18, group, 0, 0, 1'b0);
+    queue_frame(3, 5, 19, group, 0, 0, 1'b1);
+    queue_frame(2, 6, 20, group, 0, 0, 1'b1);
+
+    // Zero final masks
+    add_group(8'h01, '0);
+    add_group(8'h02, 64'h1 << 33);
+    load_tables('1, '0);
+    commit_tables();
+    queue_frame(3, 1, 33, 8'h02, 0, 0, 1'b1);
+    queue_frame(1, 1, 34, 8'h01, 0, 0, 1'b1);
+    queue_frame(70, 1, 33, 8'h02, 0, 0, 1'b1);
+    wait_ingress_idle();
+    check_reg(REG_ERROR_COUNT);
+
+    // Random mix with errors
+    note("framing: random frames with errors");
+    for (int index = 0; index < 60; index++) begin
+      case (draw(rng_state, 0, 5))
+        0: push_word(1'b0, draw(rng_state, 0, 1) == 1, draw(rng_state, 0, 7), draw(rng_state, 0, 63), 8'h00, draw(rng_state, 0, 2), 1'b1, 1'b1);
+        1: queue_frame(draw(rng_state, 1, 20), draw(rng_state, 0, 7), draw(rng_state, 0, 63), group_list[draw(rng_state, 0, group_count - 1)], 0, 1, 1'b0);
+        2: queue_frame(draw(rng_state, 68, 75), draw(rng_state, 0, 7), draw(rng_state, 0, 63), group, 0, 0, 1'b1);
+        default: queue_frame(draw(rng_state, 1, 68), draw(rng_state, 0, 7), draw(rng_state, 0, 63), group_list[draw(rng_state, 0, group_count - 1)], 0, 2, 1'b1);
+      endcase
+    end
+    queue_frame(1, 1, 0, group, 0, 0, 1'b1);
+    drain(40000);
+  endtask
+
+  task automatic test_disable();
+    int dead;
+    logic [31:0] ack_data;
+    dead = 37;
+    set_mac(dead, MAC_MANUAL, 0, 0);
+    bring_up();
+    setup_random_groups(10);
+    for (int index = 0; index < group_count; index++) begin
+      group_mask[index][dead] = 1'b0;
+    end
+    add_group(8'hD0, (64'h1 << dead) | 64'h0100_0000_0010_0000);
+    add_group(8'hD1, '0);
+    add_group(8'hD2, 64'h1 << 12);
+    load_tables('1, '0);
+    commit_tables();
+    randomize_macs(0);
+    set_mac(dead, MAC_MANUAL, 0, 0);
+
+    // Frames for the dead port queue up while others flow
+    note("disable: frames queue for a port without credits");
+    group_low = 0;
+    group_high = group_count - 4;
+    traffic_profile = 3;
+    traffic_gap = 2;
+    run_traffic(800);
+    for (int index = 0; index < 6; index++) begin
+      queue_frame(draw(rng_state, 1, 6), draw(rng_state, 0, 7), draw(rng_state, 0, 63), 8'hD0, 0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(100);
+
+    // Commit waits for the dead port until it is disabled
+    note("disable: commit held by the dead port");
+    random_masks(0, group_count - 4);
+    load_tables('1, '0);
+    write_retry(REG_COMMIT, 32'h1);
+    cycles(300);
+    status_expect_pending();
+    expect_busy(REG_LOCAL_FPORT_HI, 32'h0);
+    note("disable: port disabled");
+    write_reg(REG_PORT_DISABLE_HI, 32'h1 << (dead - 32), ack_data);
+    wait_flip();
+    note("disable: flip complete");
+
+    // Zero-mask frames are dropped and counted
+    note("disable: zero final masks");
+    queue_frame(2, 3, 5, 8'hD1, 0, 0, 1'b1);
+    queue_frame(1, 3, 12, 8'hD2, 0, 0, 1'b1);
+    queue_frame(4, 3, 12, 8'hD2, 0, 0, 1'b1);
+    wait_ingress_idle();
+    cycles(100);
+    check_reg(REG_DROP_COUNT);
+
+    // Traffic with the port disabled, then enabled again
+    run_traffic(1000);
+    for (int index = 0; index < 4; index++) begin
+      queue_frame(draw(rng_state, 1, 6), draw(rng_state, 0, 7), draw(rng_state, 0, 63), 8'hD0, 0, 0, 1'b1);
+    end
+    note("disable: port enabled again with credits");
+    write_reg(REG_PORT_DISABLE_HI, 32'h0, ack_data);
+    set_mac(dead, MAC_OPEN, 2, 0);
+    mac_owed[dead] = 2;
+    run_traffic(1000);
+
+    // Disable ports in the middle of traffic
+    note("disable: ports disabled and enabled under traffic");
+    randomize_macs(0);
+    traffic_on = 1'b1;
+    write_reg(REG_PORT_DISABLE_LO, draw32(rng_state), ack_data);
+    cycles(300);
+    write_reg(REG_PORT_DISABLE_HI, draw32(rng_state), ack_data);
+    cycles(300);
+    write_reg(REG_PORT_DISABLE_LO, 32'h0, ack_data);
+    cycles(300);
+    write_reg(REG_PORT_DISABLE_HI, 32'h0, ack_data);
+    cycles(200);
+    traffic_on = 1'b0;
+    drain(30000);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic acked;
+    logic [31:0] value;
+    int offset;
+    bring_up();
+    setup_random_groups(12);
+    load_tables('1, '0);
+    commit_tables();
+    randomize_macs(5);
+    traffic_profile = 0;
+    traffic_gap = 2;
+    traffic_port_low = 0;
+    traffic_port_high = 63;
+    traffic_errors = 1'b1;
+    traffic_on = 1'b1;
+    cycles(1500);
+
+    // Core reset alone in mid-traffic, then accesses in the first cycle after it
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("resets: core reset %0d in mid-traffic", round));
+      core_reset_pulse(draw(rng_state, 16, 40));
+      check_reg(REG_STATUS);
+      check_reg(REG_DROP_COUNT);
+      check_reg(REG_PORT_DISABLE_LO);
+      wait_live();
+      load_tables('1, '0);
+      commit_tables();
+      cycles(draw(rng_state, 300, 900));
+    end
+
+    // Management reset alone in mid-traffic, with a write waiting
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("resets: management reset %0d while a write waits", round));
+      value = draw32(rng_state);
+      start_reg(1'b1, REG_TREE_ISL_HI, value);
+      @(posedge reg_req);
+      offset = draw(rng_state, 0, 12);
+      repeat (offset) @(posedge mgmt_clk);
+      mgmt_reset_pulse(draw(rng_state, 16, 30));
+      finish_reg(data, acked);
+      check_reg(REG_TREE_ISL_HI);
+      check_reg(REG_ERROR_COUNT);
+      cycles(draw(rng_state, 100, 400));
+    end
+
+    // Core reset while a register access waits
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("resets: core reset %0d during a register write", round));
+      value = draw32(rng_state);
+      start_reg(1'b1, REG_LOCAL_FPORT_LO, value);
+      @(posedge reg_req);
+      offset = draw(rng_state, 0, 60);
+      repeat (offset) @(posedge clk);
+      core_reset_pulse(draw(rng_state, 16, 30));
+      finish_reg(data, acked);
+      check_reg(REG_LOCAL_FPORT_LO);
+      wait_live();
+      load_tables('1, '0);
+      commit_tables();
+      cycles(draw(rng_state, 200, 500));
+    end
+
+    // Both resets together
+    note("resets: both resets together in mid-traffic");
+    fork
+      core_reset_pulse(draw(rng_state, 16, 40));
+      mgmt_reset_pulse(draw(rng_state, 16, 24));
+    join
+    check_reg(REG_STATUS);
+    wait_live();
+    load_tables('1, '0);
+    commit_tables();
+    cycles(800);
+    drain(30000);
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    logic acked;
+    longint start;
+    int transfer_clk;
+    int transfer_mgmt;
+    bring_up();
+    setup_random_groups(8);
+    load_tables('1, '0);
+    commit_tables();
+    randomize_macs(5);
+    traffic_profile = 3;
+    traffic_gap = 3;
+    traffic_port_low = 0;
+    traffic_port_high = 63;
+    traffic_on = 1'b1;
+
+    // Length of one transfer
+    start = core_cycle;
+    write_reg(REG_TREE_ISL_HI, draw32(rng_state), data);
+    transfer_clk = int'(core_cycle - start);
+    transfer_mgmt = transfer_clk / 5 + 1;
+    note($sformatf("reset sweep: a write takes %0d core cycles", transfer_clk));
+
+    // Core reset of minimum length in each core cycle of a write
+    for (int offset = 0; offset <= transfer_clk + 2; offset++) begin
+      cycles(draw(rng_state, 10, 150));
+      start_reg(1'b1, REG_TREE_ISL_HI, draw32(rng_state));
+      @(posedge reg_req);
+      repeat (offset) @(posedge clk);
+      core_reset_pulse(16);
+      finish_reg(data, acked);
+      if (!acked) begin
+        fail("a core reset made the register port drop an access");
+      end
+      check_reg(REG_TREE_ISL_HI);
+      if (offset % 8 == 7) begin
+        wait_live();
+        load_tables('1, '0);
+        commit_tables();
+      end
+    end
+    note("reset sweep: core resets done");
+
+    // Management reset of minimum length in each management cycle of a write
+    for (int offset = 0; offset <= transfer_mgmt + 2; offset++) begin
+      cycles(draw(rng_state, 10, 150));
+      start_reg(1'b1, REG_LOCAL_FPORT_HI, draw32(rng_state));
+      @(posedge reg_req);
+      repeat (offset) @(posedge mgmt_clk);
+      mgmt_reset_pulse(16);
+      finish_reg(data, acked);
+      check_reg(REG_LOCAL_FPORT_HI);
+    end
+    note("reset sweep: management resets done");
+
+    // Both at minimum length, in each management cycle of a write
+    for (int offset = 0; offset <= transfer_mgmt + 2; offset++) begin
+      cycles(draw(rng_state, 10, 150));
+      start_reg(1'b1, REG_TREE_ISL_LO, draw32(rng_state));
+      @(posedge reg_req);
+      repeat (offset) @(posedge mgmt_clk);
+      fork
+        core_reset_pulse(16);
+        mgmt_reset_pulse(16);
+      join
+      finish_reg(data, acked);
+      check_reg(REG_TREE_ISL_LO);
+      check_reg(REG_STATUS);
+    end
+    note("reset sweep: joint resets done");
+    wait_live();
+    load_tables('1, '0);
+    commit_tables();
+    cycles(500);
+    drain(30000);
+  endtask
+
+  task automatic test_long();
+    bring_up();
+    for (int index = 0; index < 8; index++) begin
+      add_group(8'(8'h80 + index), (64'h1 << index) | (64'h1 << (16 + index)) | (64'h1 << (32 + index))
+                                   | (64'h1 << (48 + index)));
+    end
+    group_low = 0;
+    group_high = 7;
+    load_tables('1, '0);
+    commit_tables();
+    for (int p = 0; p < port_count; p++) begin
+      set_mac(p, MAC_OPEN, 4, 0);
+    end
+    note("long: 1,300 short odd-length frames");
+    for (int index = 0; index < 1300; index++) begin
+      queue_frame(draw(rng_state, 1, 3), draw(rng_state, 1, 4), 8 + draw(rng_state, 0, 7) + 16 * draw(rng_state, 0, 3), group_list[index % 8], 0, 0, 1'b1);
+      if (index % 100 == 99) begin
+        note($sformatf("long: %0d frames queued", index + 1));
+      end
+    end
+    wait_ingress_idle();
+    wait_delivered(20000);
+    drain(20000);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] patterns [5];
+    logic [15:0] unmapped [16];
+    logic [15:0] address;
+    int group;
+    patterns = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0001, 32'h8000_0000};
+    unmapped = '{16'h0003, 16'h0006, 16'h0007, 16'h000A, 16'h000F, 16'h0014, 16'h0020, 16'h0100,
+                 16'h0FFF, 16'h1200, 16'h1FFF, 16'h2000, 16'h8004, 16'h9010, 16'hF000, 16'hFFFF};
+    bring_up();
+
+    // Reset values
+    note("registers: reset values");
+    foreach (unmapped[index]) begin
+      check_reg(unmapped[index]);
+    end
+    for (address = 16'h0000; address <= 16'h0013; address++) begin
+      if (address != REG_COMMIT) begin
+        check_reg(address);
+      end
+    end
+
+    // Read and write
+    note("registers: read and write");
+    foreach (patterns[index]) begin
+      for (address = REG_PORT_DISABLE_LO; address <= REG_PORT_DISABLE_HI; address++) begin
+        write_reg(address, patterns[index], data);
+        check_reg(address);
+      end
+      for (address = REG_TREE_ISL_LO; address <= REG_LOCAL_FPORT_HI; address++) begin
+        write_reg(address, patterns[index] ^ 32'(address), data);
+        check_reg(address);
+      end
+    end
+    write_reg(REG_PORT_DISABLE_LO, 32'h0, data);
+    write_reg(REG_PORT_DISABLE_HI, 32'h0, data);
+
+    // Alias entries with the staging register
+    note("registers: alias entries");
+    for (int index = 0; index < 12; index++) begin
+      group = (index < 4) ? index * 85 : draw(rng_state, 0, 255);
+      write_reg(REG_ALIAS_BASE + 16'(2 * group + 1), draw32(rng_state), data);
+      write_reg(REG_ALIAS_BASE + 16'(2 * group), draw32(rng_state), data);
+      check_reg(REG_ALIAS_BASE + 16'(2 * group));
+      check_reg(REG_ALIAS_BASE + 16'(2 * group + 1));
+      check_reg(REG_ALIAS_BASE + 16'(2 * ((group + 1) % 256)));
+    end
+    write_reg(REG_ALIAS_BASE + 16'd3, 32'hC0DE_0001, data);
+    write_reg(REG_ALIAS_BASE + 16'd4, 32'h0000_0F0F, data);
+    write_reg(REG_ALIAS_BASE + 16'd6, 32'h0000_F0F0, data);
+    check_reg(REG_ALIAS_BASE + 16'd5);
+    check_reg(REG_ALIAS_BASE + 16'd7);
+    write_reg(REG_ALIAS_BASE + 16'd9, 32'h1111_2222, data);
+    check_reg(REG_ALIAS_BASE + 16'd9);
+
+    // Writes to read-only and unmapped addresses change nothing
+    note("registers: read-only and unmapped writes");
+    write_reg(REG_ID, 32'h0, data);
+    write_reg(REG_STATUS, 32'h7, data);
+    write_reg(REG_DROP_COUNT, 32'h55, data);
+    write_reg(REG_ERROR_COUNT, 32'h66, data);
+    write_reg(REG_COMMIT, 32'h0, data);
+    foreach (unmapped[index]) begin
+      write_reg(unmapped[index], 32'hDEAD_BEEF, data);
+      check_reg(unmapped[index]);
+    end
+    for (address = 16'h0000; address <= 16'h0013; address++) begin
+      if (address != REG_COMMIT) begin
+        check_reg(address);
+      end
+    end
+    check_reg(REG_ALIAS_BASE);
+    check_reg(REG_ALIAS_BASE + 16'd1);
+
+    // Commit swaps active and shadow
+    note("registers: commit swaps active and shadow");
+    add_group(8'h00, 64'h0F0F_0F0F_0F0F_0F0F);
+    add_group(8'h7E, 64'hFFFF_0000_FFFF_0000);
+    load_tables(64'h1234_5678_9ABC_DEF0, 64'h0FED_CBA9_8765_4321);
+    commit_tables();
+    check_reg(REG_STATUS);
+    for (address = REG_TREE_ISL_LO; address <= REG_LOCAL_FPORT_HI; address++) begin
+      check_reg(address);
+    end
+    check_reg(REG_ALIAS_BASE);
+    check_reg(REG_ALIAS_BASE + 16'd1);
+    write_reg(REG_TREE_ISL_LO, 32'hAAAA_0000, data);
+    write_reg(REG_ALIAS_BASE + 16'h00FC, 32'h0000_00FF, data);
+    check_reg(REG_TREE_ISL_LO);
+    check_reg(REG_ALIAS_BASE + 16'h00FC);
+    load_tables('1, '0);
+    commit_tables();
+    for (address = REG_TREE_ISL_LO; address <= REG_LOCAL_FPORT_HI; address++) begin
+      check_reg(address);
+    end
+    check_reg(REG_ALIAS_BASE + 16'h00FC);
+    check_reg(REG_ALIAS_BASE + 16'h00FD);
+
+    // Counters
+    note("registers: counters");
+    randomize_macs(0);
+    push_word(1'b0, 1'b1, 1, 3, 8'h00, 0, 1'b1, 1'b1);
+    queue_frame(2, 1, 3, 8'h00, 0, 0, 1'b0);
+    queue_frame(2, 1, 3, 8'h00, 0, 0, 1'b1);
+    add_group(8'h44, '0);
+    load_tables('1, '0);
+    commit_tables();
+    queue_frame(2, 1, 3, 8'h44, 0, 0, 1'b1);
+    wait_delivered(3000);
+    check_reg(REG_ERROR_COUNT);
+    check_reg(REG_DROP_COUNT);
+
+    // Core reset clears registers but not the alias tables
+    note("registers: core reset");
+    write_reg(REG_PORT_DISABLE_HI, 32'h00F0_0000, data);
+    core_reset_pulse(20);
+    for (address = 16'h0000; address <= 16'h0013; address++) begin
+      if (address != REG_COMMIT) begin
+        check_reg(address);
+      end
+    end
+    check_reg(REG_ALIAS_BASE);
+    check_reg(REG_ALIAS_BASE + 16'h00FC);
+    wait_live();
+
+    // Management reset leaves registers alone
+    note("registers: management reset");
+    write_reg(REG_PORT_DISABLE_LO, 32'h0000_0F00, data);
+    mgmt_reset_pulse(20);
+    check_reg(REG_PORT_DISABLE_LO);
+    check_reg(REG_ERROR_COUNT);
+    write_reg(REG_PORT_DISABLE_LO, 32'h0, data);
+    drain(3000);
+  endtask
+
+  // Start
+
+  initial begin : main
+    // Bench state
+    port_count = PORTS;
+    frame_slots = FRAMES;
+    fail_count = 0;
+    core_cycle = 0;
+    mgmt_cycle = 0;
+    trace_on = 1'b0;
+    frame_count = 0;
+    cut_total = 0;
+    cut_open = -1;
+    for (int slot = 0; slot < frame_slots; slot++) begin
+      fr_serial[slot] = '0;
+      fr_closed[slot] = 1'b0;
+      fr_cut[slot] = -1;
+      fr_mask_old[slot] = '0;
+      fr_mask_new[slot] = '0;
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int group = 0; group < 256; group++) begin
+        alias_table[copy][group] = '0;
+        alias_known[copy][group] = 1'b0;
+      end
+    end
+    for (int p = 0; p < port_count; p++) begin
+      pt_busy[p] = 1'b0;
+      pt_frame[p] = 0;
+      pt_word[p] = 0;
+      pt_hash[p] = '0;
+      next_frame[p] = 0;
+      skip_all[p] = 1'b0;
+      skip_below[p] = 0;
+      forbid_from[p] = 0;
+      forbid_to[p] = 0;
+      received[p] = 0;
+      last_start_cycle[p] = 0;
+      mac_mode[p] = MAC_OPEN;
+      mac_buffers[p] = 4;
+      mac_busy[p] = 0;
+      mac_owed[p] = 0;
+      mac_delay[p] = 0;
+      mac_partial[p] = 1'b0;
+      mac_pending[p] = 0;
+      credit[p] = 0;
+    end
+    live_vec = '0;
+    last_egress_cycle = 0;
+    measure_latency = 1'b0;
+    latency_worst = 0;
+    latency_frames = 0;
+    measure_storm = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      storm_count[part] = 0;
+    end
+    unknown_valid = 1'b0;
+    unknown_addr = '0;
+    unknown_value = '0;
+    busy_expected = 1'b0;
+    access_count = 0;
+    for (int index = 0; index < 32; index++) begin
+      count_history[index][0] = 0;
+      count_history[index][1] = 0;
+    end
+    wq_head = 0;
+    wq_tail = 0;
+    drv_valid = 1'b0;
+    drv_hold = 1'b0;
+    words_accepted = 0;
+    item_serial = '0;
+    item_hash = '0;
+    item_words = 0;
+    traffic_on = 1'b0;
+    traffic_errors = 1'b0;
+    traffic_profile = 0;
+    traffic_gap = 0;
+    traffic_port_low = 0;
+    traffic_port_high = 63;
+    group_count = 0;
+    group_low = 0;
+    group_high = 0;
+    svc_go = 1'b0;
+    rq_go = 1'b0;
+    rq_acked = 1'b0;
+    rq_rdata = '0;
+    ms_state = MS_IDLE;
+    ms_wait_cycles = 0;
+    core_judge = 1'b0;
+    mgmt_judge = 1'b0;
+    core_reset_count = 0;
+    core_rise_cycle = 0;
+    ready_window = 1'b0;
+    core_fall_time = 0.0;
+    clk_edge_time = 0;
+    mgmt_edge_time = 0;
+
+    // Both resets asserted from time 0
+    core_reset_state = 1;
+    core_reset_edges = 0;
+    core_live_window = 1'b1;
+    mgmt_reset_state = 1;
+    mgmt_reset_edges = 0;
+    reset_core_model();
+    rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+
+    // Inputs idle
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_eof = 1'b0;
+    in_port = '0;
+    in_words = '0;
+    in_data = '0;
+    cr_return = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Run settings
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng_state = mix32(32'(seed) ^ 32'h5EED_0001) | 32'h1;
+    mac_rng_state = mix32(32'(seed) ^ 32'hC4ED_1700) | 32'h1;
+    salt = mix32(32'(seed) ^ 32'h0005_A170);
+    trace_on = $test$plusargs("trace");
+
+    // Allow about three times the longest run seen
+    case (test_name)
+      "latency": watchdog_cycles = 12000;
+      "storm": watchdog_cycles = 30000;
+      "random": watchdog_cycles = 60000;
+      "credits": watchdog_cycles = 30000;
+      "tables": watchdog_cycles = 80000;
+      "framing": watchdog_cycles = 100000;
+      "disable": watchdog_cycles = 30000;
+      "resets": watchdog_cycles = 50000;
+      "reset_sweep": watchdog_cycles = 50000;
+      "long": watchdog_cycles = 15000;
+      default: watchdog_cycles = 30000;
+    endcase
+    if ($value$plusargs("watchdog=%d", watchdog_cycles)) begin
+      note($sformatf("watchdog set to %0d cycles", watchdog_cycles));
+    end
+    $display("[0] test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "latency": test_latency();
+      "storm": test_storm();
+      "random": test_random();
+      "credits": test_credits();
+      "tables": test_tables();
+      "framing": test_framing();
+      "disable": test_disable();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "long": test_long();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,7 @@
+-y rtl/common
+-y rtl/egress
+-y rtl/top
+-y tb/macros
++libext+.sv+.v
+tb/mre_tb_pkg.sv
+tb/hoopoe_mre_tb.sv
