@@ -23,6 +23,51 @@ sdc = ["constraints/mre_egress.func.sdc"]
 name = "shift"
 sdc = ["constraints/mre_egress.shift.sdc"]
 
+# Port budgets of the partition, derived from the top's in the plan (section Port budgets):
+# the egress and credit budgets leave room for the top's buffer and wire, and the write bus and
+# returns meet the top's launch register and admission across the north strip.
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "eg_*"
+output_ns = [0.0, 0.54]
+load_ff = 10
+
+[[timing.port]]
+name = "cr_*"
+input_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = "wr_*"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "pt_*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
