@@ -33,6 +33,8 @@
   "bench": {
     "top": "hoopoe_mre_tb",
     "files": [
+      "tb/macros/fakeram_256x64.v",
+      "tb/macros/fakeregfile_64x64.v",
       "rtl/top/hoopoe_mre.sv",
       "rtl/top/mre_admission.sv",
       "rtl/top/mre_alias_table.sv",
