@@ -1,0 +1,5 @@
+#!/bin/bash
+# Four-state simulation hook
+
+# Arguments: file list, extra file, top module, seed
+exec poppy sim -f "$1" "$2" --top "$3" --seed "$4"
