@@ -1,0 +1,26 @@
+# Testbench builds of the project's own: the trace check against the Python model, and the X check
+
+BENCH_BUILD := $(BUILD)/bench
+BENCH_RTL   := $(shell python3 -c 'import json; d=json.load(open("designs/hoopoe_mre.json")); print(" ".join(d["files"]))')
+BENCH_FILES := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v tb/macros/fakeram_256x128.v \
+  tb/macros/fakeregfile_32x46.v tb/mre_tb_pkg.sv tb/hoopoe_mre_tb.sv
+
+.PHONY: bench-build trace-check xcheck
+
+$(BENCH_BUILD)/obj/Vhoopoe_mre_tb: $(BENCH_RTL) $(BENCH_FILES)
+	@echo "bench: building the testbench with Verilator"
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing --assert -Wno-fatal -j 4 --top-module hoopoe_mre_tb \
+	  -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1
+
+bench-build: $(BENCH_BUILD)/obj/Vhoopoe_mre_tb
+
+# Replay a random run's frames through the Python reference model
+trace-check: $(BENCH_BUILD)/obj/Vhoopoe_mre_tb
+	@echo "bench: random run with trace"
+	$(BENCH_BUILD)/obj/Vhoopoe_mre_tb +test=random +trace +period_ns=1 > $(BENCH_BUILD)/random_trace.log
+	python3 model/check_trace.py $(BENCH_BUILD)/random_trace.log
+
+# No control output unknown after reset, in four states
+xcheck:
+	scripts/xcheck.sh
