@@ -183,3 +183,53 @@ Second review
        length, in each cycle of a register write), ``resets``, and in every
        run the check that ``in_ready`` and ``reg_ack`` change only on their
        clock edges
+
+Review of the changes after the RTL
+-----------------------------------
+
+The changes made while the RTL was written (the hold register in place of
+the port FIFO, admission before the lookup record, the room rule, the credit
+taken at the pick and the descriptor bound) were reviewed the same way, by
+working concrete cases through the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - 32 one-word frames wait in one partition without credits. Entries 0
+       to 29 name ports 1 to 15, two each, and entries 30 and 31 name
+       port 0. Every port then gets two credits. Port 0 picks entry 30,
+       and the oldest-first descriptor arbiter keeps serving the older
+       entries that ports 1 to 15 pick, so port 0 loads its descriptor 32
+       edges after its pick, against the bound of 17.
+     - serious
+     - The arbiter serves the waiting ports in the order they picked, so
+       at most 15 reads go ahead of any pick.
+     - ``credits`` (this case), the RTL assertion of the 17-edge bound
+   * - C2
+     - The storm figure of 558 cycles lies below the bank bound of 574, so
+       it was measured while the partitions filled, and the margin to 600
+       is 27 cycles, not 42.
+     - minor
+     - The storm run averages from the 20th of 60 frames.
+     - ``storm``
+   * - C3
+     - The placed partition holds about 32,900 cells at 55.9%, so the
+       block comes to about 140,000 cells against the planned 111,000.
+     - minor
+     - None in the design. The count is recorded in the run table and the
+       README, with the reason that four banks is the smallest count the
+       requirements allow below the throughput limit.
+     - Run table
+   * - C4
+     - The interface gave back-pressure at 61 words and five records, but
+       ``in_ready`` stays 1 up to those counts and falls at 62 and six.
+     - minor
+     - The interface now gives 62 and six.
+     - ``random``, ``long``

@@ -83,8 +83,8 @@ A word is transferred at an edge where ``in_valid`` and ``in_ready`` are both
 while ``in_ready`` is 0, and may change the offered word at any edge at which
 no transfer takes place, since a word is taken only at a transfer.
 
-``in_ready`` falls when the ingress buffer holds 61 of its 64 bus words or
-the lookup records of five frames, while the ingress is closed for a table
+``in_ready`` falls when the ingress buffer holds 62 of its 64 bus words or
+the lookup records of six frames, while the ingress is closed for a table
 flip, and during a core reset. The thresholds leave room for the words that
 are already on their way when the registered ``in_ready`` falls. You must
 not rely on the cycle in which back-pressure starts. An idle engine with no
@@ -179,8 +179,9 @@ Signal         Value
 
 When ``eg_half`` is 1, ``eg_data[63:32]`` is 0. ``eg_half`` and ``eg_err``
 are 0 whenever ``eg_eof`` is 0. When ``eg_valid`` is 0, ``eg_sof``,
-``eg_eof``, ``eg_half`` and ``eg_err`` are 0 and ``eg_data`` holds its last
-value, which you must not check.
+``eg_eof``, ``eg_half`` and ``eg_err`` are 0 and ``eg_data`` holds the last
+word that the port sent. After a reset ``eg_data`` is 0 until the port's
+first word.
 
 Lengths
 ~~~~~~~
@@ -216,7 +217,8 @@ Credits
 ~~~~~~~
 
 Each port has an 8-bit frame-credit counter. It is 0 after reset, rises by
-one for each ``cr_return`` pulse and falls by one for each frame that the port
+one for each cycle in which ``cr_return`` is 1 (a level held for several
+cycles returns one credit a cycle) and falls by one for each frame that the port
 starts. A port starts a frame when it picks it from the queue, at least four
 cycles before the frame's ``eg_sof``, and only while its counter is at least
 1. A return at 255 is lost, so the counter saturates. Because the credit is

@@ -194,11 +194,12 @@ With four banks, bank arbitration may lose at most 26 cycles a frame. The
 bank-bound without a FIFO. A partition holds 1,024 bank words, which is
 seven frames of the largest size.
 
-The ``storm`` run reports 558 cycles a frame with four banks. That is below
-the bound, because the run averages over the last ten of its 14 frames, and
-a partition holds seven frames, so most of those ten were written into the
-banks before the window began. An earlier smoke test of the RTL gave 573.8
-with four banks, 457 with five and 381 with six.
+The ``storm`` run measures the steady state, averaging from the 20th frame
+of 60, where four banks give about 573 cycles a frame, 27 below the limit.
+A shorter window that starts while the partitions still fill reads below
+the bank bound of 574 and says nothing about steady state. A smoke test of
+the partition alone gave 573.8 cycles with four banks, 457 with five and
+381 with six.
 
 Queue and picks
 ~~~~~~~~~~~~~~~
