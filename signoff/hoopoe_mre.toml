@@ -37,6 +37,80 @@ sdc = ["constraints/hoopoe_mre.func.sdc"]
 name = "shift"
 sdc = ["constraints/hoopoe_mre.shift.sdc"]
 
+# Drivers and loads of the pins that the specification's entries leave out (clocks, resets, scan)
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan in mode func: the chains' ports keep the ingress budget of the north edge
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Mode shift keeps every functional budget, and the scan ports get 4 ns of the 10 ns shift period
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Clock-domain crossings of the register port and the reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.u_sync.stage0", "u_reset.u_core_up_sync.stage0"]
+reason = "the core reset is an outside pin, synchronized on clk for the core and on mgmt_clk for the register port's management side"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_reset.u_mgmt_sync.u_sync.stage0"]
+reason = "the management reset is an outside pin, synchronized on mgmt_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_mgmt.request", "u_reg_core.core_ack"]
+reason = "the register port's four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_mgmt.hold_addr", "u_reg_mgmt.hold_write", "u_reg_mgmt.hold_wdata"]
+to = ["u_reg_core.access_addr", "u_reg_core.access_write", "u_reg_core.access_wdata"]
+reason = "held on the management side from before the request rises until the acknowledge is seen, and taken on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+to = ["u_reg_mgmt.reg_rdata"]
+reason = "held on the core side while the acknowledge is high, and taken on mgmt_clk only after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
