@@ -1,4 +1,4 @@
-include = "signoff/hoopoe_mre.limits.toml"
+include = ["signoff/hoopoe_mre.limits.toml", "flow/top/bumps.toml"]
 design = "designs/hoopoe_mre.json"
 patience = 3
 
