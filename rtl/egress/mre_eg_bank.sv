@@ -69,4 +69,8 @@ module mre_eg_bank (
     .rdata (rdata)
   );
 
+  // Give the bank to the write or to one requesting port, never to both
+  one_access: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    $onehot0({write, grant}) && (grant & ~request) == '0);
+
 endmodule

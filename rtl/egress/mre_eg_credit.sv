@@ -64,6 +64,16 @@ module mre_eg_credit (
         credit_ok[p] <= returned | (take_q[p] ? |count[p][7:1] : |count[p]);
       end
     end
+
+    // Start a frame only while a credit is left, counting a start not yet taken
+    credit_at_start: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+      take[p] |-> {1'b0, count[p]} + 9'(returned) > 9'(take_q[p]));
+
+    // Step the counter by one at most, never below zero or past 255
+    credit_no_wrap: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+      rst_q |=> count[p] == $past(count[p]) ||
+        {1'b0, count[p]} == {1'b0, $past(count[p])} + 9'd1 ||
+        {1'b0, count[p]} + 9'd1 == {1'b0, $past(count[p])});
   end
 
 endmodule

@@ -15,10 +15,8 @@ module mre_eg_queue (
   input  logic [15:0]      port_busy,
   input  logic [15:0][4:0] port_entry,
   output logic [4:0]       tail,
-  output logic [31:0]      after_head,
   output logic [15:0]      pick,
   output logic [15:0][4:0] pick_entry,
-  output logic [31:0]      picked,
   output logic             pt_ret_valid,
   output logic [7:0]       pt_ret_words,
   output logic             pt_ret_epoch
@@ -32,6 +30,7 @@ module mre_eg_queue (
   logic [31:0][6:0]        words;
   logic [31:0][15:0]       mask;
   logic [4:0]              head;
+  logic [31:0]             after_head;
   logic [15:0][31:0]       waiting;
   logic [15:0][31:0]       grant;
   logic [15:0]             eligible;
@@ -79,8 +78,6 @@ module mre_eg_queue (
     for (genvar p = 0; p < 16; p++) begin : g_picked
       assign picked_by[p] = grant[p][e];
     end
-
-    assign picked[e] = |picked_by;
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
@@ -171,5 +168,44 @@ module mre_eg_queue (
       pt_ret_epoch <= head_epoch;
     end
   end
+
+  // Check the picks. Every check stays off until the reset flop reads 1, because
+  // a four-state simulation starts it at X.
+  for (genvar p = 0; p < 16; p++) begin : g_pick_check
+    // Pick whenever an idle, credited and enabled port is named by an entry
+    pick_when_eligible: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+      pick[p] == (port_idle[p] && credit_ok[p] && !disable_q[p] && |waiting[p]));
+
+    // Take the oldest entry that names the port
+    pick_oldest: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+      pick[p] |-> waiting[p][pick_entry[p]] &&
+        (32'({waiting[p], waiting[p]} >> head) & ((32'd1 << 5'(pick_entry[p] - head)) - 32'd1)) == '0);
+
+    // Clear exactly the picked bit, leaving aside the entry allocated alongside.
+    // Checks that look one cycle back start only from a cycle out of reset.
+    pick_clears_own_bit: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+      rst_q && !disable_q[p] |=> (waiting[p] & ~(32'($past(alloc)) << $past(tail))) ==
+        ($past(waiting[p]) & ~(32'($past(pick[p])) << $past(pick_entry[p]))));
+
+    // Retire no entry that the port is still copying
+    retire_not_copied: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+      retire |-> !(port_busy[p] && port_entry[p] == head));
+  end
+
+  // Allocate only a free entry
+  alloc_free: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    alloc |-> !valid[tail]);
+
+  // Retire only a complete head entry with no port left
+  retire_drained: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    retire |-> valid[head] && complete[head] && mask[head] == '0);
+
+  // Release at most one entry a cycle, and only the head
+  retire_in_order: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    rst_q |=> ($past(valid) & ~valid) == (32'($past(retire)) << $past(head)));
+
+  // Keep the search start in step with the head
+  head_start: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    after_head == ~((32'd1 << head) - 32'd1));
 
 endmodule

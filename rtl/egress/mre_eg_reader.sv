@@ -196,4 +196,17 @@ module mre_eg_reader #(
     end
   end
 
+  // Read no bank word beyond what is written of the frame
+  read_written: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    grant |-> count < ((wb_valid && entry == wb_entry) ? wb_count : limit));
+
+  // Load the descriptor by the 17th edge after the pick. The port waits in DESC
+  // from the second cycle after the pick, so 17 cycles in DESC break the bound.
+  descriptor_in_time: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    !(state[DESC] &&
+      $past(state[DESC], 1) && $past(state[DESC], 2) && $past(state[DESC], 3) && $past(state[DESC], 4) &&
+      $past(state[DESC], 5) && $past(state[DESC], 6) && $past(state[DESC], 7) && $past(state[DESC], 8) &&
+      $past(state[DESC], 9) && $past(state[DESC], 10) && $past(state[DESC], 11) && $past(state[DESC], 12) &&
+      $past(state[DESC], 13) && $past(state[DESC], 14) && $past(state[DESC], 15) && $past(state[DESC], 16)));
+
 endmodule

@@ -182,4 +182,8 @@ module mre_eg_write #(
     end
   end
 
+  // Write every bus word into two banks
+  two_banks: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    take |-> $countones(bank_we) == 2);
+
 endmodule

@@ -58,10 +58,8 @@ module mre_egress #(
   logic                          wb_err;
 
   // Queue, credits and descriptors
-  logic [31:0]                   after_head;
   logic [15:0]                   pick;
   logic [15:0][4:0]              pick_entry;
-  logic [31:0]                   picked;
   logic [15:0]                   credit_ok;
   logic                          tag_valid;
   logic [4:0]                    tag;
@@ -139,10 +137,8 @@ module mre_egress #(
     .port_busy    (port_busy),
     .port_entry   (port_entry),
     .tail         (tail),
-    .after_head   (after_head),
     .pick         (pick),
     .pick_entry   (pick_entry),
-    .picked       (picked),
     .pt_ret_valid (pt_ret_valid),
     .pt_ret_words (pt_ret_words),
     .pt_ret_epoch (pt_ret_epoch)
@@ -158,20 +154,16 @@ module mre_egress #(
   );
 
   mre_eg_desc u_desc (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .wen          (desc_wen),
-    .waddr        (desc_waddr),
-    .wdata        (desc_wdata),
-    .need         (need),
-    .need_entry   (port_entry),
-    .picked       (picked),
-    .latest_valid (wb_valid),
-    .latest       (wb_entry),
-    .after_head   (after_head),
-    .tag_valid    (tag_valid),
-    .tag          (tag),
-    .rdata        (desc_rdata)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .wen        (desc_wen),
+    .waddr      (desc_waddr),
+    .wdata      (desc_wdata),
+    .need       (need),
+    .need_entry (port_entry),
+    .tag_valid  (tag_valid),
+    .tag        (tag),
+    .rdata      (desc_rdata)
   );
 
   // Arbitrate and read the banks

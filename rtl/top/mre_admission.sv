@@ -105,6 +105,11 @@ module mre_admission #(
     assign room[partition] = charge_q[partition] ? room_two : room_one;
 
     assign partition_full[partition] = (free_words[partition] == WORDS_FULL) & (free_entries[partition] == ENTRIES_FULL);
+
+    // Keep free words and entries between zero and the partition's size. A count
+    // taken below zero wraps to a value above the size, so one bound covers both.
+    counts_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      free_words[partition] <= WORDS_FULL && free_entries[partition] <= ENTRIES_FULL);
   end
 
   assign idle = (&partition_full) & (charge_q == 4'd0) & (refund_q == 4'd0) & (end_return_q == 4'd0) & (retire_valid_q == 4'd0);
