@@ -278,10 +278,10 @@ Router violations              0
 Sign-off slack, setup and hold +72 ps, +10 ps
 ============================== ======================================
 
-The worst paths at placement run from the queue's head pointer through the oldest-entry pick to
-the descriptor-read request (``u_queue.after_head`` to ``u_desc.wanted_q``), about 20 gates, and
-from the head pointer through a row of AO21 cells to the remaining-port masks
-(``reports/place.paths.rpt``).
+On the first RTL the worst paths at placement ran from the queue's head pointer through the
+oldest-entry pick to the descriptor-read request (``u_queue.after_head`` to ``u_desc.wanted_q``),
+about 20 gates, and from the head pointer through a row of AO21 cells to the remaining-port masks
+(``reports/place.paths.rpt``). The round-robin descriptor arbiter removed the first of these.
 
 Not done
 --------

@@ -425,7 +425,7 @@ Case                                               Outcome
 Several ports pick in one cycle                    all picks succeed, on one entry or several. Each
                                                    port takes a credit and clears its mask bit.
                                                    The descriptor memory gives one read a cycle,
-                                                   to the oldest entry that a picking port waits for,
+                                                   to the waiting ports in turn by port number,
                                                    and every port waiting for that entry takes it. A
                                                    port has its descriptor at most 17 edges after
                                                    its pick. The order of their first words is free

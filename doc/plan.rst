@@ -226,11 +226,13 @@ In one cycle each port that is idle, holds a credit and is not disabled picks
 the oldest entry whose mask bit for it is set. The same cycle takes the credit
 and clears the bit. The pick, with its credit check and mask clear, must close
 in one cycle, because a port may start a copy every cycle. A descriptor-read
-arbiter grants one entry a cycle, the oldest that a picking port waits for,
-and every port waiting for that entry takes the result. If 16 ports pick 16
-different older entries at edge p, the last read is at edge p + 16 and the
-port loads it at p + 17, so a port has its descriptor at most 17 edges after
-its pick. For the most recently written frame, complete or not, the write
+arbiter grants one read a cycle to the ports that wait for the descriptor
+memory, in turn by port number from the port after the last one granted,
+and every port waiting for the entry read takes the result. At most 15
+reads go ahead of a pick, so the grant comes by edge p + 15, the read at
+p + 16 and the load at p + 17, and a port has its descriptor at most 17
+edges after its pick. An arbiter that served the oldest entry first let a
+port wait 32 edges while other ports kept picking older entries. For the most recently written frame, complete or not, the write
 path supplies the start address and the length written so far, and the
 register file serves only older entries.
 
