@@ -378,7 +378,11 @@ module hoopoe_mre (
   // Egress partitions
   // Chain 8 on the management clock is stitched after the floorplan, so its
   // input has no load in the RTL.
-  assign scan_chain[0] = scan_in[7:0];
+
+  // Hold the partitions' scan inputs at 0 outside shift, so that the top
+  // chains that are stitched in front of them after the floorplan leave the
+  // partition pins equal to the RTL in functional mode.
+  assign scan_chain[0] = scan_in[7:0] & {8{scan_en}};
   assign scan_out[7:0] = scan_chain[4];
   assign scan_out[8] = 1'b0;
 
