@@ -19,11 +19,11 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: one or more steps failed" ; exit 1 ; fi ; \
 	echo "signoff: every level and every own check passed"
 
-signoff-egress:
+signoff-egress: macro-views
 	@echo "signoff: mre_egress"
 	$(SIGNOFF_CMD) run signoff/mre_egress.toml
 
-signoff-top:
+signoff-top: macro-views
 	@echo "signoff: hoopoe_mre"
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml
 
@@ -39,3 +39,13 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 ci-early-top: $(BUILD)/hoopoe_mre/synth.v
 	@echo "ci: early sign-off of hoopoe_mre"
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --early $(BUILD)/hoopoe_mre/synth.v
+
+# Memory views whose power is only the specification's per-macro figure (power.macro_mw)
+MACRO_VIEWS := $(BUILD)/views/macros
+MACRO_VIEW_NAMES := fakeram_256x128 fakeregfile_32x46 fakeram_256x64 fakeregfile_64x64
+
+.PHONY: macro-views
+macro-views: $(foreach m,$(MACRO_VIEW_NAMES),$(MACRO_VIEWS)/$(m).lib)
+
+$(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(ROOT)/scripts/macro_power_views.py
+	python3 $(ROOT)/scripts/macro_power_views.py --out $(MACRO_VIEWS) $<

@@ -7,21 +7,27 @@ synth = "build/hoopoe_mre/synth.v"
 def = "build/hoopoe_mre/final.def"
 gds = "build/hoopoe_mre/final.gds"
 
+# The memories' timing views without power (scripts/macro_power_views.py), so that each
+# memory's power is the specification's figure alone, given at one access per cycle
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+lib = { typical = "build/views/macros/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib = { typical = "build/views/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+lib = { typical = "build/views/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
+lib = { typical = "build/views/macros/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "mre_egress"

@@ -7,13 +7,17 @@ synth = "build/mre_egress/synth.v"
 def = "build/mre_egress/final.def"
 gds = "build/mre_egress/final.gds"
 
+# The memories' timing views without power (scripts/macro_power_views.py), so that each
+# memory's power is the specification's figure alone, given at one access per cycle
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+lib = { typical = "build/views/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
+lib = { typical = "build/views/macros/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"
