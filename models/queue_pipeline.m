@@ -137,7 +137,7 @@ var
   status: array [Entry] of array [Port] of CopyStatus;
   balance: array [Port] of Credit;
 
--- Helpers
+-- Functions
 
 function MaskOf(v: MaskValue): Mask;
 var m: Mask;

@@ -129,7 +129,7 @@ var
   software_epoch: Epoch;
   expected: array [FrameId] of Expectation;
 
--- Helpers
+-- Functions
 
 function PartitionOf(p: Port): Partition;
 begin
