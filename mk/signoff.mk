@@ -49,3 +49,6 @@ macro-views: $(foreach m,$(MACRO_VIEW_NAMES),$(MACRO_VIEWS)/$(m).lib)
 
 $(MACRO_VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(ROOT)/scripts/macro_power_views.py
 	python3 $(ROOT)/scripts/macro_power_views.py --out $(MACRO_VIEWS) $<
+
+# Every sign-off run reads the memory views
+egress-early ci-bench ci-early-top: macro-views
