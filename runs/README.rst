@@ -49,3 +49,13 @@ runs stand beside this file.
      - 32,914
      - 4,447 cells, 5,720 macros
      - ``egress_first_layout.rst``
+   * - First whole sign-off, both levels (``eb4908f``)
+     - GDS, sign-off
+     - +47 partition, +128 top
+     - 0
+     - +8.8
+     - none
+     - 0; 12 DRC markers at the top
+     - 32,597 and 17,839 placed
+     - 4,436 and 2,191 cells
+     - ``release_1.rst``
