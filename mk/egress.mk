@@ -34,7 +34,7 @@ egress_cells = python3 $(ROOT)/scripts/check_netlist.py --top $(EGRESS_TOP) --le
 CI_TARGETS += egress-ci egress-equiv egress-early
 
 .PHONY: egress-synth egress-floorplan egress-place egress-cts egress-route egress-final egress-views
-.PHONY: egress-ci egress-early egress-equiv egress-report egress-clean
+.PHONY: egress-ci egress-early egress-equiv egress-report egress-picture egress-clean
 
 egress-synth:     $(EGRESS_BUILD)/synth.v
 egress-floorplan: $(EGRESS_BUILD)/floorplan.odb
@@ -106,6 +106,16 @@ egress-report: $(EGRESS_BUILD)/place.odb
 	@cd $(EGRESS_BUILD) && env $(EGRESS_ENV) $(OPENROAD_RUN) $(ROOT)/flow/common/picture.tcl 2>&1 | tee $(EGRESS_LOGS)/picture.log | { grep -E '^flow:|Error|ERROR' || true; } ; \
 	  python3 $(ROOT)/scripts/check_log.py --stage picture --status $${PIPESTATUS[0]} $(EGRESS_LOGS)/picture.log
 
+# Small picture of the routed partition for the run records
+EGRESS_PICTURE := $(ROOT)/runs/pictures/mre_egress.png
+EGRESS_PICTURE_WIDTH ?= 500
+
+egress-picture: $(EGRESS_BUILD)/final.odb $(EGRESS_FLOW)/picture.tcl
+	@echo "egress: picture"
+	@cd $(EGRESS_BUILD) && env $(EGRESS_ENV) PICTURE_OUT=$(EGRESS_PICTURE) PICTURE_WIDTH=$(EGRESS_PICTURE_WIDTH) \
+	  $(OPENROAD_RUN) $(EGRESS_FLOW)/picture.tcl 2>&1 | tee $(EGRESS_LOGS)/egress_picture.log | { grep -E '^flow:|Error|ERROR' || true; } ; \
+	  python3 $(ROOT)/scripts/check_log.py --stage picture --status $${PIPESTATUS[0]} $(EGRESS_LOGS)/egress_picture.log
+
 # Constraint check of one committed mode on the placed partition
 egress_sdc = echo "egress: constraints of mode $(1)" && mkdir -p $(EGRESS_LOGS) && cd $(EGRESS_BUILD) && \
   env $(EGRESS_ENV) CHECK_MODE=$(1) CHECK_SDC=$(2) $(PNR) $(EGRESS_FLOW)/constraints.tcl 2>&1 | tee $(EGRESS_LOGS)/constraints_$(1).log | { grep -E '^flow:|Error|ERROR' || true; } ; \
@@ -127,3 +137,14 @@ egress-early: $(EGRESS_BUILD)/place.odb
 
 egress-clean:
 	@rm -rf $(EGRESS_BUILD)
+
+# Views of the placed partition, with ideal clocks, for the top's early run in CI
+$(EGRESS_BUILD)/views_place/mre_egress.lef: $(EGRESS_BUILD)/place.odb $(EGRESS_FLOW)/views.tcl
+	@for corner in SS TT FF; do \
+	  echo "egress: placed views $$corner" && cd $(EGRESS_BUILD) && \
+	  env $(EGRESS_ENV) VIEW_CORNER=$$corner VIEW_STAGE=place $(PNR) $(EGRESS_FLOW)/views.tcl > $(EGRESS_LOGS)/views_place_$$corner.log 2>&1 ; \
+	  python3 $(ROOT)/scripts/check_log.py --stage views --status $$? $(PNR_LOG_CHECKS) $(EGRESS_LOGS)/views_place_$$corner.log || exit 1; \
+	done
+
+egress-place-views: $(EGRESS_BUILD)/views_place/mre_egress.lef
+.PHONY: egress-place-views

@@ -35,10 +35,13 @@ ci-bench:
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
-# Early sign-off of the top on its synthesized netlist
-ci-early-top: $(BUILD)/hoopoe_mre/synth.v
+# Early sign-off of the top on its synthesized netlist, with the placed partition's views
+CI_TOP_BUILD := $(BUILD)/ci/hoopoe_mre
+ci-early-top: $(BUILD)/mre_egress/views_place/mre_egress.lef
+	@echo "ci: synthesis of hoopoe_mre against the placed partition"
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI_TOP_BUILD) TOP_PARTITION_VIEWS=$(BUILD)/mre_egress/views_place
 	@echo "ci: early sign-off of hoopoe_mre"
-	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --early $(BUILD)/hoopoe_mre/synth.v
+	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --early $(CI_TOP_BUILD)/synth.v -D egress_views=build/mre_egress/views_place
 
 # Memory views whose power is only the specification's per-macro figure (power.macro_mw)
 MACRO_VIEWS := $(BUILD)/views/macros

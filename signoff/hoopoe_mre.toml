@@ -2,6 +2,10 @@ include = ["signoff/hoopoe_mre.limits.toml", "flow/top/bumps.toml"]
 design = "designs/hoopoe_mre.json"
 patience = 3
 
+# The partition's views; CI points this at the placed partition's views
+[vars]
+egress_views = "build/mre_egress/views"
+
 [files]
 synth = "build/hoopoe_mre/synth.v"
 def = "build/hoopoe_mre/final.def"
@@ -31,9 +35,9 @@ lib = { typical = "build/views/macros/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "mre_egress"
-lef = "build/mre_egress/views/mre_egress.lef"
+lef = "$egress_views/mre_egress.lef"
 gds = "build/mre_egress/final.gds"
-lib = { slow = "build/mre_egress/views/mre_egress_SS.lib", typical = "build/mre_egress/views/mre_egress_TT.lib", fast = "build/mre_egress/views/mre_egress_FF.lib" }
+lib = { slow = "$egress_views/mre_egress_SS.lib", typical = "$egress_views/mre_egress_TT.lib", fast = "$egress_views/mre_egress_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -122,3 +126,12 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# The committed bump map and feed points must be the ones that the floorplan writes
+[[rebuilt]]
+committed = "flow/top/bumps.toml"
+built = "build/hoopoe_mre/bumps.toml"
+
+[[rebuilt]]
+committed = "flow/top/bumps.csv"
+built = "build/hoopoe_mre/bumps.csv"

@@ -2,7 +2,12 @@
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 set corner $::env(VIEW_CORNER)
+
+# Views of the routed partition, or of the placed one for an early look at the top
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} { set stage $::env(VIEW_STAGE) }
 set views $build/views
+if {$stage ne "final"} { set views $build/views_$stage }
 file mkdir $views
 
 # Constraints without the driving cells, whose delay the view would otherwise count into every arc
@@ -18,11 +23,15 @@ close $target
 
 read_physical
 read_corners $corner
-read_db $build/final.odb
-read_spef $build/final.spef
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+read_db $build/$stage.odb
+if {$stage eq "final"} {
+  read_spef $build/final.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $sdc
+}
 
 write_timing_model -library_name mre_egress_$corner -cell_name $design $views/mre_egress_$corner.lib
 puts "flow: wrote $views/mre_egress_$corner.lib"
