@@ -27,13 +27,13 @@ signoff-top: macro-views
 	@echo "signoff: hoopoe_mre"
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml
 
-# Continuous integration: the lock, the design descriptions and the bench (with mutants) on the RTL
+# Continuous integration: the lock, the design descriptions, the bench, coverage and mutants on the RTL
 ci-bench:
 	@echo "ci: lock, design and bench of both levels"
 	$(SIGNOFF_CMD) run signoff/mre_egress.toml --only lock,design --out $(BUILD)/ci/so_egress
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/ci/so_top
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Early sign-off of the top on its synthesized netlist, with the placed partition's views
 CI_TOP_BUILD := $(BUILD)/ci/hoopoe_mre
