@@ -227,6 +227,7 @@ module hoopoe_mre_tb;
   logic [63:0] live_vec;
 
   longint      last_egress_cycle;
+  logic [4095:0] eg_hold;
 
   // Figures
   logic        measure_latency;
@@ -235,6 +236,12 @@ module hoopoe_mre_tb;
   logic        measure_storm;
   longint      storm_done [4][64];
   int          storm_count [4];
+
+  // Random inputs while a reset is asserted
+  logic        scramble;
+  logic        core_scrambled;
+  logic        mgmt_scrambled;
+  logic [31:0] noise_state;
 
   // Reset bookkeeping
   realtime clk_edge_time;
@@ -324,7 +331,7 @@ module hoopoe_mre_tb;
     $finish;
   endtask
 
-  // Mask helpers
+  // Mask functions
 
   // Candidate bits 0 .. count-1
   function automatic logic [CAND-1:0] below_mask(input int count);
@@ -816,19 +823,52 @@ module hoopoe_mre_tb;
   // and outputs are sampled just before the next one, so that the bench also
   // runs against a netlist.
 
+  function automatic void present_word();
+    int slot;
+    slot = wq_head % WORDS;
+    in_sof = wq_sof[slot];
+    in_eof = wq_eof[slot];
+    in_words = wq_words[slot];
+    in_port = wq_port[slot];
+    in_data = bus_word(32'(words_accepted), wq_sof[slot], wq_low[slot]);
+  endfunction
+
   function automatic void drive_ingress();
     int slot;
+    logic [31:0] value;
     if (!drv_valid && wq_head != wq_tail && !drv_hold) begin
       slot = wq_head % WORDS;
       if (wq_gap[slot] > 0) begin
         wq_gap[slot]--;
       end else begin
         drv_valid = 1'b1;
-        in_sof = wq_sof[slot];
-        in_eof = wq_eof[slot];
-        in_words = wq_words[slot];
-        in_port = wq_port[slot];
-        in_data = bus_word(32'(words_accepted), wq_sof[slot], wq_low[slot]);
+        present_word();
+      end
+    end
+
+    // Drive random values while the core reset holds in_ready low, changing
+    // them now and then
+    if (scramble && (rst_n === 1'b0 || ready_window) && in_ready === 1'b0) begin
+      if (!core_scrambled || draw(noise_state, 0, 3) == 0) begin
+        value = draw32(noise_state);
+        in_valid = value[0];
+        in_sof = value[1];
+        in_eof = value[2];
+        in_words = value[5:3];
+        in_port = value[11:6];
+        for (int lane = 0; lane < 8; lane++) begin
+          in_data[32 * lane +: 32] = draw32(noise_state);
+        end
+      end
+      core_scrambled = 1'b1;
+      return;
+    end
+
+    // Offer the waiting word again once the reset is over
+    if (core_scrambled) begin
+      core_scrambled = 1'b0;
+      if (drv_valid) begin
+        present_word();
       end
     end
     in_valid = drv_valid;
@@ -866,6 +906,16 @@ module hoopoe_mre_tb;
         end
       end
     end
+
+    // Random returns to ports whose eg_live is low in this cycle, which the
+    // partitions must ignore, up to the cycle in which eg_live rises
+    if (scramble) begin
+      for (int p = 0; p < port_count; p++) begin
+        if (eg_live[p] === 1'b0 && !live_vec[p] && draw(noise_state, 0, 1) == 1) begin
+          pulses[p] = 1'b1;
+        end
+      end
+    end
     cr_return = pulses;
   endfunction
 
@@ -899,6 +949,26 @@ module hoopoe_mre_tb;
     end
 
     model_word(serial, in_sof, in_eof, in_words, in_port, in_data[7:0]);
+  endfunction
+
+  // eg_data keeps the last word sent while eg_valid is 0, and is 0 from the
+  // core reset until the port's first word. During the reset a port may still
+  // send, and its data may fall to 0 at any edge.
+  function automatic void check_held_data();
+    logic [63:0] word;
+    if ((eg_data ^ eg_hold) === '0) begin
+      return;
+    end
+    for (int p = 0; p < port_count; p++) begin
+      word = eg_data[64 * p +: 64];
+      if (eg_valid[p] === 1'b1 || (core_reset_state == 1 && word === '0)) begin
+        eg_hold[64 * p +: 64] = word;
+      end else if (word !== eg_hold[64 * p +: 64]) begin
+        fail($sformatf("port %0d: eg_data changed to %h while eg_valid is 0, holding %h", p, word,
+                       eg_hold[64 * p +: 64]));
+        eg_hold[64 * p +: 64] = word;
+      end
+    end
   endfunction
 
   function automatic void sample_core();
@@ -969,6 +1039,8 @@ module hoopoe_mre_tb;
       end
     end
 
+    check_held_data();
+
     // Egress words
     if (eg_valid != 0) begin
       last_egress_cycle = core_cycle;
@@ -988,6 +1060,7 @@ module hoopoe_mre_tb;
       if (core_reset_state == 1 && core_reset_edges >= 16 && !core_judge) begin
         core_judge = 1'b1;
         live_vec = '0;
+        eg_hold = '0;
       end
       if (core_reset_state == 2 && core_reset_edges > RELEASE_OUTPUT_EDGE + 1) begin
         core_reset_state = 0;
@@ -1322,6 +1395,13 @@ module hoopoe_mre_tb;
   endfunction
 
   function automatic void drive_mgmt();
+    logic [31:0] value;
+    if (mgmt_scrambled && !(scramble && mgmt_rst_n === 1'b0)) begin
+      mgmt_scrambled = 1'b0;
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+    end
+
     case (ms_state)
       MS_ACKED: begin
         reg_req = 1'b0;
@@ -1343,6 +1423,18 @@ module hoopoe_mre_tb;
       end
       default: ;
     endcase
+
+    // Drive a random request while the management reset is asserted
+    if (scramble && mgmt_rst_n === 1'b0 && ms_state != MS_WAIT) begin
+      if (!mgmt_scrambled || draw(noise_state, 0, 3) == 0) begin
+        value = draw32(noise_state);
+        reg_req = value[0];
+        reg_write = value[1];
+        reg_addr = (value[2]) ? 16'(draw(noise_state, 0, 19)) : value[31:16];
+        reg_wdata = draw32(noise_state);
+      end
+      mgmt_scrambled = 1'b1;
+    end
   endfunction
 
   function automatic void sample_mgmt();
@@ -1446,6 +1538,10 @@ module hoopoe_mre_tb;
   endtask
 
   task automatic core_reset_end();
+    if (core_judge && eg_data !== '0) begin
+      fail("eg_data is not 0 at the end of the core reset");
+    end
+    eg_hold = '0;
     rst_n = 1'b1;
     core_rise_cycle = core_cycle;
     ready_window = 1'b1;
@@ -1461,6 +1557,11 @@ module hoopoe_mre_tb;
   endtask
 
   task automatic mgmt_reset_end();
+    if (mgmt_scrambled) begin
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      mgmt_scrambled = 1'b0;
+    end
     mgmt_rst_n = 1'b1;
     mgmt_reset_state = 2;
     mgmt_reset_edges = 0;
@@ -1734,9 +1835,15 @@ module hoopoe_mre_tb;
 
   function automatic void open_credits();
     for (int p = 0; p < port_count; p++) begin
+      // Free every buffer the MAC still holds, with a credit for each
       if (mac_mode[p] != MAC_OPEN) begin
         mac_mode[p] = MAC_OPEN;
         mac_partial[p] = 1'b0;
+        if (live_vec[p]) begin
+          mac_owed[p] += mac_busy[p];
+        end
+        mac_busy[p] = 0;
+        mac_pending[p] = 0;
       end
       if (credit[p] + mac_owed[p] < 2) begin
         mac_owed[p] = 2;
@@ -2000,9 +2107,13 @@ module hoopoe_mre_tb;
 
   task automatic test_storm();
     int frames;
+    int settled;
     real worst;
     real mean;
-    frames = 14;
+    longint first_cycle;
+    longint last_cycle;
+    frames = 60;
+    settled = 20;
     bring_up();
     add_group(8'hB5, '1);
     load_tables('1, '1);
@@ -2011,30 +2122,44 @@ module hoopoe_mre_tb;
       set_mac(p, MAC_OPEN, 4, 0);
     end
     measure_storm = 1'b1;
-    note("storm: 2,148-byte broadcast frames back to back");
+    note($sformatf("storm: %0d broadcast frames of 2,148 bytes back to back", frames));
     for (int index = 0; index < frames; index++) begin
       queue_frame(68, 1, index % 16, 8'hB5, 0, 0, 1'b1);
     end
     wait_delivered(frames * 1200);
     measure_storm = 1'b0;
 
-    // Mean over steady state in partitions 1 to 3, whose 16 ports all receive
+    // Mean from frame 20 on, once the buffers have filled, in partitions 1 to 3,
+    // whose 16 ports all receive. The earlier frames finish faster than the
+    // banks allow, because the first ones find every port idle.
     worst = 0.0;
+    first_cycle = 0;
+    last_cycle = 0;
     for (int part = 1; part < 4; part++) begin
       if (storm_count[part] != frames) begin
         fail($sformatf("storm: partition %0d completed %0d of %0d frames", part, storm_count[part], frames));
       end else begin
-        mean = real'(storm_done[part][frames - 1] - storm_done[part][3]) / real'(frames - 4);
-        note($sformatf("storm: partition %0d takes %0.1f cycles a frame", part, mean));
+        mean = real'(storm_done[part][frames - 1] - storm_done[part][settled - 1]) / real'(frames - settled);
+        note($sformatf("storm: partition %0d takes %0.1f cycles a frame over frames %0d to %0d", part, mean,
+                       settled + 1, frames));
         if (mean > worst) begin
           worst = mean;
+        end
+        if (first_cycle == 0 || storm_done[part][settled - 1] < first_cycle) begin
+          first_cycle = storm_done[part][settled - 1];
+        end
+        if (storm_done[part][frames - 1] > last_cycle) begin
+          last_cycle = storm_done[part][frames - 1];
         end
       end
     end
     $display("FIGURE frame_cycles %0d", int'(worst + 0.5));
+
+    // Window of the steady state, for the power analysis
+    $display("FIGURE storm_from_ns %0d", longint'(real'(first_cycle) * period_ns));
+    $display("FIGURE storm_to_ns %0d", longint'(real'(last_cycle) * period_ns));
     drain(3000);
   endtask
-
 
   task automatic test_random();
     logic [63:0] isl;
@@ -2092,6 +2217,7 @@ module hoopoe_mre_tb;
       add_group(8'(p + 16), 64'h1 << (16 + p));
     end
     add_group(8'hC8, 64'h1 << 40);
+    add_group(8'hC9, (64'h1 << 5) | (64'h1 << 50));
     load_tables('1, '0);
     commit_tables();
 
@@ -2120,6 +2246,69 @@ module hoopoe_mre_tb;
         end
       end
     end
+
+    // A port waits for its descriptor while the others keep picking older
+    // entries: entries 0 to 29 name ports 17 to 31 twice each, entries 30 and
+    // 31 name port 16, and every port gets two returns in consecutive cycles.
+    note("credits: port 16 waits behind 30 older entries of ports 17 to 31");
+    for (int index = 0; index < 32; index++) begin
+      queue_frame(1, draw(rng_state, 0, 7), 0, 8'(16 + ((index < 30) ? 1 + index % 15 : 0)), 0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(60);
+    returned_at = core_cycle;
+    for (int p = 16; p < 32; p++) begin
+      mac_owed[p] = 2;
+    end
+    wait_delivered(5000);
+    for (int p = 16; p < 32; p++) begin
+      if (credit[p] != 0) begin
+        fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
+      end
+      if (last_start_cycle[p] - returned_at > 128) begin
+        fail($sformatf("port %0d waited %0d cycles for its frames after the credits returned",
+                       p, last_start_cycle[p] - returned_at));
+      end
+    end
+
+    // A return held high for three cycles gives three credits
+    note("credits: cr_return held high for three cycles");
+    base = received[40];
+    for (int index = 0; index < 5; index++) begin
+      queue_frame(1, draw(rng_state, 0, 7), 0, 8'hC8, 0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(40);
+    mac_owed[40] = 3;
+    cycles(300);
+    if (received[40] - base != 3) begin
+      fail($sformatf("port 40 sent %0d frames after cr_return was high for three cycles", received[40] - base));
+    end
+    mac_owed[40] = 2;
+    wait_delivered(3000);
+
+    // Fill partition 2 behind port 40, which has no credits. Frames for other
+    // partitions must still pass it.
+    note("credits: 32 frames wait for port 40 while frames for ports 5 and 50 pass");
+    for (int index = 0; index < 32; index++) begin
+      queue_frame(1, draw(rng_state, 0, 7), 0, 8'hC8, 0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(60);
+    base = received[5];
+    for (int index = 0; index < 16; index++) begin
+      queue_frame(draw(rng_state, 1, 4), draw(rng_state, 0, 7), 0, 8'hC9, 8, 0, 1'b1);
+    end
+    waiting = 0;
+    while (received[5] - base < 16 && waiting < 3000) begin
+      cycles(10);
+      waiting += 10;
+    end
+    if (received[5] - base != 16 || received[50] < 16) begin
+      fail($sformatf("port 5 sent %0d of 16 frames while partition 2 was full", received[5] - base));
+    end
+    mac_owed[40] = 32;
+    wait_delivered(3000);
 
     // Counter saturation at 255
     note("credits: 260 returns saturate the counter at 255");
@@ -2442,6 +2631,10 @@ module hoopoe_mre_tb;
     int offset;
     bring_up();
     setup_random_groups(12);
+    for (int index = 0; index < 8; index++) begin
+      add_group(8'(8'hA0 + index), 64'h0001_0001_0001_0001 << index);
+    end
+    add_group(8'hA8, 64'h0001_0001_0001_0001 << 12);
     load_tables('1, '0);
     commit_tables();
     randomize_macs(5);
@@ -2509,7 +2702,53 @@ module hoopoe_mre_tb;
     load_tables('1, '0);
     commit_tables();
     cycles(800);
+    traffic_on = 1'b0;
+    traffic_errors = 1'b0;
+    open_credits();
+    close_ingress();
+    wait_ingress_idle();
+    wait_delivered(20000);
+    for (int trial = 0; trial < 2; trial++) begin
+      reset_while_retiring();
+    end
     drain(30000);
+  endtask
+
+  // Core reset while every partition retires an entry almost every cycle, then
+  // each buffer filled to 134 free bank words behind a port without credits
+  // (12, 28, 44 and 60). The last 68-word frame must wait for that port,
+  // because no retirement from before the reset may count after it.
+  task automatic reset_while_retiring();
+    note("resets: core reset among retirements, then every buffer filled behind a stalled port");
+    for (int part = 0; part < 4; part++) begin
+      set_mac(16 * part + 12, MAC_MANUAL, 0, 0);
+    end
+    for (int index = 0; index < 240; index++) begin
+      push_word(1'b1, 1'b1, draw(rng_state, 1, 4), 0, 8'(8'hA0 + index % 8), 0, 1'b1, 1'b1);
+    end
+    cycles(draw(rng_state, 120, 180));
+    core_reset_pulse(16);
+    wait_live();
+    load_tables('1, '0);
+    commit_tables();
+    wait_ingress_idle();
+    wait_delivered(5000);
+
+    // Six frames of 136 bank words and one of 74 leave 134 of 1,024
+    for (int index = 0; index < 6; index++) begin
+      queue_frame(68, 1, 0, 8'hA8, 0, 0, 1'b1);
+    end
+    queue_frame(37, 0, 0, 8'hA8, 0, 0, 1'b1);
+    queue_frame(68, 1, 0, 8'hA8, 0, 0, 1'b1);
+    cycles(900);
+    for (int part = 0; part < 4; part++) begin
+      mac_owed[16 * part + 12] = 8;
+    end
+    wait_delivered(20000);
+    for (int part = 0; part < 4; part++) begin
+      set_mac(16 * part + 12, MAC_OPEN, 4, 0);
+      mac_owed[16 * part + 12] = 4;
+    end
   endtask
 
   task automatic test_reset_sweep();
@@ -2586,8 +2825,101 @@ module hoopoe_mre_tb;
     wait_live();
     load_tables('1, '0);
     commit_tables();
+    random_start_resets();
     cycles(500);
     drain(30000);
+  endtask
+
+  // Writes that a reset may cut, and whose outcome a later read settles
+  function automatic logic [15:0] cuttable_register();
+    case (draw(rng_state, 0, 5))
+      0: return REG_TREE_ISL_LO;
+      1: return REG_TREE_ISL_HI;
+      2: return REG_LOCAL_FPORT_LO;
+      3: return REG_LOCAL_FPORT_HI;
+      4: return REG_PORT_DISABLE_LO;
+      default: return REG_PORT_DISABLE_HI;
+    endcase
+  endfunction
+
+  // Resets at minimum length from a random state: stalled and disabled ports
+  // with frames queued, a flip held by them, framing errors in the ingress, a
+  // register write in flight, and random inputs for as long as each reset is
+  // asserted. Every round ends with tables reloaded and traffic checked.
+  task automatic random_start_resets();
+    logic [31:0] data;
+    logic acked;
+    logic [15:0] address;
+    int kind;
+    string name;
+    note("reset sweep: resets at minimum length from a random state");
+    traffic_profile = 0;
+    traffic_errors = 1'b1;
+    traffic_on = 1'b1;
+    scramble = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      kind = round % 3;
+      randomize_macs(25);
+      write_retry(REG_PORT_DISABLE_LO, draw32(rng_state) & draw32(rng_state) & draw32(rng_state));
+      write_retry(REG_PORT_DISABLE_HI, draw32(rng_state) & draw32(rng_state) & draw32(rng_state));
+      cycles(draw(rng_state, 100, 400));
+      if (kind != 1 && round >= 3) begin
+        random_masks(0, group_count - 1);
+        load_tables('1, draw64(rng_state));
+        write_retry(REG_COMMIT, 32'h1);
+        cycles(draw(rng_state, 20, 200));
+        read_reg(REG_STATUS, data);
+        note($sformatf("reset sweep: STATUS %h before the reset", data));
+      end
+
+      // Reset in the middle of a write
+      address = cuttable_register();
+      case (kind)
+        0: name = "core";
+        1: name = "management";
+        default: name = "joint";
+      endcase
+      note($sformatf("reset sweep: %s reset from a random state, write to %h in flight", name, address));
+      start_reg(1'b1, address, draw32(rng_state));
+      @(posedge reg_req);
+      repeat (draw(rng_state, 0, 40)) @(posedge clk);
+      case (kind)
+        0: core_reset_pulse(16);
+        1: mgmt_reset_pulse(16);
+        default: begin
+          fork
+            core_reset_pulse(16);
+            mgmt_reset_pulse(16);
+          join
+        end
+      endcase
+      finish_reg(data, acked);
+      if (kind == 0 && !acked) begin
+        fail("a core reset made the register port drop an access");
+      end
+
+      // Registers after the reset, then full function
+      check_reg(address);
+      check_reg(REG_STATUS);
+      check_reg(REG_PORT_DISABLE_LO);
+      check_reg(REG_PORT_DISABLE_HI);
+      check_reg(REG_DROP_COUNT);
+      check_reg(REG_ERROR_COUNT);
+      release_stalls();
+      if (kind == 1) begin
+        wait_flip();
+        write_retry(REG_PORT_DISABLE_LO, 32'h0);
+        write_retry(REG_PORT_DISABLE_HI, 32'h0);
+      end else begin
+        wait_live();
+        load_tables('1, '0);
+        commit_tables();
+      end
+      cycles(draw(rng_state, 300, 600));
+    end
+    scramble = 1'b0;
+    traffic_errors = 1'b0;
+    note("reset sweep: random-state resets done");
   endtask
 
   task automatic test_long();
@@ -2799,6 +3131,7 @@ module hoopoe_mre_tb;
     end
     live_vec = '0;
     last_egress_cycle = 0;
+    eg_hold = '0;
     measure_latency = 1'b0;
     latency_worst = 0;
     latency_frames = 0;
@@ -2825,6 +3158,9 @@ module hoopoe_mre_tb;
     item_words = 0;
     traffic_on = 1'b0;
     traffic_errors = 1'b0;
+    scramble = 1'b0;
+    core_scrambled = 1'b0;
+    mgmt_scrambled = 1'b0;
     traffic_profile = 0;
     traffic_gap = 0;
     traffic_port_low = 0;
@@ -2885,12 +3221,13 @@ module hoopoe_mre_tb;
     rng_state = mix32(32'(seed) ^ 32'h5EED_0001) | 32'h1;
     mac_rng_state = mix32(32'(seed) ^ 32'hC4ED_1700) | 32'h1;
     salt = mix32(32'(seed) ^ 32'h0005_A170);
+    noise_state = mix32(32'(seed) ^ 32'h0B5E_55ED) | 32'h1;
     trace_on = $test$plusargs("trace");
 
     // Allow about three times the longest run seen
     case (test_name)
       "latency": watchdog_cycles = 12000;
-      "storm": watchdog_cycles = 30000;
+      "storm": watchdog_cycles = 110000;
       "random": watchdog_cycles = 60000;
       "credits": watchdog_cycles = 30000;
       "tables": watchdog_cycles = 80000;

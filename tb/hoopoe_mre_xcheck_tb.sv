@@ -87,6 +87,13 @@ module hoopoe_mre_xcheck_tb;
                    $time, in_ready, eg_valid, eg_sof, eg_eof, eg_half, eg_err, eg_live);
         end
       end
+      if ($isunknown(eg_data)) begin
+        unknown_count++;
+        if (unknown_count <= 10) begin
+          $display("XCHECK FAIL %0t: eg_data is unknown, which must be 0 after reset or hold the last word",
+                   $time);
+        end
+      end
       if (eg_valid !== 64'h0 && !$isunknown(eg_valid)) begin
         frames_seen++;
       end
@@ -192,13 +199,13 @@ module hoopoe_mre_xcheck_tb;
     repeat (200) @(posedge clk);
 
     if (unknown_count != 0) begin
-      $display("XCHECK FAIL: %0d samples with an unknown control output", unknown_count);
+      $display("XCHECK FAIL: %0d samples with an unknown control output or eg_data", unknown_count);
       $error("control output unknown after reset");
     end else if (frames_seen == 0) begin
       $display("XCHECK FAIL: no egress word seen, so the check did not exercise the ports");
       $error("no egress traffic");
     end else begin
-      $display("XCHECK PASS: no unknown control output after reset (%0d egress samples)", frames_seen);
+      $display("XCHECK PASS: no unknown control output or eg_data after reset (%0d egress samples)", frames_seen);
     end
     $finish;
   end

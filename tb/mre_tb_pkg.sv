@@ -1,4 +1,4 @@
-// Hoopoe-MRE testbench helpers
+// Hoopoe-MRE testbench package
 
 `timescale 1ns/1ps
 
