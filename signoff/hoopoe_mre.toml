@@ -6,6 +6,11 @@ patience = 3
 [vars]
 egress_views = "build/mre_egress/views"
 
+# Power and IR over the storm's steady state, between the figures that the run prints
+[power]
+from_ns = "storm_from_ns"
+to_ns = "storm_to_ns"
+
 [files]
 synth = "build/hoopoe_mre/synth.v"
 def = "build/hoopoe_mre/final.def"

@@ -2,6 +2,11 @@ include = "signoff/mre_egress.limits.toml"
 design = "designs/mre_egress.json"
 patience = 3
 
+# Power and IR over the storm's steady state, between the figures that the run prints
+[power]
+from_ns = "storm_from_ns"
+to_ns = "storm_to_ns"
+
 [files]
 synth = "build/mre_egress/synth.v"
 def = "build/mre_egress/final.def"
