@@ -364,15 +364,15 @@ The south strip holds one buffer for each egress and credit port.
 ========================================  ============  ============
 Region                                    Width (um)    Height (um)
 ========================================  ============  ============
-Partition                                 135.54        135.00
-Partition row                             560.16        135.00
-Die (5.4 um each side)                    571.10        190.89
-North strip (185 rows)                    571.10        49.95
-South strip (22 rows)                     571.10        5.94
+Partition                                 134.03        135.00
+Partition row                             554.11        135.00
+Die (5.4 um each side)                    565.06        190.89
+North strip (185 rows)                    565.06        49.95
+South strip (22 rows)                     565.06        5.94
 ========================================  ============  ============
 
 The die width is rounded up to a whole number of M5 tracks at 0.432 um, and
-the die is 2.99 times as wide as it is tall. The four ingress buffer memories
+the die is 2.96 times as wide as it is tall. The four ingress buffer memories
 stand in a row at the centre of the north strip against its top edge, each
 under the ingress pins of the 64 bits that it holds, with an alias memory at
 each end. The memories west of the centre are mirrored, so every pin edge
@@ -575,21 +575,32 @@ Top grid and bumps
 ~~~~~~~~~~~~~~~~~~
 
 The bumps stand on a 50 um pitch over the whole die, VDD and VSS alternating
-in both directions. That gives 12 columns and 4 rows on the planned die, 24
-bumps for each rail, and 9.8 mA per bump at storm power. Each bump lands on a
-16 um square of M9 and joins the M9 straps of its own rail that run under it.
-M9 straps run north to south and M8 straps east to west, both 1.6 um wide at
-a pitch of 8.0 um per rail. A pad covers at least one strap of its rail in
-full, and usually two.
+in both directions. On the 565.06 x 190.89 um die that gives 11 columns and
+4 rows, 22 bumps for each rail, and 8.6 mA per bump at the storm power of
+132.7 mW that sign-off measures. Each bump lands on a 16 um square of M9 and
+joins the M9 straps of its own rail that run under it. M9 straps run north to
+south and M8 straps east to west, both 1.6 um wide at a pitch of 5.2 um per
+rail. A pad covers three straps of its rail in full, or two where it falls
+between them.
 
-The two layers act as a sheet of Rs p / w = 2.0 ohm per square in each
-direction. Each bump feeds a cell of 4,690 um2, the area of a circle of
-38.6 um radius, from a pad of 8 um radius. The spreading drop of a point feed
-in a sheet is I Rs / (2 pi) (ln(R / r) - 1/2), which gives 3.4 mV. The via
-arrays from M8 to the partitions' M7 pins carry about 0.35 mA each and add
-about 0.35 mV, so the estimate is 3.8 mV (0.54%), within half of 9.8 mV. The
-north and south strips repeat the partition's M1 to M7 pattern under the
-same M8 and M9 straps.
+The two layers act as a sheet of Rs p / w = 1.3 ohm per square in each
+direction. Each bump feeds a cell of 4,900 um2, the area of a circle of
+39.5 um radius, from a pad of 8 um radius. The spreading drop of a point feed
+in a sheet is I Rs / (2 pi) (ln(R / r) - 1/2), which gives 2.0 mV (0.28%).
+
+The sign-off analysis takes each partition as one load of 40.8 mA that
+enters its M7 pins along the partition's middle row, rather than spread over
+its area. The M8 straps over a partition are therefore placed so that a VDD
+and a VSS strap flank that row, and they stay within the length of the pins,
+so that every crossing gets its via array. The drop at the partition pins is
+then 6.4 mV on VDD and 6.1 mV on VSS (0.92% and 0.87%) against the 9.8 mV
+allowed, and the top's own cells see at most 4.8 mV. The north and south
+strips repeat the partition's M1 to M7 pattern under the same M8 and M9
+straps.
+
+Each top memory gets M5 straps of its own, 0.12 um wide at 1.08 um per rail,
+with a VDD and a VSS strap flanking its middle. They join the memory's M4
+supply stripes to the M6 straps of the strip.
 
 Scan
 ----
@@ -628,7 +639,7 @@ value that only the flow sets.
      -
    * - Die outline
      - 589.54 x 190.89 um
-     - 571.10 x 190.89 um, core margin 1.08 um
+     - 565.06 x 190.89 um, core margin 1.08 um
      - follows the partition width
    * - Channel between partitions
      - 6.0 um
@@ -673,8 +684,9 @@ value that only the flow sets.
      -
    * - Top M8 and M9 straps
      - 1.6 um at 8.0 um
-     - 1.6 um at 8.0 um
-     -
+     - 1.6 um at 5.2 um
+     - the sign-off analysis loads each partition along its middle row, so
+       the straps carry more current there than the spread estimate gives
    * - Bump pitch, bump pad
      - 50 um, 16 um
      - 50 um, 16 um
@@ -730,14 +742,16 @@ Run                Checks
 =================  ======================================================================
 ``latency``        twelve single frames of 1 to 68 words into an idle engine,
                    ``FIGURE latency_cycles`` (13 at most)
-``storm``          14 frames of 2,148 bytes to all 64 ports, credits open,
-                   ``FIGURE frame_cycles`` (600 at most), and the activity for power and
-                   IR drop
+``storm``          60 frames of 2,148 bytes to all 64 ports, credits open,
+                   ``FIGURE frame_cycles`` averaged over frames 21 to 60 (600 at most), and
+                   the activity for power and IR drop over that window
 ``random``         random lengths, gaps, ports and masks under two sets of tables, with
                    stalling MACs, against the model
 ``credits``        returns to the 16 ports of a partition in one cycle while they wait for
-                   different entries, 260 returns against a counter that saturates at 255,
-                   and stalls under random traffic
+                   different entries, the descriptor wait while other ports keep picking
+                   older entries, a return held for three cycles, a full partition that
+                   must not hold back frames for the others, 260 returns against a
+                   counter that saturates at 255, and stalls under random traffic
 ``tables``         commits on an idle bus, during an open frame and with the ingress backed
                    up behind a stalled port, BUSY answers while a flip is pending, and two
                    commits in a row under one-word traffic
@@ -751,7 +765,9 @@ Run                Checks
                    management reset while a write waits, the core reset during a register
                    write, and both resets together
 ``reset_sweep``    each reset at the minimum length, alone and together, started in each
-                   cycle of a register write, with traffic running
+                   cycle of a register write, with traffic running, and six resets from a
+                   random state with stalled and disabled ports, a pending flip and random
+                   inputs held off by the reset
 ``long``           1,300 frames of one to three words with short last words, all delivered,
                    which shows that admission loses no bank words
 ``registers``      reset values, read and write patterns, the staging register, read-only
