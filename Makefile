@@ -30,6 +30,7 @@ help:
 	@echo "  egress-ci       partition through global placement, with its flow checks"
 	@echo "  egress-early    early sign-off of the placed partition"
 	@echo "  egress-equiv    equivalence of the placed netlist with the RTL"
+	@echo "  egress-picture  small picture of the routed partition in runs/pictures/"
 	@echo "  ci              every fragment's continuous-integration targets"
 	@echo "  egress-clean    remove the partition's build"
 	@echo "Other fragments in mk/ add their own targets."

@@ -27,11 +27,14 @@ Target                  What it does                                            
 ``egress-early``        ``signoff run signoff/mre_egress.toml --early`` on ``place.def``
 ``egress-equiv``        Equivalence of the placed, scan-stitched netlist with the RTL     ``equiv/``
 ``egress-report``       Congestion, worst paths and pictures of the placement            ``reports/place.*``
+``egress-picture``      Cell density map and macros of the routed partition, 500 pixels  ``runs/pictures/``
+                        wide, for the run records                                         ``mre_egress.png``
 ======================= ================================================================ ==========================
 
-``make egress-views egress-final`` runs the whole flow, in under a minute on eight threads at the
-current size. Set ``THREADS`` to change the thread count, which is fixed for every run, and
-``STAGE_TIMEOUT`` (3,600 s) to change the time after which a layout stage is killed.
+``make egress-views egress-final`` runs the whole flow, synthesis included, in about two minutes
+on six threads at the current size. Set ``THREADS`` to change the thread count, which is fixed for
+every run, and ``STAGE_TIMEOUT`` (3,600 s) to change the time after which a layout stage is
+killed.
 
 A stage passes only if the tool exits cleanly, its log ends with ``flow: done STAGE``, it printed
 no ``flow: FAIL`` line, and none of the messages listed in ``tools/README.rst`` appears. A crash, a
@@ -60,12 +63,12 @@ the centre column rather than to margins beside the outer banks (see Macros).
      - Size
      - Holds
    * - Die
-     - 135.5 x 135.0 um (core 134.5 x 133.9 um, 0.54 um margin)
+     - 134.0 x 135.0 um (core 132.9 x 133.9 um, 0.54 um margin)
      -
    * - North band
      - 87.5 um, from the bank bottoms at y = 47.52 um to the core top
      - Banks in facing pairs, and the write path, the queue and the descriptor macro in a centre
-       column of 39.5 um
+       column of 38.0 um
    * - South band
      - 45.8 um below the banks' keep-outs
      - Crossbar, port FIFOs, credit counters and egress registers
@@ -77,9 +80,11 @@ The die height is fixed at 500 rows (135.0 um), of which 496 are core rows insid
 margin. The floorplan script sums the netlist's cell area, counting every flop at the area of its
 scan twin, adds the macro area, and sets the core width so that cells and macros fill 54% of the
 core. The width never falls below the macro row (four banks, two 14.04 um channels and a
-30.02 um centre column), and it is rounded up to two sites. With the first synthesis (3,999 um2 of
-cells with scan flops and 5,720 um2 of macros), the core is 134.5 um wide and the centre column
-39.5 um. Port buffers, the scan enable tree and repair bring the placed utilization to 55.9%.
+30.02 um centre column), and it is rounded up to two sites. The first synthesis (3,999 um2 of
+cells with scan flops and 5,720 um2 of macros) gave a core 134.5 um wide and a centre column of
+39.5 um. The current RTL synthesizes to 3,887 um2 with scan flops, which gives a core 132.9 um wide
+and a centre column of 38.0 um. Port buffers, the scan enable tree and repair bring the placed
+utilization to 55.8%.
 
 Macros
 ~~~~~~
@@ -92,11 +97,14 @@ the centre column between them. The outer banks' backs carry no pins, so the pla
 beside them stayed nearly empty in the first placement, while the centre column, which holds the
 queue and the write path, was the most crowded place on the die. The width of the margins went
 to the centre column, which took the global route from 662 to 22 gcell edges over capacity. The
-descriptor macro ``fakeregfile_32x46`` stands R0 in the middle of the centre column, at the height
-of the banks' middle, beside the queue that reads it. Every macro stands on a two-site step in x,
-and in y on the 2.16 um grid that the rows and the M4 tracks share, so that its M4 pins land on
-tracks. The script then moves each macro by two sites at a time, east or west and never out of the
-core, until neither end of its M4 supply stripes stops under an M5 strap, where no via would fit.
+descriptor macro ``fakeregfile_32x46`` stands R0 near the middle of the centre column, at the
+height of the banks' middle, with its pins west towards the queue that reads it. Its west edge is
+placed just left of an M7 strap, so that one M7 strap of each rail crosses it, and the floorplan
+stops if that is not so (see Power grid). Every macro stands on a two-site step in x, and in y on
+the 2.16 um grid that the rows and the M4 tracks share, so that its M4 pins land on tracks. The
+script then moves each bank by two sites at a time, east or west and never out of the core, until
+neither end of its M4 supply stripes stops under an M5 strap, where no via would fit. The
+descriptor needs no such step, because its own straps stand at fixed offsets from its edges.
 
 Every macro has a 1.2 um keep-out, in which the rows are cut. The channels and the centre column
 leave room beyond the keep-outs for the hold buffers that the macros' 50 ps hold time needs at
@@ -130,21 +138,74 @@ Pins                                  Edge   Placement
 Power grid
 ~~~~~~~~~~
 
-The grid is the plan's (section Partition grid), where the widths and pitches are derived from the
-storm current and the partition's 1.0% share of the static drop. Pitches are per rail, with VDD and
-VSS straps alternating at half the pitch.
+The core grid is the plan's (section Partition grid), where the widths and pitches are derived
+from the storm current and the partition's 1.0% share of the static drop. The descriptor macro
+has a denser grid of its own, derived below from the current that the storm run measured. Pitches
+are per rail, with VDD and VSS straps alternating at half the pitch.
 
 ============ ============ ============ ===============================================
 Layer        Width (um)   Pitch (um)   Use
 ============ ============ ============ ===============================================
 M1, M2       0.018        rows         Rails
-M5           0.12         2.16         Straps; over the macros they take the macros'
-                                       M4 supply stripes
+M5           0.12         2.16         Straps; over the banks they take the banks' M4
+                                       supply stripes
 M6           0.288        4.32         Straps
 M7           0.544        10.8         Straps, the partition's supply pins
+M5           0.12         0.54         Descriptor grid, over the descriptor macro only,
+                                       from 0.44 um inside its west edge
+M6           0.288        1.08         Descriptor grid, from 0.3 um above its south edge
 ============ ============ ============ ===============================================
 
-The M6 to M7 cuts are spaced 80 nm apart, since the default array breaks the deck's V6 spacing.
+The M6 to M7 cuts are spaced 80 nm apart in both grids, since the default array breaks the deck's
+V6 spacing. The descriptor grid replaces the core's M5 and M6 straps over the macro and its
+keep-out, and the cells beside the keep-out draw from the core straps on either side.
+
+Storm current
+^^^^^^^^^^^^^
+
+The sign-off power check of the storm run gives 28.4 mW at TT, which is 40.6 mA at 0.7 V. The
+memories take 17.0 mW of it at the specification's figures, and the logic and the clock tree
+11.5 mW.
+
+=================== =============== ============== ============ ================
+Load                Power (mW)      Current (mA)   Area (um2)   uA per um2
+=================== =============== ============== ============ ================
+Logic and clock     11.5            16.5           12,084       1.4
+Bank                4.0             5.7            1,404        4.1
+Descriptor macro    0.6             0.86           102          8.4
+Descriptor, kit     6.1             8.7            102          85
+=================== =============== ============== ============ ================
+
+The logic draws a third of the 4.1 uA per um2 that the plan assumed everywhere. The sign-off reads
+higher rail resistances than the plan's estimate used (1.27 and 0.83 ohm per square on M1 and M2,
+against 0.56 and 0.53), and the two roughly cancel: no cell drops more than 1.4 mV (0.20%),
+against the plan's estimate of 1.5 mV. The last row is the kit's timing view of the descriptor
+macro, which gives it 5.5 mW of internal power and leakage at one access a cycle on top of the
+specification's 0.6 mW. The sign-off counts the specification's figure alone, but the descriptor's
+grid is sized for the larger one, so that the drop stays within half the limit under either figure.
+
+Descriptor grid
+^^^^^^^^^^^^^^^
+
+The descriptor macro is 6.08 x 16.8 um, and its eleven M4 supply stripes of each rail are 5.9 um
+long. Under the core straps alone it met three M5 straps of each rail, 33 vias, and its current
+went up four M6 straps of each rail and along them to the M7 straps of its rail on either side of
+it. At the kit's current that read 8.5 mV (1.21%) at the macro in the first sign-off run,
+while no cell dropped more than 2.5 mV.
+
+The macro is therefore placed so that one M7 strap of each rail crosses it, near its west and east
+edges, which needs a macro at least half an M7 pitch and one strap width wide (5.94 um). An M6
+strap of width w, sheet resistance Rs and pitch p that runs a length L from its M7 strap and
+collects the macro's current I spread over its height H drops I p Rs L / (2 w H). With
+L = 5.6 um, H = 16.8 um and I = 8.7 mA, a pitch of 1.08 um gives 2.1 mV. Ten M5 straps of each
+rail at 0.54 um make 110 vias to the M4 stripes, 0.9 mV at 11.8 ohm each. The estimate of 3.0 mV
+(0.43%) is within half of the 7.0 mV limit. At the specification's 0.6 mW the same grid drops
+about 0.3 mV.
+
+On the first layout with the kit's current, the descriptor grid took the drop at the macro from
+8.5 to 3.4 mV (0.48%). Coarser straps on that layout read 0.58% with M5 at 1.08 um and 0.68% with
+M6 at 2.16 um, both over half the limit. The grid takes 44% of the M5 tracks and 53% of the M6
+tracks over the macro, an area of 6 x 17 um, beside 11% and 13% elsewhere.
 
 Taps and end caps are ``TAPCELL_ASAP7_75t_L`` every 20 um, which keeps every cell within 10 um of
 a tap, a third of the kit's 30 um rule.
@@ -240,7 +301,7 @@ Checks
 * a constraint that names an object the design lacks, or an exception that matches nothing
   (the messages listed in ``tools/README.rst``);
 * a macro outside the core, off the manufacturing grid, overlapping another, or in an orientation
-  other than R0 or MY;
+  other than R0 or MY, or a descriptor macro that an M7 strap of either rail does not cross;
 * a supply pin left unconnected or a grid that ``check_power_grid`` rejects;
 * an SLVT share over 25% of the cells, or a flop without a scan twin (``scripts/check_netlist.py``,
   after synthesis, placement and the final stage).
@@ -254,37 +315,36 @@ scan flop once (through buffers and inverters that repair may add), and a buffer
 Results
 -------
 
-Figures of the run on the first committed RTL of the partition. Timing is at SS with the derates,
-by the router's own extraction; hold is the worst of SS and FF. Figures near the macros rest on
-their typical-only models and are estimates.
+Figures of the current RTL. Timing is at SS with the derates, by the router's own extraction;
+hold is the worst of SS and FF. The sign-off figures are from ``signoff run`` on the same layout
+(``runs/egress_signoff_1.rst``). Figures near the macros rest on their typical-only models and
+are estimates.
 
 ============================== ======================================
 Figure                         Value
 ============================== ======================================
-Cells after synthesis          27,888 (4,617 flops)
-Cells placed                   30,942
-Cells final                    32,914
-Cell area, placed              4,252 um2, beside 5,720 um2 of macros
-Utilization, placed            55.9%
+Cells after synthesis          26,601 (4,569 flops)
+Cells placed                   29,537
+Cells final                    31,096
+Cell area, final               4,300 um2, beside 5,720 um2 of macros
+Utilization, placed            55.8%
 SLVT share, final              0.1%
-WNS, TNS at placement          +53 ps, 0
-WNS at global route            +10 ps (placement), +46 ps (routing)
-Overflow at global route       22 gcell edges, 22 tracks
-WNS final                      +56 ps
-Worst hold final               +10.8 ps
-Clock insertion, SS            209 to 227 ps (skew 18 ps)
-Port registers, SS             within 11 ps of their mean
+WNS, TNS at placement          +61 ps, 0
+WNS at global route            +77 ps
+Overflow at global route       23 gcell edges, 23 tracks
+WNS final                      +101 ps
+Worst hold final               +8.9 ps
+Clock insertion, SS            204 to 217 ps (skew 13 ps)
+Port registers, SS             within 4.1 ps of their mean
 Router violations              0
-Sign-off slack, setup and hold +72 ps, +10 ps
+Sign-off slack, setup and hold +117 ps, +8.8 ps
+Storm power, TT                28.4 mW
+Static IR drop at storm power  0.20% (VDD), 0.19% (VSS), limit 1.0%
 ============================== ======================================
 
 On the first RTL the worst paths at placement ran from the queue's head pointer through the
 oldest-entry pick to the descriptor-read request (``u_queue.after_head`` to ``u_desc.wanted_q``),
 about 20 gates, and from the head pointer through a row of AO21 cells to the remaining-port masks
-(``reports/place.paths.rpt``). The round-robin descriptor arbiter removed the first of these.
-
-Not done
---------
-
-Static IR drop and power are left to the sign-off command, which needs the testbench's storm
-run. They were not run on this layout.
+(``reports/place.paths.rpt``). The round-robin descriptor arbiter removed the first of these. The
+worst sign-off path now runs from the descriptor arbiter's tag register to the descriptor macro's
+read address.

@@ -59,3 +59,23 @@ runs stand beside this file.
      - 32,597 and 17,839 placed
      - 4,436 and 2,191 cells
      - ``release_1.rst``
+   * - ``mre_egress`` whole sign-off, descriptor macro on the core grid
+     - GDS, sign-off
+     - +49.8
+     - 0
+     - +8.5
+     - not kept
+     - 0
+     - 26,721 synthesized
+     - 4,334 cells, 5,720 macros
+     - ``egress_signoff_1.rst``
+   * - ``mre_egress`` whole sign-off with the descriptor grid, recorded (``a14a93f``)
+     - GDS, sign-off
+     - +117.3
+     - 0
+     - +8.8
+     - 23 gcell edges at routing
+     - 0
+     - 31,096
+     - 4,300 cells, 5,720 macros
+     - ``egress_signoff_1.rst``

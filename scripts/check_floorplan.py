@@ -13,7 +13,7 @@ UTILIZATION_ABOVE = 10.0
 TOP_SIGNAL_LAYER = 6
 SCAN_ENABLE_FANOUT = 64
 SCAN_PREFIX = "SDFH"
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)\w*_ASAP7")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7")
 PORT_BITS = ("eg_valid", "eg_sof", "eg_eof", "eg_half", "eg_err", "eg_data", "eg_live", "cr_return")
 EDGES = (
     (re.compile(r"^(eg_|cr_return)"), "S"),

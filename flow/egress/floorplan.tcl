@@ -151,11 +151,23 @@ if {$unit_count == $west_units} {
   set centre_right [expr {$x + $centre_width}]
 }
 
-# Place the descriptor macro at the middle of the centre column, pins west towards the queue
+# Place the descriptor macro at the banks' mid-height, pins west towards the queue, under one M7
+# strap of each rail near the middle of the centre column
+# Its current density is many times a bank's, so its own grid feeds it straight from these two
+# straps. The M7 straps alternate between the rails every half pitch, from a quarter pitch.
 set descriptor [lindex $descriptors 0]
 set desc_width  [expr {[[$descriptor getMaster] getWidth] / double($dbu)}]
 set desc_height [expr {[[$descriptor getMaster] getHeight] / double($dbu)}]
-set desc_x [clear_of_straps [$descriptor getMaster] [snap [expr {($centre_left + $centre_right) / 2 - $desc_width / 2}] 0.108]]
+set strap_step  [expr {$m7_pitch / 2}]
+set first_strap [expr {$core_left + $m7_pitch / 4}]
+set centre_mid  [expr {($centre_left + $centre_right) / 2}]
+set strap [expr {$first_strap + round(($centre_mid - $strap_step / 2 - $first_strap) / $strap_step) * $strap_step}]
+set desc_low  [expr {$strap + $strap_step + $m7_width / 2 - $desc_width}]
+set desc_high [expr {$strap - $m7_width / 2}]
+set desc_x [expr {ceil($desc_low / 0.108 - 1e-6) * 0.108}]
+if {$desc_x > $desc_high + 1e-6} {
+  flow_fail "no two-site step lets the descriptor macro span two M7 straps near x = [format %.3f $strap] um"
+}
 set desc_y [snap [expr {$bank_y + ($bank_height - $desc_height) / 2}] 2.16]
 place_macro -macro_name [$descriptor getName] -location [list $desc_x $desc_y] -orientation R0
 
@@ -171,6 +183,21 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 
 # Power grid and supply pins
 source $::env(FLOW_ROOT)/flow/egress/pdn.tcl
+
+# Check that an M7 supply pin of each rail crosses the descriptor macro
+set box [$descriptor getBBox]
+foreach name {VDD VSS} {
+  set over 0
+  foreach port [[$block findNet $name] getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M7"} continue
+        if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]} { incr over }
+      }
+    }
+  }
+  if {$over != 1} { flow_fail "$over $name M7 pins cross the descriptor macro, against one planned" }
+}
 
 # Pins by edge and order
 source $::env(FLOW_ROOT)/flow/egress/pins.tcl

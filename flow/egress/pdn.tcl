@@ -20,9 +20,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts to the deck's V6 spacing, which the default array breaks
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Macro grid: the M5 straps over each macro take its M4 supply stripes
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $bank_master $desc_master] \
+# Bank grid: the M5 straps that cross each bank take its M4 supply stripes
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
   -orient $macro_orients -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Descriptor grid: dense M5 and M6 straps over the macro, fed by the two M7 straps that cross it
+# The straps stand at fixed offsets from the macro's edges, clear of its pin edge and of the ends
+# of its M4 supply stripes. They replace the core straps over the macro and its keep-out.
+define_pdn_grid -name descriptor -voltage_domains CORE -macro -cells $desc_master \
+  -orient $macro_orients -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid descriptor -layer M5 -width $m5_width -spacing [expr {$desc_m5_pitch / 2 - $m5_width}] -pitch $desc_m5_pitch -offset $desc_m5_offset
+add_pdn_stripe -grid descriptor -layer M6 -width $m6_width -spacing [expr {$desc_m6_pitch / 2 - $m6_width}] -pitch $desc_m6_pitch -offset $desc_m6_offset
+add_pdn_connect -grid descriptor -layers {M4 M5}
+add_pdn_connect -grid descriptor -layers {M5 M6}
+add_pdn_connect -grid descriptor -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen

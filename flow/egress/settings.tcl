@@ -33,6 +33,10 @@ set m6_width        0.288
 set m6_pitch        4.32
 set m7_width        0.544
 set m7_pitch        10.8
+set desc_m5_pitch   0.54
+set desc_m5_offset  0.44
+set desc_m6_pitch   1.08
+set desc_m6_offset  0.3
 
 # Routing
 set signal_layers   M2-M6

@@ -1,0 +1,17 @@
+name,figure,value
+mre_egress,bench_frame_cycles,573
+mre_egress,bench_latency_cycles,10
+mre_egress,bench_storm_from_ns,12130
+mre_egress,bench_storm_to_ns,35046
+mre_egress,cell_area_um2,4300.47
+mre_egress,core_area_um2,17804.4
+mre_egress,die_area_um2,18093.8
+mre_egress,excepted_endpoints,0
+mre_egress,exceptions,2
+mre_egress,hold_slack_ns,0.00884
+mre_egress,period_ns,1
+mre_egress,power_mw,28.4487
+mre_egress,setup_slack_ns,0.117287
+mre_egress,synth_cells,26601
+mre_egress,timed_endpoints,21734
+mre_egress,wire_length_um,296430
