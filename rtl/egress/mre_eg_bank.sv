@@ -69,8 +69,18 @@ module mre_eg_bank (
     .rdata (rdata)
   );
 
+  // Arm the checks once a reset has been seen, because gate simulation
+  // starts from random states
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Give the bank to the write or to one requesting port, never to both
-  one_access: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  one_access: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     $onehot0({write, grant}) && (grant & ~request) == '0);
 
 endmodule

@@ -65,12 +65,22 @@ module mre_eg_credit (
       end
     end
 
+    // Arm the checks once a reset has been seen, because gate simulation
+    // starts from random states
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_q) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     // Start a frame only while a credit is left, counting a start not yet taken
-    credit_at_start: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    credit_at_start: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
       take[p] |-> {1'b0, count[p]} + 9'(returned) > 9'(take_q[p]));
 
     // Step the counter by one at most, never below zero or past 255
-    credit_no_wrap: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    credit_no_wrap: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
       rst_q |=> count[p] == $past(count[p]) ||
         {1'b0, count[p]} == {1'b0, $past(count[p])} + 9'd1 ||
         {1'b0, count[p]} + 9'd1 == {1'b0, $past(count[p])});

@@ -169,43 +169,53 @@ module mre_eg_queue (
     end
   end
 
+  // Arm the checks once a reset has been seen, because gate simulation
+  // starts from random states
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the picks. Every check stays off until the reset flop reads 1, because
   // a four-state simulation starts it at X.
   for (genvar p = 0; p < 16; p++) begin : g_pick_check
     // Pick whenever an idle, credited and enabled port is named by an entry
-    pick_when_eligible: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    pick_when_eligible: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
       pick[p] == (port_idle[p] && credit_ok[p] && !disable_q[p] && |waiting[p]));
 
     // Take the oldest entry that names the port
-    pick_oldest: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    pick_oldest: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
       pick[p] |-> waiting[p][pick_entry[p]] &&
         (32'({waiting[p], waiting[p]} >> head) & ((32'd1 << 5'(pick_entry[p] - head)) - 32'd1)) == '0);
 
     // Clear exactly the picked bit, leaving aside the entry allocated alongside.
     // Checks that look one cycle back start only from a cycle out of reset.
-    pick_clears_own_bit: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    pick_clears_own_bit: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
       rst_q && !disable_q[p] |=> (waiting[p] & ~(32'($past(alloc)) << $past(tail))) ==
         ($past(waiting[p]) & ~(32'($past(pick[p])) << $past(pick_entry[p]))));
 
     // Retire no entry that the port is still copying
-    retire_not_copied: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+    retire_not_copied: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
       retire |-> !(port_busy[p] && port_entry[p] == head));
   end
 
   // Allocate only a free entry
-  alloc_free: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  alloc_free: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     alloc |-> !valid[tail]);
 
   // Retire only a complete head entry with no port left
-  retire_drained: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  retire_drained: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     retire |-> valid[head] && complete[head] && mask[head] == '0);
 
   // Release at most one entry a cycle, and only the head
-  retire_in_order: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  retire_in_order: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     rst_q |=> ($past(valid) & ~valid) == (32'($past(retire)) << $past(head)));
 
   // Keep the search start in step with the head
-  head_start: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  head_start: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     after_head == ~((32'd1 << head) - 32'd1));
 
 endmodule

@@ -196,13 +196,23 @@ module mre_eg_reader #(
     end
   end
 
+  // Arm the checks once a reset has been seen, because gate simulation
+  // starts from random states
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Read no bank word beyond what is written of the frame
-  read_written: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  read_written: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     grant |-> count < ((wb_valid && entry == wb_entry) ? wb_count : limit));
 
   // Load the descriptor by the 17th edge after the pick. The port waits in DESC
   // from the second cycle after the pick, so 17 cycles in DESC break the bound.
-  descriptor_in_time: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  descriptor_in_time: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     !(state[DESC] &&
       $past(state[DESC], 1) && $past(state[DESC], 2) && $past(state[DESC], 3) && $past(state[DESC], 4) &&
       $past(state[DESC], 5) && $past(state[DESC], 6) && $past(state[DESC], 7) && $past(state[DESC], 8) &&

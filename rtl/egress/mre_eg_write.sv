@@ -182,8 +182,18 @@ module mre_eg_write #(
     end
   end
 
+  // Arm the checks once a reset has been seen, because gate simulation
+  // starts from random states
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Write every bus word into two banks
-  two_banks: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  two_banks: assert property (@(posedge clk) disable iff (rst_q !== 1'b1 || !checks_armed)
     take |-> $countones(bank_we) == 2);
 
 endmodule

@@ -364,11 +364,21 @@ module hoopoe_mre (
     .port_disable (port_disable)
   );
 
+  // Arm the epoch check once a reset has been seen, because gate simulation
+  // starts from random states
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that every retirement belongs to the active epoch
   // The flip waits for all four queues to drain, so a retirement of the other
   // epoch means a frame was lost from the admission counters.
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed) begin
       for (int partition = 0; partition < 4; partition++) begin
         assert (!retire_valid[partition] || (retire_epoch[partition] == epoch));
       end

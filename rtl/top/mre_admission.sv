@@ -106,9 +106,19 @@ module mre_admission #(
 
     assign partition_full[partition] = (free_words[partition] == WORDS_FULL) & (free_entries[partition] == ENTRIES_FULL);
 
+    // Arm the checks once a reset has been seen, because gate simulation
+    // starts from random states
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     // Keep free words and entries between zero and the partition's size. A count
     // taken below zero wraps to a value above the size, so one bound covers both.
-    counts_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    counts_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       free_words[partition] <= WORDS_FULL && free_entries[partition] <= ENTRIES_FULL);
   end
 
