@@ -225,7 +225,8 @@ cycles before the frame's ``eg_sof``, and only while its counter is at least
 taken at the pick, a return that arrives between the pick and ``eg_sof``
 counts even if the counter read 255 before the pick. ``cr_return`` passes
 through an input register, so a return can be used for a start a few cycles
-after its pulse. You must not rely on that delay.
+after its pulse. The bound that you can rely on is given under `Latency and
+throughput`_.
 
 ``eg_live[p]`` is 0 while port p's partition is in reset and rises one cycle
 after the partition's internal reset releases. One flop drives the
@@ -260,17 +261,35 @@ Latency and throughput
 ----------------------
 
 Latency counts from the edge that transfers a frame's first word (edge 0) to
-the first edge at which ``eg_valid`` and ``eg_sof`` are 1 at any port that
-the frame goes to, with the engine idle and credits open.
+the first edge at which ``eg_valid`` and ``eg_sof`` are 1 at a port that the
+frame goes to, with the engine idle and credits open.
 
 ===========================  ==================================================
 Figure                       Value
 ===========================  ==================================================
-Latency                      at most 13 cycles (the pipeline takes 10)
+Latency                      10 cycles in each partition that the frame goes to
 Ingress and write bus        one bus word a cycle
 Egress port                  one 64-bit word a cycle at most
+Credit return to ``eg_sof``  at most 7 cycles, frame already queued
 Storm frame time             at most 600 cycles per 2,148-byte frame per partition
 ===========================  ==================================================
+
+In an idle engine with credits open, the first copy of a frame in each
+partition that it goes to has its ``eg_sof`` exactly 10 cycles after edge 0.
+The requirement allows 13. Further ports of the same partition share its
+banks and start later.
+
+A port that is the only one of its partition that the frame goes to sends one
+egress word a cycle from ``eg_sof`` to ``eg_eof`` when the frame's bus words
+are offered back to back. While the frame is still
+being written, the writes take the banks unconditionally, so the port may
+rest for exactly one cycle before egress word 4k (k at least 1), and at no
+other word. A frame that is already stored is sent without a rest.
+
+A frame that waits for a credit starts from its stored descriptor. When a
+port has frames queued and no credit, in an otherwise idle engine, the
+``eg_sof`` of its next frame comes at most 7 cycles after the edge that
+samples a single ``cr_return`` pulse.
 
 In the broadcast storm, frames of 2,148 bytes go back to back to all 64
 ports with credits open. A partition then needs 136 bank writes and

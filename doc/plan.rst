@@ -740,8 +740,9 @@ are selected by ``+test=NAME``.
 =================  ======================================================================
 Run                Checks
 =================  ======================================================================
-``latency``        twelve single frames of 1 to 68 words into an idle engine,
-                   ``FIGURE latency_cycles`` (13 at most)
+``latency``        24 single frames of 1 to 68 words into an idle engine,
+                   ``FIGURE latency_cycles`` (13 at most), exactly 10 for the first copy in
+                   each partition, a lone port's word rate, and credit return to ``eg_sof``
 ``storm``          60 frames of 2,148 bytes to all 64 ports, credits open,
                    ``FIGURE frame_cycles`` averaged over frames 21 to 60 (600 at most), and
                    the activity for power and IR drop over that window

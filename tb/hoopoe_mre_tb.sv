@@ -24,6 +24,10 @@ module hoopoe_mre_tb;
   localparam int CORE_ACK_MARGIN_CLK = 4;
   localparam int CORE_ACK_MARGIN_MGMT = 5;
 
+  // Idle-engine figures of the specification
+  localparam int LATENCY_CYCLES = 10;
+  localparam int RETURN_TO_SOF_CYCLES = 7;
+
   // MAC behaviour of a port
   localparam int MAC_OPEN = 0;
   localparam int MAC_NORMAL = 1;
@@ -167,6 +171,7 @@ module hoopoe_mre_tb;
   longint      fr_accept_cycle [FRAMES];
   logic        fr_started [FRAMES];
   int          fr_done [FRAMES][4];
+  int          fr_copies [FRAMES][4];
   int          frame_count;
 
   // Commit windows. A commit whose request overlaps frame arrivals leaves open
@@ -233,6 +238,12 @@ module hoopoe_mre_tb;
   logic        measure_latency;
   int          latency_worst;
   int          latency_frames;
+  int          latency_copies;
+  logic        measure_pace;
+  int          paced_words;
+  longint      last_word_cycle [PORTS];
+  longint      return_cycle [PORTS];
+  longint      return_to_start [PORTS];
   logic        measure_storm;
   longint      storm_done [4][64];
   int          storm_count [4];
@@ -507,6 +518,7 @@ module hoopoe_mre_tb;
     fr_started[slot] = 1'b0;
     for (int part = 0; part < 4; part++) begin
       fr_done[slot][part] = 0;
+      fr_copies[slot][part] = 0;
     end
 
     // Look up under the active tables and, during a commit, the shadow ones
@@ -718,6 +730,18 @@ module hoopoe_mre_tb;
       last_start_cycle[port] = core_cycle;
       mac_frame_start(port);
       slot = frame % FRAMES;
+      return_to_start[port] = core_cycle - return_cycle[port];
+
+      // Check the first copy in each partition against the pipeline latency
+      part = port / 16;
+      if (measure_latency && fr_copies[slot][part] == 0) begin
+        latency_copies++;
+        if (int'(core_cycle - fr_accept_cycle[slot]) != LATENCY_CYCLES) begin
+          fail($sformatf("port %0d started frame %0d %0d cycles after its first word, expected %0d",
+                         port, frame, core_cycle - fr_accept_cycle[slot], LATENCY_CYCLES));
+        end
+      end
+      fr_copies[slot][part]++;
       if (!fr_started[slot]) begin
         fr_started[slot] = 1'b1;
         if (measure_latency) begin
@@ -734,6 +758,20 @@ module hoopoe_mre_tb;
 
     frame = pt_frame[port];
     slot = frame % FRAMES;
+
+    // Check the word rate of a port alone in its partition. While the frame is
+    // still being written, the writes may take its bank before every fourth word.
+    part = port / 16;
+    if ((measure_latency || measure_pace) && !sof
+        && count_ones({48'h0, fr_mask_old[slot][16 * part +: 16]}) == 1) begin
+      paced_words++;
+      if (core_cycle != last_word_cycle[port] + 1
+          && !(measure_latency && pt_word[port] % 4 == 0 && core_cycle == last_word_cycle[port] + 2)) begin
+        fail($sformatf("port %0d frame %0d word %0d came %0d cycles after the previous one",
+                       port, frame, pt_word[port], core_cycle - last_word_cycle[port]));
+      end
+    end
+    last_word_cycle[port] = core_cycle;
 
     // Data may not run ahead of the ingress
     if (!fr_closed[slot] && (!ing_open || ing_frame != frame || (2 * pt_word[port]) / 8 >= ing_count)) begin
@@ -899,6 +937,7 @@ module hoopoe_mre_tb;
       if (live_vec[p] && mac_owed[p] > 0 && mac_mode[p] != MAC_STALL) begin
         if (mac_mode[p] != MAC_NORMAL || draw(mac_rng_state, 0, 3) != 0) begin
           pulses[p] = 1'b1;
+          return_cycle[p] = core_cycle;
           mac_owed[p]--;
           if (credit[p] < 255) begin
             credit[p]++;
@@ -2079,29 +2118,82 @@ module hoopoe_mre_tb;
 
   // Runs
 
+  task automatic descriptor_starts(input int port, input logic [7:0] group);
+    int base;
+    note($sformatf("latency: single returns to port %0d with three frames queued", port));
+    set_mac(port, MAC_MANUAL, 0, 0);
+    mac_owed[port] = 0;
+    base = received[port] + credit[port];
+    for (int index = 0; index < credit[port] + 3; index++) begin
+      queue_frame((index < credit[port]) ? 1 : draw(rng_state, 4, 12), draw(rng_state, 0, 7), 62, group,
+                  0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(100);
+    measure_pace = 1'b1;
+    for (int round = 1; round <= 3; round++) begin
+      mac_owed[port] = 1;
+      cycles(80);
+      note($sformatf("latency: port %0d started %0d cycles after the return", port, return_to_start[port]));
+      if (received[port] != base + round) begin
+        fail($sformatf("port %0d sent %0d frames after %0d returns", port, received[port] - base, round));
+      end else if (return_to_start[port] > RETURN_TO_SOF_CYCLES) begin
+        fail($sformatf("port %0d started %0d cycles after the return, expected %0d at most",
+                       port, return_to_start[port], RETURN_TO_SOF_CYCLES));
+      end
+    end
+    measure_pace = 1'b0;
+    open_credits();
+    cycles(100);
+  endtask
+
   task automatic test_latency();
     int sizes [12];
+    int descriptor_ports [5];
+    logic [7:0] descriptor_groups [5];
+    descriptor_ports = '{3, 40, 15, 1, 0};
+    descriptor_groups = '{8'h99, 8'h55, 8'h77, 8'h88, 8'hAA};
     sizes = '{1, 2, 8, 68, 3, 17, 1, 40, 68, 9, 2, 5};
     bring_up();
     add_group(8'h11, '1);
     add_group(8'h22, 64'hFFFF_0000_0000_0000);
     add_group(8'h33, 64'h0000_0000_0100_0000);
+    add_group(8'h44, 64'h8000_0000_0000_0001);
+    add_group(8'h55, 64'h0000_0100_0000_0000);
+    add_group(8'h66, 64'h0000_0000_8000_0100);
+    add_group(8'h77, 64'h0000_0000_0000_8000);
+    add_group(8'h88, 64'h0000_0000_0000_0002);
+    add_group(8'h99, 64'h0000_0000_0000_0008);
+    add_group(8'hAA, 64'h0000_0000_0000_0001);
     load_tables('1, '0);
     commit_tables();
     cycles(50);
+
+    // Send single frames into the idle engine
     measure_latency = 1'b1;
-    for (int index = 0; index < 12; index++) begin
-      queue_frame(sizes[index], (sizes[index] == 68) ? 1 : draw(rng_state, 0, 7), draw(rng_state, 0, 63),
-                  group_list[index % 3], 0, 0, 1'b1);
+    for (int index = 0; index < 24; index++) begin
+      queue_frame(sizes[index % 12], (sizes[index % 12] == 68) ? 1 : draw(rng_state, 0, 7),
+                  draw(rng_state, 0, 63), group_list[index % 9], 0, 0, 1'b1);
       wait_delivered(3000);
       cycles(20);
     end
     measure_latency = 1'b0;
-    note($sformatf("latency measured over %0d frames", latency_frames));
+    note($sformatf("latency measured over %0d frames and %0d copies, %0d words paced",
+                   latency_frames, latency_copies, paced_words));
     $display("FIGURE latency_cycles %0d", latency_worst);
     if (latency_frames == 0) begin
       fail("no frame reached an egress port");
     end
+    if (paced_words == 0) begin
+      fail("no frame went to a port alone in its partition");
+    end
+
+    // Queue frames behind one port at a time and return one credit at a time,
+    // so that each starts from its stored descriptor
+    for (int index = 0; index < 5; index++) begin
+      descriptor_starts(descriptor_ports[index], descriptor_groups[index]);
+    end
+    open_credits();
     drain(3000);
   endtask
 
@@ -3120,6 +3212,9 @@ module hoopoe_mre_tb;
       forbid_to[p] = 0;
       received[p] = 0;
       last_start_cycle[p] = 0;
+      last_word_cycle[p] = 0;
+      return_cycle[p] = 0;
+      return_to_start[p] = 0;
       mac_mode[p] = MAC_OPEN;
       mac_buffers[p] = 4;
       mac_busy[p] = 0;
@@ -3135,6 +3230,9 @@ module hoopoe_mre_tb;
     measure_latency = 1'b0;
     latency_worst = 0;
     latency_frames = 0;
+    latency_copies = 0;
+    measure_pace = 1'b0;
+    paced_words = 0;
     measure_storm = 1'b0;
     for (int part = 0; part < 4; part++) begin
       storm_count[part] = 0;
