@@ -35,7 +35,7 @@ top_pnr = @mkdir -p $(TOP_LOGS) && cd $(TOP_BUILD) && \
   status=$${PIPESTATUS[0]} ; \
   python3 $(ROOT)/scripts/check_log.py --stage $(1) --status $$status $(PNR_LOG_CHECKS) $(TOP_LOGS)/$(1).log
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-picture top-bumps top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-place-picture top-picture top-bumps top-clean
 
 top-synth:     $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -103,9 +103,19 @@ top-check: $(TOP_BUILD)/place.odb $(ROOT)/scripts/top_check_floorplan.tcl
 	  $(OPENROAD_RUN) $(ROOT)/scripts/top_check_floorplan.tcl > $(TOP_LOGS)/check_floorplan.log 2>&1 ; \
 	  grep '^top_check' $(TOP_LOGS)/check_floorplan.log ; grep -q '^top_check_floorplan: PASS$$' $(TOP_LOGS)/check_floorplan.log
 
-top-picture: $(TOP_BUILD)/place.odb
+# Pictures and congestion map of the placed top
+top-place-picture: $(TOP_BUILD)/place.odb
 	cd $(TOP_BUILD) && env $(TOP_ENV) PICTURE_STAGE=place $(OPENROAD_RUN) $(ROOT)/flow/common/picture.tcl 2>&1 \
 	  | tee $(TOP_LOGS)/picture.log | grep -E '^flow:|Error|ERROR'
+
+# Small picture of the routed top for the run records
+TOP_PICTURE := $(ROOT)/runs/pictures/hoopoe_mre.png
+
+top-picture: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
+	@cd $(TOP_BUILD) && env $(TOP_ENV) PICTURE_OUT=$(TOP_PICTURE) PICTURE_WIDTH=1000 \
+	  $(OPENROAD_RUN) $(TOP_FLOW)/picture.tcl 2>&1 | tee $(TOP_LOGS)/top_picture.log | { grep -E '^flow:|Error|ERROR' || true; } ; \
+	  python3 $(ROOT)/scripts/check_log.py --stage picture --status $${PIPESTATUS[0]} $(TOP_LOGS)/top_picture.log
+	@size=$$(stat -c %s $(TOP_PICTURE)) ; if [ $$size -ge 307200 ]; then echo "top-picture: FAIL, $$size bytes, over 300 KB"; exit 1; fi
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -1,4 +1,21 @@
 name,figure,value
+hoopoe_mre,bench_frame_cycles,573
+hoopoe_mre,bench_latency_cycles,10
+hoopoe_mre,bench_storm_from_ns,12130
+hoopoe_mre,bench_storm_to_ns,35046
+hoopoe_mre,cell_area_um2,2741.04
+hoopoe_mre,core_area_um2,106235
+hoopoe_mre,die_area_um2,107864
+hoopoe_mre,excepted_endpoints,348
+hoopoe_mre,exceptions,18
+hoopoe_mre,hold_slack_ns,0.005989
+hoopoe_mre,max_delays_ns,16
+hoopoe_mre,period_ns,1
+hoopoe_mre,power_mw,18.3117
+hoopoe_mre,setup_slack_ns,0.128754
+hoopoe_mre,synth_cells,8615
+hoopoe_mre,timed_endpoints,22270
+hoopoe_mre,wire_length_um,300742
 mre_egress,bench_frame_cycles,573
 mre_egress,bench_latency_cycles,10
 mre_egress,bench_storm_from_ns,12130

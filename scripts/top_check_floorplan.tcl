@@ -227,7 +227,39 @@ if {$top_signal ne "M7"} {
 }
 
 # Scan: follow each chain from its input port through buffers and inverters
-# The next stage of a net is the scan input of a flop, a scan input of a partition or an output port.
+# The next stage of a net is the scan input of a flop, a scan input of a partition, an output port,
+# or the AND gate on the scan enable that holds a partition's scan input at 0 outside shift.
+set enable_nets [dict create]
+set todo [list [[$block findBTerm $scan_enable] getNet]]
+while {[llength $todo]} {
+  set todo [lassign $todo net]
+  dict set enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+}
+
+# Tell whether a cell is a two-input AND with its other input on the scan enable
+proc enable_gate {inst pin} {
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [[$other getMTerm] getName] ne $pin && [$other getNet] ne "NULL"
+        && [dict exists $::enable_nets [[$other getNet] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc next_stage {net} {
   set stage {}
   set todo [list $net]
@@ -248,6 +280,8 @@ proc next_stage {net} {
         lappend stage [list flop $inst]
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend stage [list block $iterm]
+      } elseif {[enable_gate $inst $pin]} {
+        lappend stage [list gate $inst]
       } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -265,6 +299,7 @@ for {set chain 0} {$chain <= $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set count 0
   set end ""
+  set gated 0
   while {1} {
     set stage [next_stage $net]
     if {[llength $stage] != 1} {
@@ -273,6 +308,15 @@ for {set chain 0} {$chain <= $scan_chains} {incr chain} {
       break
     }
     lassign [lindex $stage 0] kind object
+    if {$kind eq "gate"} {
+      incr gated
+      foreach out [$object getITerms] {
+        if {[$out isOutputSignal]} {
+          set net [$out getNet]
+        }
+      }
+      continue
+    }
     if {$kind eq "block"} {
       set end "[[$object getInst] getName]/[[$object getMTerm] getName]"
       break
@@ -296,6 +340,9 @@ for {set chain 0} {$chain <= $scan_chains} {incr chain} {
   set expected [expr {$chain < $scan_chains ? "[[lindex $partitions 0] getName]/scan_in\[$chain\]" : "scan_out\[$chain\]"}]
   if {$end ne $expected} {
     fail "scan chain $chain ends at '$end', not at $expected"
+  }
+  if {$gated != ($chain < $scan_chains)} {
+    fail "scan chain $chain passes $gated gates on $scan_enable"
   }
   puts "top_check_floorplan: scan chain $chain has $count top flops"
 }

@@ -50,10 +50,17 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
 # Memories: M5 straps of their own over each memory take its M4 supply stripes up to the M6 straps
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list "^$alias_master\$" "^$buffer_master\$"] \
-  -orient $macro_orients -halo [list $macro_halo 0 $macro_halo 0]
-add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch -offset [expr {$m5_pitch / 4}]
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+# A VDD and a VSS strap flank the middle of the memory, where its current meets each stripe when the
+# memory is taken as one load, and the straps stand at half the strip pitch.
+set memory_pitch [expr {$m5_pitch / 2}]
+foreach master [list $alias_master $buffer_master] {
+  set width [expr {[[[ord::get_db] findMaster $master] getWidth] / double($dbu)}]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells [list "^$master\$"] \
+    -orient $macro_orients -halo [list $macro_halo 0 $macro_halo 0]
+  add_pdn_stripe -grid $master -layer M5 -width $m5_width -spacing [expr {$memory_pitch / 2 - $m5_width}] \
+    -pitch $memory_pitch -offset [expr {fmod($width / 2 - $memory_pitch / 4, $memory_pitch)}]
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+}
 
 pdngen

@@ -84,10 +84,22 @@ proc thread_chain {block start flops} {
   return $previous
 }
 
+# Cell inputs on a net
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # Stitch the top's scan flops by location
 # Chains 0 to 7 take the core flops in bands from the south, each from its scan input port to the
-# same input of partition 0, whose chains run on through partitions 1 to 3 to the scan outputs.
-# Chain 8 takes the management flops from its scan input port to its scan output port.
+# gate that holds the same input of partition 0 at 0 outside shift. Partition 0's chains run on
+# through partitions 1 to 3 to the scan outputs. Chain 8 takes the management flops from its scan
+# input port to its scan output port.
 proc stitch_top_chains {block chains} {
   set core {}
   set management {}
@@ -118,11 +130,27 @@ proc stitch_top_chains {block chains} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set ordered [snake_west [lrange $core $first $last]]
+
+    # Check that the port reaches the partition pin only through the gate, never straight
     set input [port_net $block "scan_in\[$chain\]"]
     set pin [$entry findITerm "scan_in\[$chain\]"]
-    $pin disconnect
-    $pin connect [thread_chain $block $input $ordered]
-    puts "flow: scan chain $chain has [llength $ordered] top flops before [$entry getName]"
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] eq [$input getName]} {
+      flow_fail "scan_in\[$chain\] meets [$entry getName] with no gate on scan_en"
+    }
+
+    # Thread the chain from the port, and let its last flop drive the gate in place of the port
+    set gate_inputs [net_loads $input]
+    if {[llength $gate_inputs] == 0} {
+      flow_fail "scan_in\[$chain\] drives no gate"
+    }
+    foreach iterm $gate_inputs {
+      $iterm disconnect
+    }
+    set tail [thread_chain $block $input $ordered]
+    foreach iterm $gate_inputs {
+      $iterm connect $tail
+    }
+    puts "flow: scan chain $chain has [llength $ordered] top flops before the gate of [$entry getName]/scan_in\[$chain\]"
   }
 
   set ordered [snake_west $management]
