@@ -514,8 +514,10 @@ Top, own             9.2            8.8            18.0
 Block                75.6           88.8           164.4
 ===================  =============  =============  ===========
 
-The block draws 235 mA at 0.7 V. The densest load is a bank, at about
-4.1 uA per um2, against 2.8 uA per um2 on average over a partition.
+The block draws 235 mA at 0.7 V by this estimate. The sign-off storm run
+measures 28.45 mW for each partition and 18.3 mW for the top's own cells and
+memories, 132.1 mW (189 mA) for the block. The densest load is a bank, at
+about 4.1 uA per um2, against 2.8 uA per um2 on average over a partition.
 
 IR budget
 ~~~~~~~~~
@@ -577,7 +579,7 @@ Top grid and bumps
 The bumps stand on a 50 um pitch over the whole die, VDD and VSS alternating
 in both directions. On the 565.06 x 190.89 um die that gives 11 columns and
 4 rows, 22 bumps for each rail, and 8.6 mA per bump at the storm power of
-132.7 mW that sign-off measures. Each bump lands on a 16 um square of M9 and
+132.1 mW that sign-off measures. Each bump lands on a 16 um square of M9 and
 joins the M9 straps of its own rail that run under it. M9 straps run north to
 south and M8 straps east to west, both 1.6 um wide at a pitch of 5.2 um per
 rail. A pad covers three straps of its rail in full, or two where it falls
@@ -588,13 +590,13 @@ direction. Each bump feeds a cell of 4,900 um2, the area of a circle of
 39.5 um radius, from a pad of 8 um radius. The spreading drop of a point feed
 in a sheet is I Rs / (2 pi) (ln(R / r) - 1/2), which gives 2.0 mV (0.28%).
 
-The sign-off analysis takes each partition as one load of 40.8 mA that
+The sign-off analysis takes each partition as one load of 40.6 mA that
 enters its M7 pins along the partition's middle row, rather than spread over
 its area. The M8 straps over a partition are therefore placed so that a VDD
 and a VSS strap flank that row, and they stay within the length of the pins,
 so that every crossing gets its via array. The drop at the partition pins is
-then 6.4 mV on VDD and 6.1 mV on VSS (0.92% and 0.87%) against the 9.8 mV
-allowed, and the top's own cells see at most 4.8 mV. The north and south
+then 6.4 mV on VDD and 6.1 mV on VSS (0.91% and 0.87%) against the 9.8 mV
+allowed, and the top's own cells see at most 3.9 mV. The north and south
 strips repeat the partition's M1 to M7 pattern under the same M8 and M9
 straps.
 

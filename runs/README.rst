@@ -79,3 +79,23 @@ runs stand beside this file.
      - 31,096
      - 4,300 cells, 5,720 macros
      - ``egress_signoff_1.rst``
+   * - ``hoopoe_mre`` whole sign-off, chains behind the scan gate, fed at the bumps
+     - GDS, sign-off
+     - +128.8
+     - 0
+     - +6.0
+     - 1,954 gcell edges at routing, all in the north strip
+     - 0; 22 DRC markers inside the partitions
+     - 24,297 placed
+     - 2,741 cells, 74,716 macros
+     - ``top_signoff_1.rst``
+   * - ``hoopoe_mre`` whole sign-off, recorded
+     - GDS, sign-off
+     - +128.8
+     - 0
+     - +6.0
+     - 1,954 gcell edges at routing, all in the north strip
+     - 0; 22 DRC markers inside the partitions
+     - 24,297 placed
+     - 2,741 cells, 74,716 macros
+     - ``top_signoff_1.rst``

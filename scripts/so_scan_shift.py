@@ -58,6 +58,21 @@ class Design:
         self.drivers[name] = drivers
         return drivers
 
+    def from_enable(self, drivers, net):
+        while net in drivers:
+            driver = drivers[net]
+            if driver[0] == "port":
+                return driver[1][0] == "scan_en"
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            _, instance, pin, index = driver
+            if not PASS_THROUGH.match(instance.master):
+                return False
+            inputs = [p for p in instance.pins if self.direction(instance.master, p) == "input"]
+            net = self.single(instance, inputs[0])
+        return False
+
     def trace(self, name, chain, scan_in, scan_out):
         """Flops from the module's scan_out[chain] back to scan_in[chain], and whether the chain inverts."""
         key = (name, chain)
@@ -100,6 +115,12 @@ class Design:
                 own += 1
                 inverts ^= pin == "QN"
                 net = self.single(instance, "SI")
+            elif re.match(r"^AND2x", master):
+                inputs = [pin for pin in instance.pins if self.direction(master, pin) == "input"]
+                others = [pin for pin in inputs if not self.from_enable(drivers, self.single(instance, pin))]
+                if len(others) != 1:
+                    raise Miss(f"chain {chain} of {name} passes through {instance.name} ({master}) with no scan enable input")
+                net = self.single(instance, others[0])
             elif PASS_THROUGH.match(master):
                 inverts ^= bool(INVERTING.match(master))
                 inputs = [pin for pin in instance.pins if self.direction(master, pin) == "input"]
