@@ -11,7 +11,7 @@ hoopoe_mre,exceptions,18
 hoopoe_mre,hold_slack_ns,0.005989
 hoopoe_mre,max_delays_ns,16
 hoopoe_mre,period_ns,1
-hoopoe_mre,power_mw,18.3117
+hoopoe_mre,power_mw,132.107
 hoopoe_mre,setup_slack_ns,0.128754
 hoopoe_mre,synth_cells,8615
 hoopoe_mre,timed_endpoints,22270
