@@ -99,3 +99,13 @@ runs stand beside this file.
      - 24,297 placed
      - 2,741 cells, 74,716 macros
      - ``top_signoff_1.rst``
+   * - Whole sign-off from a clean checkout (``e5a1e31``)
+     - GDS, sign-off
+     - +117 partition, +129 top
+     - 0
+     - +6.0
+     - none
+     - 0; 22 DRC markers inside the partition GDS
+     - 31,096 and 24,297 placed
+     - 4,300 and 2,741 cells
+     - ``release_2.rst``
