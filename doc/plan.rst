@@ -52,6 +52,15 @@ below its locked ceiling. ``BANKS`` therefore stays at 4, the smallest count
 that the storm allows (see `Frame buffer`_), because each further bank would
 add a 256 x 128 memory and more cells to every partition.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that armed the RTL assertions after reset.
+At freeze the block measures 565.06 x 190.89 um, each partition 134.03 x
+135.0 um at 56.8% utilization, with 31,096 placed cells in a partition and
+24,297 at the top. A later change of the RTL needs a reason from a sign-off
+report, a review finding or a failing test, and its commit gives that reason.
+
 Clocks, modes and corners
 -------------------------
 
