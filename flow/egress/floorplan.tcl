@@ -116,8 +116,10 @@ proc clear_of_straps {master x} {
     set clear 1
     # MY mirrors the stripes, so both ends are tried against both orientations
     foreach end [list [expr {$place + $low}] [expr {$place + $high}] [expr {$place + $width - $low}] [expr {$place + $width - $high}]] {
+      # Straps are centred on the phase origin, and the M4 landing of a VIA45 reaches 84 nm either
+      # side of a strap, so an end nearer than 150 nm leaves an M4 gap under the 40 nm spacing rule.
       set phase [expr {fmod($end - $core_left - $m5_pitch / 4 + 100 * $step, $step)}]
-      if {$phase > $step - 0.03 || $phase < $m5_width + 0.03} { set clear 0 }
+      if {min($phase, $step - $phase) < 0.15} { set clear 0 }
     }
     if {$clear} { return $place }
   }
