@@ -109,3 +109,13 @@ runs stand beside this file.
      - 31,096 and 24,297 placed
      - 4,300 and 2,741 cells
      - ``release_2.rst``
+   * - ``mre_egress`` banks clear of the strap via landings (``3225ad2``)
+     - GDS and views
+     - +38 (flow)
+     - 0
+     - +9.4
+     - none
+     - 0; M4.S.2 scan of the whole GDS 34 before, 0 after
+     -
+     -
+     - ``egress_m4_spacing.rst``
