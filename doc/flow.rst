@@ -103,7 +103,9 @@ placed just left of an M7 strap, so that one M7 strap of each rail crosses it, a
 stops if that is not so (see Power grid). Every macro stands on a two-site step in x, and in y on
 the 2.16 um grid that the rows and the M4 tracks share, so that its M4 pins land on tracks. The
 script then moves each bank by two sites at a time, east or west and never out of the core, until
-neither end of its M4 supply stripes stops under an M5 strap, where no via would fit. The
+each end of its M4 supply stripes lies at least 150 nm from the centre of an M5 strap. The M4
+landing of a VIA45 reaches 84 nm either side of the strap's centre, and a stripe end nearer than
+that leaves an M4 gap under the 40 nm spacing rule (``runs/egress_m4_spacing.rst``). The
 descriptor needs no such step, because its own straps stand at fixed offsets from its edges.
 
 Every macro has a 1.2 um keep-out, in which the rows are cut. The channels and the centre column
