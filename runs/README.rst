@@ -119,3 +119,13 @@ runs stand beside this file.
      -
      -
      - ``egress_m4_spacing.rst``
+   * - Whole sign-off from a clean checkout (``3225ad2``)
+     - GDS, sign-off
+     - +44.5 partition, +84.5 top
+     - 0
+     - +8.7
+     - none
+     - 0; no DRC marker
+     - 32,143 and 22,273 placed
+     - 4,370 and 2,551 cells
+     - ``release_3.rst``
