@@ -57,8 +57,8 @@ RTL freeze
 
 The RTL is frozen at the commit that armed the RTL assertions after reset.
 At freeze the block measures 565.06 x 190.89 um, each partition 134.03 x
-135.0 um at 56.8% utilization, with 31,096 placed cells in a partition and
-24,297 at the top. A later change of the RTL needs a reason from a sign-off
+135.0 um at 57.2% utilization, with 32,143 placed cells in a partition and
+22,273 at the top (the clean-checkout sign-off run of the bank clearance fix). A later change of the RTL needs a reason from a sign-off
 report, a review finding or a failing test, and its commit gives that reason.
 
 Clocks, modes and corners

@@ -10,76 +10,77 @@ corner, with 26 SRAM macros.
 
 ![Top-level layout](runs/pictures/hoopoe_mre.png)
 
-**Status: not signed off.** The partition gives SIGNOFF PASS. The top fails DRC on 22 M4 spacing
-markers that lie inside the partition's GDS (see Open). The RTL is frozen (see below). The
-figures come from `make signoff` on a clean clone of commit `e5a1e31`
-([runs/release_2.rst](runs/release_2.rst)) unless the run column names another.
+**Status: not signed off.** The last whole `make signoff` on a clean clone (commit `3225ad2`,
+[runs/release_3.rst](runs/release_3.rst)) passed every check of design, logic, timing and layout
+at both levels, with no DRC marker, and every own check. It failed only on the record of figures
+that its own fix had moved; those were recorded again in `8977076`, and a whole run of that
+commit had not ended when these figures were written. The RTL is frozen (see below). The figures
+come from release_3 unless the run column names another.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns | +117 ps partition, +129 ps top, +111 ps flat | release_2 |
-| Hold at SS and FF | >= 0 | +8.8 ps partition, +6.0 ps top, +1.2 ps flat | release_2 |
-| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release_2 |
-| Scan shift, both clocks | 10 ns | met; 8 partition chains of 571 to 572 flops shift | release_2 |
-| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, register pins within 5 ps of their mean | release_2 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns | +44.5 ps partition, +84.5 ps top, +48.6 ps flat | release_3 |
+| Hold at SS and FF | >= 0 | +8.7 ps partition, +10.1 ps top, +8.7 ps flat | release_3 |
+| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release_3 |
+| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift | release_3 |
+| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 12 ps of their mean | release_3 |
 | Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency` |
 | Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm` |
-| Clock insertion within a partition | <= 350 ps | 214 ps (SS) | own check, release_2 |
-| Clock insertion from `clk`, flat | <= 590 ps | 409 ps (SS) | own check, release_2 |
-| Skew within a partition / across the block | <= 80 / 100 ps | 13 / 34 ps (SS) | own check, release_2 |
-| SLVT share of cells | <= 25% each level | 0.08% partition, 1.23% top | own check, release_2 |
-| Partition utilization | 54% | 56.8% | own check, release_2 |
-| Channels between partitions | <= 12 um | 6.0 um | own check, release_2 |
-| Die | about 3:1 | 565.06 x 190.89 um, 3.0:1; partition 134.03 x 135.0 um | release_2 |
-| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.91% / 0.20% | release_2 |
-| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.395% | own check, release_2 |
-| Storm power (TT) | | 28.4 mW a partition, 132.1 mW the block | release_2 |
-| Placed cells | about 111,000 | about 149,000 (4 x 31,096 + 24,297) | release_2 |
-| DRC | clean | partition clean in its sampled windows; top 22 M4.S.2 markers | release_2 |
-| LVS, routing, equivalence, RTL comparison | clean | clean at both levels | release_2 |
-| Coverage, mutants | 90%, 85% / 70% | 100% lines and branches; 86.7% / 95% partition, 90% / 90% top | release_2 |
+| Clock insertion within a partition | <= 350 ps | 230 ps (SS, flat) | own check, release_3 |
+| Clock insertion from `clk`, flat | <= 590 ps | 399 ps (SS) | own check, release_3 |
+| Skew within a partition / across the block | <= 80 / 100 ps | 23 / 42 ps (SS) | own check, release_3 |
+| SLVT share of cells | <= 25% each level | 0.05% partition, 0.59% top | own check, release_3 |
+| Partition utilization | 54% | 57.2% | own check, release_3 |
+| Channels between partitions | <= 12 um | 6.0 um | own check, release_3 |
+| Die | about 3:1 | 565.06 x 190.89 um, 3.0:1; partition 134.03 x 135.0 um | release_3 |
+| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.91% / 0.31% | release_3 |
+| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.524% | own check, release_3 |
+| Storm power (TT) | | 28.4 mW a partition, 131.6 mW the block | release_3 |
+| Placed cells | about 111,000 | about 151,000 (4 x 32,143 + 22,273) | release_3 |
+| DRC, LVS, routing | clean | clean at both levels (DRC on the sign-off command's sampled windows) | release_3 |
+| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at both levels | release_3 |
+| Coverage, mutants | 90%, 85% / 70% | 100% lines and branches; 86.7% / 95% partition, 90% / 90% top | release_3 |
 
 All macro timing rests on the kit's typical-only SRAM views, so figures on paths through the
 memories, and the memories' share of power and IR drop, are estimates.
 
 ## Closed and open
 
-Closed in release_2: timing in both modes at every corner at both levels and flat, clock
-insertion, skew and slew, electrical limits, routing, LVS, equivalence and the RTL comparison,
-crossings, gate simulation, coverage, mutants, power and static IR drop at each level and added,
-the floorplan and SLVT targets, the X check and the trace check against the Python model. CI
-(`make -k ci`) passed in 8 minutes 15 seconds on a clean clone of `e5a1e31`.
+Closed in release_3: every sign-off check of both levels but the record, which was renewed
+afterwards, and every own check. CI (`make -k ci`) passed in 8 minutes on a clean clone of
+`022643e` with an empty HOME.
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- **DRC at the top**: 22 M4.S.2 markers inside every copy of the partition, where an M4 signal
-  wire ends 32 nm from the M4 landing of a VIA45 array on a bank's supply pins. The partition's
-  own DRC run reads 40 of its 196 windows and did not draw them, so the partition's pass does not
-  cover them. The fix belongs in the partition's grid or routing, and is not yet tried.
-- **Placed cells**: about 149,000 against the requirement's about 111,000. Four banks is the
-  smallest count that meets the storm limit, every cell serves the function, and 8,279 of the
-  top's cells are hold buffers, most of them between the partitions' egress pins and the output
-  ports.
+- **Sign-off verdict**: SIGNOFF PASS at both levels from one clean run is not yet seen. The
+  run of `8977076`, with the renewed record, is the next one.
+- **Placed cells**: about 151,000 against the requirement's about 111,000, listed in
+  `signoff/pending`. Four banks is the smallest count that meets the storm limit, every cell
+  serves the function, and most of the top's added cells are hold buffers between the
+  partitions' egress pins and the output ports.
+- **Hand-off views of the top**: the make file writes no abstract LEF or Liberty of the top yet.
 
 Weaknesses found and not yet answered:
 
-- The scan shift check on the top failed in release_2 because that commit's copy of the check
-  stopped at the partitions' scan gate. The check that follows the gate came in `9280abe` and
-  passed on the top's recorded layout (9 chains of 85 to 2,580 flops), not yet in a whole run.
-- The flat hold margin at the `in_data` port registers is 1.2 ps.
+- DRC at each level runs on the sign-off command's sampled windows. A fault inside the partition
+  that the partition's own sampled run missed was found only at the top
+  ([runs/egress_m4_spacing.rst](runs/egress_m4_spacing.rst)); only that one rule was then scanned
+  over the whole partition GDS.
+- The top holds about 8,000 hold buffers on the egress paths, added by hold repair after setup
+  repair at global route.
 - Four mutant survivors at the partition level cannot be seen at any pin or change only the order
-  in which ports of one partition start; the mutant check passes with them (release_2).
-- The top's epoch assertion and the partition assertions are armed by a simulation-only bit with a
-  zero initial value, so that gate simulation from random states does not fire them.
+  in which ports of one partition start; the mutant check passes with them.
+- The RTL assertions are armed by a simulation-only bit with a zero initial value, so that gate
+  simulation from random states does not fire them.
 
 ## RTL freeze
 
 The RTL is frozen at `02a46fe` (assertion arming; the last change of logic was `645045f`, the
 scan gate in front of the partitions). Later RTL changes need a reason from a report, a review
 or a failing test. The frozen outline is a block of 565.06 x 190.89 um (107,864 um2) with
-partitions of 134.03 x 135.0 um at 56.8% utilization.
+partitions of 134.03 x 135.0 um at 57.2% utilization.
 
 ## Using the repository
 
