@@ -129,3 +129,13 @@ runs stand beside this file.
      - 32,143 and 22,273 placed
      - 4,370 and 2,551 cells
      - ``release_3.rst``
+   * - Whole sign-off from a clean checkout (``8977076``), renewed record
+     - GDS, SIGNOFF PASS at both levels
+     - +44.5 partition, +84.5 top
+     - 0
+     - +8.7
+     - none
+     - 0; no DRC marker
+     - 32,143 and 22,273 placed
+     - 4,370 and 2,551 cells
+     - ``excerpts/release_4_verdicts.txt``

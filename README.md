@@ -10,12 +10,13 @@ corner, with 26 SRAM macros.
 
 ![Top-level layout](runs/pictures/hoopoe_mre.png)
 
-**Status: not signed off.** The last whole `make signoff` on a clean clone (commit `3225ad2`,
-[runs/release_3.rst](runs/release_3.rst)) passed every check of design, logic, timing and layout
-at both levels, with no DRC marker, and every own check. It failed only on the record of figures
-that its own fix had moved; those were recorded again in `8977076`, and a whole run of that
-commit had not ended when these figures were written. The RTL is frozen (see below). The figures
-come from release_3 unless the run column names another.
+**Status: SIGNOFF PASS at both levels.** `make signoff` on a clean clone of commit `8977076`
+gave `SIGNOFF PASS mre_egress: 27 passed` and `SIGNOFF PASS hoopoe_mre: 30 passed`, with storm
+IR inside its limit at each level and added, and the project's own checks passed (excerpt in
+[runs/excerpts/release_4_verdicts.txt](runs/excerpts/release_4_verdicts.txt)). Its layouts are
+the same as those of the run of `3225ad2` ([runs/release_3.rst](runs/release_3.rst)), whose
+figures the table gives. The one requirement not met is the placed cell count (see Open). The RTL
+is frozen (see below).
 
 ## Targets and results
 
@@ -48,14 +49,12 @@ memories, and the memories' share of power and IR drop, are estimates.
 
 ## Closed and open
 
-Closed in release_3: every sign-off check of both levels but the record, which was renewed
-afterwards, and every own check. CI (`make -k ci`) passed in 8 minutes on a clean clone of
+Closed: every sign-off check of both levels and every own check, in the clean-checkout run of
+`8977076`. CI (`make -k ci`) passed in 8 minutes on a clean clone of
 `022643e` with an empty HOME.
 
 Open:
 
-- **Sign-off verdict**: SIGNOFF PASS at both levels from one clean run is not yet seen. The
-  run of `8977076`, with the renewed record, is the next one.
 - **Placed cells**: about 151,000 against the requirement's about 111,000, listed in
   `signoff/pending`. Four banks is the smallest count that meets the storm limit, every cell
   serves the function, and most of the top's added cells are hold buffers between the
