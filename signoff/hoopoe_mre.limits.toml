@@ -74,3 +74,8 @@ max = 13
 [[goal]]
 figure = "bench_frame_cycles"
 max = 600
+
+# Block outline, about 3:1, fixed at RTL freeze (565.06 x 190.89 um)
+[[goal]]
+figure = "die_area_um2"
+max = 107900

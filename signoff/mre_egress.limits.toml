@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Partition outline at 54% utilization, fixed at RTL freeze (134.03 x 135.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18100
