@@ -7,7 +7,8 @@ CI_TARGETS += ci-bench ci-early-top
 
 .PHONY: signoff signoff-build signoff-egress signoff-top ci-bench ci-early-top
 
-# Rebuild every level to GDS, sign off the partition and then the top, then run the own checks.
+# Rebuild every level to GDS, sign off the partition and then the top, write the storm IR reports,
+# then run the own checks.
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end.
 signoff:
 	@status=0 ; \
@@ -15,6 +16,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-egress || status=1 ; \
 	$(MAKE) --no-print-directory top-final || status=1 ; \
 	$(MAKE) --no-print-directory signoff-top || status=1 ; \
+	$(MAKE) --no-print-directory -k ir-report || status=1 ; \
 	$(MAKE) --no-print-directory -k own-checks || status=1 ; \
 	if [ $$status -ne 0 ]; then echo "signoff: one or more steps failed" ; exit 1 ; fi ; \
 	echo "signoff: every level and every own check passed"
