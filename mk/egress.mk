@@ -125,8 +125,24 @@ egress_sdc = echo "egress: constraints of mode $(1)" && mkdir -p $(EGRESS_LOGS) 
 egress-ci: $(EGRESS_BUILD)/place.odb
 	@$(call egress_sdc,func,$(EGRESS_SDC))
 	@$(call egress_sdc,shift,$(EGRESS_SHIFT))
-	@python3 $(ROOT)/scripts/check_floorplan.py --def $(EGRESS_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS) \
-	  --settings $(EGRESS_FLOW)/settings.tcl
+	@$(call egress_floorplan,$(EGRESS_BUILD)/place.def)
+
+# Floorplan and scan check of a placed partition, its outline derived from the synthesized netlist
+egress_floorplan = python3 $(ROOT)/scripts/check_floorplan.py --def $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS) \
+  --settings $(EGRESS_FLOW)/settings.tcl --netlist $(EGRESS_BUILD)/synth.v --limits $(ROOT)/signoff/$(EGRESS_TOP).limits.toml
+
+# Show the floorplan check failing on the placed partition with its die one site wide, then half a site off the grid
+.PHONY: egress-ci-bad
+egress-ci-bad: $(EGRESS_BUILD)/place.odb
+	@rm -rf $(EGRESS_BUILD)/bad && python3 $(ROOT)/scripts/so_bad_inputs.py $(EGRESS_BUILD)/bad --outline-from $(EGRESS_BUILD)/place.def
+	@failed=0; \
+	for case in wide offgrid; do \
+	  $(call egress_floorplan,$(EGRESS_BUILD)/bad/die_$$case.def) > $(EGRESS_BUILD)/bad/die_$$case.log 2>&1; status=$$?; \
+	  if [ $$case = wide ]; then expect='FAIL mre_egress: die (0, 0) to'; else expect='FAIL mre_egress: die and core on the grid'; fi; \
+	  if [ $$status -eq 1 ] && grep -qF "$$expect" $(EGRESS_BUILD)/bad/die_$$case.log; then \
+	    echo "egress-ci-bad: die_$$case failed as expected: $$(grep -F "$$expect" $(EGRESS_BUILD)/bad/die_$$case.log)"; \
+	  else echo "egress-ci-bad: die_$$case did not fail on '$$expect' (exit $$status); see $(EGRESS_BUILD)/bad/die_$$case.log"; failed=1; fi; \
+	done; exit $$failed
 
 # Equivalence of the placed, scan-stitched netlist with the RTL, scan enable held off
 egress-equiv: $(EGRESS_BUILD)/place.odb

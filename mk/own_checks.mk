@@ -65,7 +65,9 @@ so-slvt-share:
 
 so-floorplan:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_floorplan.py --partition-def $(SIGNOFF_BLOCK_OUT)/layout/final.def --top-def $(SIGNOFF_TOP_OUT)/layout/final.def \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) --module $(OWN_BLOCK)
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) --module $(OWN_BLOCK) --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
+	  --settings $(ROOT)/flow/egress/settings.tcl --top-settings $(ROOT)/flow/top/settings.tcl \
+	  --limits $(ROOT)/signoff/$(OWN_BLOCK).limits.toml --top-limits $(ROOT)/signoff/$(OWN_TOP).limits.toml
 
 so-ir-sum:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(SIGNOFF_TOP_OUT)/report.json --partition-report $(SIGNOFF_BLOCK_OUT)/report.json \
@@ -92,6 +94,11 @@ own_expect = { $(1) > $(OWN_BAD)/$(2).log 2>&1; status=$$?; \
   if [ $$status -eq 1 ] && grep -q '$(3)' $(OWN_BAD)/$(2).log; then echo "own-checks-bad: $(2) failed as expected: $$(tail -1 $(OWN_BAD)/$(2).log)"; \
   else echo "own-checks-bad: $(2) did not fail on '$(3)' (exit $$status); see $(OWN_BAD)/$(2).log"; failed=1; fi; }
 
+comma := ,
+OWN_FLOORPLAN_BAD = $(OWN_PYTHON) $(OWN_SCRIPTS)/so_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_BAD)/bad_macros.lef \
+  --netlist $(OWN_BAD)/outline.v --settings $(OWN_BAD)/settings.tcl --top-settings $(OWN_BAD)/top_settings.tcl \
+  --top-limits $(OWN_BAD)/top_limits.toml
+
 own-checks-bad:
 	rm -rf $(OWN_BAD)
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_bad_inputs.py $(OWN_BAD)
@@ -104,8 +111,14 @@ own-checks-bad:
 	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_clock_tree.py --folder $(OWN_BAD)/flat --corners SS,clock_tree,MISS SS block insertion); \
 	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_clock_slew.py --folder $(OWN_BAD)/flat --modes func --corners SS,clock_slew,pins over their limit); \
 	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_slvt_share.py bad_slvt=$(OWN_BAD)/slvt.v,slvt_share,MISS bad_slvt: 26 SLVT); \
-	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_floorplan.py --partition-def $(OWN_BAD)/partition.def --top-def $(OWN_BAD)/top.def \
-	  --lef $(TECH_LEF) $(CELL_LEFS),floorplan,MISS channel u_egress1 to u_egress2: 14.000); \
+	$(call own_expect,$(OWN_FLOORPLAN_BAD) --partition-def $(OWN_BAD)/partition.def --top-def $(OWN_BAD)/top_channel.def \
+	  --limits $(OWN_BAD)/limits.toml,floorplan,MISS channel u_egress1 to u_egress2: 14.000); \
+	$(call own_expect,$(OWN_FLOORPLAN_BAD) --partition-def $(OWN_BAD)/partition_wide.def --top-def $(OWN_BAD)/top_wide.def \
+	  --limits $(OWN_BAD)/limits.toml,floorplan_wide,MISS mre_egress: die (0$(comma) 0) to (47.79$(comma) 6.48) um$(comma) derived (0$(comma) 0) to (47.736$(comma) 6.48)); \
+	$(call own_expect,$(OWN_FLOORPLAN_BAD) --partition-def $(OWN_BAD)/partition_offgrid.def --top-def $(OWN_BAD)/top_offgrid.def \
+	  --limits $(OWN_BAD)/limits.toml,floorplan_offgrid,MISS mre_egress: die and core on the grid); \
+	$(call own_expect,$(OWN_FLOORPLAN_BAD) --partition-def $(OWN_BAD)/partition.def --top-def $(OWN_BAD)/top.def \
+	  --limits $(OWN_BAD)/limits_small.toml,floorplan_goal,MISS mre_egress: derived die 47.736 x 6.480 um); \
 	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(OWN_BAD)/top.json --partition-report $(OWN_BAD)/partition.json,ir_sum,MISS VSS 1.25 x); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_cut.v --clocks clk --out $(OWN_BAD)/scan_cut,scan_cut,chain 3 of bad_chains is cut); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_stuck.v --clocks clk --out $(OWN_BAD)/scan_stuck,scan_stuck,MISS chain 5: 3 flops shifted); \

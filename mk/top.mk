@@ -97,11 +97,25 @@ top-bumps: $(TOP_BUILD)/floorplan.odb
 	diff -u $(ROOT)/flow/top/bumps.toml $(TOP_BUILD)/bumps.toml
 	diff -u $(ROOT)/flow/top/bumps.csv $(TOP_BUILD)/bumps.csv
 
-# Floorplan, pin, grid and scan targets of the placed top
+# Floorplan, outline, pin, grid and scan targets of the placed top
+top_check = cd $(TOP_BUILD) && env $(TOP_ENV) CHECK_DEF=$(1) $(OPENROAD_RUN) $(ROOT)/scripts/top_check_floorplan.tcl > $(2) 2>&1
+
 top-check: $(TOP_BUILD)/place.odb $(ROOT)/scripts/top_check_floorplan.tcl
-	@cd $(TOP_BUILD) && env $(TOP_ENV) CHECK_DEF=$(TOP_BUILD)/place.def \
-	  $(OPENROAD_RUN) $(ROOT)/scripts/top_check_floorplan.tcl > $(TOP_LOGS)/check_floorplan.log 2>&1 ; \
+	@$(call top_check,$(TOP_BUILD)/place.def,$(TOP_LOGS)/check_floorplan.log) ; \
 	  grep '^top_check' $(TOP_LOGS)/check_floorplan.log ; grep -q '^top_check_floorplan: PASS$$' $(TOP_LOGS)/check_floorplan.log
+
+# Show the check failing on the placed top with its die one site wide, then half a site off the grid
+.PHONY: top-check-bad
+top-check-bad: $(TOP_BUILD)/place.odb $(ROOT)/scripts/top_check_floorplan.tcl
+	@rm -rf $(TOP_BUILD)/bad && python3 $(ROOT)/scripts/so_bad_inputs.py $(TOP_BUILD)/bad --outline-from $(TOP_BUILD)/place.def
+	@failed=0; \
+	for case in wide offgrid; do \
+	  ( $(call top_check,$(TOP_BUILD)/bad/die_$$case.def,$(TOP_BUILD)/bad/die_$$case.log) ); status=$$?; \
+	  if [ $$case = wide ]; then expect='top_check_floorplan: FAIL die (0, 0) to'; else expect='top_check_floorplan: FAIL die (0, 0) to .* is off the grid'; fi; \
+	  if [ $$status -ne 0 ] && grep -q "^$$expect" $(TOP_BUILD)/bad/die_$$case.log && ! grep -q '^top_check_floorplan: PASS' $(TOP_BUILD)/bad/die_$$case.log; then \
+	    echo "top-check-bad: die_$$case failed as expected: $$(grep "^$$expect" $(TOP_BUILD)/bad/die_$$case.log)"; \
+	  else echo "top-check-bad: die_$$case did not fail on '$$expect' (exit $$status); see $(TOP_BUILD)/bad/die_$$case.log"; failed=1; fi; \
+	done; exit $$failed
 
 # Pictures and congestion map of the placed top
 top-place-picture: $(TOP_BUILD)/place.odb

@@ -3,13 +3,13 @@
 
 import argparse
 import re
-import shlex
 import sys
 from collections import defaultdict
 
+from so_common import CannotRun, read_lefs
+from so_floorplan import Def, check_outline, die_goal, partition_outline, read_settings, utilization
+
 TARGET_UTILIZATION = 54.0
-UTILIZATION_BELOW = 4.0
-UTILIZATION_ABOVE = 10.0
 TOP_SIGNAL_LAYER = 6
 SCAN_ENABLE_FANOUT = 64
 SCAN_PREFIX = "SDFH"
@@ -23,37 +23,10 @@ EDGES = (
 )
 
 
-def read_settings(path):
-    """Values of the 'set NAME VALUE' lines of a Tcl settings file."""
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
-    return settings
-
-
-def read_lef(paths):
-    sizes, classes = {}, {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-            elif name and len(words) >= 2 and words[0] == "CLASS":
-                classes[name] = " ".join(words[1:]).rstrip(" ;")
-    return sizes, classes
-
-
 def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    rows = [(float(x) / units, float(y) / units, int(nx), float(sx) / units)
-            for x, y, nx, sx in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY \d+ STEP (\S+) \S+", text, re.M)]
 
     def section(name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
@@ -88,11 +61,28 @@ def read_def(path):
         if match:
             body = item.split("+")[0]
             nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
-    return units, die, rows, components, pins, nets
+    return units, die, components, pins, nets
 
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+class Report:
+    """Progress and failure lines in this check's own form, for the outline checks of so_floorplan."""
+
+    def __init__(self, fail):
+        self.fail = fail
+
+    def say(self, text):
+        print(f"check_floorplan: {text}")
+
+    def check(self, ok, text):
+        if ok:
+            self.say(f"ok   {text}")
+        else:
+            self.fail(text)
+        return ok
 
 
 def main():
@@ -100,44 +90,41 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist that the floorplan was sized from")
+    parser.add_argument("--limits", required=True, help="the partition's locked limits")
+    parser.add_argument("--module", default="mre_egress")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_path}")
     settings = read_settings(args.settings)
-    sizes, classes = read_lef(args.lef)
-    units, die, rows, components, pins, nets = read_def(args.def_path)
+    masters = read_lefs(args.lef)
+    sizes = {name: (master.width, master.height) for name, master in masters.items() if master.width is not None}
+    classes = {name: master.kind for name, master in masters.items()}
+    layout = Def(args.def_path)
+    units, die, components, pins, nets = read_def(args.def_path)
     failures = []
 
     def fail(text):
         failures.append(text)
         print(f"check_floorplan: FAIL {text}")
 
-    # Core and utilization
-    if not rows:
-        fail("no rows")
-        return 1
-    margin = float(settings["core_margin"])
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Outline against its derivation from the synthesized netlist, and the placed utilization
+    report = Report(fail)
+    if layout.design != args.module:
+        raise CannotRun(f"{args.def_path} is of {layout.design}, not {args.module}")
+    print(f"check_floorplan: reading {args.netlist}")
+    derived = partition_outline(args.netlist, args.module, masters, settings)
+    check_outline(report, layout, derived, masters, die_goal(args.limits))
+    print(f"check_floorplan: planned utilization {derived.planned:.2f}% of the synthesized netlist and macros")
+    percent = utilization(report, layout, masters)
+    if abs(float(settings["utilization"]) * 100 - TARGET_UTILIZATION) > 0.01:
+        fail(f"the settings plan {settings['utilization']} utilization, not {TARGET_UTILIZATION:g}%")
+    core = [value / layout.units for value in layout.core_dbu(masters)]
     macros = {n: c for n, c in components.items() if classes.get(c[0], "").startswith("BLOCK")}
     cells = {n: c for n, c in components.items() if n not in macros}
     unplaced = [n for n, c in components.items() if c[1] is None]
     if unplaced:
         fail(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
-    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
-               if not re.match(r"^(FILLER|DECAP)", c[0]))
-    utilization = 100.0 * area / core_area
-    banks = len([c for c in macros.values() if c[0] == settings["bank_master"]])
-    macro_row = (banks * sizes[settings["bank_master"]][0] + (banks + 1) // 2 * float(settings["bank_channel"])
-                 + float(settings["centre_width"]))
-    widened = (core[2] - core[0]) <= macro_row + 0.2
-    print(f"check_floorplan: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, utilization {utilization:.1f}%")
-    if utilization > TARGET_UTILIZATION + UTILIZATION_ABOVE:
-        fail(f"utilization {utilization:.1f}% over {TARGET_UTILIZATION + UTILIZATION_ABOVE:.0f}%")
-    if utilization < TARGET_UTILIZATION - UTILIZATION_BELOW and not widened:
-        fail(f"utilization {utilization:.1f}% under {TARGET_UTILIZATION - UTILIZATION_BELOW:.0f}%")
-    if abs(float(settings["utilization"]) * 100 - TARGET_UTILIZATION) > 0.01:
-        fail(f"the settings plan {settings['utilization']} utilization")
 
     # Macros: orientation, inside the core, keep-out free of cells
     orients = {"R0": "N", "MY": "FN"}
@@ -285,9 +272,13 @@ def main():
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
         return 1
-    print("check_floorplan: PASS")
+    print(f"check_floorplan: PASS, die {derived.die_width:.3f} x {derived.die_height:.3f} um as derived, placed utilization {percent:.2f}%")
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except CannotRun as error:
+        print(f"check_floorplan: FAIL, cannot run: {error}")
+        sys.exit(2)

@@ -3,7 +3,9 @@
 
 import argparse
 import json
+import math
 import os
+import re
 
 FLOP = "SDFHx1_ASAP7_75t_L"
 BUFFER = "BUFx2_ASAP7_75t_R"
@@ -26,19 +28,113 @@ def slvt_netlist():
     return "\n".join(lines + ["endmodule", ""])
 
 
-def floorplan_defs():
-    """A partition at 54% and a top whose middle channel is 14 um wide."""
-    rows = [f"ROW ROW_{index} asap7sc7p5t 0 {index * 270} {'N' if index % 2 == 0 else 'FS'} DO 200 BY 1 STEP 54 0 ;" for index in range(10)]
-    flops = [f"- flop{index} {FLOP} + PLACED ( {(index % 8) * 1350} {(index // 8) * 270} ) N ;" for index in range(43)]
-    partition = "\n".join(["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN mre_egress ;",
-                           "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 10800 2700 ) ;", *rows,
-                           f"COMPONENTS {len(flops)} ;", *flops, "END COMPONENTS", "END DESIGN", ""])
-    places = [1000, 17800, 42600, 59400]
-    copies = [f"- u_egress{index} mre_egress + FIXED ( {x} 1000 ) N ;" for index, x in enumerate(places)]
-    top = "\n".join(["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN hoopoe_mre ;",
-                     "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 71200 4700 ) ;",
-                     f"COMPONENTS {len(copies)} ;", *copies, "END COMPONENTS", "END DESIGN", ""])
-    return partition, top
+# Outline of a small partition: 200 flops of 0.3645 um2 at their scan twin's size, two banks of
+# 5.4 x 5.4 um and a descriptor of 2.16 x 2.16 um fill 54% of a core 20 rows tall when it is
+# 432 sites wide, which the macro row of 14.04 um does not reach
+OUTLINE_FLOPS = 200
+OUTLINE_CORE = (46656, 5400)
+OUTLINE_MARGIN = 540
+OUTLINE_SETTINGS = """# Bad partition settings
+set utilization 0.54
+set core_rows 20
+set core_margin 0.54
+set bank_master bad_bank
+set desc_master bad_desc
+set bank_channel 1.08
+set centre_width 2.16
+"""
+OUTLINE_TOP_SETTINGS = """# Bad top settings
+set edge_margin 1.08
+set channel 2.16
+set south_strip 2.16
+set north_strip 2.16
+set core_margin 1.08
+"""
+OUTLINE_MACROS = """VERSION 5.8 ;
+MACRO bad_bank
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 5.4 BY 5.4 ;
+END bad_bank
+MACRO bad_desc
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 2.16 BY 2.16 ;
+END bad_desc
+END LIBRARY
+"""
+
+
+def limits(goal):
+    return f'kind = "block"\n\n[[goal]]\nfigure = "die_area_um2"\nmax = {goal}\n'
+
+
+def outline_netlist():
+    lines = ["module mre_egress (clk, d, q);", " input clk;", " input d;", f" output [{OUTLINE_FLOPS - 1}:0] q;",
+             " bad_bank bank0 ();", " bad_bank bank1 ();", " bad_desc desc ();"]
+    lines += [f" DFFHQNx1_ASAP7_75t_L flop{index} (.CLK(clk), .D(d), .QN(q[{index}]));" for index in range(OUTLINE_FLOPS)]
+    return "\n".join(lines + ["endmodule", ""])
+
+
+def rows(left, bottom, width, count):
+    return [f"ROW ROW_{index} asap7sc7p5t {left} {bottom + index * 270} {'N' if index % 2 == 0 else 'FS'} DO {width // 54} BY 1 STEP 54 0 ;"
+            for index in range(count)]
+
+
+def partition_def(extra_width):
+    """The small partition, its die widened by extra_width database units, rows on the derived core."""
+    width = OUTLINE_CORE[0] + 2 * OUTLINE_MARGIN + extra_width
+    height = OUTLINE_CORE[1] + 2 * OUTLINE_MARGIN
+    components = ["- bank0 bad_bank + FIXED ( 540 540 ) N ;", "- bank1 bad_bank + FIXED ( 7020 540 ) FN ;",
+                  "- desc bad_desc + FIXED ( 13500 540 ) N ;"]
+    components += [f"- flop{index} SDFHx1_ASAP7_75t_L + PLACED ( {16200 + (index % 22) * 1350} {540 + (index // 22) * 270} ) N ;"
+                   for index in range(OUTLINE_FLOPS)]
+    text = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN mre_egress ;",
+            "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {width} {height} ) ;",
+            *rows(OUTLINE_MARGIN, OUTLINE_MARGIN, OUTLINE_CORE[0], OUTLINE_CORE[1] // 270),
+            f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS", "END DESIGN", ""]
+    return "\n".join(text), width, height
+
+
+def top_def(partition_width, partition_height, channels):
+    """A top of four partitions whose die and core follow the bad top settings, with the given channels."""
+    width = math.ceil((2 * 1.08 + 4 * partition_width / 1000 + 3 * 2.16) / 0.432 - 1e-6) * 432
+    height = math.ceil((2 * 2.16 + partition_height / 1000) / 0.27 - 1e-6) * 270
+    places = [1080]
+    for channel in channels:
+        places.append(places[-1] + partition_width + channel)
+    copies = [f"- u_egress{index} mre_egress + FIXED ( {x} 2160 ) N ;" for index, x in enumerate(places)]
+    text = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN hoopoe_mre ;",
+            "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {width} {height} ) ;",
+            *rows(1080, 1080, width - 2160, 1), *rows(1080, height - 1350, width - 2160, 1),
+            f"COMPONENTS {len(copies)} ;", *copies, "END COMPONENTS", "END DESIGN", ""]
+    return "\n".join(text)
+
+
+def floorplan_inputs():
+    """A sound partition and top, a top whose middle channel is 14 um wide, and partitions one site wide and off the grid."""
+    files = {"outline.v": outline_netlist(), "settings.tcl": OUTLINE_SETTINGS, "top_settings.tcl": OUTLINE_TOP_SETTINGS,
+             "bad_macros.lef": OUTLINE_MACROS, "limits.toml": limits(1000), "limits_small.toml": limits(300),
+             "top_limits.toml": limits(100000)}
+    for name, extra in (("", 0), ("_wide", 54), ("_offgrid", 27)):
+        partition, width, height = partition_def(extra)
+        files[f"partition{name}.def"] = partition
+        files[f"top{name}.def"] = top_def(width, height, (2160,) * 3)
+    _, width, height = partition_def(0)
+    files["top_channel.def"] = top_def(width, height, (2160, 14000, 2160))
+    return files
+
+
+def shifted_die(path, sites):
+    """A placed DEF with the east edge of its die moved by a number of 0.054 um sites."""
+    with open(path) as stream:
+        text = stream.read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    match = re.search(r"^\s*DIEAREA\s+\(\s*0\s+0\s*\)\s*\(\s*(\d+)\s+\d+\s*\)\s*;", text, re.M)
+    if not units or not match:
+        raise SystemExit(f"so_bad_inputs: {path} has no UNITS line or no DIEAREA line from the origin")
+    east = int(match.group(1)) + round(sites * 0.054 * int(units.group(1)))
+    return text[:match.start(1)] + str(east) + text[match.end(1):]
 
 
 def ir_reports():
@@ -129,13 +225,19 @@ set_output_delay -clock clk 0 [get_ports q*]
 def main():
     parser = argparse.ArgumentParser(description="Writes the small bad inputs on which each own check must fail.")
     parser.add_argument("folder")
+    parser.add_argument("--outline-from", metavar="DEF",
+                        help="write only copies of this placed DEF with its die one site wide and half a site off the grid")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
 
+    if args.outline_from:
+        write(args.folder, "die_wide.def", shifted_die(args.outline_from, 1))
+        write(args.folder, "die_offgrid.def", shifted_die(args.outline_from, 0.5))
+        return
+
     write(args.folder, "slvt.v", slvt_netlist())
-    partition, top = floorplan_defs()
-    write(args.folder, "partition.def", partition)
-    write(args.folder, "top.def", top)
+    for name, text in floorplan_inputs().items():
+        write(args.folder, name, text)
     top_report, partition_report = ir_reports()
     write(args.folder, "top.json", top_report)
     write(args.folder, "partition.json", partition_report)

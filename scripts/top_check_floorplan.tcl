@@ -32,6 +32,73 @@ if {$aspect < 2.7 || $aspect > 3.5} {
   fail [format "aspect %.2f is not about 3:1" $aspect]
 }
 
+# Derive the die and core as the floorplan does, from the partition's view
+# The width is rounded up to 0.432 um, eight sites and nine M5 tracks, and the height to whole rows.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set partition [[ord::get_db] findMaster $partition_master]
+set partition_width [um [$partition getWidth]]
+set partition_height [um [$partition getHeight]]
+set derived_width [expr {2 * $edge_margin + 4 * $partition_width + 3 * $channel}]
+set derived_width [expr {ceil($derived_width / 0.432 - 1e-6) * 0.432}]
+set derived_height [expr {ceil(($south_strip + $partition_height + $north_strip) / $row_height - 1e-6) * $row_height}]
+set derived_die [list 0 0 [expr {round($derived_width * $dbu)}] [expr {round($derived_height * $dbu)}]]
+set margin [expr {round($core_margin * $dbu)}]
+set derived_core [list $margin $margin [expr {[lindex $derived_die 2] - $margin}] [expr {[lindex $derived_die 3] - $margin}]]
+puts [format "top_check_floorplan: derived die %.3f x %.3f um from 4 partitions of %.3f x %.3f um" \
+  $derived_width $derived_height $partition_width $partition_height]
+
+# Compare the die and the core with the derivation
+set core [$block getCoreArea]
+set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+proc box_um {box} {
+  format "(%g, %g) to (%g, %g)" {*}[lmap value $box { um $value }]
+}
+if {$placed_die ne $derived_die} {
+  fail "die [box_um $placed_die] um, derived [box_um $derived_die] um"
+}
+if {$placed_core ne $derived_core} {
+  fail "core [box_um $placed_core] um, derived [box_um $derived_core] um"
+}
+
+# Check the grid of sites and rows
+foreach {name box} [list die $placed_die core $placed_core] {
+  lassign $box x0 y0 x1 y1
+  if {$x0 % [$site getWidth] || $x1 % [$site getWidth] || $y0 % [$site getHeight] || $y1 % [$site getHeight]} {
+    fail "$name [box_um $box] um is off the grid of $site_width um sites and $row_height um rows"
+  }
+}
+
+# Hold the derived die to the locked goal
+set limits $::env(FLOW_ROOT)/signoff/$::env(DESIGN).limits.toml
+set goal ""
+set stream [open $limits]
+set lines [split [read $stream] \n]
+close $stream
+set section ""
+set figure ""
+foreach line $lines {
+  set line [string trim $line]
+  if {[string index $line 0] eq "\["} {
+    set section $line
+    set figure ""
+  } elseif {$section eq {[[goal]]} && [regexp {^figure\s*=\s*"(\w+)"} $line -> name]} {
+    set figure $name
+  } elseif {$section eq {[[goal]]} && $figure eq "die_area_um2" && [regexp {^max\s*=\s*([0-9.]+)$} $line -> value]} {
+    set goal $value
+  }
+}
+set derived_area [expr {$derived_width * $derived_height}]
+if {$goal eq ""} {
+  fail "$limits has no die_area_um2 goal with a max"
+} elseif {$derived_area > $goal} {
+  fail [format "derived die of %.1f um2 is over the goal of %g um2" $derived_area $goal]
+} else {
+  puts [format "top_check_floorplan: derived die of %.1f um2 within the goal of %g um2" $derived_area $goal]
+}
+
 # Partitions: four, R0, in one row, port order west to east, channels at most 12 um
 set partitions {}
 foreach inst [$block getInsts] {
@@ -376,7 +443,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-puts [format "top_check_floorplan: utilization %.1f%%" [expr {100 * $area / $core_area}]]
+puts [format "top_check_floorplan: placed utilization %.1f%%" [expr {100 * $area / $core_area}]]
 
 if {$failures} {
   puts "top_check_floorplan: $failures failures"
