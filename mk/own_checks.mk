@@ -69,6 +69,14 @@ so-floorplan:
 	  --settings $(ROOT)/flow/egress/settings.tcl --top-settings $(ROOT)/flow/top/settings.tcl \
 	  --limits $(ROOT)/signoff/$(OWN_BLOCK).limits.toml --top-limits $(ROOT)/signoff/$(OWN_TOP).limits.toml
 
+# Placed cells of both levels by class, as the sign-off command counts placed cells
+.PHONY: cell-count
+cell-count:
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_BLOCK_OUT)/layout/final.def --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS)
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_TOP_OUT)/layout/final.def --netlist $(BUILD)/$(OWN_TOP)/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) $(TOP_PARTITION_LEF)
+
 so-ir-sum:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(SIGNOFF_TOP_OUT)/report.json --partition-report $(SIGNOFF_BLOCK_OUT)/report.json \
 	  --top $(OWN_TOP) --partition $(OWN_BLOCK)
