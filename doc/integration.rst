@@ -9,6 +9,11 @@ edge. The register port on the north edge connects to the management bus.
 The behaviour at the pins is specified in *Hoopoe-MRE interface* and the
 derivation of the sizes below in *Hoopoe-MRE specification*.
 
+The measured figures on this page come from the clean-checkout sign-off of
+``8977076``, in which ``make signoff`` on a clean clone gave SIGNOFF PASS at
+both levels and passed the project's own checks. Its verdict lines are kept in
+``runs/excerpts/release_4_verdicts.txt``.
+
 Clocking
 --------
 
@@ -18,29 +23,73 @@ shift both clocks run at 10 ns.
 
 The block holds all port registers at one clock latency. The ``in_``
 registers at the top and the ``eg_`` and ``cr_`` registers in the partitions
-are balanced to each other within 30 ps, and the block's insertion from its
-``clk`` pin to any flop or memory is at most 590 ps. The switch core and the
-MACs trade their buses with the block unretimed, so you must clock the switch
-core's and the MACs' interface registers at the same latency as the block's
-port registers. The block's Liberty views give that latency for each corner.
-Place the block's ``clk`` pin earlier on the chip's tree by that amount.
+are balanced to within 30 ps of their mean arrival, and the insertion from the
+block's ``clk`` pin to any flop or memory is at most 590 ps. The switch core
+and the MACs trade their buses with the block unretimed, so you must clock
+their interface registers at the mean arrival of the block's port registers.
+Place the block's ``clk`` pin earlier on the chip's tree by that latency,
+380 ps at SS and 230 ps at FF.
 
-The port budgets count from the mean clock arrival at the block's port
-registers.
+The table gives the arrival of ``clk`` after the block's ``clk`` pin, midway
+between early and late arrival. It comes from the project's flat timing of both
+levels on the sign-off parasitics, in the clean-checkout sign-off of
+``8977076``. A partition's clock pin is read at the first buffer behind it.
 
-=======================  =========  ===================  ===========================
-Port                     Direction  Clock                Delay outside the block
-=======================  =========  ===================  ===========================
-``in_*``                 in         ``clk``              400 ps
-``in_ready``             out        ``clk``              400 ps
-``eg_*``, ``eg_live``    out        ``clk``              500 ps
-``cr_return``            in         ``clk``              500 ps
-``reg_*``                both       ``mgmt_clk``         2.5 ns
-=======================  =========  ===================  ===========================
+=============================================  ============  ============
+Point                                          SS (ps)       FF (ps)
+=============================================  ============  ============
+Partition clock pins, ``u_egress0`` to 3       150 to 169    87 to 105
+Partition flops and memories, after its pin    207 to 230    122 to 144
+Top's own flops and memories                   380 to 392    223 to 234
+Port registers, mean                           380           230
+Port registers, around their mean              -24 to +19    -19 to +19
+Every flop and memory on ``clk``               356 to 399    210 to 249
+Flops on ``mgmt_clk``, after its pin           109 to 110    66 to 67
+=============================================  ============  ============
+
+The skew is 42 ps across the block at SS and 40 ps at FF, against 100 ps,
+and 23 ps inside a partition, against 80 ps. The four partition clock pins
+differ by 19 ps at SS, more than the 10 ps that the specification allows them
+under Clocking, and the port registers stay within their 30 ps all the same.
+
+Each level's sign-off counts only the registers of its own netlist. In the
+same run it gives a mean arrival of 222 ps at SS and 135 ps at FF at the
+partition's port registers after the partition's ``clk`` pin, with 22.7 ps of
+skew over the partition's registers, and 384 ps and 227 ps at the top's own
+port registers, with 12.0 ps of skew over the top's registers.
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the block's port registers,
+and every minimum delay is 0. Setup uncertainty is 30 ps and hold uncertainty
+8 ps on both clocks. The inputs are driven by ``BUFx2_ASAP7_75t_R``, and the
+outputs carry 10 fF on ``eg_*`` and 4 fF on the others. The table gives the
+delay outside the block in each mode, as ``constraints/hoopoe_mre.func.sdc``
+and ``constraints/hoopoe_mre.shift.sdc`` set it.
+
+==================  ====================================  ============  ===========  ===========
+Interface           Ports                                 Clock         ``func``     ``shift``
+==================  ====================================  ============  ===========  ===========
+Ingress bus         ``in_*`` in, ``in_ready`` out          ``clk``       400 ps       400 ps
+Egress ports        ``eg_*`` and ``eg_live`` out           ``clk``       500 ps       500 ps
+Credit returns      ``cr_return`` in                      ``clk``       500 ps       500 ps
+Register port       ``reg_*``                             ``mgmt_clk``  2.5 ns       2.5 ns
+Scan chains 0 to 7  ``scan_in[7:0]``, ``scan_out[7:0]``   ``clk``       400 ps       4.0 ns
+Scan chain 8        ``scan_in[8]``, ``scan_out[8]``       ``mgmt_clk``  2.5 ns       4.0 ns
+==================  ====================================  ============  ===========  ===========
+
+In mode ``func`` ``clk`` runs at 1.0 ns, ``mgmt_clk`` at 5.0 ns and
+``scan_en`` is held at 0. In mode ``shift`` both clocks run at 10 ns and
+``scan_en`` is held at 1. The resets are asynchronous inputs whose wire is
+bounded by one period of their own clock, and their hold is not checked.
 
 The switch core abuts the block, so its 400 ps covers its flop and the
 short abutted wire. The MACs sit across the die, so their 500 ps must cover
-the chip's repeaters on the egress and credit buses.
+the chip's repeaters on the egress and credit buses. Inside the block the
+partition gets 540 ps outside its ``eg_*`` and ``cr_return`` pins and 650 ps
+outside its write bus, returns and reset, as the specification derives under
+Port budgets.
 
 Pin map
 -------
@@ -68,38 +117,118 @@ Bump map
 --------
 
 Bumps stand on a 50 um grid over the whole block, VDD and VSS alternating in
-both directions. With the current outline, 565.06 x 190.89 um, the grid has
-11 columns and 4 rows, centred on the die. The bump in column i and row j
-stands at x = 32.528 + 50 i um and y = 20.445 + 50 j um from the
-block's south-west corner, and it is VDD when i + j is even and VSS
-otherwise. The south-west bump is therefore VDD. Each bump lands on a 16 um
-square of M9. If the outline changes, the grid stays centred and keeps the
-same rule, and the flow writes the bump map for the outline it builds
-(``flow/top/bumps.csv``, generated by ``scripts/bumps.tcl``).
+both directions. With the frozen outline, 565.06 x 190.89 um, the grid has
+11 columns and 4 rows, centred on the die, 22 bumps for each rail. The bump in
+column i (0 to 10) and row j (0 to 3) stands at x = 32.528 + 50 i um and
+y = 20.445 + 50 j um from the block's south-west corner, and it is VDD when
+i + j is even and VSS otherwise. The south-west bump is therefore VDD, and
+the east column stands at x = 532.528 um. Each bump lands on a 16 um square
+of M9.
 
-======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-Row     0      1      2      3      4      5      6      7      8      9      10     11
-======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-3       VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-2       VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-1       VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-0       VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Row     0      1      2      3      4      5      6      7      8      9      10
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+3       VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+2       VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+1       VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
+0       VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The flow writes the bump map for the outline it builds. ``flow/top/bumps.csv``
+gives each bump (``B<row>_<column>``) with its net, centre, pad size and the
+number of points at which it feeds the M9 straps under it, and
+``flow/top/bumps.toml`` gives those feed points to the sign-off IR analysis.
+Both are generated by ``scripts/bumps.tcl``. If the outline changes, the grid
+stays centred and keeps the same rule.
+
+Power grid
+----------
+
+Each level's grid is built by one script of the flow, with its widths and
+pitches in the level's settings file under Power grid. Pitches are per rail,
+and the VDD and VSS straps alternate at half the pitch. The widths and pitches
+are derived from the storm current in *Hoopoe-MRE specification*, section
+Power and grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Script
+     - Settings
+     - Builds
+   * - ``flow/egress/pdn.tcl``
+     - ``flow/egress/settings.tcl``
+     - the partition's M1 and M2 rails, M5 straps of 0.12 um at 2.16 um, M6
+       straps of 0.288 um at 4.32 um and M7 straps of 0.544 um at 10.8 um,
+       which are its supply pins, with M5 straps over the banks' M4 supply
+       stripes and denser M5 and M6 straps over the descriptor memory
+   * - ``flow/top/grid.tcl``
+     - ``flow/top/settings.tcl``
+     - the top's north and south strips in the partition's M1 to M7 pattern,
+       M8 and M9 straps of 1.6 um at 5.2 um over the whole die, the M9 straps
+       being its supply pins, M8 straps over each partition's M7 pins and M5
+       straps over each top memory
+   * - ``scripts/bumps.tcl``
+     - ``flow/top/settings.tcl`` (``bump_pitch``, ``bump_pad``)
+     - the bump map and the M9 feed points, run by the top's floorplan script
+
+``make top-bumps`` compares the committed bump files with the ones that the
+floorplan writes, and the top's sign-off does the same.
 
 Power
 -----
 
 The block has one supply, VDD and VSS, at 0.7 V typical and 0.63 V at the
 slow corner. M8 and M9 carry only power, and the bumps feed M9 directly. The
-block's static drop from its bumps to its cells is at most 2.4% of the supply
-at broadcast-storm power, which is 3% at 1.25 times that power. The chip must
-hold the supply at the bumps, and its drop up to them is outside that
-budget.
+chip must hold the supply at the bumps, and its drop up to them is outside the
+block's budget.
 
-Storm power is estimated at 164 mW, or 235 mA, of which the memories take
-76 mW. The logic share is an estimate from the planned cell counts. The
-sign-off power figure of the storm run replaces it, and the storm IR report
-of each level gives the measured drop.
+Storm power is measured by the sign-off power check of each level at TT, over
+the steady state of the ``storm`` run, in the clean-checkout sign-off of
+``8977076``. The memories count at the specification's figure for each macro,
+so the figures are estimates.
+
+==================  ===========  ==========  ===============
+Level               Storm power  Memories    Logic and clock
+==================  ===========  ==========  ===============
+Partition, each     28.4 mW      17.0 mW     11.4 mW
+Top's own           18.0 mW      9.2 mW      8.8 mW
+Block               131.6 mW     77.1 mW     54.5 mW
+==================  ===========  ==========  ===============
+
+The block draws 188 mA at 0.7 V in the storm, against the 164 mW that the
+specification estimated before synthesis.
+
+IR drop
+-------
+
+The static drop may reach 3% per rail at 1.25 times storm power. The drops of
+the two levels add, so the specification shares the limit between them at
+storm power itself. Each level's sign-off measures its own share with ideal
+supply points, the top from its bumps' feed points to the partition pins and
+the partition from its M7 pins to its cells. The figures are from the
+clean-checkout sign-off of ``8977076``.
+
+======================================  ================  ================  ================
+Path                                    Share             VDD               VSS
+======================================  ================  ================  ================
+Top, bumps to partition M7 pins         1.4% (9.8 mV)     0.911% (6.37 mV)  0.866% (6.07 mV)
+Partition, M7 pins to cells             1.0% (7.0 mV)     0.308% (2.16 mV)  0.162% (1.13 mV)
+Both levels at storm power              2.4% (16.8 mV)    1.219% (8.53 mV)  1.028% (7.20 mV)
+Both levels at 1.25 times storm power   3.0% (21.0 mV)    1.524%            1.285%
+======================================  ================  ================  ================
+
+The top's worst drop on both rails is at the supply point of ``u_egress2``,
+because the top's analysis takes each partition as one load along its middle
+row. The sum adds each level's worst point, wherever it lies. The storm IR
+report of each level gives the worst pins, the drop at every memory and
+partition, the supply points used and a histogram of the drop. Those of this
+run are kept in ``runs/excerpts/ir_hoopoe_mre.txt`` and
+``runs/excerpts/ir_mre_egress.txt``, with pictures of the drop over each die in
+``runs/pictures/ir_hoopoe_mre.png`` and ``runs/pictures/ir_mre_egress.png``.
+``make signoff`` writes them for its own build into ``build/ir/``, and
+``make ir-report`` writes them again from the last sign-off results.
 
 Resets
 ------
@@ -108,7 +237,8 @@ Resets
 Both are active low and may be driven asynchronously, because each is
 synchronized inside the block. Each must stay low for at least 16 cycles of
 its clock, with both clocks running. They may be asserted and released in
-any order, alone or together.
+any order, alone or together. After ``rst_n`` rises, ``eg_live`` rises within
+10 cycles and ``in_ready`` within 16 cycles.
 
 At power-up, assert both, run both clocks for at least 16 cycles of each and
 release them. Then program the tables:
@@ -123,31 +253,87 @@ The alias memories are not cleared by any reset.
 
 A core reset alone cuts off all frames in the block and clears all credit
 counters. ``eg_live`` of each port is 0 while its partition is in reset, and
-the 16 ports of a partition switch together. When
-``eg_live`` rises, the MAC must discard any partial frame it has received and
-return one credit, by a ``cr_return`` pulse, for each free frame buffer it
-holds. Pulses sent while ``eg_live`` is 0 are ignored, and a counter holds at
-most 255 credits, so a MAC must not offer more than 255 frame buffers to one
-port.
-The tables must be programmed again after a core reset. A register access
-that a core reset overlaps is acknowledged exactly once. It may have taken
-effect before the reset, which then cleared it, so read the register if you
-need its state.
+the 16 ports of a partition switch together. When ``eg_live`` rises, the MAC
+must discard any partial frame it has received and return one credit for
+each free frame buffer it holds. ``cr_return`` returns one credit for each
+cycle in which it is 1. Returns while ``eg_live`` is 0 are ignored, and a
+counter holds at most 255 credits, so a MAC must not offer more than 255
+frame buffers to one port. The tables must be programmed again after a core
+reset. A register access that a core reset overlaps is acknowledged exactly
+once. It may have taken effect before the reset, which then cleared it, so
+read the register if you need its state.
 
-A management reset alone leaves the traffic and the tables as they are. An
-access that it cuts off is never acknowledged, so the management bus must
-start over with a new access after it.
+A management reset alone leaves the traffic, the tables and a pending flip as
+they are. An access that it cuts off is performed completely or not at all
+and is never acknowledged, so read ``STATUS`` or the register concerned and
+start a new access. You may raise ``reg_req`` in the first cycle after
+``mgmt_rst_n`` rises.
 
 Scan
 ----
 
-The block has nine scan chains. Chains 0 to 7 run on ``clk`` from
-``scan_in[7:0]`` through the top logic and then through partitions 0 to 3, in
-that order, to ``scan_out[7:0]``. Chain 8 runs on ``mgmt_clk`` from
-``scan_in[8]`` to ``scan_out[8]`` through the management side of the register
-port. ``scan_en`` at 1 selects shift, at 100 MHz on both clocks. Reset
+The block has nine scan chains. ``scan_en`` at 1 selects shift, at 100 MHz on
+both clocks. Chains 0 to 7 run on ``clk`` from ``scan_in[7:0]`` through the
+top logic and then through partitions 0 to 3, in that order, to
+``scan_out[7:0]``. Chain 8 runs on ``mgmt_clk`` from ``scan_in[8]`` to
+``scan_out[8]`` through the management side of the register port. Reset
 synchronizer flops are not on any chain. The scan chain description delivered
 with the netlist gives each chain's flops in order.
+
+The lengths are those that the project's scan shift simulation drove through
+the routed netlists in the clean-checkout sign-off of ``8977076``. An
+inverting chain delivers at ``scan_out`` the complement of the bit shifted
+in.
+
+=====  ============  =====  ==========  ===============  =========
+Chain  Clock         Flops  Top flops   Partition flops  Inverting
+=====  ============  =====  ==========  ===============  =========
+0      ``clk``       2,575  291         4 x 571          yes
+1      ``clk``       2,576  292         4 x 571          no
+2      ``clk``       2,576  292         4 x 571          no
+3      ``clk``       2,576  292         4 x 571          no
+4      ``clk``       2,575  291         4 x 571          yes
+5      ``clk``       2,576  292         4 x 571          no
+6      ``clk``       2,576  292         4 x 571          no
+7      ``clk``       2,580  292         4 x 572          no
+8      ``mgmt_clk``  85     85                           yes
+=====  ============  =====  ==========  ===============  =========
+
+A full load takes 2,580 shift cycles, 25.8 us at 100 MHz.
+
+Known limitations
+-----------------
+
+The figures are from the clean-checkout sign-off of ``8977076``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limitation
+     - Figure
+   * - DRC runs on sampled windows
+     - The sign-off deck ran on 40 of the partition's 196 windows and on 228
+       of the top's 1,140, about 20% of each die. The top's GDS holds the
+       partitions, so its windows sample them as well. Only rule M4.S.2 has
+       been scanned over a whole partition GDS (run record *M4 spacing at the
+       banks' supply pins*).
+   * - Markers of stock rules are not judged
+     - 35,060 markers in 11 rules in the partition and 251,921 in 17 rules at
+       the top, in rules that stock ASAP7 blocks break too.
+   * - Memories are black boxes in DRC and LVS
+     - They are taken as their LEF pins at both levels.
+   * - LVS traces metal only
+     - ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
+       cells' pins and no device was extracted.
+   * - Memory timing is typical only
+     - Every path through a memory is an estimate, with 10% derate on the
+       memories' own delays instead of 5%. The top's worst setup path
+       (+84.5 ps at SS) starts at an alias table memory.
+   * - Memory power is the specification's figure
+     - The memories take 17.0 of the 28.4 mW of a partition and 9.2 of the
+       18.0 mW of the top's own power, so storm power and IR drop are
+       estimates.
 
 Hand-off views
 --------------
