@@ -303,25 +303,39 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 Utilization is counted as sign-off counts it, with standard cells, taps and
-macros over the core area. The floorplan sums the synthesized cells, each
-flop at the area of its scan twin, and sets the core width so that cells and
-macros fill 54% of a core of fixed height. Before synthesis the cells were
-estimated at 25,000 of 0.18 um2 on average (4,500 um2), with 30% flops. At
-the first synthesis about 17% of the cells are flops, mostly the ports' hold
-and egress registers, the input register and the queue. The table gives the
-outline that the first synthesis sets.
+macros over the core area. The outline is sized at 54% utilization of the
+synthesized netlist. The floorplan sums the area of the synthesized cells,
+counting each flop at the area of its scan twin, adds the macros, and sets
+the core width so that they fill 54% of a core of fixed height. The taps are
+placed after the outline is sized and add 0.5%. The table gives the
+derivation in the clean-checkout sign-off of 8977076.
 
-=============================================  ====================
-Item                                           Partition
-=============================================  ====================
-Standard cells, first synthesis, scan flops    3,999 um2
-Macros (4 banks, 1 descriptor)                 5,720 um2
-Core at 54%                                    17,998 um2
-Core height (496 rows of 0.27 um)              133.92 um
-Core width (2,490 sites of 0.054 um)           134.46 um
-Die, with a margin of 0.54 um                  135.54 x 135.00 um
-Utilization                                    54.0%
-=============================================  ====================
+===========================================  ========================
+Item                                         Partition
+===========================================  ========================
+Cells, flops at their scan twin's area       3,887.2 um2
+Macros (4 banks, 1 descriptor)               5,720.1 um2
+Area needed at 54%                           17,791.2 um2
+Core height (496 rows of 0.27 um)            133.92 um
+Core width at 54%                            132.850 um
+Core width, rounded up to a pair of sites    132.948 um (2,462 sites)
+Die, with a margin of 0.54 um                134.028 x 135.000 um
+Die area                                     18,093.8 um2
+Utilization of the synthesized netlist       53.96%
+With the 3,083 taps and end caps (89.9 um2)  54.5%
+Placed partition, after routing and repair   57.2%
+===========================================  ========================
+
+The synthesized netlist has 26,601 cells, of which 4,569 are flops. A bank
+takes 1,404.5 um2 and the descriptor macro 102.1 um2. The core is never
+narrower than the macro row of 124.98 um (four banks, two channels of
+14.04 um and a centre column of 30.02 um), but at this netlist the area sets
+the width. The placed partition measures 57.2% in the same run, because
+port buffers, the clock tree and timing repair raise the cell area by
+482.5 um2 (``make cell-count`` lists the placed cells by class). The die
+must stay within the specification's 18,100 um2. A netlist 7.1 um2 larger
+widens the core by a pair of sites, to a die of 18,108.4 um2, so every
+synthesis change that adds cells must be checked against that limit.
 
 The height follows from the banks. A bank is 84 um tall and cannot be
 turned, so the banks stand in a row at the top of the core under their 1.2 um
@@ -329,6 +343,12 @@ keep-out. Their lower edges sit on the 2.16 um grid that the rows and the M4
 tracks share, at y = 47.52 um, which gives a bank band of 86.94 um up to the
 core's top edge. The port logic and the crossbar take the 45.78 um below the
 banks' keep-out. The width then follows from the area.
+
+The floorplan checks derive the outline again from the synthesized netlist
+of the same build. They require the layout's die and core to equal that
+derivation and to lie on the grid of 0.054 um sites and 0.27 um rows, and the
+derived die to stay within the specification's limit. The placed
+utilization is reported as a figure, without a limit.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -368,27 +388,36 @@ Die outline
 The four partitions stand side by side with channels of 6 um, against the
 specification's limit of 12 um. The north strip is set by the alias memories,
 which are 42 um tall, with room for their keep-outs and the ingress bus pins.
-The south strip holds one buffer for each egress and credit port.
+The south strip holds one buffer for each egress and credit port. The top's
+floorplan derives the die from the partition's outline as the table shows,
+with the figures of the clean-checkout sign-off of 8977076.
 
-========================================  ============  ============
-Region                                    Width (um)    Height (um)
-========================================  ============  ============
-Partition                                 134.03        135.00
-Partition row                             554.11        135.00
-Die (5.4 um each side)                    565.06        190.89
-North strip (185 rows)                    565.06        49.95
-South strip (22 rows)                     565.06        5.94
-========================================  ============  ============
+==============================================  ============  ============
+Region                                          Width (um)    Height (um)
+==============================================  ============  ============
+Partition                                       134.028       135.000
+Partition row, with three channels of 6 um      554.112       135.000
+Partition row and 5.4 um at each side           564.912
+Die, width rounded up to 0.432 um               565.056       190.890
+Core, 1.08 um inside the die                    562.896       188.730
+North strip (185 rows)                          565.056       49.950
+South strip (22 rows)                           565.056       5.940
+==============================================  ============  ============
 
-The die width is rounded up to a whole number of M5 tracks at 0.432 um, and
-the die is 2.96 times as wide as it is tall. The four ingress buffer memories
-stand in a row at the centre of the north strip against its top edge, each
-under the ingress pins of the 64 bits that it holds, with an alias memory at
-each end. The memories west of the centre are mirrored, so every pin edge
-faces a gap of logic. The register port sits to the west. At the first
-synthesis the top's cells take about 1,300 um2 and its memories 2,341 um2 of
-about 28,500 um2, so the strip is sized by its memories and by the wiring of
-the 256-bit buses, not by its logic.
+The die width is rounded up to a multiple of 0.432 um, which is eight sites
+and nine M5 tracks, and the height of 707 rows is the sum of the strips and
+the partition. The die measures 107,863.5 um2 against the specification's
+limit of 107,900 um2, and a partition two sites wider would exceed it. The
+die is 2.96 times as wide as it is tall. Each partition's origin is put on
+the 0.048 um grid of the M5 tracks, so the partitions stand at y = 5.952 um
+with channels of 5.988 um. The four ingress buffer memories stand in a row at
+the centre of the north strip against its top edge, each under the ingress
+pins of the 64 bits that it holds, with an alias memory at each end. The
+memories west of the centre are mirrored, so every pin edge faces a gap of
+logic. The register port sits to the west. At the first synthesis the top's
+cells take about 1,300 um2 and its memories 2,341 um2 of about 28,500 um2, so
+the strip is sized by its memories and by the wiring of the 256-bit buses,
+not by its logic.
 
 Pins
 ~~~~
