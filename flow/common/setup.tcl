@@ -14,6 +14,13 @@ proc flow_hook {name} {
   }
 }
 
+# Repair hold up to the margin, with the options that the router's hook gives for it
+proc repair_hold {margin} {
+  set ::hold_options {}
+  flow_hook hold_repair
+  repair_timing -hold -hold_margin $margin {*}$::hold_options
+}
+
 # Read technology, cells and macros
 proc read_physical {} {
   read_lef $::env(TECH_LEF)

@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 
 # Repair setup, then hold at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 flow_hook cts_end

@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/route.congestion.rpt
