@@ -1,0 +1,164 @@
+# Hand-off views of both levels
+
+# The fragments are read in name order, before mk/top.mk, so the top's folders are named here
+HANDOFF_TOP_BUILD := $(BUILD)/hoopoe_mre
+TOP_VIEWS         := $(HANDOFF_TOP_BUILD)/views
+HANDOFF           := $(BUILD)/handoff
+HANDOFF_CHECKS    := $(BUILD)/handoff_checks
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
+
+.PHONY: top-views handoff handoff-bad
+
+top-views: $(TOP_VIEWS)/hoopoe_mre.lef
+
+# Views of the routed top, one corner a session, over the partition's view of the same corner
+$(TOP_VIEWS)/hoopoe_mre.lef: $(HANDOFF_TOP_BUILD)/final.odb $(ROOT)/flow/top/views.tcl $(ROOT)/flow/top/bumps.csv \
+    $(EGRESS_BUILD)/views/mre_egress.lef
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call top_view,$$corner) || exit 1; \
+	done
+
+top_view = echo "top: views $(1)" && mkdir -p $(TOP_VIEWS) $(TOP_LOGS) && cd $(TOP_BUILD) && \
+  env $(TOP_ENV) VIEW_CORNER=$(1) BUMP_MAP=$(ROOT)/flow/top/bumps.csv $(PNR) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_LOGS)/views_$(1).log | { grep -E '^flow:|Error|ERROR' || true; } ; \
+  python3 $(ROOT)/scripts/check_log.py --stage views --status $${PIPESTATUS[0]} $(PNR_LOG_CHECKS) $(TOP_LOGS)/views_$(1).log
+
+# Gather one file; arguments: level, name, source, the file whose rule writes the source, made or committed, origin
+define handoff_file
+$(HANDOFF)/$(1)/$(2): $(4)
+	@mkdir -p $$(@D)
+	cp $(3) $$@
+HANDOFF_FILES_$(1) += $(HANDOFF)/$(1)/$(2)
+HANDOFF_ORIGINS_$(1) += --$(5) $(2)=$(6)
+endef
+
+$(eval $(call handoff_file,mre_egress,mre_egress.gds,$(EGRESS_BUILD)/final.gds,$(EGRESS_BUILD)/final.gds,made,egress-final))
+$(eval $(call handoff_file,mre_egress,mre_egress.v,$(EGRESS_BUILD)/final.v,$(EGRESS_BUILD)/final.odb,made,egress-final))
+$(eval $(call handoff_file,mre_egress,mre_egress.spef,$(EGRESS_BUILD)/final.spef,$(EGRESS_BUILD)/final.odb,made,egress-final))
+$(eval $(call handoff_file,mre_egress,mre_egress.lef,$(EGRESS_BUILD)/views/mre_egress.lef,$(EGRESS_BUILD)/views/mre_egress.lef,made,egress-views))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,mre_egress,mre_egress_$(corner).lib,\
+  $(EGRESS_BUILD)/views/mre_egress_$(corner).lib,$(EGRESS_BUILD)/views/mre_egress.lef,made,egress-views)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_file,mre_egress,mre_egress.$(mode).sdc,\
+  $(ROOT)/constraints/mre_egress.$(mode).sdc,$(ROOT)/constraints/mre_egress.$(mode).sdc,committed,constraints/mre_egress.$(mode).sdc)))
+
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.gds,$(HANDOFF_TOP_BUILD)/final.gds,$(HANDOFF_TOP_BUILD)/final.gds,made,top-final))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.v,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_TOP_BUILD)/final.odb,made,top-final))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.spef,$(HANDOFF_TOP_BUILD)/final.spef,$(HANDOFF_TOP_BUILD)/final.odb,made,top-final))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.lef,$(TOP_VIEWS)/hoopoe_mre.lef,$(TOP_VIEWS)/hoopoe_mre.lef,made,top-views))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre_$(corner).lib,\
+  $(TOP_VIEWS)/hoopoe_mre_$(corner).lib,$(TOP_VIEWS)/hoopoe_mre.lef,made,top-views)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.$(mode).sdc,\
+  $(ROOT)/constraints/hoopoe_mre.$(mode).sdc,$(ROOT)/constraints/hoopoe_mre.$(mode).sdc,committed,constraints/hoopoe_mre.$(mode).sdc)))
+
+# Memories that each level's netlist and constraints name; the top reads the partition's hand-off views
+HANDOFF_MEMORIES_mre_egress := fakeram_256x128 fakeregfile_32x46
+HANDOFF_MEMORIES_hoopoe_mre := fakeram_256x64 fakeregfile_64x64
+handoff_memory_lefs = $(foreach m,$(HANDOFF_MEMORIES_$(1)),$(LEF_DIR)/$(m).lef)
+handoff_memory_libs = $(foreach m,$(HANDOFF_MEMORIES_$(1)),$(LIB_DIR)/$(m).lib)
+HANDOFF_BLOCKS_mre_egress :=
+HANDOFF_BLOCKS_hoopoe_mre := mre_egress
+handoff_block_lefs = $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(b)/$(b).lef)
+handoff_block_libs = $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(b)/$(b)_SS.lib)
+
+# Read one level's views back; arguments: level, log folder, then the files read
+handoff_log = 2>&1 | tee $(2)/$(3).log | { grep -E '^(flow|read_gds):' || true; } ; \
+  python3 $(ROOT)/scripts/check_log.py --stage $(3) --status $${PIPESTATUS[0]} $(PNR_LOG_CHECKS) $(2)/$(3).log
+
+# Abstract and Liberty: LEF, the three corners' Liberty, netlist for the ports, functional SDC
+read_views = ( echo "handoff: $(1) abstract and timing views" && mkdir -p $(2) && cd $(2) && \
+  env READ_DESIGN=$(1) READ_OUT=$(2) READ_LEF=$(strip $(3)) READ_VIEWS="$(strip $(4))" READ_NETLIST=$(strip $(5)) READ_SDC=$(strip $(6)) \
+  READ_CORNERS="$(HANDOFF_CORNERS)" READ_BLOCKED="M1 M2 M3 M4 M5 M6 M7" READ_MACRO_LIBS="$(call handoff_memory_libs,$(1))" \
+  $(PNR) $(ROOT)/scripts/read_views.tcl $(call handoff_log,$(1),$(2),read_views) )
+
+# Netlist and parasitics under one mode's SDC: netlist, SPEF, SDC
+read_netlist = ( echo "handoff: $(1) netlist and parasitics, $(notdir $(5))" && mkdir -p $(2) && cd $(2) && \
+  env READ_DESIGN=$(1) READ_OUT=$(2) READ_NETLIST=$(strip $(3)) READ_SPEF=$(strip $(4)) READ_SDC=$(strip $(5)) \
+  READ_MACRO_LEFS="$(call handoff_memory_lefs,$(1)) $(call handoff_block_lefs,$(1))" \
+  READ_MACRO_LIBS="$(call handoff_memory_libs,$(1)) $(call handoff_block_libs,$(1))" \
+  $(PNR) $(ROOT)/scripts/read_netlist.tcl $(call handoff_log,$(1),$(2),read_netlist) )
+
+# Layout: GDS, LEF for the outline
+read_gds = ( echo "handoff: $(1) layout" && mkdir -p $(2) && cd $(2) && \
+  $(KLAYOUT) -zz -r $(ROOT)/scripts/read_gds.py -rd gds=$(strip $(3)) -rd top=$(1) -rd lef=$(strip $(4)) -rd subcells="$(HANDOFF_BLOCKS_$(1))" \
+  $(call handoff_log,$(1),$(2),read_gds) )
+
+# Read each level's gathered files back, each kind once
+define handoff_level
+HANDOFF_VIEWS_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+
+$(HANDOFF_CHECKS)/$(1)/views.ok: $(HANDOFF_FILES_$(1)) $(ROOT)/scripts/read_views.tcl
+	@$$(call read_views,$(1),$(HANDOFF_CHECKS)/$(1)/views,$(HANDOFF)/$(1)/$(1).lef,$$(HANDOFF_VIEWS_$(1)),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).func.sdc)
+	@touch $$@
+
+$(HANDOFF_CHECKS)/$(1)/netlist.ok: $(HANDOFF_FILES_$(1)) $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_FILES_$(b))) $(ROOT)/scripts/read_netlist.tcl
+	@$(foreach mode,$(HANDOFF_MODES),$$(call read_netlist,$(1),$(HANDOFF_CHECKS)/$(1)/netlist_$(mode),$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1).spef,$(HANDOFF)/$(1)/$(1).$(mode).sdc) &&) true
+	@touch $$@
+
+$(HANDOFF_CHECKS)/$(1)/gds.ok: $(HANDOFF_FILES_$(1)) $(ROOT)/scripts/read_gds.py
+	@$$(call read_gds,$(1),$(HANDOFF_CHECKS)/$(1)/gds,$(HANDOFF)/$(1)/$(1).gds,$(HANDOFF)/$(1)/$(1).lef)
+	@touch $$@
+
+HANDOFF_READS += $(foreach read,views netlist gds,$(HANDOFF_CHECKS)/$(1)/$(read).ok)
+endef
+$(foreach level,mre_egress hoopoe_mre,$(eval $(call handoff_level,$(level))))
+
+# Gather both levels, read every view back, then write each level's manifest
+handoff: $(HANDOFF_READS)
+	@$(foreach level,mre_egress hoopoe_mre,python3 $(ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) \
+	  --level $(level) --root $(ROOT) $(HANDOFF_ORIGINS_$(level)) \
+	  --read-back "abstract and Liberty of every corner with a wrapper, netlist and SPEF under each mode's SDC, GDS" &&) true
+	@echo "handoff: both levels in $(HANDOFF)"
+
+# Show each read failing once on a broken copy of the partition's views: each parsed file cut in
+# half, and views that parse but disagree with the netlist, the outline or the constraints
+HANDOFF_BAD  := $(BUILD)/handoff_bad
+HANDOFF_GOOD := $(HANDOFF)/mre_egress
+HANDOFF_SDC  := $(HANDOFF_GOOD)/mre_egress.func.sdc
+
+# Arguments: case, expected line (extended regular expression), read
+handoff_expect = { $(3) > $(HANDOFF_BAD)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && cat $(HANDOFF_BAD)/$(1)/*.log | grep -qiE '$(2)'; then \
+    echo "handoff-bad: $(1) failed as expected: $$(cat $(HANDOFF_BAD)/$(1)/*.log | grep -iE -m1 '$(2)')"; \
+  else echo "handoff-bad: $(1) did not fail on '$(2)' (exit $$status); see $(HANDOFF_BAD)/$(1).log"; failed=1; fi; }
+
+handoff_bad_views = $(call read_views,mre_egress,$(HANDOFF_BAD)/$(1),$(2),$(3),$(4),$(HANDOFF_SDC))
+handoff_bad_netlist = $(call read_netlist,mre_egress,$(HANDOFF_BAD)/$(1),$(2),$(3),$(4))
+handoff_bad_gds = $(call read_gds,$(2),$(HANDOFF_BAD)/$(1),$(3),$(4))
+handoff_bad_manifest = ( mkdir -p $(HANDOFF_BAD)/$(1) && python3 $(ROOT)/scripts/handoff_manifest.py --folder $(2) \
+  --level mre_egress --root $(ROOT) $(HANDOFF_ORIGINS_mre_egress) > $(HANDOFF_BAD)/$(1)/manifest.log 2>&1 )
+handoff_bad_top = ( mkdir -p $(HANDOFF_BAD)/$(1) && cd $(TOP_BUILD) && \
+  env $(TOP_ENV) VIEW_CORNER=SS VIEW_OUT=$(HANDOFF_BAD)/$(1) BUMP_MAP=$(2) $(PNR) $(TOP_FLOW)/views.tcl $(call handoff_log,hoopoe_mre,$(HANDOFF_BAD)/$(1),views) )
+
+handoff-bad: $(HANDOFF_FILES_mre_egress) $(HANDOFF_FILES_hoopoe_mre) $(ROOT)/scripts/handoff_bad_views.py
+	@rm -rf $(HANDOFF_BAD)
+	@python3 $(ROOT)/scripts/handoff_bad_views.py --level mre_egress --good $(HANDOFF_GOOD) --out $(HANDOFF_BAD)/files \
+	  --bump-map $(ROOT)/flow/top/bumps.csv --top-gds $(HANDOFF)/hoopoe_mre/hoopoe_mre.gds > /dev/null
+	@bad=$(HANDOFF_BAD)/files; good=$(HANDOFF_GOOD); netlist=$(HANDOFF_GOOD)/mre_egress.v; failed=0; \
+	views="$(HANDOFF_VIEWS_mre_egress)"; corners="$(wordlist 2,3,$(HANDOFF_VIEWS_mre_egress))"; \
+	$(call handoff_expect,lef_cut,error.*/cut/mre_egress\.lef,$(call handoff_bad_views,lef_cut,$$bad/cut/mre_egress.lef,$$views,$$netlist)); \
+	$(call handoff_expect,lef_pin,FAIL the abstract lacks 1 ports,$(call handoff_bad_views,lef_pin,$$bad/mre_egress.pin.lef,$$views,$$netlist)); \
+	$(call handoff_expect,lef_inside,FAIL pin clk lies inside,$(call handoff_bad_views,lef_inside,$$bad/mre_egress.inside.lef,$$views,$$netlist)); \
+	$(call handoff_expect,lef_blockage,FAIL no obstruction on M3,$(call handoff_bad_views,lef_blockage,$$bad/mre_egress.blockage.lef,$$views,$$netlist)); \
+	$(call handoff_expect,lef_macro,FAIL no macro mre_egress,$(call handoff_bad_views,lef_macro,$$bad/mre_egress.macro.lef,$$views,$$netlist)); \
+	$(call handoff_expect,lef_supply,FAIL supply pin VDD has no shape,$(call handoff_bad_views,lef_supply,$$bad/mre_egress.supply.lef,$$views,$$netlist)); \
+	$(call handoff_expect,liberty_cut,error.*/cut/mre_egress_SS\.lib,\
+	  $(call handoff_bad_views,liberty_cut,$$good/mre_egress.lef,$$bad/cut/mre_egress_SS.lib $$corners,$$netlist)); \
+	$(call handoff_expect,liberty_cell,FAIL no cell mre_egress in library mre_egress_SS,\
+	  $(call handoff_bad_views,liberty_cell,$$good/mre_egress.lef,$$bad/mre_egress_SS.cell.lib $$corners,$$netlist)); \
+	$(call handoff_expect,liberty_pin,FAIL the SS view has 1466 pins,\
+	  $(call handoff_bad_views,liberty_pin,$$good/mre_egress.lef,$$bad/mre_egress_SS.pin.lib $$corners,$$netlist)); \
+	$(call handoff_expect,netlist_empty,FAIL no port declarations,\
+	  $(call handoff_bad_views,netlist_empty,$$good/mre_egress.lef,$$views,$$bad/mre_egress.empty.v)); \
+	$(call handoff_expect,netlist_cut,error.*/cut/mre_egress\.v,$(call handoff_bad_netlist,netlist_cut,$$bad/cut/mre_egress.v,$$good/mre_egress.spef,$(HANDOFF_SDC))); \
+	$(call handoff_expect,spef_cut,error.*/cut/mre_egress\.spef,$(call handoff_bad_netlist,spef_cut,$$netlist,$$bad/cut/mre_egress.spef,$(HANDOFF_SDC))); \
+	$(call handoff_expect,spef_net,FAIL 1 loaded nets without parasitics,$(call handoff_bad_netlist,spef_net,$$netlist,$$bad/mre_egress.net.spef,$(HANDOFF_SDC))); \
+	$(call handoff_expect,sdc_ports,FAIL check_setup,$(call handoff_bad_netlist,sdc_ports,$$netlist,$$good/mre_egress.spef,$$bad/mre_egress.ports.func.sdc)); \
+	$(call handoff_expect,gds_cut,FAIL cannot read,$(call handoff_bad_gds,gds_cut,mre_egress,$$bad/cut/mre_egress.gds,$$good/mre_egress.lef)); \
+	$(call handoff_expect,gds_name,FAIL top cells,$(call handoff_bad_gds,gds_name,mre_egress,$$bad/mre_egress.name.gds,$$good/mre_egress.lef)); \
+	$(call handoff_expect,gds_outline,FAIL the layout spans,$(call handoff_bad_gds,gds_outline,mre_egress,$$good/mre_egress.gds,$$bad/mre_egress.size.lef)); \
+	$(call handoff_expect,gds_partition,FAIL no layout of mre_egress placed under hoopoe_mre,\
+	  $(call handoff_bad_gds,gds_partition,hoopoe_mre,$$bad/top.partition.gds,$(HANDOFF)/hoopoe_mre/hoopoe_mre.lef)); \
+	$(call handoff_expect,bump_off,FAIL bump B0_0 at .* lies off the die,$(call handoff_bad_top,bump_off,$$bad/bumps.off.csv)); \
+	$(call handoff_expect,bump_small,FAIL bump B0_0 at .* covers no M9 strap of VDD,$(call handoff_bad_top,bump_small,$$bad/bumps.small.csv)); \
+	$(call handoff_expect,manifest,FAIL mre_egress: missing,$(call handoff_bad_manifest,manifest,$$bad)); \
+	exit $$failed
