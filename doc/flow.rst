@@ -29,6 +29,9 @@ Target                  What it does                                            
 ``egress-report``       Congestion, worst paths and pictures of the placement            ``reports/place.*``
 ``egress-picture``      Cell density map and macros of the routed partition, 500 pixels  ``runs/pictures/``
                         wide, for the run records                                         ``mre_egress.png``
+``handoff``             Hand-off views of both levels, each read back, with a manifest   ``build/handoff/``
+                        (*Hoopoe-MRE integration*, section Hand-off views)
+``handoff-bad``         The hand-off reads, each failing on a broken copy of a view      ``build/handoff_bad/``
 ======================= ================================================================ ==========================
 
 ``make egress-views egress-final`` runs the whole flow, synthesis included, in about two minutes

@@ -338,22 +338,157 @@ The figures are from the clean-checkout sign-off of ``8977076``.
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout. Each is given for the
-top and for the partition.
+``make handoff`` gathers the views of each level into a folder of its own,
+``build/handoff/hoopoe_mre/`` and ``build/handoff/mre_egress/``. It builds
+what is missing or out of date, from synthesis on if need be, and copies
+nothing that is current. Every view is then read back by a tool that uses it
+(see Read-back below), and the target fails if a read fails. Last, each folder
+gets ``MANIFEST.txt``, which names the commit of the checkout and whether its
+tree was clean, and gives each file's size, SHA-256 and the make target that
+wrote it.
 
-==================  ===============================================================
-View                Content
-==================  ===============================================================
-GDS                 the layout, the top with the four partitions merged in
-LEF                 the abstract with pins, obstructions and supply pins
-Liberty             timing at the slow and fast corners, one file a corner
-Netlist             the routed Verilog netlist, with scan
-SPEF                parasitics of the routed design at each corner
-SDC                 constraints for modes ``func`` and ``shift``
-Bump map            the bump positions and their nets
-Grid scripts        the power grid of each level
-Storm IR report     static drop of each level at storm power
-==================  ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 36 24
+
+   * - View
+     - File in ``build/handoff/NAME/``
+     - Built as
+     - Target (partition, top)
+   * - GDS
+     - ``NAME.gds``
+     - ``build/NAME/final.gds``, the routed layout with the cells merged in,
+       and at the top the four partitions
+     - ``egress-final``, ``top-final``
+   * - LEF
+     - ``NAME.lef``
+     - ``build/NAME/views/NAME.lef``
+     - ``egress-views``, ``top-views``
+   * - Liberty
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - ``build/NAME/views/``, one corner a session
+     - ``egress-views``, ``top-views``
+   * - Netlist
+     - ``NAME.v``
+     - ``build/NAME/final.v``, the routed netlist with scan, fill and taps
+     - ``egress-final``, ``top-final``
+   * - SPEF
+     - ``NAME.spef``
+     - ``build/NAME/final.spef``, one extraction of the routed layout, since
+       the kit's extraction rules have a single corner
+     - ``egress-final``, ``top-final``
+   * - SDC
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - ``constraints/NAME.func.sdc`` and ``.shift.sdc``, committed
+     -
+
+The bump map, the grid scripts and the storm IR reports are described under
+Bump map, Power grid and Power above.
+
+Abstracts
+~~~~~~~~~
+
+The partition's abstract has its signal pins on M4 and M5 at its edges and its
+supply pins on its M7 straps, and blocks M1 to M7 over the die. The top's
+abstract has its 4,919 signal pins on M5 on the north and south edges, in the
+order of the pin map, and blocks M1 to M9 over the die. Its supply pins are the
+bump pads, 22 of each rail, each a 16 um square of M9 at a position of
+``flow/top/bumps.csv``. The M9 straps of both rails cross every pad, so the
+abstract gives the pads alone as supply pins, and the blockage covers the
+straps. The bump at each pad must connect only to the straps of its own rail,
+as the bump map's feed points do. ``flow/top/views.tcl`` stops if a pad lies
+off the die or covers no M9 strap of its rail.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file holds one corner. It is written from the routed database and
+its parasitics, with the clock tree propagated, under the functional
+constraints without their ``set_driving_cell`` lines. With several corners
+loaded the fast model would take the slow clock-to-output delays, and the
+driving cell would be counted into every arc. The top's models read the
+partitions through the partition's Liberty of the same corner. Each model gives
+the insertion from the clock pin to the registers as its clock tree path.
+
+The models cover mode ``func`` only. ``scan_en`` is held at 0 there, so it has
+no arcs, and scan shift must be timed on the netlist with ``NAME.shift.sdc``.
+The models leave out the exceptions of the constraint files that name an end
+point (``-to``), which at the top are the bounds on the crossings between
+``clk`` and ``mgmt_clk``. The one arc across these clocks, from ``rst_n`` to the
+management side, may therefore come out tighter in the model than in the file.
+
+Both SDC files take ``at_mean_arrival`` from a Tcl file of the sign-off
+command, so a session that reads them needs that command installed. Before the
+clock tree is built, ``at_mean_arrival`` counts the budgets from the clock pin.
+
+Read-back
+~~~~~~~~~
+
+Each level's views are read back in sessions of their own. The logs and
+reports go to ``build/handoff_checks/NAME/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Read
+     - Session
+     - Fails when
+   * - LEF and Liberty
+     - ``scripts/read_views.tcl`` reads the technology LEF and the abstract,
+       the three corners' Liberty after the kit's cells and memories, a
+       wrapper that instantiates the block port for port from the netlist's
+       port list, and ``NAME.func.sdc``, and times the wrapper at every corner
+     - a file does not parse, the netlist declares no ports, the abstract
+       lacks the macro or its pins differ from the netlist's ports, a pin
+       lies off the edges, a layer from M1 to M7 is not blocked, a supply pin
+       has no shape, a library lacks the cell or its pins differ from the
+       ports, or ``check_setup`` reports a gap
+   * - Netlist and SPEF
+     - ``scripts/read_netlist.tcl`` links the netlist on the SS Liberty and the
+       cells' LEF, and reads the SPEF and one mode's SDC on the routed tree,
+       one session a mode
+     - a file does not parse, a net with a load has no parasitics, a
+       constraint names an object that the design lacks, or ``check_setup``
+       reports a gap
+   * - GDS
+     - ``scripts/read_gds.py`` in KLayout
+     - the file does not read, its one top cell is not the level's, its
+       outline differs from the abstract's size, or at the top a partition is
+       not placed
+
+The wrapper's slacks count from the block's clock pin, so they include the
+block's insertion. The read-back prints them and those of the netlist at SS,
+but it judges no timing, which is the sign-off's task.
+
+``make handoff-bad`` shows every read and check above failing once. It writes
+broken copies of the views to ``build/handoff_bad/files/`` with
+``scripts/handoff_bad_views.py``, runs the read or check on each, and fails
+unless every one of them fails with its expected message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Read or check
+     - Broken copies
+   * - LEF and Liberty
+     - The partition's abstract cut in half, with its macro renamed, with
+       ``clk`` renamed, with ``clk`` moved inside the die, without its M3
+       blockage and without the shapes of VDD. Its SS Liberty cut in half, with the cell renamed and
+       without ``clk``. A netlist without port declarations.
+   * - Netlist and SPEF
+     - The partition's netlist cut in half, its SPEF cut in half and without
+       its first net, and its functional SDC with ``egress_*`` for ``eg_*``.
+   * - GDS
+     - The partition's GDS cut in half, with its top cell renamed, and read
+       against an abstract 1 um wider. The top's GDS with the partition
+       renamed.
+   * - Top abstract
+     - The bump map with the first bump moved 1 mm east, and with its pad
+       1 um wide.
+   * - Manifest
+     - A folder that lacks the files listed.
 
 Memory timing and power in all views rest on typical-only memory models, so
 the timing figures near the memories are estimates.
