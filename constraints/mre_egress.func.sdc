@@ -38,7 +38,12 @@ set_input_delay {*}$outside -min 0 [get_ports {cr_return*}]
 # The launch register sits at the centre of the north strip, about 300 um from the far end of an
 # outer partition: clock to output, repeaters and the fork to four partitions take 650 ps.
 set_input_delay {*}$outside -max 650 [get_ports {wr_* pt_disable* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {wr_* pt_disable* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {pt_disable* rst_n}]
+
+# The write bus never arrives sooner than 32 ps after the mean latency at FF, since it leaves the
+# launch register through the north strip's repeaters. Its minimum of 20 ps spares the input
+# register the hold buffers that a minimum of 0 would ask for.
+set_input_delay {*}$outside -min 20 [get_ports {wr_*}]
 
 # Returns to the top's admission counters
 # The same wire back to the centre of the north strip and the counter update take 650 ps.

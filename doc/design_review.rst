@@ -233,3 +233,31 @@ working concrete cases through the specification and the RTL.
      - minor
      - The interface now gives 62 and six.
      - ``random``, ``long``
+
+Review of the closure changes
+-----------------------------
+
+One change made during closure moves a budget between the levels. It was
+worked through in the same way, on the routed top and partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - With a minimum delay of 0 on the write bus, each partition padded
+       its input register with about 530 hold buffers, 2,100 in the block,
+       although the earliest write-bus bit reaches a partition pin 32 ps
+       after the mean register latency at FF, because the bus passes the
+       north strip's repeaters.
+     - minor
+     - The partition's minimum on ``wr_*`` is 20 ps. Its timing view
+       carries the hold requirement that follows to the top, whose own
+       hold repair meets it. The other inputs keep a minimum of 0.
+     - Flat timing across the hierarchy at SS and FF, hold at the
+       partition pins

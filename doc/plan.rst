@@ -514,8 +514,14 @@ Port                   Level   External delay (max)        Left inside, after 30
 ``scan_*``             both    4.0 ns in mode ``shift``    5.97 ns
 =====================  ======  ==========================  ==================================
 
-Every minimum delay is 0, so each level holds its hold margin at its
-pins. Flat timing across the hierarchy checks the budgets together.
+Every minimum delay but one is 0, so each level holds its hold margin at
+its pins. The exception is the write bus at the partition, whose minimum is
+20 ps. The bus leaves the launch register through the north strip's
+repeaters, and in the routed top of the clean-checkout run of ``cdb54b1`` its
+earliest bit (``wr_mask[8]`` of ``u_egress1``) arrives 32 ps after the mean
+latency at FF, 65 ps at SS. With a minimum of 0 each partition padded its
+input register and the logic behind it with about 530 hold buffers against
+an arrival that the top never makes. Flat timing across the hierarchy checks the budgets together.
 
 In mode ``func`` the scan ports carry no data. The top times chains 0 to 7
 like the ingress bus beside them and chain 8 like the register port, and the

@@ -34,11 +34,12 @@ sdc = ["constraints/mre_egress.shift.sdc"]
 
 # Port budgets of the partition, derived from the top's in the plan (section Port budgets):
 # the egress and credit budgets leave room for the top's buffer and wire, and the write bus and
-# returns meet the top's launch register and admission across the north strip.
+# returns meet the top's launch register and admission across the north strip. The write bus's
+# minimum of 20 ps is what the north strip's repeaters always add (section Port budgets).
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.54]
+input_ns = [0.02, 0.54]
 output_ns = [0.0, 0.54]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -54,7 +55,7 @@ input_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = "wr_*"
-input_ns = [0.0, 0.65]
+input_ns = [0.02, 0.65]
 
 [[timing.port]]
 name = "pt_*"
