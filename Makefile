@@ -32,5 +32,8 @@ help:
 	@echo "  egress-equiv    equivalence of the placed netlist with the RTL"
 	@echo "  egress-picture  small picture of the routed partition in runs/pictures/"
 	@echo "  ci              every fragment's continuous-integration targets"
+	@echo "  signoff         every level to GDS, signed off, with the IR reports and the own checks"
+	@echo "  handoff         hand-off views of both levels in build/handoff/, each read back"
+	@echo "  handoff-bad     the hand-off reads failing on broken copies of the views"
 	@echo "  egress-clean    remove the partition's build"
 	@echo "Other fragments in mk/ add their own targets."
