@@ -3015,8 +3015,9 @@ module hoopoe_mre_tb;
   endtask
 
   task automatic test_long();
+    int words;
     bring_up();
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 16; index++) begin
       add_group(8'(8'h80 + index), (64'h1 << index) | (64'h1 << (16 + index)) | (64'h1 << (32 + index))
                                    | (64'h1 << (48 + index)));
     end
@@ -3036,6 +3037,21 @@ module hoopoe_mre_tb;
     end
     wait_ingress_idle();
     wait_delivered(20000);
+
+    // Offer each bus word five to nine cycles after the last, so that the one
+    // port of each partition that copies the frame catches up with the write
+    // path and must wait for every word rather than end the frame
+    note("long: 16 frames offered slower than a port reads, each to one port of every partition");
+    for (int column = 0; column < 16; column++) begin
+      words = draw(rng_state, 2, 6);
+      for (int index = 0; index < words; index++) begin
+        push_word(index == 0, index == words - 1, draw(rng_state, 0, 7),
+                  (index == 0) ? (column + 8) % 16 + 16 * draw(rng_state, 0, 3) : draw(rng_state, 0, 63),
+                  8'(8'h80 + column), (index == 0) ? 0 : draw(rng_state, 5, 9), index == 0, index == words - 1);
+      end
+    end
+    wait_ingress_idle();
+    wait_delivered(5000);
     drain(20000);
   endtask
 
