@@ -2849,8 +2849,10 @@ module hoopoe_mre_tb;
     longint start;
     int transfer_clk;
     int transfer_mgmt;
+    int first;
     bring_up();
     setup_random_groups(8);
+    add_group(8'hE5, '1);
     load_tables('1, '0);
     commit_tables();
     randomize_macs(5);
@@ -2917,6 +2919,30 @@ module hoopoe_mre_tb;
     wait_live();
     load_tables('1, '0);
     commit_tables();
+
+    // Core reset of minimum length in each cycle in which the ports of a
+    // partition start one broadcast frame in turn. The frame arrives on port
+    // 63 in the first pass and on port 0 in the second, because the arrival
+    // port gets no copy and every port must start in some cycle of the sweep.
+    note("reset sweep: core resets across the first words of a broadcast frame");
+    traffic_on = 1'b0;
+    open_credits();
+    close_ingress();
+    wait_ingress_idle();
+    wait_delivered(20000);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 0; offset <= 20; offset++) begin
+        first = frame_count;
+        queue_frame(1, draw(rng_state, 0, 7), (pass == 0) ? 63 : 0, 8'hE5, 0, 0, 1'b1);
+        while (frame_count == first) @(posedge clk);
+        repeat (offset) @(posedge clk);
+        core_reset_pulse(16);
+        wait_live();
+        load_tables('1, '0);
+        commit_tables();
+      end
+    end
+    note("reset sweep: broadcast resets done");
     random_start_resets();
     cycles(500);
     drain(30000);
@@ -3348,7 +3374,7 @@ module hoopoe_mre_tb;
       "framing": watchdog_cycles = 100000;
       "disable": watchdog_cycles = 30000;
       "resets": watchdog_cycles = 50000;
-      "reset_sweep": watchdog_cycles = 50000;
+      "reset_sweep": watchdog_cycles = 100000;
       "long": watchdog_cycles = 15000;
       default: watchdog_cycles = 30000;
     endcase
