@@ -248,6 +248,19 @@ module hoopoe_mre_tb;
   longint      storm_done [4][64];
   int          storm_count [4];
 
+  // Bank order of the ports that copy one frame. Bank word k of the frame
+  // lies in bank class k mod 4, which is one bank for every copy.
+  logic        order_on;
+  logic        order_quiet;
+  logic [63:0] order_ports;
+  int          order_words;
+  int          order_index [PORTS];
+  int          order_next [PORTS];
+  longint      order_grant [PORTS];
+  int          order_last [4][4];
+  int          order_grants;
+  int          order_contests;
+
   // Random inputs while a reset is asserted
   logic        scramble;
   logic        core_scrambled;
@@ -1010,6 +1023,79 @@ module hoopoe_mre_tb;
     end
   endfunction
 
+  // A port copying a frame is granted bank word k two cycles before egress
+  // word 2k, and asks for word k + 1 from two cycles after that grant. The
+  // grant goes to the first waiting port after the one granted last. With no
+  // write in the partition, a bank with a waiting port grants one of them in
+  // every cycle. The frame's bus words must come at most four cycles apart,
+  // because a reader that caught up with the write would stop asking.
+  function automatic void check_bank_order();
+    int     granted [4][4];
+    int     port;
+    int     last;
+    int     word;
+    longint now;
+    now = core_cycle - 2;
+
+    // Grants of this cycle by partition and bank class
+    for (int part = 0; part < 4; part++) begin
+      for (int bank_class = 0; bank_class < 4; bank_class++) begin
+        granted[part][bank_class] = -1;
+      end
+    end
+    for (int p = 0; p < port_count; p++) begin
+      if (order_ports[p] && eg_valid[p] === 1'b1 && order_index[p] % 2 == 0) begin
+        word = order_next[p];
+        if (granted[p / 16][word % 4] >= 0) begin
+          fail($sformatf("ports %0d and %0d got bank words of one bank in one cycle",
+                         16 * (p / 16) + granted[p / 16][word % 4], p));
+        end
+        granted[p / 16][word % 4] = p % 16;
+      end
+    end
+
+    // Ports that wait for each bank class
+    for (int part = 0; part < 4; part++) begin
+      for (int bank_class = 0; bank_class < 4; bank_class++) begin
+        last = order_last[part][bank_class];
+        port = granted[part][bank_class];
+        for (int wait_port = 0; wait_port < 16; wait_port++) begin
+          word = order_next[16 * part + wait_port];
+          if (!order_ports[16 * part + wait_port] || wait_port == port || word < 1 || word >= order_words
+              || word % 4 != bank_class || order_grant[16 * part + wait_port] + 2 > now) begin
+            continue;
+          end
+          if (port < 0) begin
+            if (order_quiet) begin
+              fail($sformatf("port %0d waits for bank class %0d, which granted no port", 16 * part + wait_port, bank_class));
+            end
+          end else if (last >= 0) begin
+            order_contests++;
+            if ((wait_port - last + 31) % 16 < (port - last + 31) % 16) begin
+              fail($sformatf("partition %0d: bank class %0d went to port %0d ahead of waiting port %0d, after port %0d",
+                             part, bank_class, port, wait_port, last));
+            end
+          end
+        end
+        if (port >= 0) begin
+          order_last[part][bank_class] = port;
+          order_grants++;
+        end
+      end
+    end
+
+    // Advance the copies
+    for (int p = 0; p < port_count; p++) begin
+      if (order_ports[p] && eg_valid[p] === 1'b1) begin
+        if (order_index[p] % 2 == 0) begin
+          order_next[p]++;
+          order_grant[p] = now;
+        end
+        order_index[p]++;
+      end
+    end
+  endfunction
+
   function automatic void sample_core();
     logic [63:0] live_now;
     logic [63:0] loose;
@@ -1088,6 +1174,9 @@ module hoopoe_mre_tb;
           port_word(p, eg_sof[p], eg_eof[p], eg_half[p], eg_err[p], eg_data[64 * p +: 64]);
         end
       end
+    end
+    if (order_on) begin
+      check_bank_order();
     end
   endfunction
 
@@ -2450,6 +2539,98 @@ module hoopoe_mre_tb;
       end
     end
     drain(20000);
+    bank_order_rounds();
+    drain(3000);
+  endtask
+
+  // Ports of every partition copy one frame and start in random cycles. In
+  // every fourth round the frame is stored before the first start. In the
+  // others some ports start before it arrives and the rest while it is
+  // written, so that its writes take banks from the readers. The first round
+  // follows a core reset, from which every bank serves port 0 first. In later
+  // rounds the bank of a class may differ, so each class is checked from its
+  // first grant in the round.
+  task automatic bank_order_rounds();
+    logic [63:0] masks [40];
+    logic [15:0] below;
+    int top;
+    int arrival;
+    int words;
+    int last_words;
+    int start [PORTS];
+    note("credits: ports that copy one frame take its banks in round-robin order");
+    for (int p = 0; p < port_count; p++) begin
+      set_mac(p, MAC_MANUAL, 0, 0);
+    end
+    core_reset_pulse(16);
+    wait_live();
+
+    // In the first 16 rounds each port t of a partition is once the highest
+    // that copies, with all ports below it, and in the next 16 with a random
+    // half of them. The last rounds take random ports.
+    for (int round = 0; round < 40; round++) begin
+      if (round < 32) begin
+        for (int part = 0; part < 4; part++) begin
+          top = (round + 5 * part) % 16;
+          below = (round < 16) ? 16'hFFFF : 16'(draw32(rng_state));
+          masks[round][16 * part +: 16] = (16'h1 << top) | (below & ((16'h1 << top) - 16'h1));
+        end
+      end else begin
+        masks[round] = draw64(rng_state) | draw64(rng_state);
+      end
+      add_group(8'(8'h60 + round), masks[round]);
+    end
+    load_tables('1, '0);
+    commit_tables();
+
+    for (int round = 0; round < 40; round++) begin
+      arrival = draw(rng_state, 0, 63);
+      words = draw(rng_state, 12, 30);
+      last_words = draw(rng_state, 0, 7);
+      order_ports = masks[round] & ~(64'h1 << arrival);
+      order_words = 2 * (words - 1) + ((last_words == 0 || last_words > 4) ? 2 : 1);
+      order_quiet = (round % 4 == 0);
+      for (int p = 0; p < port_count; p++) begin
+        order_index[p] = 0;
+        order_next[p] = 0;
+        order_grant[p] = 0;
+        start[p] = order_quiet ? draw(rng_state, 0, 15) : draw(rng_state, -6, 24);
+      end
+      for (int part = 0; part < 4; part++) begin
+        for (int bank_class = 0; bank_class < 4; bank_class++) begin
+          order_last[part][bank_class] = (round == 0) ? 15 : -1;
+        end
+      end
+      order_on = 1'b1;
+
+      // Return one credit to each copying port, some before the frame
+      for (int p = 0; p < port_count; p++) begin
+        if (order_ports[p] && start[p] < 0) begin
+          mac_owed[p] = 1;
+        end
+      end
+      cycles(6);
+      queue_frame(words, last_words, arrival, 8'(8'h60 + round), 0, order_quiet ? 0 : 3, 1'b1);
+      if (order_quiet) begin
+        wait_ingress_idle();
+        cycles(20);
+      end
+      for (int offset = 0; offset <= 24; offset++) begin
+        for (int p = 0; p < port_count; p++) begin
+          if (order_ports[p] && start[p] == offset) begin
+            mac_owed[p] = 1;
+          end
+        end
+        cycles(1);
+      end
+      wait_delivered(5000);
+      order_on = 1'b0;
+    end
+    note($sformatf("credits: %0d bank grants followed, %0d checked against waiting ports",
+                   order_grants, order_contests));
+    if (order_contests == 0) begin
+      fail("no bank grant was checked against a waiting port");
+    end
   endtask
 
   task automatic test_tables();
@@ -3279,6 +3460,12 @@ module hoopoe_mre_tb;
     for (int part = 0; part < 4; part++) begin
       storm_count[part] = 0;
     end
+    order_on = 1'b0;
+    order_quiet = 1'b0;
+    order_ports = '0;
+    order_words = 0;
+    order_grants = 0;
+    order_contests = 0;
     unknown_valid = 1'b0;
     unknown_addr = '0;
     unknown_value = '0;
@@ -3369,7 +3556,7 @@ module hoopoe_mre_tb;
       "latency": watchdog_cycles = 12000;
       "storm": watchdog_cycles = 110000;
       "random": watchdog_cycles = 60000;
-      "credits": watchdog_cycles = 30000;
+      "credits": watchdog_cycles = 65000;
       "tables": watchdog_cycles = 80000;
       "framing": watchdog_cycles = 100000;
       "disable": watchdog_cycles = 30000;
