@@ -2254,6 +2254,9 @@ module hoopoe_mre_tb;
     add_group(8'h88, 64'h0000_0000_0000_0002);
     add_group(8'h99, 64'h0000_0000_0000_0008);
     add_group(8'hAA, 64'h0000_0000_0000_0001);
+    for (int column = 0; column < 16; column++) begin
+      add_group(8'(8'hC0 + column), 64'h0001_0001_0001_0001 << column);
+    end
     load_tables('1, '0);
     commit_tables();
     cycles(50);
@@ -2282,8 +2285,46 @@ module hoopoe_mre_tb;
     for (int index = 0; index < 5; index++) begin
       descriptor_starts(descriptor_ports[index], descriptor_groups[index]);
     end
+    single_returns();
     open_credits();
     drain(3000);
+  endtask
+
+  // Two frames wait for every port of a partition, which fill its queue,
+  // and no port holds a credit. Each port in turn then gets one return, in
+  // rising port order and then in falling order, so that it starts from its
+  // stored descriptor while the engine is otherwise idle.
+  task automatic single_returns();
+    int port;
+    int base;
+    note("latency: single returns to every port in turn, two frames queued for each");
+    for (int p = 0; p < port_count; p++) begin
+      set_mac(p, MAC_MANUAL, 0, 0);
+    end
+    core_reset_pulse(16);
+    wait_live();
+    load_tables('1, '0);
+    commit_tables();
+    for (int index = 0; index < 32; index++) begin
+      queue_frame(1, draw(rng_state, 0, 7), (index + 8) % 16 + 16 * draw(rng_state, 0, 3), 8'(8'hC0 + index % 16),
+                  0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(40);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < port_count; index++) begin
+        port = (pass == 0) ? index : port_count - 1 - index;
+        base = received[port];
+        mac_owed[port] = 1;
+        cycles(24);
+        if (received[port] != base + 1) begin
+          fail($sformatf("port %0d sent %0d frames after a single return", port, received[port] - base));
+        end else if (return_to_start[port] > RETURN_TO_SOF_CYCLES) begin
+          fail($sformatf("port %0d started %0d cycles after a single return, expected %0d at most",
+                         port, return_to_start[port], RETURN_TO_SOF_CYCLES));
+        end
+      end
+    end
   endtask
 
   task automatic test_storm();
@@ -3553,7 +3594,7 @@ module hoopoe_mre_tb;
 
     // Allow about three times the longest run seen
     case (test_name)
-      "latency": watchdog_cycles = 12000;
+      "latency": watchdog_cycles = 36000;
       "storm": watchdog_cycles = 110000;
       "random": watchdog_cycles = 60000;
       "credits": watchdog_cycles = 65000;
