@@ -133,6 +133,135 @@ and fails unless both pass. It runs in continuous integration. A copy of
 instead of behind every earlier group, fails both engines with the head at 2
 and the mask ``0xe0080f62``.
 
+Mutant survivors
+----------------
+
+The mutants check of the sign-off command draws 30 mutants, and 20 more in
+control logic, at each level. At the partition level every mutant sits in
+all four partitions at once, and at the top in one instance. Assertions are
+left out of the mutated RTL, so only a bench check catches a mutant. The
+table gives the survivors of the clean-checkout sign-off of commit
+``8977076`` and what answers each one now.
+
+=====  =========  ==========================================  =============================================  ====================
+No.    Level      Change                                      Effect                                         Answer
+=====  =========  ==========================================  =============================================  ====================
+7      partition  the reset no longer clears port 8's         ``eg_sof`` high without ``eg_valid`` when the  ``reset_sweep``
+                  ``eg_sof``                                  reset meets the port's first word
+8      partition  bank 2 keeps port 10 among the ports        port 10 goes ahead of ports that wait longer   ``credits``
+                  after the one granted last
+12     partition  bank 1 passes over port 11 when no other    a lower port goes ahead of port 11             ``credits``
+                  port after the last grant asks
+100    partition  port 1 takes the last written word of an    ``eg_eof`` early when the port catches up      ``long``
+                  open frame for its end                      with the write
+9      partition  after a reset the descriptor turn puts      order of the first descriptor reads after a    survives
+                  port 8 last                                 reset
+18     top        partition 2's descriptor arbiter grants no  port 38 starts 8 cycles after a single return  ``latency``
+                  port when port 6 is next in turn
+93     top        port 31 asks for its descriptor one cycle   port 31 starts 8 cycles after a single return  ``latency``
+                  late
+14     top        partition 0's descriptor arbiter leaves     port 15 waits more than 17 edges for its       survives
+                  port 15 out of the turn after any other     descriptor
+                  grant
+24     top        the lookup records arrival port 0           none                                           equivalent
+92     top        an entry stays valid after it retires       none                                           equivalent
+=====  =========  ==========================================  =============================================  ====================
+
+The mutants check, run with ``--only bench,mutants`` at the partition and
+``--only bench,coverage,mutants`` at the top on the testbench of commit
+``68d7ce1``, gave these figures. The equivalent mutants still count as
+survivors there, since the check did not decide them within its time.
+
+=========  =======  ====================  ====================
+Level      Draw     Commit ``8977076``    Commit ``68d7ce1``
+=========  =======  ====================  ====================
+partition  all      26 of 30, 86.7%       29 of 30, 96.7%
+partition  control  19 of 20, 95%         20 of 20, 100%
+top        all      27 of 30, 90%         28 of 30, 93.3%
+top        control  18 of 20, 90%         19 of 20, 95%
+=========  =======  ====================  ====================
+
+Checks added for them
+~~~~~~~~~~~~~~~~~~~~~
+
+``reset_sweep`` times a core reset of minimum length to each of 21 cycles
+after a broadcast frame's first word, twice. The ports of a partition send
+their first words one cycle apart, so every port meets the reset in some
+cycle. The frame arrives on port 63 in the first pass and on port 0 in the
+second, because the arrival port gets no copy. The existing rule that
+``eg_sof``, ``eg_eof``, ``eg_half`` and ``eg_err`` are 0 while ``eg_valid``
+is 0 then fails on mutant 7.
+
+``long`` offers 16 frames with five to nine cycles between bus words, each to
+one port of every partition. The port catches up with the write and must
+wait for each word, and the scoreboard fails a frame that ends early.
+
+``credits`` checks the round-robin order of the banks from the egress ports.
+While the ports of a partition copy one frame, bank word k of the frame lies
+in the same bank for every port, so the bench can follow each bank by k
+mod 4. A port is granted bank word k two cycles before egress word 2k, and
+asks for word k + 1 from two cycles after that grant. A run fails when a bank
+serves a port while a waiting port lies nearer after the one granted last,
+serves two ports in one cycle, or, with no write in the partition, idles
+while a port waits. In each of 40 rounds a set of ports copies one frame of
+12 to 30 bus words. In the first 16 rounds each port of a partition is once
+the highest that copies, with all ports below it, in the next 16 with a
+random half of them, and in the last 8 the ports are random. The first round
+follows a core reset, so every bank must start its turn at port 0. Three
+rounds in four start ports before and during the write and offer the frame
+with gaps of up to three cycles. Banks 1 and 3 hold the odd bank words of
+every frame, and a port asks for an odd word two cycles after its even word,
+so these banks see two waiting ports only when a write has held a reader
+back. A gap of more than three cycles would let a reader catch up with the
+write and stop asking, which the check cannot see.
+
+``latency`` gives every port a single credit return after a core reset, with
+two one-word frames queued for each port and no credit anywhere else. The
+ports are served in rising and then in falling order, and each must send
+``eg_sof`` within 7 cycles of the return, as the specification states for an
+otherwise idle engine. This reaches the descriptor read of every port, where
+five ports were checked before.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Mutant 24 changes only the arrival port in the lookup record. That field
+passes through the record queue and the write bus (``wr_port``) into bits
+28 to 23 of the descriptor, and the descriptor store returns bits 21 to 0
+only. The final mask is cleared with its own registered copy of the arrival
+port, which the mutant leaves alone.
+
+Mutant 92 keeps an entry's valid bit set after the entry retires. Valid feeds
+only the drained term, valid and complete with a zero mask, and retirement
+still clears complete. The write path sets complete only at the end of a
+frame, on the entry that it allocates in that cycle or on the one it
+allocated last. An entry that has retired and is not allocated again can
+therefore hold complete only if it lies just behind the head, and it can
+become the head only after it is allocated again, which sets valid in both
+designs. No output changes.
+
+Survivors
+~~~~~~~~~
+
+Mutant 9 changes only which port gets the first descriptor read after a core
+reset, when port 8 and a higher port wait and no lower port does. The
+specification gives the descriptor arbiter no starting turn after reset and
+leaves the order of the ports' first words free. Port 8 then waits behind
+the other 15 ports at most, so the bound of 17 edges still holds. A check
+needs a stated starting turn, as the bank arbiters have.
+
+Mutant 14 lets port 15 of partition 0 wait for as long as other ports keep
+asking, which breaks the bound of 17 edges after the pick. Placed in
+partition 1 with the assertions kept, it fails ``descriptor_in_time`` in run
+``credits``. The pins do not show the pick, and the specification states no
+bound from a credit return to ``eg_sof`` while other ports wait for their
+descriptors, so no bench check catches it.
+
+The bank check follows grants only while the ports of a partition copy one
+frame. A bank fault that acts only when a bank stays unused after one of its
+highest ports has been served, or only when a few of the lowest ports wait,
+is seldom reached there.
+
 What is not covered
 -------------------
 
