@@ -133,3 +133,13 @@ top-picture: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# Trace the egress hold paths through the route stage's repairs, from the clock-tree stage
+TRACE_PORTS ?= eg_data[5] eg_data[700] eg_valid[33] cr_return[17]
+
+top-hold-trace: $(TOP_BUILD)/cts.odb $(ROOT)/scripts/trace_hold.tcl
+	@cd $(TOP_BUILD) && env $(TOP_ENV) TRACE_PORTS="$(TRACE_PORTS)" TRACE_OUT=$(TOP_BUILD)/reports/hold_trace.rpt \
+	  $(PNR) $(ROOT)/scripts/trace_hold.tcl 2>&1 | tee $(TOP_LOGS)/hold_trace.log | { grep -E '^flow:|Error|ERROR' || true; } ; \
+	  python3 $(ROOT)/scripts/check_log.py --stage trace --status $${PIPESTATUS[0]} $(PNR_LOG_CHECKS) $(TOP_LOGS)/hold_trace.log
+
+.PHONY: top-hold-trace
