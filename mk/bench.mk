@@ -3,7 +3,7 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_RTL   := $(shell python3 -c 'import json; d=json.load(open("designs/hoopoe_mre.json")); print(" ".join(d["files"]))')
 BENCH_FILES := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v tb/macros/fakeram_256x128.v \
-  tb/macros/fakeregfile_32x46.v tb/mre_tb_pkg.sv tb/hoopoe_mre_tb.sv
+  tb/macros/fakeregfile_32x46.v tb/mre_tb_pkg.sv tb/hoopoe_mre_tb.sv tb/mre_tb_desc_checks.sv
 
 .PHONY: bench-build trace-check xcheck
 

@@ -5,3 +5,4 @@
 +libext+.sv+.v
 tb/mre_tb_pkg.sv
 tb/hoopoe_mre_tb.sv
+tb/mre_tb_desc_checks.sv
