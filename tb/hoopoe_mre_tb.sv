@@ -2428,37 +2428,41 @@ module hoopoe_mre_tb;
     int waiting;
     longint returned_at;
 
-    // Ports 16 to 31 and 40 get credits only from the test
-    for (int p = 16; p < 32; p++) begin
+    // Ports 0 to 31 and 40 get credits only from the test
+    for (int p = 0; p < 32; p++) begin
       set_mac(p, MAC_MANUAL, 0, 0);
     end
     set_mac(40, MAC_MANUAL, 0, 0);
     bring_up();
     setup_random_groups(12);
+
+    // Group 16 + p names port 16 + p and port (p + 15) mod 16, so that port 15
+    // stands in partition 0 where port 16 stands in partition 1
     for (int p = 0; p < 16; p++) begin
-      add_group(8'(p + 16), 64'h1 << (16 + p));
+      add_group(8'(p + 16), (64'h1 << (16 + p)) | (64'h1 << ((p + 15) % 16)));
     end
     add_group(8'hC8, 64'h1 << 40);
     add_group(8'hC9, (64'h1 << 5) | (64'h1 << 50));
     load_tables('1, '0);
     commit_tables();
 
-    // Ports of partition 1 wait for different entries and get credits in one cycle
+    // Ports of partitions 0 and 1 wait for different entries and get credits
+    // in one cycle. The frames arrive on port 63, which they do not name.
     note("credits: simultaneous returns to ports waiting for different entries");
     // Hold at most 32 frames, which is the depth of the partition's queue
     for (int round = 0; round < 3; round++) begin
       for (int index = 0; index < 16 * (round % 2 + 1); index++) begin
-        queue_frame(draw(rng_state, 1, 4), draw(rng_state, 0, 7), 0, 8'(16 + (15 - (index * 7 + round) % 16)),
+        queue_frame(draw(rng_state, 1, 4), draw(rng_state, 0, 7), 63, 8'(16 + (15 - (index * 7 + round) % 16)),
                     0, 0, 1'b1);
       end
       wait_ingress_idle();
       cycles(60);
       returned_at = core_cycle;
-      for (int p = 16; p < 32; p++) begin
+      for (int p = 0; p < 32; p++) begin
         mac_owed[p] = round % 2 + 1;
       end
       wait_delivered(5000);
-      for (int p = 16; p < 32; p++) begin
+      for (int p = 0; p < 32; p++) begin
         if (credit[p] != 0) begin
           fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
         end
@@ -2470,20 +2474,26 @@ module hoopoe_mre_tb;
     end
 
     // A port waits for its descriptor while the others keep picking older
-    // entries: entries 0 to 29 name ports 17 to 31 twice each, entries 30 and
-    // 31 name port 16, and every port gets two returns in consecutive cycles.
-    note("credits: port 16 waits behind 30 older entries of ports 17 to 31");
+    // entries: entries 0 to 29 name ports 17 to 31 and ports 0 to 14 twice
+    // each, and entries 30 and 31 name ports 16 and 15. Every port gets two
+    // returns in consecutive cycles. Port 15 gets them four cycles after the
+    // others, so that it starts to wait while the turn is at a lower port.
+    note("credits: ports 16 and 15 wait behind 30 older entries of the other ports of their partitions");
     for (int index = 0; index < 32; index++) begin
-      queue_frame(1, draw(rng_state, 0, 7), 0, 8'(16 + ((index < 30) ? 1 + index % 15 : 0)), 0, 0, 1'b1);
+      queue_frame(1, draw(rng_state, 0, 7), 63, 8'(16 + ((index < 30) ? 1 + index % 15 : 0)), 0, 0, 1'b1);
     end
     wait_ingress_idle();
     cycles(60);
     returned_at = core_cycle;
-    for (int p = 16; p < 32; p++) begin
-      mac_owed[p] = 2;
+    for (int p = 0; p < 32; p++) begin
+      if (p != 15) begin
+        mac_owed[p] = 2;
+      end
     end
+    cycles(4);
+    mac_owed[15] = 2;
     wait_delivered(5000);
-    for (int p = 16; p < 32; p++) begin
+    for (int p = 0; p < 32; p++) begin
       if (credit[p] != 0) begin
         fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
       end
@@ -2491,6 +2501,12 @@ module hoopoe_mre_tb;
         fail($sformatf("port %0d waited %0d cycles for its frames after the credits returned",
                        p, last_start_cycle[p] - returned_at));
       end
+    end
+
+    // Give ports 0 to 15 their four buffers back
+    for (int p = 0; p < 16; p++) begin
+      set_mac(p, MAC_OPEN, 4, 0);
+      mac_owed[p] = 4;
     end
 
     // A return held high for three cycles gives three credits
