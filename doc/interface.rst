@@ -445,9 +445,10 @@ Several ports pick in one cycle                    all picks succeed, on one ent
                                                    port takes a credit and clears its mask bit.
                                                    The descriptor memory gives one read a cycle,
                                                    to the waiting ports in turn by port number,
-                                                   and every port waiting for that entry takes it. A
-                                                   port has its descriptor at most 17 edges after
-                                                   its pick. The order of their first words is free
+                                                   from port 0 after a core reset, and every port
+                                                   waiting for that entry takes it. A port has its
+                                                   descriptor at most 17 edges after its pick. The
+                                                   order of their first words is free
 A pick and a retirement in one cycle               independent, because they concern different
                                                    entries. An entry retires only when its mask is
                                                    zero and no port is copying it, so an entry that

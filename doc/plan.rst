@@ -237,7 +237,9 @@ and clears the bit. The pick, with its credit check and mask clear, must close
 in one cycle, because a port may start a copy every cycle. A descriptor-read
 arbiter grants one read a cycle to the ports that wait for the descriptor
 memory, in turn by port number from the port after the last one granted,
-and every port waiting for the entry read takes the result. At most 15
+and every port waiting for the entry read takes the result. After a core
+reset the turn starts at port 0, so the first read goes to the
+lowest-numbered waiting port. At most 15
 reads go ahead of a pick, so the grant comes by edge p + 15, the read at
 p + 16 and the load at p + 17, and a port has its descriptor at most 17
 edges after its pick. An arbiter that served the oldest entry first let a
