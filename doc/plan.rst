@@ -791,16 +791,21 @@ Run                Checks
 ``latency``        24 single frames of 1 to 68 words into an idle engine,
                    ``FIGURE latency_cycles`` (13 at most), exactly 10 for the first copy in
                    each partition, a lone port's word rate, and credit return to ``eg_sof``
+                   (7 cycles at most) for five ports with frames queued and, after a core
+                   reset, for every port in rising and then falling order
 ``storm``          60 frames of 2,148 bytes to all 64 ports, credits open,
                    ``FIGURE frame_cycles`` averaged over frames 21 to 60 (600 at most), and
                    the activity for power and IR drop over that window
 ``random``         random lengths, gaps, ports and masks under two sets of tables, with
                    stalling MACs, against the model
-``credits``        returns to the 16 ports of a partition in one cycle while they wait for
-                   different entries, the descriptor wait while other ports keep picking
-                   older entries, a return held for three cycles, a full partition that
-                   must not hold back frames for the others, 260 returns against a
-                   counter that saturates at 255, and stalls under random traffic
+``credits``        returns to the 16 ports of partitions 0 and 1 in one cycle while they
+                   wait for different entries, the descriptor wait of ports 16 and 15 while
+                   the other ports of their partitions keep picking older entries, a
+                   return held for three cycles, a full partition that must not hold back
+                   frames for the others, 260 returns against a counter that saturates at
+                   255, stalls under random traffic, and 40 rounds in which the ports that
+                   copy one frame take its banks in round-robin order, from port 0 after a
+                   core reset
 ``tables``         commits on an idle bus, during an open frame and with the ingress backed
                    up behind a stalled port, BUSY answers while a flip is pending, and two
                    commits in a row under one-word traffic
@@ -814,11 +819,15 @@ Run                Checks
                    management reset while a write waits, the core reset during a register
                    write, and both resets together
 ``reset_sweep``    each reset at the minimum length, alone and together, started in each
-                   cycle of a register write, with traffic running, and six resets from a
-                   random state with stalled and disabled ports, a pending flip and random
-                   inputs held off by the reset
+                   cycle of a register write, with traffic running, the core reset at each
+                   of 21 cycles after a broadcast frame's first word, so that it meets the
+                   first word of every port, and six resets from a random state with
+                   stalled and disabled ports, a pending flip and random inputs held off
+                   by the reset
 ``long``           1,300 frames of one to three words with short last words, all delivered,
-                   which shows that admission loses no bank words
+                   which shows that admission loses no bank words, and 16 frames offered
+                   with five to nine cycles between bus words, which a port that catches up
+                   with the write must not end early
 ``registers``      reset values, read and write patterns, the staging register, read-only
                    and unmapped addresses, the swap at a commit, the counters, and what
                    each reset clears
