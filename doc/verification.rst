@@ -154,32 +154,39 @@ No.    Level      Change                                      Effect            
                   port after the last grant asks
 100    partition  port 1 takes the last written word of an    ``eg_eof`` early when the port catches up      ``long``
                   open frame for its end                      with the write
-9      partition  after a reset the descriptor turn puts      order of the first descriptor reads after a    survives
+9      partition  after a reset the descriptor turn puts      order of the first descriptor reads after a    ``turn_after_reset``
                   port 8 last                                 reset
 18     top        partition 2's descriptor arbiter grants no  port 38 starts 8 cycles after a single return  ``latency``
                   port when port 6 is next in turn
 93     top        port 31 asks for its descriptor one cycle   port 31 starts 8 cycles after a single return  ``latency``
                   late
-14     top        partition 0's descriptor arbiter leaves     port 15 waits more than 17 edges for its       survives
+14     top        partition 0's descriptor arbiter leaves     port 15 waits more than 17 edges for its       ``credits``
                   port 15 out of the turn after any other     descriptor
                   grant
 24     top        the lookup records arrival port 0           none                                           equivalent
 92     top        an entry stays valid after it retires       none                                           equivalent
 =====  =========  ==========================================  =============================================  ====================
 
+Mutants 9 and 14 are caught only by checks that look inside the partition,
+and the mutants check still counts them as survivors (see `Survivors`_).
+
 The mutants check, run with ``--only bench,mutants`` at the partition and
 ``--only bench,coverage,mutants`` at the top on the testbench of commit
-``68d7ce1``, gave these figures. The equivalent mutants still count as
-survivors there, since the check did not decide them within its time.
+``68d7ce1``, and with ``--only bench,coverage,mutants`` at both levels on
+that of commit ``c10e655``, gave these figures. The draw was the same in all
+three runs. The equivalent mutants 24 and 92 still count as survivors there,
+since the check did not decide them within its time. Bench and coverage
+passed in the runs of ``c10e655``, with every line and branch covered at
+both levels.
 
-=========  =======  ====================  ====================
-Level      Draw     Commit ``8977076``    Commit ``68d7ce1``
-=========  =======  ====================  ====================
-partition  all      26 of 30, 86.7%       29 of 30, 96.7%
-partition  control  19 of 20, 95%         20 of 20, 100%
-top        all      27 of 30, 90%         28 of 30, 93.3%
-top        control  18 of 20, 90%         19 of 20, 95%
-=========  =======  ====================  ====================
+=========  =======  ====================  ====================  ====================
+Level      Draw     Commit ``8977076``    Commit ``68d7ce1``    Commit ``c10e655``
+=========  =======  ====================  ====================  ====================
+partition  all      26 of 30, 86.7%       29 of 30, 96.7%       29 of 30, 96.7%
+partition  control  19 of 20, 95%         20 of 20, 100%        20 of 20, 100%
+top        all      27 of 30, 90%         28 of 30, 93.3%       28 of 30, 93.3%
+top        control  18 of 20, 90%         19 of 20, 95%         19 of 20, 95%
+=========  =======  ====================  ====================  ====================
 
 Checks added for them
 ~~~~~~~~~~~~~~~~~~~~~
@@ -222,6 +229,40 @@ ports are served in rising and then in falling order, and each must send
 otherwise idle engine. This reaches the descriptor read of every port, where
 five ports were checked before.
 
+``credits`` runs its two descriptor cases in partitions 0 and 1. Each group
+of the cases names a port of partition 1 and the port one lower in
+partition 0, so that port 15 waits behind 30 older entries of ports 0 to 14
+as port 16 waits behind ports 17 to 31. Port 15 gets its two returns four
+cycles after the others, so it starts to wait while the turn is at a lower
+port and the others keep picking. On the RTL, port 15 has its descriptor 13
+edges after its pick and port 16 7 edges after its own.
+
+Two checks of the testbench look inside the partition. They are bound by
+module into every partition from ``tb/mre_tb_desc_checks.sv``.
+
+=========================  =================  =================================================
+Check                      Bound into         Rule
+=========================  =================  =================================================
+``turn_after_reset``       ``mre_eg_desc``    From a core reset to the first descriptor read,
+                                              every port counts as after the last one granted,
+                                              so the turn starts at port 0
+``descriptor_by_edge_17``  ``mre_eg_reader``  A port loads its descriptor at most 17 edges
+                                              after its pick
+=========================  =================  =================================================
+
+The second restates ``descriptor_in_time`` from the testbench's side. The
+sign-off bench must not look inside the design, and its design check fails
+on a ``bind``, so only the project's own builds read this file: the
+four-state check (``make xcheck``) and the Verilator build of
+``make bench-build``, which ``make trace-check`` runs.
+
+On a copy of the RTL with mutant 9, ``turn_after_reset`` fails at 106 ns in
+every run of the Verilator build, and the four-state check fails in all four
+partitions. On a copy with mutant 14 in partition 0 alone,
+``descriptor_by_edge_17`` and ``descriptor_in_time`` both fail for port 15,
+at 2,241 ns in run ``credits`` and at 17,312 ns in run ``tables``. On the
+RTL every run passes.
+
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
@@ -243,19 +284,28 @@ designs. No output changes.
 Survivors
 ~~~~~~~~~
 
+Mutants 9 and 14 survive the mutants check, although the checks above catch
+both. The check simulates the mutated RTL flattened and without its
+assertions, so ``descriptor_in_time`` is not armed there, and the bound
+checks are not part of the sign-off bench. Mutant 14 met its condition
+before the ``credits`` case was added, in run ``tables``, so it was the
+arming and not the traffic that let it pass.
+
 Mutant 9 changes only which port gets the first descriptor read after a core
 reset, when port 8 and a higher port wait and no lower port does. The
-specification gives the descriptor arbiter no starting turn after reset and
-leaves the order of the ports' first words free. Port 8 then waits behind
-the other 15 ports at most, so the bound of 17 edges still holds. A check
-needs a stated starting turn, as the bank arbiters have.
+specification now gives the turn after a core reset, but it still leaves the
+order of the ports' first words free. Port 8 waits behind the other 15 ports
+at most, so the bound of 17 edges holds.
 
 Mutant 14 lets port 15 of partition 0 wait for as long as other ports keep
-asking, which breaks the bound of 17 edges after the pick. Placed in
-partition 1 with the assertions kept, it fails ``descriptor_in_time`` in run
-``credits``. The pins do not show the pick, and the specification states no
-bound from a credit return to ``eg_sof`` while other ports wait for their
-descriptors, so no bench check catches it.
+asking, which breaks the bound of 17 edges after the pick. The pins do not
+show the pick, and the specification states no bound from a credit return
+to ``eg_sof`` while other ports wait for their descriptors.
+
+A bench check of either one from the pins needs more in the specification:
+the order of the first words after a core reset for mutant 9, and a bound
+from a credit return to ``eg_sof`` under descriptor contention for
+mutant 14.
 
 The bank check follows grants only while the ports of a partition copy one
 frame. A bank fault that acts only when a bank stays unused after one of its
