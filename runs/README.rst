@@ -139,3 +139,33 @@ runs stand beside this file.
      - 32,143 and 22,273 placed
      - 4,370 and 2,551 cells
      - ``excerpts/release_4_verdicts.txt``
+   * - Whole sign-off from a clean checkout beside the lock (``cdb54b1``)
+     - GDS, SIGNOFF PASS at both levels, lock and goals compared
+     - +44.5 partition, +84.5 top
+     - 0
+     - +8.7
+     - none
+     - 0; no DRC marker
+     - 32,143 and 22,273 placed
+     - 4,370 and 2,551 cells
+     - ``release_5.rst``
+   * - ``hoopoe_mre`` hold trace at global route, padding of met ends (``8977076`` build)
+     - global route
+     - +111.3 (flow)
+     - 0
+     - +10.1 (flow), 3,063 hold buffers; 43 with the fix
+     - 1,592 gcell edges over the adjusted capacity, all with free tracks
+     -
+     -
+     -
+     - ``hold_closure.rst``
+   * - Whole sign-off from a clean checkout, hold padding removed, write-bus minimum (``6854a17``)
+     - GDS, SIGNOFF PASS partition; top failed only the record, renewed
+     - +50.5 partition, +95.0 top, +50.5 flat
+     - 0
+     - +5.9 partition, +6.4 top, +6.2 flat
+     - none
+     - 0; no DRC marker
+     - 30,867 and 17,399 placed
+     - 4,301 and 2,158 cells
+     - ``hold_closure.rst``
