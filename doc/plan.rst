@@ -22,35 +22,91 @@ Levels
 =================  ==============  ================================  =============  ===============
 Level              Module          Instances                         Planned cells  Locked ceiling
 =================  ==============  ================================  =============  ===============
-Top                ``hoopoe_mre``  1                                 11,000         22,000
-Egress partition   ``mre_egress``  ``u_egress0`` to ``u_egress3``    25,000 each    50,000
+Top                ``hoopoe_mre``  1                                 17,400         22,000
+Egress partition   ``mre_egress``  ``u_egress0`` to ``u_egress3``    31,000 each    50,000
 =================  ==============  ================================  =============  ===============
 
 The partition is hardened once and placed four times in orientation R0, so
 port numbers rise from west to east in MAC order. Partition k serves ports
-16k to 16k+15. The locked ceiling is twice the planned size, because
-synthesis settings alone move the count by half. The planned size and the
-partition utilization of 54% are the targets that the floorplan is built for.
+16k to 16k+15. The locked ceiling is twice the size first estimated, because
+synthesis settings alone move the count by half. The planned cells are the
+placed counts measured with ``BANKS`` at 4 (see `Size`_), and the partition
+utilization of 54% is the target that the floorplan is built for.
 
-Size at first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~
+Size
+~~~~
 
-The first synthesis of the RTL at SS gives the sizes below. They are
-first-synthesis figures, and they move with the synthesis settings and with
-placement. The top was synthesized with the partitions as black boxes.
+Before synthesis the block was estimated at about 111,000 placed cells,
+25,000 in each partition and 11,000 at the top. The synthesized and placed
+counts below are those of the clean-checkout sign-off of ``6854a17``. The
+placed counts leave out taps, end caps, fill, decap and the memories, as the
+sign-off command counts them.
 
-=================  ==================  =========  ============
-Level              Cells               Registers  Placed cells
-=================  ==================  =========  ============
-Egress partition   25,745 to 27,378    4,592      about 30,500
-Top                about 7,700         2,421      about 8,000
-Block                                             about 130,000
-=================  ==================  =========  ============
+=================  ==========  ===========  ======
+Level              Estimate    Synthesized  Placed
+=================  ==========  ===========  ======
+Egress partition   25,000      26,601       30,867
+Top                11,000      8,598        17,399
+Block              111,000     115,002      140,867
+=================  ==========  ===========  ======
 
-The placed block is above the planned 111,000 cells, and each level is
-below its locked ceiling. ``BANKS`` therefore stays at 4, the smallest count
-that the storm allows (see `Frame buffer`_), because each further bank would
-add a 256 x 128 memory and more cells to every partition.
+The table below gives the placed cells of each level by class, as
+``make cell-count`` reads them from the final layouts.
+
+=====================================================  ==========  ==========
+Class                                                  Partition   Top
+=====================================================  ==========  ==========
+Synthesized flops                                      4,569       2,429
+Synthesized logic                                      21,634      6,076
+Tie cells                                              65          256
+Port buffers                                           1,465       4,914
+Repeaters of the electrical repair                     17          835
+Buffers of the setup repair                            1,609       1,295
+Gates rebuilt by the setup repair                      310         91
+Clock tree buffers and inverters                       135         110
+Hold buffers at memory inputs                          41          67
+Hold buffers at scan inputs                            555         135
+Other hold buffers                                     467         1,191
+Placed cells                                           30,867      17,399
+=====================================================  ==========  ==========
+
+Each class serves the function or a limit:
+
+* Every port of either level has one buffer, because the sign-off needs a
+  buffer at each port that switches. At the top these are the buffers in the
+  south strip between the partition pins and the block's pins.
+* The top's tie cells hold the write masks of the ingress buffer memories
+  at 1, one cell for each of their 256 pins.
+* The repeaters and the setup repair's buffers drive the long nets, most of
+  them the write bus across the north strip and the bank read data.
+* Most of the top's other hold buffers stand in front of the ingress input
+  register, whose inputs the specification gives a minimum delay of 0. Most
+  of the partition's stand on the scan paths between neighbouring flops and
+  in front of its input register, whose write-bus inputs have a minimum of
+  20 ps (see `Port budgets`_).
+
+Two classes were recovered at their cause before this count. The router's
+hold repair had padded ends that met the hold margin narrowly, so the top
+held 4,648 hold buffers between the partitions' egress pins and the egress
+ports, whose hold slack at FF was 20 to 50 ps before any repair. The flow now
+pads only ends that miss the margin. The partition's input register had
+about 530 hold buffers against a write-bus minimum of 0 that the top never
+produces. The record is in the run records, section Hold buffers at the
+top.
+
+The banks need 50 ps of hold at their inputs. Their clock arrives with the
+partition's registers (at FF, 131 to 151 ps at the banks' clock pins against
+125 to 145 ps at the registers), and the logic in front of their inputs
+already delays the data, so 41 hold buffers serve the 656 data and control
+inputs of the partition's five memories. A bank clock scheduled ahead of its
+launch registers would save at most those 41, and it would take the same
+time from the hold of the read side, where the bank's output runs through
+the crossbar into the port registers. The clock tree therefore balances the
+banks with the registers.
+
+``BANKS`` stays at 4, the smallest count that the storm allows (see
+`Frame buffer`_), because each further bank would add a 256 x 128 memory and
+more cells to every partition.
 
 RTL freeze
 ~~~~~~~~~~
@@ -58,8 +114,12 @@ RTL freeze
 The RTL is frozen at the commit that armed the RTL assertions after reset.
 At freeze the block measures 565.06 x 190.89 um, each partition 134.03 x
 135.0 um at 57.2% utilization, with 32,143 placed cells in a partition and
-22,273 at the top (the clean-checkout sign-off run of the bank clearance fix). A later change of the RTL needs a reason from a sign-off
-report, a review finding or a failing test, and its commit gives that reason.
+22,273 at the top (the clean-checkout sign-off run of the bank clearance
+fix). The outline is a locked goal of the sign-off from then on: at most
+18,100 um2 for the partition and 107,900 um2 for the block. Closure later
+brought the placed cells to the counts of `Size`_ without a change of the
+RTL. A later change of the RTL needs a reason from a sign-off report, a
+review finding or a failing test, and its commit gives that reason.
 
 Clocks, modes and corners
 -------------------------
@@ -172,7 +232,7 @@ Frame buffer
 ~~~~~~~~~~~~
 
 The frame buffer is ``BANKS`` banks of 256 words of 128 bits. ``BANKS`` is 4
-(see `Size at first synthesis`_). Bank-word addresses are interleaved over
+(see `Size`_). Bank-word addresses are interleaved over
 the banks, so word a lies in bank a mod ``BANKS`` and consecutive words fall
 in different banks. A frame starts on an even address and holds at most 136
 bank words. Each bus word writes two consecutive bank words in one cycle.

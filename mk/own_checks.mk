@@ -28,7 +28,7 @@ own_sdc = $(if $(wildcard $(ROOT)/signoff/$(OWN_TOP).toml),$(shell python3 -c 'i
   print(" ".join(path for mode in modes if mode["name"] == sys.argv[2] for path in mode["sdc"]))' $(ROOT)/signoff/$(OWN_TOP).toml $(1)),\
   constraints/$(OWN_TOP).$(1).sdc)
 
-OWN_CHECKS := so-flat-timing so-clock-tree so-clock-slew so-slvt-share so-floorplan so-ir-sum so-scan-shift xcheck trace-check
+OWN_CHECKS := so-flat-timing so-clock-tree so-clock-slew so-slvt-share so-floorplan so-ir-sum so-scan-shift xcheck trace-check cell-count
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
 # Run every check and fail at the end if any failed
