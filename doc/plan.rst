@@ -390,9 +390,11 @@ Placed partition, after routing and repair   57.2%
 
 The synthesized netlist has 26,601 cells, of which 4,569 are flops. A bank
 takes 1,404.5 um2 and the descriptor macro 102.1 um2. The core is never
-narrower than the macro row of 124.98 um (four banks, two channels of
-14.04 um and a centre column of 30.02 um), but at this netlist the area sets
-the width. The placed partition measures 57.2% in the same run, because
+narrower than the macro row of 124.98 um (four banks of 16.72 um, two
+channels of 14.04 um and a centre column of at least 30.02 um), but at this
+netlist the area sets the width, and the 7.96 um by which the core exceeds
+the macro row widen the centre column to 37.99 um (see `Partition
+placement`_). The placed partition measures 57.2% in the same run, because
 port buffers, the clock tree and timing repair raise the cell area by
 482.5 um2 (``make cell-count`` lists the placed cells by class). The die
 must stay within the specification's 18,100 um2. A netlist 7.1 um2 larger
@@ -419,30 +421,64 @@ The banks face their pins towards the logic that uses them. Banks 0 and 2 are
 placed MY with their pins on the east side, banks 1 and 3 R0 with their pins
 on the west side, so each pair shares a channel of logic between its pin
 edges. Each channel holds the pin-side logic of two banks, including the hold
-buffers that the banks' inputs need. The centre column holds the partition
-input register, the write path, the queue flops and the descriptor register
-file, placed R0 with its pins towards the queue.
+buffers that the banks' inputs need. The outer banks stand flush with the
+west and east edges of the core, because their backs carry no pins. The
+centre column between the two pairs holds the partition input register, the
+write path, the queue flops and the descriptor register file.
 
-=================  ===========  ============================================
-Column             Width (um)   Holds
-=================  ===========  ============================================
-West margin        4.74         logic
-Bank 0 (MY)        16.72        bank
-Channel A          14.04        pin logic of banks 0 and 1
-Bank 1 (R0)        16.72        bank
-Centre             30.02        write path, queue, descriptor register file
-Bank 2 (MY)        16.72        bank
-Channel B          14.04        pin logic of banks 2 and 3
-Bank 3 (R0)        16.72        bank
-East margin        4.74         logic
-=================  ===========  ============================================
+The channels are 14.04 um wide and the centre column at least 30.02 um, both
+whole multiples of two sites. The width by which the core exceeds the macro
+row goes to the centre column, so the core of 132.95 um gives a centre
+column of 30.02 + 132.95 - 124.98 = 37.99 um. The first layout of the
+partition had logic margins of 4.7 um beside the outer banks instead. They
+stayed almost empty while the centre column was the most crowded place on
+the die, and giving their width to the centre column took the global route
+from 662 to 22 gcell edges over capacity (run record *First layouts of the
+egress partition*).
 
-The channels and the centre column are whole multiples of two sites, and
-the margins take what is left of the core width. The read data of all four
-banks (512 bits) run east and west along the top of the south band to 16
-port columns of 8.40 um (a sixteenth of the core width), one per port in MAC
-order. Each port column holds its crossbar slice, hold register, credit
-counter and egress register, right above its pins.
+Each bank is then put on a step of two sites (0.108 um) and moved east or
+west by whole steps, never out of the core, until each end of its M4 supply
+stripes lies at least 150 nm from the centre of an M5 strap. A stripe end
+nearer than that leaves a gap to the via's M4 landing that is under the
+40 nm spacing rule. These steps moved bank 0 by 0.32 um east, bank 1 by
+0.20 um west, bank 2 by 0.18 um east and bank 3 by 0.02 um west. The table
+gives the columns as the flow plans them and as the layout of the release
+1.0 sign-off (clean checkout of ``bee1e02``) has them, measured from its
+DEF.
+
+=================  ============  ==========  ============================================
+Column             Planned (um)  Built (um)  Holds
+=================  ============  ==========  ============================================
+West margin        0             0.32
+Bank 0 (MY)        16.72         16.72       bank
+Channel A          14.04         13.52       pin logic of banks 0 and 1
+Bank 1 (R0)        16.72         16.72       bank
+Centre             37.99         38.36       write path, queue, descriptor register file
+Bank 2 (MY)        16.72         16.72       bank
+Channel B          14.04         13.84       pin logic of banks 2 and 3
+Bank 3 (R0)        16.72         16.72       bank
+East margin        0             0.02
+Core               132.95        132.95
+=================  ============  ==========  ============================================
+
+The descriptor register file stands R0 at the banks' mid-height, with its
+pins west towards the queue, from x = 62.32 to 68.40 um, where one M7 strap
+of each rail crosses it (see `Partition grid`_). In the same layout the cells
+in the bank band fill 56% of the centre column outside the macros' keep-outs
+(1,676 um2), but only 10% of channel A and 11% of channel B (97 and
+111 um2).
+
+The read data of all four banks (512 bits) run east and west along the top
+of the south band to 16 port columns, one per port in MAC order. A port
+column is a sixteenth of the core width, 8.309 um. Each port's 71 south pins
+stand at a pitch of 0.096 um in a group of 6.72 um that is centred on its
+column. Every pin goes to the nearest 0.048 um track of M5, so the groups
+stand 8.304 um apart, with one step of 8.352 um between ports 8 and 9. No
+region holds the port logic in its column. Placement pulls each port's
+egress register over its pins, and in the release layout 42 to 59 of the 64
+data flops of each port's egress register lie in its own column. The hold
+registers beside them spread further, and those of ports 0 and 15 stand
+mostly one or two columns further in.
 
 Die outline
 ~~~~~~~~~~~
