@@ -106,9 +106,16 @@ North edge, from west to east:
 South edge, from west to east, ports 0 to 63 in MAC order. Each port's 71
 pins stand together in one group, ordered from west to east as
 ``eg_valid``, ``eg_sof``, ``eg_eof``, ``eg_half``, ``eg_err``,
-``eg_data[0]`` to ``eg_data[63]``, ``eg_live`` and ``cr_return``. The groups
-repeat every 8.40 um inside a partition, and ports 16k to 16k+15 lie below
-partition k.
+``eg_data[0]`` to ``eg_data[63]``, ``eg_live`` and ``cr_return``, at a pitch
+of 0.096 um. Ports 16k to 16k+15 lie below partition k. Inside a partition
+the groups repeat every 8.304 um, with one step of 8.352 um between ports
+16k+8 and 16k+9, because each group is centred on a sixteenth of the
+partition's core width (8.309 um) and every pin stands on the nearest M5
+track. From port 16k+15 to port 16k+16 the
+step is 15.408 um, across the channel between the partitions. Port 0 spans
+x = 6.780 to 13.500 um and port 63 x = 551.436 to 558.156 um from the block's
+south-west corner, as measured in the layout of the release 1.0 sign-off
+(clean checkout of ``bee1e02``).
 
 The block's LEF gives the exact pin positions. The east and west edges carry
 no pins.
