@@ -9,10 +9,9 @@ edge. The register port on the north edge connects to the management bus.
 The behaviour at the pins is specified in *Hoopoe-MRE interface* and the
 derivation of the sizes below in *Hoopoe-MRE specification*.
 
-The measured figures on this page come from the clean-checkout sign-off of
-``8977076``, in which ``make signoff`` on a clean clone gave SIGNOFF PASS at
-both levels and passed the project's own checks. Its verdict lines are kept in
-``runs/excerpts/release_4_verdicts.txt``.
+The measured figures on this page come from the release 1.0 sign-off (clean
+checkout of ``bee1e02``), in which ``make signoff`` on a clean clone gave
+SIGNOFF PASS at both levels and passed the project's own checks.
 
 Clocking
 --------
@@ -28,35 +27,37 @@ block's ``clk`` pin to any flop or memory is at most 590 ps. The switch core
 and the MACs trade their buses with the block unretimed, so you must clock
 their interface registers at the mean arrival of the block's port registers.
 Place the block's ``clk`` pin earlier on the chip's tree by that latency,
-380 ps at SS and 230 ps at FF.
+387 ps at SS and 237 ps at FF.
 
 The table gives the arrival of ``clk`` after the block's ``clk`` pin, midway
 between early and late arrival. It comes from the project's flat timing of both
-levels on the sign-off parasitics, in the clean-checkout sign-off of
-``8977076``. A partition's clock pin is read at the first buffer behind it.
+levels on the sign-off parasitics, in the release 1.0 sign-off (clean
+checkout of ``bee1e02``). A partition's clock pin is read at the first buffer
+behind it.
 
 =============================================  ============  ============
 Point                                          SS (ps)       FF (ps)
 =============================================  ============  ============
-Partition clock pins, ``u_egress0`` to 3       150 to 169    87 to 105
-Partition flops and memories, after its pin    207 to 230    122 to 144
-Top's own flops and memories                   380 to 392    223 to 234
-Port registers, mean                           380           230
-Port registers, around their mean              -24 to +19    -19 to +19
-Every flop and memory on ``clk``               356 to 399    210 to 249
-Flops on ``mgmt_clk``, after its pin           109 to 110    66 to 67
+Partition clock pins, ``u_egress0`` to 3       160 to 171    97 to 109
+Partition flops and memories, after its pin    207 to 232    123 to 145
+Top's own flops and memories                   390 to 401    231 to 240
+Port registers, mean                           387           237
+Port registers, around their mean              -19 to +16    -16 to +16
+Every flop and memory on ``clk``               368 to 402    220 to 253
+Flops on ``mgmt_clk``, after its pin           111 to 113    69 to 71
 =============================================  ============  ============
 
-The skew is 42 ps across the block at SS and 40 ps at FF, against 100 ps,
+The skew is 35 ps across the block at SS and 34 ps at FF, against 100 ps,
 and 23 ps inside a partition, against 80 ps. The four partition clock pins
-differ by 19 ps at SS, more than the 10 ps that the specification allows them
-under Clocking, and the port registers stay within their 30 ps all the same.
+differ by 10.4 ps at SS and 11.4 ps at FF, slightly more than the 10 ps that
+the specification allows them under Clocking, and the port registers stay
+within their 30 ps all the same.
 
 Each level's sign-off counts only the registers of its own netlist. In the
-same run it gives a mean arrival of 222 ps at SS and 135 ps at FF at the
-partition's port registers after the partition's ``clk`` pin, with 22.7 ps of
-skew over the partition's registers, and 384 ps and 227 ps at the top's own
-port registers, with 12.0 ps of skew over the top's registers.
+same run it gives a mean arrival of 223 ps at SS and 135 ps at FF at the
+partition's port registers after the partition's ``clk`` pin, with 23.5 ps of
+skew over the partition's registers, and 394 ps and 235 ps at the top's own
+port registers, with 8.7 ps of skew over the top's registers.
 
 Port timing
 -----------
