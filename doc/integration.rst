@@ -193,19 +193,19 @@ chip must hold the supply at the bumps, and its drop up to them is outside the
 block's budget.
 
 Storm power is measured by the sign-off power check of each level at TT, over
-the steady state of the ``storm`` run, in the clean-checkout sign-off of
-``8977076``. The memories count at the specification's figure for each macro,
-so the figures are estimates.
+the steady state of the ``storm`` run, in the release 1.0 sign-off (clean
+checkout of ``bee1e02``). The memories count at the specification's figure
+for each macro, so the figures are estimates.
 
 ==================  ===========  ==========  ===============
 Level               Storm power  Memories    Logic and clock
 ==================  ===========  ==========  ===============
 Partition, each     28.4 mW      17.0 mW     11.4 mW
-Top's own           18.0 mW      9.2 mW      8.8 mW
-Block               131.6 mW     77.1 mW     54.5 mW
+Top's own           17.2 mW      9.2 mW      7.9 mW
+Block               130.7 mW     77.1 mW     53.6 mW
 ==================  ===========  ==========  ===============
 
-The block draws 188 mA at 0.7 V in the storm, against the 164 mW that the
+The block draws 187 mA at 0.7 V in the storm, against the 164 mW that the
 specification estimated before synthesis.
 
 IR drop
@@ -216,15 +216,15 @@ the two levels add, so the specification shares the limit between them at
 storm power itself. Each level's sign-off measures its own share with ideal
 supply points, the top from its bumps' feed points to the partition pins and
 the partition from its M7 pins to its cells. The figures are from the
-clean-checkout sign-off of ``8977076``.
+release 1.0 sign-off (clean checkout of ``bee1e02``).
 
 ======================================  ================  ================  ================
 Path                                    Share             VDD               VSS
 ======================================  ================  ================  ================
-Top, bumps to partition M7 pins         1.4% (9.8 mV)     0.911% (6.37 mV)  0.866% (6.07 mV)
-Partition, M7 pins to cells             1.0% (7.0 mV)     0.308% (2.16 mV)  0.162% (1.13 mV)
-Both levels at storm power              2.4% (16.8 mV)    1.219% (8.53 mV)  1.028% (7.20 mV)
-Both levels at 1.25 times storm power   3.0% (21.0 mV)    1.524%            1.285%
+Top, bumps to partition M7 pins         1.4% (9.8 mV)     0.906% (6.34 mV)  0.863% (6.04 mV)
+Partition, M7 pins to cells             1.0% (7.0 mV)     0.292% (2.04 mV)  0.162% (1.13 mV)
+Both levels at storm power              2.4% (16.8 mV)    1.198% (8.39 mV)  1.025% (7.18 mV)
+Both levels at 1.25 times storm power   3.0% (21.0 mV)    1.498%            1.282%
 ======================================  ================  ================  ================
 
 The top's worst drop on both rails is at the supply point of ``u_egress2``,
