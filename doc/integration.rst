@@ -90,7 +90,7 @@ short abutted wire. The MACs sit across the die, so their 500 ps must cover
 the chip's repeaters on the egress and credit buses. Inside the block the
 partition gets 540 ps outside its ``eg_*`` and ``cr_return`` pins and 650 ps
 outside its write bus, returns and reset, as the specification derives under
-Port budgets.
+Port budgets. Its write bus also has a minimum delay of 20 ps.
 
 Pin map
 -------
@@ -289,7 +289,8 @@ synchronizer flops are not on any chain. The scan chain description delivered
 with the netlist gives each chain's flops in order.
 
 The lengths are those that the project's scan shift simulation drove through
-the routed netlists in the clean-checkout sign-off of ``8977076``. An
+the routed netlists in the release 1.0 sign-off (clean checkout of
+``bee1e02``). An
 inverting chain delivers at ``scan_out`` the complement of the bit shifted
 in.
 
@@ -312,7 +313,8 @@ A full load takes 2,580 shift cycles, 25.8 us at 100 MHz.
 Known limitations
 -----------------
 
-The figures are from the clean-checkout sign-off of ``8977076``.
+The figures are from the release 1.0 sign-off (clean checkout of
+``bee1e02``).
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +329,7 @@ The figures are from the clean-checkout sign-off of ``8977076``.
        been scanned over a whole partition GDS (run record *M4 spacing at the
        banks' supply pins*).
    * - Markers of stock rules are not judged
-     - 35,060 markers in 11 rules in the partition and 251,921 in 17 rules at
+     - 34,681 markers in 11 rules in the partition and 251,905 in 17 rules at
        the top, in rules that stock ASAP7 blocks break too.
    * - Memories are black boxes in DRC and LVS
      - They are taken as their LEF pins at both levels.
@@ -337,10 +339,10 @@ The figures are from the clean-checkout sign-off of ``8977076``.
    * - Memory timing is typical only
      - Every path through a memory is an estimate, with 10% derate on the
        memories' own delays instead of 5%. The top's worst setup path
-       (+84.5 ps at SS) starts at an alias table memory.
+       (+95.0 ps at SS) starts at an alias table memory.
    * - Memory power is the specification's figure
      - The memories take 17.0 of the 28.4 mW of a partition and 9.2 of the
-       18.0 mW of the top's own power, so storm power and IR drop are
+       17.2 mW of the top's own power, so storm power and IR drop are
        estimates.
 
 Hand-off views
