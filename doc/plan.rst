@@ -370,7 +370,9 @@ synthesized netlist. The floorplan sums the area of the synthesized cells,
 counting each flop at the area of its scan twin, adds the macros, and sets
 the core width so that they fill 54% of a core of fixed height. The taps are
 placed after the outline is sized and add 0.5%. The table gives the
-derivation in the clean-checkout sign-off of 8977076.
+derivation in the clean-checkout sign-off of 8977076 and the placed
+utilization of the release 1.0 sign-off (clean checkout of ``bee1e02``),
+whose synthesized netlist and outline are the same.
 
 ===========================================  ========================
 Item                                         Partition
@@ -385,7 +387,7 @@ Die, with a margin of 0.54 um                134.028 x 135.000 um
 Die area                                     18,093.8 um2
 Utilization of the synthesized netlist       53.96%
 With the 3,083 taps and end caps (89.9 um2)  54.5%
-Placed partition, after routing and repair   57.2%
+Placed partition, release 1.0 sign-off       56.8%
 ===========================================  ========================
 
 The synthesized netlist has 26,601 cells, of which 4,569 are flops. A bank
@@ -394,12 +396,13 @@ narrower than the macro row of 124.98 um (four banks of 16.72 um, two
 channels of 14.04 um and a centre column of at least 30.02 um), but at this
 netlist the area sets the width, and the 7.96 um by which the core exceeds
 the macro row widen the centre column to 37.99 um (see `Partition
-placement`_). The placed partition measures 57.2% in the same run, because
-port buffers, the clock tree and timing repair raise the cell area by
-482.5 um2 (``make cell-count`` lists the placed cells by class). The die
-must stay within the specification's 18,100 um2. A netlist 7.1 um2 larger
-widens the core by a pair of sites, to a die of 18,108.4 um2, so every
-synthesis change that adds cells must be checked against that limit.
+placement`_). The placed partition measures 56.8% in the release 1.0
+sign-off, because port buffers, the clock tree and timing repair raise the
+cell area by 413.4 um2 (``make cell-count`` lists the placed cells by
+class). The die must stay within the specification's 18,100 um2. A netlist
+7.1 um2 larger widens the core by a pair of sites, to a die of 18,108.4 um2,
+so every synthesis change that adds cells must be checked against that
+limit.
 
 The height follows from the banks. A bank is 84 um tall and cannot be
 turned, so the banks stand in a row at the top of the core under their 1.2 um
