@@ -82,12 +82,11 @@ Size
 The die height is fixed at 500 rows (135.0 um), of which 496 are core rows inside a 0.54 um
 margin. The floorplan script sums the netlist's cell area, counting every flop at the area of its
 scan twin, adds the macro area, and sets the core width so that cells and macros fill 54% of the
-core. The width never falls below the macro row (four banks, two 14.04 um channels and a
-30.02 um centre column), and it is rounded up to two sites. The first synthesis (3,999 um2 of
-cells with scan flops and 5,720 um2 of macros) gave a core 134.5 um wide and a centre column of
-39.5 um. The current RTL synthesizes to 3,887 um2 with scan flops, which gives a core 132.9 um wide
+core. The width never falls below the macro row of 124.98 um, and it is rounded up to two sites.
+The first synthesis (3,999 um2 of cells with scan flops and 5,720 um2 of macros) gave a core
+134.5 um wide and a centre column of 39.5 um. The current RTL synthesizes to 3,887 um2 with scan flops, which gives a core 132.9 um wide
 and a centre column of 38.0 um. Port buffers, the scan enable tree and repair bring the placed
-utilization to 55.8%.
+utilization to 56.8% (release 1.0 sign-off).
 
 Macros
 ~~~~~~

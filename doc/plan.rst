@@ -526,14 +526,14 @@ Pins
 The south edges carry the egress ports in MAC order, port 0 at the west end.
 Each port has 71 pins (``eg_valid``, ``eg_sof``, ``eg_eof``, ``eg_half``,
 ``eg_err``, 64 bits of ``eg_data``, ``eg_live`` and ``cr_return``), which
-stand together in the port's 8.40 um column in the order that *Hoopoe-MRE
+stand together in the port's 8.31 um column in the order that *Hoopoe-MRE
 integration* gives under Pin map. Each top pin stands straight below its
 partition pin, with one buffer between them in the south strip.
 
 ==================  ==============  =====  ===========  ===========================================
 Edge                Level           Pins   Layer        Pitch
 ==================  ==============  =====  ===========  ===========================================
-South               partition       1,136  M5           0.096 um in a group of 6.82 um, groups 8.40 um apart
+South               partition       1,136  M5           0.096 um in a group of 6.72 um, groups 8.304 um apart (one step of 8.352 um)
 South               top             4,544  M5           as the partition pins above them
 North               partition       314    M5           0.384 um over 120.2 um
 West, east          partition       9, 8   M4           scan ports, 0.96 um
@@ -815,7 +815,7 @@ value that only the flow sets.
      -
    * - Egress pin slot, north pin pitch
      - 8.76 um, 0.432 um
-     - 8.40 um, 0.384 um
+     - 8.31 um, 0.384 um
      - the narrower partition
    * - Partition M5 straps
      - 0.12 um at 2.16 um
