@@ -11,7 +11,9 @@ derivation of the sizes below in *Hoopoe-MRE specification*.
 
 The measured figures on this page come from the release 1.0 sign-off (clean
 checkout of ``bee1e02``), in which ``make signoff`` on a clean clone gave
-SIGNOFF PASS at both levels and passed the project's own checks.
+SIGNOFF PASS at both levels and passed the project's own checks
+(``runs/release_1_0.rst``, verdict lines in
+``runs/excerpts/release_1_0_verdicts.txt``).
 
 Clocking
 --------

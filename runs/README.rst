@@ -169,3 +169,13 @@ runs stand beside this file.
      - 30,867 and 17,399 placed
      - 4,301 and 2,158 cells
      - ``hold_closure.rst``
+   * - Release 1.0, whole sign-off, hand-off and release runs from a clean checkout (``bee1e02``)
+     - GDS, SIGNOFF PASS at both levels, release bars passed
+     - +50.5 partition, +95.0 top, +50.5 flat
+     - 0
+     - +5.9 partition, +6.4 top, +6.2 flat
+     - none
+     - 0; no DRC marker
+     - 30,867 and 17,399 placed
+     - 4,301 and 2,158 cells
+     - ``release_1_0.rst``
