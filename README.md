@@ -93,7 +93,7 @@ Weaknesses found and not answered:
 - The partition's outline is 6.2 um2 under its locked 18,100 um2. A netlist 7.1 um2 larger
   widens the core by two sites and breaks the goal.
 - The hand-off Liberty views cover mode `func` only, and their SDC sources the sign-off
-  command's port budget helper.
+  command's port budget procedures (`/opt/signoff/sdc.tcl`).
 
 ## Hand-off views
 
