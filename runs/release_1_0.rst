@@ -86,11 +86,20 @@ Own checks, all passed:
 and both modes' SDC of each level into ``build/handoff/NAME/`` and read each view back. Its
 manifests name ``bee1e02`` with a clean tree.
 
+Further DRC draws
+-----------------
+
+The sign-off command's DRC reads a sampled set of windows, 40 of the partition's 196 and 228 of
+the top's 1,140. After the release it ran again on the same build with other draws of windows
+(``signoff run signoff/NAME.toml --only drc --seed N``): seeds 1, 2 and 3 in the partition and
+seeds 1 and 2 at the top. Every draw passed (``PASS  drc  3 of 3 items passed``) with no marker
+outside the rules that stock blocks break. How far the draws overlap was not measured.
+
 Not run
 -------
 
-* DRC ran on the sign-off command's sampled windows, 40 of 196 in the partition and 228 of 1,140
-  at the top, with the memories as black boxes.
+* DRC of the whole die at either level: the release's draw and the further draws above read
+  sampled windows, with the memories as black boxes.
 * No LVS deck exists for the kit: sign-off traced the GDS's metal and vias to the cells' pins.
 * ``make model`` is outside the release run. It ran separately on the same models in 4.7 minutes,
   and both models passed with the state counts that the models page gives (2,082,336 and

@@ -61,8 +61,8 @@ output ports, and about 530 a partition in front of the write-bus register
 ## Closed and open
 
 Closed: every sign-off check of both levels, the release bars of both levels and every own check,
-in release 1.0. CI (`make -k ci`) passed in 9.6 minutes on a clean clone of `bee1e02` with an
-empty HOME. `signoff/pending` is empty and has been removed.
+in release 1.0. CI (`.ci/run`, which calls `make -k ci`) passed in 9.6 minutes on a clean clone of
+`bee1e02` with an empty HOME and `THREADS=4`. `signoff/pending` is empty and has been removed.
 
 Open, with reasons:
 
@@ -75,8 +75,10 @@ Open, with reasons:
   descriptors, which the specification does not state. Two more survivors at the top change no
   output (*Assertions and formal proof*, section Mutant survivors).
 - DRC at each level runs on the sign-off command's sampled windows (40 of 196 in the partition,
-  228 of 1,140 at the top). A fault inside the partition that the partition's own sampled run
-  missed was once found only at the top
+  228 of 1,140 at the top). Three more draws in the partition and two at the top passed on the
+  release build ([runs/release_1_0.rst](runs/release_1_0.rst)), but no run reads the whole die.
+  A fault inside the partition that the partition's own sampled run missed was once found only
+  at the top
   ([runs/egress_m4_spacing.rst](runs/egress_m4_spacing.rst)); only that rule was then scanned
   over the whole partition GDS.
 - The RTL assertions are armed by a simulation-only bit with a zero initial value, so that gate
