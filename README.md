@@ -52,10 +52,24 @@ are excerpted in [runs/excerpts/ir_hoopoe_mre.txt](runs/excerpts/ir_hoopoe_mre.t
 [runs/excerpts/ir_mre_egress.txt](runs/excerpts/ir_mre_egress.txt), with pictures of the drop in
 `runs/pictures/ir_*.png`. `make signoff` writes the full reports to `build/ir/NAME/`.
 
-The placed cells by class are in the specification (*Hoopoe-MRE specification*, section Size):
-the planned size is now the measured 31,000 cells a partition and 17,400 at the top. Closure
-removed 4,648 hold buffers that the router had put between the partitions' egress pins and the
-output ports, and about 530 a partition in front of the write-bus register
+Placed cells by class in release 1.0 (`make cell-count`; taps, fill, decap and memories are not
+counted). The specification (*Hoopoe-MRE specification*, section Size) says what each class
+serves and now plans the measured 31,000 cells a partition and 17,400 at the top.
+
+| Class | Partition | Top |
+|---|---|---|
+| Synthesized flops | 4,569 | 2,429 |
+| Synthesized logic | 21,634 | 6,076 |
+| Tie cells | 65 | 256 |
+| Port buffers | 1,465 | 4,914 |
+| Repeaters of the electrical repair | 17 | 835 |
+| Buffers and rebuilt gates of the setup repair | 1,919 | 1,386 |
+| Clock tree buffers and inverters | 135 | 110 |
+| Hold buffers at memory inputs / scan inputs / other | 41 / 555 / 467 | 67 / 135 / 1,191 |
+| Placed cells | 30,867 | 17,399 |
+
+Closure removed 4,648 hold buffers that the router had put between the partitions' egress pins
+and the output ports, and about 530 a partition in front of the write-bus register
 ([runs/hold_closure.rst](runs/hold_closure.rst)).
 
 ## Closed and open
