@@ -340,8 +340,8 @@ Address         Name                 Access  Reset       Meaning
 0x0002          ``COMMIT``           WO                  a write with bit 0 set requests a flip, bit 0 clear does nothing
 0x0004          ``PORT_DISABLE_LO``  RW      0           ports 31 to 0, 1 disables
 0x0005          ``PORT_DISABLE_HI``  RW      0           ports 63 to 32
-0x0008          ``DROP_COUNT``       RO      0           frames with a zero final mask, saturates at 0xFFFFFFFF
-0x0009          ``ERROR_COUNT``      RO      0           framing errors, saturates at 0xFFFFFFFF
+0x0008          ``DROP_COUNT``       RC      0           frames with a zero final mask, saturates at 0xFFFFFFFF
+0x0009          ``ERROR_COUNT``      RC      0           framing errors, saturates at 0xFFFFFFFF
 0x0010          ``TREE_ISL_LO``      RW      0           shadow, ISLs on the principal tree, ports 31 to 0
 0x0011          ``TREE_ISL_HI``      RW      0           shadow, ports 63 to 32
 0x0012          ``LOCAL_FPORT_LO``   RW      0           shadow, local F_Ports, ports 31 to 0
@@ -361,8 +361,23 @@ use after power-up.
 
 Reads of the tree masks and alias entries return the shadow copies. Reads of
 ``COMMIT`` and of any address not in the map return 0. Writes to read-only
-registers and to addresses not in the map are ignored. The counters are
-cleared only by the core reset.
+registers and to addresses not in the map are ignored.
+
+Access RC (from release 1.1): a read returns the count, and a write of any
+data clears the counter to 0. The clear is performed like any other write,
+also while a flip is pending, and is acknowledged with ``reg_rdata`` 0. It
+takes effect in the core cycle that performs the access, and a read
+acknowledged after it counts only events from that cycle on. A read returns
+the count held at the start of the core cycle that performs it. The core reset
+clears both counters as well, and the management reset clears neither.
+A clear and an event in the same core cycle leave the counter at 1 (see
+`Requests that meet`_), and a clear of a saturated counter leaves it at 0.
+A clear that is the first access after a core reset, including one raised
+during the reset, is performed only once the core side has left reset, so
+it meets the counter at its reset value 0. The counter then reads the events
+counted from the cycle of the clear on, that cycle included as above. A
+clear that is the first access after a management reset alone clears the
+count that the core side kept through that reset.
 
 Write acknowledge
 ~~~~~~~~~~~~~~~~~
@@ -477,6 +492,9 @@ Frame for a partition without room                 the frame waits at the head o
                                                    thresholds given under Transfers
 Register write and lookup on one alias entry       the write goes to the shadow memory and the lookup
                                                    reads the active one, so they never meet
+Counter clear and counted event in one cycle       the counter is 1 after that cycle: the clear
+                                                   takes the old count and the event counts after
+                                                   it, also when the count was saturated
 ``PORT_DISABLE`` write during a copy               the copy finishes, also when the port has picked
                                                    the frame but not yet sent ``eg_sof``
 =================================================  ==================================================
