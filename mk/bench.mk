@@ -1,6 +1,7 @@
 # Testbench builds of the project's own: the trace check against the Python model, and the X check
 
 BENCH_BUILD := $(BUILD)/bench
+TRACE_MODEL := model/check_trace.py
 BENCH_RTL   := $(shell python3 -c 'import json; d=json.load(open("designs/hoopoe_mre.json")); print(" ".join(d["files"]))')
 BENCH_FILES := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_64x64.v tb/macros/fakeram_256x128.v \
   tb/macros/fakeregfile_32x46.v tb/mre_tb_pkg.sv tb/hoopoe_mre_tb.sv tb/mre_tb_desc_checks.sv
@@ -19,7 +20,7 @@ bench-build: $(BENCH_BUILD)/obj/Vhoopoe_mre_tb
 trace-check: $(BENCH_BUILD)/obj/Vhoopoe_mre_tb
 	@echo "bench: random run with trace"
 	$(BENCH_BUILD)/obj/Vhoopoe_mre_tb +test=random +trace +period_ns=1 > $(BENCH_BUILD)/random_trace.log
-	python3 model/check_trace.py $(BENCH_BUILD)/random_trace.log
+	python3 $(TRACE_MODEL) $(BENCH_BUILD)/random_trace.log
 
 # No control output unknown after reset, in four states
 xcheck:

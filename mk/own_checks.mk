@@ -12,6 +12,7 @@ OWN_PYTHON  := python3 -B
 SIGNOFF_TOP_OUT   := $(BUILD)/signoff/$(OWN_TOP)
 SIGNOFF_BLOCK_OUT := $(BUILD)/signoff/$(OWN_BLOCK)
 OWN_NETLISTS      := $(SIGNOFF_BLOCK_OUT)/layout/final.v $(SIGNOFF_TOP_OUT)/layout/final.v
+OWN_TOP_SYNTH     := $(BUILD)/$(OWN_TOP)/synth.v
 
 OWN_MACROS     := fakeram_256x128 fakeregfile_32x46 fakeram_256x64 fakeregfile_64x64
 OWN_MACRO_LEFS := $(foreach m,$(OWN_MACROS),$(LEF_DIR)/$(m).lef)
@@ -74,7 +75,7 @@ so-floorplan:
 cell-count:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_BLOCK_OUT)/layout/final.def --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS)
-	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_TOP_OUT)/layout/final.def --netlist $(BUILD)/$(OWN_TOP)/synth.v \
+	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_TOP_OUT)/layout/final.def --netlist $(OWN_TOP_SYNTH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) $(TOP_PARTITION_LEF)
 
 so-ir-sum:

@@ -1,14 +1,15 @@
 # Sign-off of both levels and the project's own checks
 
 SIGNOFF_CMD := signoff
-SO_LEVELS   := mre_egress hoopoe_mre
+SO_LEVELS   := mre_egress hoopoe_mre hoopoe_mre_eco
 
 CI_TARGETS += ci-bench ci-early-top
 
-.PHONY: signoff signoff-build signoff-egress signoff-top ci-bench ci-early-top
+.PHONY: signoff signoff-build signoff-egress signoff-top signoff-eco ci-bench ci-early-top
 
-# Rebuild every level to GDS, sign off the partition and then the top, write the storm IR reports,
-# then run the own checks.
+# Rebuild every level to GDS, sign off the partition and then the top, make the ECO on the top's
+# final database and sign it off, write the storm IR reports, then run the own checks on the
+# released top and on the ECO's.
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end.
 signoff:
 	@status=0 ; \
@@ -16,8 +17,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-egress || status=1 ; \
 	$(MAKE) --no-print-directory top-final || status=1 ; \
 	$(MAKE) --no-print-directory signoff-top || status=1 ; \
+	$(MAKE) --no-print-directory eco-final eco-gds || status=1 ; \
+	$(MAKE) --no-print-directory signoff-eco || status=1 ; \
 	$(MAKE) --no-print-directory -k ir-report || status=1 ; \
 	$(MAKE) --no-print-directory -k own-checks || status=1 ; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1 ; \
 	if [ $$status -ne 0 ]; then echo "signoff: one or more steps failed" ; exit 1 ; fi ; \
 	echo "signoff: every level and every own check passed"
 
@@ -29,11 +33,18 @@ signoff-top: macro-views
 	@echo "signoff: hoopoe_mre"
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml
 
-# Continuous integration: the lock, the design descriptions, the bench, coverage and mutants on the RTL
-ci-bench:
+signoff-eco: macro-views eco-src
+	@echo "signoff: hoopoe_mre_eco"
+	$(SIGNOFF_CMD) run signoff/hoopoe_mre_eco.toml
+
+# Continuous integration: the lock, the design descriptions, the bench, coverage and mutants on the RTL,
+# then the lock, design and bench of the ECO's patched copy
+ci-bench: eco-src
 	@echo "ci: lock, design and bench of both levels"
 	$(SIGNOFF_CMD) run signoff/mre_egress.toml --only lock,design --out $(BUILD)/ci/so_egress
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/ci/so_top
+	@echo "ci: lock, design and bench of the ECO's patched copy"
+	$(SIGNOFF_CMD) run signoff/hoopoe_mre_eco.toml --only lock,design,bench --out $(BUILD)/ci/so_eco
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 

@@ -11,7 +11,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 file_list=${1:-tb/tb.f}
 simulator=${FOUR_STATE_SIM:-tools/four_state_sim.sh}
-log_dir=build/tb
+log_dir=${XCHECK_LOG_DIR:-build/tb}
 log=$log_dir/xcheck.log
 mkdir -p "$log_dir"
 
