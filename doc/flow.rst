@@ -23,12 +23,15 @@ Target                  What it does                                            
 ``egress-final``        Repair on extracted wires, fill, netlist, parasitics, GDS        ``final.def``, ``final.v``,
                                                                                           ``final.spef``, ``final.gds``
 ``egress-views``        LEF, and Liberty at SS, TT and FF, each in a session of its own  ``views/``
+``egress-shift-views``  Liberty of mode ``shift`` at SS, TT and FF, one session each      ``views_shift/``
 ``egress-ci``           Constraint check of both modes and the floorplan check
 ``egress-early``        ``signoff run signoff/mre_egress.toml --early`` on ``place.def``
 ``egress-equiv``        Equivalence of the placed, scan-stitched netlist with the RTL     ``equiv/``
 ``egress-report``       Congestion, worst paths and pictures of the placement            ``reports/place.*``
 ``egress-picture``      Cell density map and macros of the routed partition, 500 pixels  ``runs/pictures/``
                         wide, for the run records                                         ``mre_egress.png``
+``handoff-sdc``         Self-contained SDC of both levels and modes, written on the       ``sdc/``
+                        final netlist (*Hoopoe-MRE integration*, section Constraints)
 ``handoff``             Hand-off views of both levels, each read back, with a manifest   ``build/handoff/``
                         (*Hoopoe-MRE integration*, section Hand-off views)
 ``handoff-bad``         The hand-off reads, each failing on a broken copy of a view      ``build/handoff_bad/``

@@ -359,6 +359,11 @@ gets ``MANIFEST.txt``, which names the commit of the checkout and whether its
 tree was clean, and gives each file's size, SHA-256 and the make target that
 wrote it.
 
+The top is taken from the build folder of its ECO, ``build/hoopoe_mre_eco/``,
+and the partition from ``build/mre_egress/``. To gather the top as the main
+flow routed it, give ``make handoff HANDOFF_TOP_BUILD=$PWD/build/hoopoe_mre``.
+In the table ``build/NAME/`` stands for the level's build folder.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 26 36 24
@@ -371,28 +376,33 @@ wrote it.
      - ``NAME.gds``
      - ``build/NAME/final.gds``, the routed layout with the cells merged in,
        and at the top the four partitions
-     - ``egress-final``, ``top-final``
+     - ``egress-final``, ``eco-gds``
    * - LEF
      - ``NAME.lef``
      - ``build/NAME/views/NAME.lef``
      - ``egress-views``, ``top-views``
-   * - Liberty
+   * - Liberty, mode ``func``
      - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
      - ``build/NAME/views/``, one corner a session
      - ``egress-views``, ``top-views``
+   * - Liberty, mode ``shift``
+     - ``NAME_shift_SS.lib``, ``NAME_shift_TT.lib``, ``NAME_shift_FF.lib``
+     - ``build/NAME/views_shift/``, one corner a session
+     - ``egress-shift-views``, ``top-shift-views``
    * - Netlist
      - ``NAME.v``
      - ``build/NAME/final.v``, the routed netlist with scan, fill and taps
-     - ``egress-final``, ``top-final``
+     - ``egress-final``, ``eco-final``
    * - SPEF
      - ``NAME.spef``
      - ``build/NAME/final.spef``, one extraction of the routed layout, since
        the kit's extraction rules have a single corner
-     - ``egress-final``, ``top-final``
+     - ``egress-final``, ``eco-final``
    * - SDC
      - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - ``constraints/NAME.func.sdc`` and ``.shift.sdc``, committed
-     -
+     - ``build/NAME/sdc/``, the constraints of ``constraints/`` as the timer
+       reads them on the final netlist, written back as plain SDC
+     - ``handoff-sdc``
 
 The bump map, the grid scripts and the storm IR reports are described under
 Bump map, Power grid and Power above.
@@ -414,24 +424,58 @@ off the die or covers no M9 strap of its rail.
 Timing models
 ~~~~~~~~~~~~~
 
-Each Liberty file holds one corner. It is written from the routed database and
-its parasitics, with the clock tree propagated, under the functional
+Each Liberty file holds one corner of one mode. It is written from the routed
+database and its parasitics, with the clock tree propagated, under the mode's
 constraints without their ``set_driving_cell`` lines. With several corners
 loaded the fast model would take the slow clock-to-output delays, and the
 driving cell would be counted into every arc. The top's models read the
-partitions through the partition's Liberty of the same corner. Each model gives
-the insertion from the clock pin to the registers as its clock tree path.
+partitions through the partition's Liberty of the same corner and mode. Each
+model gives the insertion from the clock pin to the registers as its clock tree
+path.
 
-The models cover mode ``func`` only. ``scan_en`` is held at 0 there, so it has
-no arcs, and scan shift must be timed on the netlist with ``NAME.shift.sdc``.
+``scan_en`` is held at 0 in mode ``func`` and at 1 in mode ``shift``, so it has
+no arcs in either model. Note that the two modes give models with the same arcs.
+A model carries no port budgets, and the kit's scan flops check their D and SI
+inputs whatever the value of their scan enable, so no arc is switched off by
+either value. On the release 1.0 databases the shift models differ from the
+functional ones by at most 0.01 ps in any value, apart from the library name.
+Use them with ``NAME.shift.sdc`` when you time the scan chains through the
+block.
+
 The models leave out the exceptions of the constraint files that name an end
 point (``-to``), which at the top are the bounds on the crossings between
 ``clk`` and ``mgmt_clk``. The one arc across these clocks, from ``rst_n`` to the
 management side, may therefore come out tighter in the model than in the file.
 
-Both SDC files take ``at_mean_arrival`` from a Tcl file of the sign-off
-command, so a session that reads them needs that command installed. Before the
-clock tree is built, ``at_mean_arrival`` counts the budgets from the clock pin.
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC files are self-contained. They hold SDC commands with numbers
+and object names only, and you need no tool of the project to read them.
+``scripts/handoff_sdc.tcl`` reads the final netlist and SPEF with the SS, TT
+and FF Liberty together, reads the level's file of ``constraints/`` on the
+routed clock tree, and writes the constraints back as the timer holds them.
+
+The files in ``constraints/`` count the port budgets from the mean clock
+arrival at the level's registers, which a Tcl procedure of the sign-off
+command finds on the routed tree. In the hand-off file each budget is a plain
+``set_input_delay`` or ``set_output_delay`` with the same value, given against
+the clock arrival at one register (``-reference_pin``). That register is the
+one that lies nearest the mean at all three corners together. Read the file
+after the netlist and the SPEF, with the clock tree propagated, as the file
+itself sets it.
+
+The sign-off reads ``constraints/`` one corner at a time, and takes the
+register nearest the mean of that corner. With one register for all corners,
+a port slack that you read at one corner can therefore differ from the
+sign-off's by a few picoseconds, because a different reference register
+shares a different part of the clock tree with the port's register. The
+read-back allows 5 ps. On the release 1.0 databases the largest difference is
+2.95 ps, at the partition's outputs at TT.
+
+The writer names the slow corner's library in every ``set_driving_cell``, and
+``scripts/handoff_sdc.tcl`` removes that name, so that a session of any corner
+finds ``BUFx2_ASAP7_75t_R`` in its own library.
 
 Read-back
 ~~~~~~~~~
@@ -448,9 +492,10 @@ reports go to ``build/handoff_checks/NAME/``.
      - Fails when
    * - LEF and Liberty
      - ``scripts/read_views.tcl`` reads the technology LEF and the abstract,
-       the three corners' Liberty after the kit's cells and memories, a
-       wrapper that instantiates the block port for port from the netlist's
-       port list, and ``NAME.func.sdc``, and times the wrapper at every corner
+       the three corners' Liberty of one mode after the kit's cells and
+       memories, a wrapper that instantiates the block port for port from the
+       netlist's port list, and the mode's SDC, and times the wrapper at every
+       corner, one session a mode
      - a file does not parse, the netlist declares no ports, the abstract
        lacks the macro or its pins differ from the netlist's ports, a pin
        lies off the edges, a layer from M1 to M7 is not blocked, a supply pin
@@ -463,15 +508,28 @@ reports go to ``build/handoff_checks/NAME/``.
      - a file does not parse, a net with a load has no parasitics, a
        constraint names an object that the design lacks, or ``check_setup``
        reports a gap
+   * - SDC
+     - ``scripts/sdc_record.tcl`` reads the netlist and SPEF with one SDC and
+       records its clocks, every port delay and the worst setup and hold
+       slack of each path group, over all paths, from the inputs and to the
+       outputs. It reads the hand-off SDC and the file of ``constraints/``,
+       with the three corners together and then at each corner alone, and
+       ``scripts/compare_sdc.py`` compares each pair of records
+     - the hand-off SDC uses a command outside the SDC standard or names a
+       path, a clock or its period differs, a port delay is missing, added or
+       different, or a worst slack differs by more than 0.01 ps with the
+       corners together or by more than 5 ps at one corner
    * - GDS
      - ``scripts/read_gds.py`` in KLayout
      - the file does not read, its one top cell is not the level's, its
        outline differs from the abstract's size, or at the top a partition is
        not placed
 
-The wrapper's slacks count from the block's clock pin, so they include the
-block's insertion. The read-back prints them and those of the netlist at SS,
-but it judges no timing, which is the sign-off's task.
+The wrapper holds the block as one cell, so the read drops the reference pins
+from the SDC, and the wrapper's budgets and slacks count from the block's
+clock pin. Its slacks therefore include the block's insertion. The read-back
+prints them and those of the netlist at SS, but it judges no timing, which is
+the sign-off's task.
 
 ``make handoff-bad`` shows every read and check above failing once. It writes
 broken copies of the views to ``build/handoff_bad/files/`` with
@@ -487,11 +545,17 @@ unless every one of them fails with its expected message.
    * - LEF and Liberty
      - The partition's abstract cut in half, with its macro renamed, with
        ``clk`` renamed, with ``clk`` moved inside the die, without its M3
-       blockage and without the shapes of VDD. Its SS Liberty cut in half, with the cell renamed and
-       without ``clk``. A netlist without port declarations.
+       blockage and without the shapes of VDD. Its SS Liberty cut in half,
+       with the cell renamed and without ``clk``. Its shift SS Liberty cut in
+       half and with the cell renamed. A netlist without port declarations.
    * - Netlist and SPEF
      - The partition's netlist cut in half, its SPEF cut in half and without
-       its first net, and its functional SDC with ``egress_*`` for ``eg_*``.
+       its first net, and its functional SDC with ``egress_`` for ``eg_``.
+   * - SDC
+     - The partition's functional SDC with the sign-off command's Tcl file
+       sourced at its end, without the output delays of ``eg_valid[0]``, with
+       a clock period of 1.1 ns, and without ``set_propagated_clock``. These
+       are compared at SS only.
    * - GDS
      - The partition's GDS cut in half, with its top cell renamed, and read
        against an abstract 1 um wider. The top's GDS with the partition

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--good", required=True, help="the level's hand-off folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pin", default="clk", help="the signal pin that the abstract loses or moves")
+    parser.add_argument("--output", default="eg_valid[0]", help="the output whose delays the constraints lose")
     parser.add_argument("--bump-map", help="the top's bump map, whose first bump is moved or shrunk")
     parser.add_argument("--top-gds", help="the top's GDS, in which the level is renamed")
     args = parser.parse_args()
@@ -67,7 +68,7 @@ def main():
         return os.path.join(args.out, name)
 
     # Cut each file that a tool parses in half
-    for name in (f"{level}.lef", f"{level}_SS.lib", f"{level}.v", f"{level}.spef", f"{level}.gds"):
+    for name in (f"{level}.lef", f"{level}_SS.lib", f"{level}_shift_SS.lib", f"{level}.v", f"{level}.spef", f"{level}.gds"):
         cut(good(name), bad(f"cut/{name}"))
 
     # Abstract: a pin renamed, a pin moved off the edge, the M3 blockage dropped, the outline widened
@@ -91,6 +92,8 @@ def main():
     edit(good(f"{level}_SS.lib"), bad(f"{level}_SS.cell.lib"),
          lambda text: text.replace(f'cell ("{level}")', f'cell ("{level}_renamed")', 1))
     edit(good(f"{level}_SS.lib"), bad(f"{level}_SS.pin.lib"), lambda text: drop_group(text, f'\n    pin("{args.pin}") {{'))
+    edit(good(f"{level}_shift_SS.lib"), bad(f"{level}_shift_SS.cell.lib"),
+         lambda text: text.replace(f'cell ("{level}")', f'cell ("{level}_renamed")', 1))
 
     # Layout: the top cell renamed, and with --top-gds the partition renamed under the top
     rename_cell(good(f"{level}.gds"), bad(f"{level}.name.gds"), level, level[:-1] + "x")
@@ -107,7 +110,19 @@ def main():
 
     # Constraints: the egress ports misnamed
     edit(good(f"{level}.func.sdc"), bad(f"{level}.ports.func.sdc"),
-         lambda text: text.replace("get_ports {eg_*}", "get_ports {egress_*}"))
+         lambda text: text.replace("get_ports {eg_", "get_ports {egress_"))
+
+    # Constraints: the sign-off command's procedures sourced again, one output without its delays,
+    # the clock slowed, and the clock tree left ideal
+    edit(good(f"{level}.func.sdc"), bad(f"{level}.procedure.func.sdc"),
+         lambda text: text + "source /opt/signoff/sdc.tcl\n")
+    output = re.escape(args.output)
+    edit(good(f"{level}.func.sdc"), bad(f"{level}.delay.func.sdc"),
+         lambda text: re.sub(rf"^set_output_delay [^\n]*\[get_ports \{{{output}\}}\]\n", "", text, flags=re.MULTILINE))
+    edit(good(f"{level}.func.sdc"), bad(f"{level}.period.func.sdc"),
+         lambda text: re.sub(r"^(create_clock -name clk -period )1000\.0000", r"\g<1>1100.0000", text, flags=re.MULTILINE))
+    edit(good(f"{level}.func.sdc"), bad(f"{level}.tree.func.sdc"),
+         lambda text: re.sub(r"^set_propagated_clock .*\n", "", text, flags=re.MULTILINE))
 
     # Bump map: the first bump 1 mm east, then its pad narrower than a strap
     if args.bump_map:

@@ -59,6 +59,10 @@ puts "flow: every loaded net annotated from [file tail $::env(READ_SPEF)], $unlo
 set ::clock_tree_built 1
 read_sdc $::env(READ_SDC)
 set_propagated_clock [all_clocks]
+
+# Time the design once before the check, so that the timer's own warnings stay out of its report
+set setup [worst_slack -max]
+set hold [worst_slack -min]
 check_setup -verbose > $out/check_setup.rpt
 set report [open $out/check_setup.rpt]
 set gaps [string trim [read $report]]
@@ -68,5 +72,5 @@ if {$gaps ne ""} {
 }
 
 report_checks -path_delay min_max -format end -group_path_count 5 > $out/checks.rpt
-puts "flow: [file tail $::env(READ_SDC)] at SS, worst setup slack [format %.1f [worst_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
+puts "flow: [file tail $::env(READ_SDC)] at SS, worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps"
 puts "flow: done read_netlist"
