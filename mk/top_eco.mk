@@ -109,3 +109,13 @@ own-checks-eco: eco-src
 	if [ $$status -ne 0 ]; then echo "own-checks-eco: one or more checks failed" ; exit 1 ; fi ; \
 	echo "own-checks-eco: every own check passed on the ECO's top"
 endif
+
+# Picture of the changed region for the run record
+ECO_PICTURE := $(ROOT)/runs/pictures/hoopoe_mre_eco_region.png
+
+ifndef ECO_INNER
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.odb $(ROOT)/scripts/eco_picture.py
+	python3 $(ROOT)/scripts/eco_picture.py --start $(TOP_BUILD)/final.def --final $(ECO_BUILD)/final.def \
+	  --lef $(CELL_LEFS) --title "Counter-clear ECO of the top" --out $(ECO_PICTURE)
+endif
