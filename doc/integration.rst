@@ -15,6 +15,25 @@ SIGNOFF PASS at both levels and passed the project's own checks
 (``runs/release_1_0.rst``, verdict lines in
 ``runs/excerpts/release_1_0_verdicts.txt``).
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with one ECO of the top, the counter clear. Nothing else
+changes for you:
+
+* ``DROP_COUNT`` (0x0008) and ``ERROR_COUNT`` (0x0009) are now cleared by a write of any
+  data, also while a flip is pending, and the write is acknowledged with ``reg_rdata`` 0.
+  In release 1.0 such a write was ignored. *Hoopoe-MRE interface*, section Register map,
+  gives the outcome when a clear meets a counted event and after each reset. Firmware that
+  restarts the statistics now writes the counter instead of resetting the core.
+* The top's netlist, DEF, SPEF, GDS, LEF and Liberty are those of the ECO
+  (``build/hoopoe_mre_eco/``). Ports, pins, pin order, outline, clock tree and the place of
+  every cell that stays are as in release 1.0, and so is the bump map. The top's views
+  differ only where the ECO changed the counters' logic, which no port reads directly.
+* The partition ``mre_egress`` and all its views are release 1.0's, byte for byte.
+* The hand-off now also holds each level's SDC of both modes as plain commands, and
+  Liberty of mode ``shift`` at SS, TT and FF (see `Hand-off views`_).
+
 Clocking
 --------
 

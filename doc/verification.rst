@@ -312,6 +312,59 @@ frame. A bank fault that acts only when a bank stays unused after one of its
 highest ports has been served, or only when a few of the lowest ports wait,
 is seldom reached there.
 
+Counter clear (release 1.1)
+---------------------------
+
+The counter-clear ECO brings its bench changes in ``eco/counter_clear.patch``. They apply
+to the patched copy only, since the released bench stays as it is. The run
+``counter_clear`` checks the clear from the pins:
+
+==================================  ==========================================================
+Case                                How it is reached
+==================================  ==========================================================
+Clear and event in one core cycle   On an idle engine, a burst of four events (stray words, or
+                                    dropped one-word frames) is stepped one core cycle at a
+                                    time against a read, then against a clear. The clocks run
+                                    exactly 5:1 from a fixed phase, so a step lands in the same
+                                    cycle each time, and a clear there must keep 4 less the
+                                    read. Four such clears per counter, at seeds 1 to 13
+Clear in mid-traffic                Eight rounds under traffic with framing errors and
+                                    zero-mask groups. The cleared counter must lie within its
+                                    bounds, and the other must not fall
+Clear of a saturated counter        A preset to 0xFFFFFFFD and four events read 0xFFFFFFFF, a
+                                    clear then reads 0. A preset to 0xFFFFFFFF cleared in the
+                                    cycle of an event reads 1
+Clear while a flip is pending       Port 9 without credits holds the flip. Both clears are
+                                    acknowledged with 0, ``STATUS`` and six shadow registers
+                                    read as before, and the flip then completes
+First access after each reset       A clear raised during a core reset, a clear as the first
+                                    access after a core reset, and each counter cleared as the
+                                    first access after a management reset alone
+==================================  ==========================================================
+
+The preset of a saturated counter writes a register inside the design, which the sign-off
+bench must not do. Only the project's own build binds the module that does it
+(``tb/mre_tb_count_preset.sv`` in the patched copy), and ``make own-checks-eco`` runs
+``counter_clear`` there and fails unless both saturated counters were cleared. In the
+sign-off bench, which also runs on netlists, the run reports the saturated clears as
+skipped. The ``registers`` and ``random`` runs follow the new register map, and the model
+clears its counters on the same writes, so the trace check replays them.
+
+The patched bench was seen to fail on the released RTL (``counter_clear`` with 64 errors,
+the first ``DROP_COUNT clear at offset 12 kept 68 events, expected 1``; ``registers`` and
+``random`` with 4 each). It was also run on five scratch copies of the patched RTL, each
+with one fault, and each fault failed its case: a clear that wins over the event of its
+cycle, no clear while a flip is pending, a saturated count that is not cleared, the event
+lost in the clearing cycle of a saturated counter, and a drop clear that clears the error
+count too. These copies were not committed. The storm and latency figures are unchanged:
+10 cycles of latency, 573 cycles a frame, storm from 12,130 to 35,046 ns.
+
+The mutants check on the patched copy (``signoff run signoff/hoopoe_mre_eco.toml``) drew
+no mutant in the counters or their clear, so the faults above are the only check of the
+changed logic by fault. Its figures equal release 1.0's at the top: 28 of 30 (93.3%) of
+all mutants and 19 of 20 (95%) of the control mutants, with survivors 14, 24 and 92 as
+listed above.
+
 What is not covered
 -------------------
 

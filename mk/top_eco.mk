@@ -106,6 +106,13 @@ own-checks-eco: eco-src
 	XCHECK_LOG_DIR=$(ECO_BUILD)/tb scripts/xcheck.sh $(ECO_SRC)/eco.f || status=1 ; \
 	$(MAKE) --no-print-directory trace-check BENCH_BUILD=$(BUILD)/bench_eco BENCH_RTL="$(ECO_BENCH_RTL)" \
 	  BENCH_FILES="$(ECO_BENCH_FILES)" TRACE_MODEL=$(ECO_SRC)/model/check_trace.py || status=1 ; \
+	echo "bench: counter_clear with the counter preset, which only the own build binds" ; \
+	$(BUILD)/bench_eco/obj/Vhoopoe_mre_tb +test=counter_clear +period_ns=1 > $(BUILD)/bench_eco/counter_clear.log 2>&1 \
+	  && grep -q 'DROP_COUNT saturated and cleared' $(BUILD)/bench_eco/counter_clear.log \
+	  && grep -q 'ERROR_COUNT saturated and cleared' $(BUILD)/bench_eco/counter_clear.log \
+	  && grep -q '^BENCH PASS' $(BUILD)/bench_eco/counter_clear.log \
+	  && echo "bench: counter_clear PASS, both saturated counters cleared" \
+	  || { echo "bench: counter_clear FAIL, see $(BUILD)/bench_eco/counter_clear.log" ; status=1 ; } ; \
 	if [ $$status -ne 0 ]; then echo "own-checks-eco: one or more checks failed" ; exit 1 ; fi ; \
 	echo "own-checks-eco: every own check passed on the ECO's top"
 endif

@@ -1,0 +1,102 @@
+ECOs of the released top
+========================
+
+Release 1.0 is frozen. Its RTL, its scripts and its databases stay as they are, and
+``make`` rebuilds them unchanged. A later change to the top is made as an ECO on the top's
+released final database, and released as 1.1, 1.2 and so on. Release 1.1 holds one ECO,
+the counter clear: a write to ``DROP_COUNT`` or ``ERROR_COUNT`` clears that counter (see
+*Hoopoe-MRE interface*, section Register map). The partitions are not touched.
+
+Files
+-----
+
+==================================  ==========================================================
+File                                Contents
+==================================  ==========================================================
+``eco/counter_clear.patch``         RTL, model and testbench changes, for ``patch -p1``
+``designs/hoopoe_mre_eco.json``     Design description of the patched copy
+``scripts/eco_patch.py``            Changed endpoints, new cones and dead gates, as edits
+``flow/eco/route.tcl``              Edits, placement, repair and routing on the final top
+``flow/eco/final.tcl``              Repair on extracted wires, fill, netlist, DEF, SPEF
+``flow/eco/report.tcl``             Worst paths of a saved ECO stage (``make eco-report``)
+``mk/top_eco.mk``                   Targets of the ECO
+``signoff/hoopoe_mre_eco.toml``     Sign-off of the ECO's top, with ``[frozen]`` and goals
+==================================  ==========================================================
+
+Running it
+----------
+
+``make eco-final`` builds everything the ECO needs, the released partition and top
+included, and ``make eco-gds`` merges its GDS. ``make signoff`` does both after signing off
+the released levels, then signs off ``hoopoe_mre_eco`` and runs the own checks on it.
+
+======================= ============================================================ ==============================
+Target                  What it does                                                 Writes
+======================= ============================================================ ==============================
+``eco-src``             Copies ``rtl``, ``model`` and ``tb`` and applies the patch,  ``build/eco/src/``
+                        which must apply without fuzz or offset
+``eco-synth``           Synthesis of the patched copy with the released top's        ``build/hoopoe_mre_eco/synth.v``
+                        script and settings
+``eco-patch``           The edits of the routed database                             ``eco/edits.tcl``, ``eco/patch.rpt``,
+                                                                                     ``eco/removed.tsv``
+``eco-route``           Edits, placement, repair at placement, routing               ``eco_route.odb``
+``eco-final``           Repair on extracted wires, fill, netlist, DEF, SPEF          ``final.*``
+``eco-gds``             GDS with release 1.0's partition GDS                         ``final.gds``
+``eco-picture``         Picture of the changed region                                ``runs/pictures/``
+``own-checks-eco``      The own checks on the ECO's top, X check and trace check of  ``build/own_checks/hoopoe_mre_eco/``
+                        the patched copy
+======================= ============================================================ ==============================
+
+How the edits are found
+-----------------------
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` builds it from two
+synthesis netlists, the released one and the patched one, and from the netlist of the
+routed database.
+
+#. Every endpoint (a register's or macro's input, an output port) gets a signature of its
+   fan-in cone up to registers, macros, ports and ties. Registers pair by their RTL names
+   through the synthesis register records, and drive strength, flavour, buffers and
+   inverter pairs are left out. Synthesis restructures logic far from the change, so about
+   2,100 of 11,423 endpoints differ in structure for the counter clear.
+#. Each of those is proved equal or not with Yosys's ``equiv_simple`` on the two netlists,
+   cut at the registers. For the counter clear, exactly the 64 counter registers differ.
+#. The new cones of the changed registers are taken from the patched netlist (211 gates),
+   and their leaves are found in the routed netlist by register name.
+#. The changed registers' data pins are disconnected in the routed netlist, and every gate
+   that is then left without loads is removed (207 gates).
+
+The stage stops when the patch adds or removes a register, or changes anything other than a
+register's data input. Such a patch needs more than this script.
+
+Layout
+------
+
+``flow/eco/route.tcl`` starts from release 1.0's ``final.odb`` and records where every
+cell stands. It keeps the global routes, takes the fill out, makes the edits, and seeds each
+new cell at the mean place of the cells that it connects to. The new cells are then
+legalized with every start cell locked. The new cones come from synthesis on ideal wires, so
+they are repaired on the placement estimate (``repair_design``, ``repair_timing -setup``)
+with every start cell kept as it is. The fill goes back wherever no new cell stands, and
+the nets that the edits and the repair touched are routed again. ``flow/eco/final.tcl``
+locks the start cells again, repairs on extracted wires with the flow's margins, fills the
+gaps, and writes DEF, netlist and SPEF. Both stages stop if a start cell has moved or
+changed size. The stage repeats exactly at a fixed thread count.
+
+The sign-off configuration ``signoff/hoopoe_mre_eco.toml`` compares the ECO's final DEF
+with release 1.0's (``[frozen]``): ports, pins, pin order, outline, clock tree and
+placement. Only the 207 removed gates are excepted, by name. Its goals bound the cells
+added, removed, resized and moved, and the nets rerouted.
+
+Making the next ECO
+-------------------
+
+#. Write the change in a copy of ``rtl``, ``model`` and ``tb``, and replace the patch in
+   ``eco/`` with the difference against the released trees. Set ``ECO_PATCH`` and
+   ``ECO_PREFIX`` in ``mk/top_eco.mk``.
+#. Update the specification and the bench in the patch.
+#. Run ``make eco-patch`` and read ``build/hoopoe_mre_eco/eco/patch.rpt``: the changed
+   registers, the cells added and removed.
+#. Set the goals of ``signoff/hoopoe_mre_eco.toml`` from that report, before the layout
+   run, and list ``eco/removed.tsv`` under ``[frozen] except``.
+#. Run ``make eco-final eco-gds`` and sign off.
