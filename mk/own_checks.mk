@@ -76,7 +76,7 @@ cell-count:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_BLOCK_OUT)/layout/final.def --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS)
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_TOP_OUT)/layout/final.def --netlist $(OWN_TOP_SYNTH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) $(TOP_PARTITION_LEF)
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) $(TOP_PARTITION_LEF) $(OWN_COUNT_ARGS)
 
 so-ir-sum:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(SIGNOFF_TOP_OUT)/report.json --partition-report $(SIGNOFF_BLOCK_OUT)/report.json \

@@ -101,7 +101,7 @@ ifndef ECO_INNER
 own-checks-eco: eco-src
 	@status=0 ; \
 	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) SIGNOFF_TOP_OUT=$(BUILD)/signoff/hoopoe_mre_eco \
-	  OWN_BUILD=$(BUILD)/own_checks/hoopoe_mre_eco OWN_TOP_SYNTH=$(ECO_BUILD)/synth.v || status=1 ; \
+	  OWN_BUILD=$(BUILD)/own_checks/hoopoe_mre_eco OWN_COUNT_ARGS="--eco-prefix $(ECO_PREFIX)" || status=1 ; \
 	sed -e '/^+/!s|^\(-y \)\{0,1\}|&build/eco/src/|' $(ECO_SRC)/tb/tb.f > $(ECO_SRC)/eco.f ; \
 	XCHECK_LOG_DIR=$(ECO_BUILD)/tb scripts/xcheck.sh $(ECO_SRC)/eco.f || status=1 ; \
 	$(MAKE) --no-print-directory trace-check BENCH_BUILD=$(BUILD)/bench_eco BENCH_RTL="$(ECO_BENCH_RTL)" \

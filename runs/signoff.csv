@@ -16,6 +16,23 @@ hoopoe_mre,setup_slack_ns,0.095017
 hoopoe_mre,synth_cells,8598
 hoopoe_mre,timed_endpoints,22270
 hoopoe_mre,wire_length_um,281395
+hoopoe_mre_eco,bench_frame_cycles,573
+hoopoe_mre_eco,bench_latency_cycles,10
+hoopoe_mre_eco,bench_storm_from_ns,12130
+hoopoe_mre_eco,bench_storm_to_ns,35046
+hoopoe_mre_eco,cell_area_um2,2167.23
+hoopoe_mre_eco,core_area_um2,106235
+hoopoe_mre_eco,die_area_um2,107864
+hoopoe_mre_eco,excepted_endpoints,348
+hoopoe_mre_eco,exceptions,18
+hoopoe_mre_eco,hold_slack_ns,0.00593
+hoopoe_mre_eco,max_delays_ns,16
+hoopoe_mre_eco,period_ns,1
+hoopoe_mre_eco,power_mw,130.675
+hoopoe_mre_eco,setup_slack_ns,0.05175
+hoopoe_mre_eco,synth_cells,8577
+hoopoe_mre_eco,timed_endpoints,22270
+hoopoe_mre_eco,wire_length_um,288666
 mre_egress,bench_frame_cycles,573
 mre_egress,bench_latency_cycles,10
 mre_egress,bench_storm_from_ns,12130

@@ -24,6 +24,7 @@ LAYOUT_NAMES = (CLOCK, PORT, HOLD, DESIGN_REPAIR, SETUP_BUFFER, SETUP_GATE)
 CLASSES = (
     ("flops", "Synthesized flops", True),
     ("logic", "Synthesized logic", True),
+    ("eco", "Gates of an ECO's new cones", True),
     ("ties", "Tie cells", True),
     ("ports", "Port buffers (input*, output*)", True),
     ("design", "Repeaters of repair_design", True),
@@ -163,7 +164,7 @@ class Graph:
         return None
 
 
-def classify(design, components, connections, masters, synthesized):
+def classify(design, components, connections, masters, synthesized, eco_prefix=None):
     graph = Graph(components, connections, masters, design)
     counts = Counter()
     unknown = []
@@ -213,6 +214,8 @@ def classify(design, components, connections, masters, synthesized):
                 counts["hold_other"] += 1
         elif name in synthesized:
             counts["flops" if FLOP.match(master_name) else "logic"] += 1
+        elif eco_prefix and re.fullmatch(re.escape(eco_prefix) + r"g\d+", name):
+            counts["eco"] += 1
         else:
             unknown.append(name)
     if unknown:
@@ -247,6 +250,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF of the level")
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the level, which names its own cells")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, memory and partition LEF files")
+    parser.add_argument("--eco-prefix", help="name prefix of the gates that an ECO added, for a layout made by an ECO")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
     args = parser.parse_args()
 
@@ -262,7 +266,7 @@ def main():
         laid = [name for name in synthesized if any(rule.match(name) for rule in LAYOUT_NAMES)]
         if laid:
             raise CannotRun(f"{args.netlist} holds cells that layout steps name, such as {laid[0]}, so it is not the synthesized netlist")
-        counts = classify(design, components, connections, masters, synthesized)
+        counts = classify(design, components, connections, masters, synthesized, args.eco_prefix)
     except CannotRun as error:
         print(f"count_cells: FAIL, cannot run: {error}", flush=True)
         return 2
