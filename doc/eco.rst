@@ -67,7 +67,9 @@ routed database.
    that is then left without loads is removed (207 gates).
 
 The stage stops when the patch adds or removes a register, or changes anything other than a
-register's data input. Such a patch needs more than this script.
+register's data input. Such a patch needs more than this script. It also stops on a netlist
+that it cannot read, and when no endpoint changed. ``make eco-patch-bad`` shows the last two
+on the released netlist given as the patched one, and on a netlist cut short.
 
 Layout
 ------

@@ -126,3 +126,26 @@ eco-picture: $(ECO_BUILD)/final.odb $(ROOT)/scripts/eco_picture.py
 	python3 $(ROOT)/scripts/eco_picture.py --start $(TOP_BUILD)/final.def --final $(ECO_BUILD)/final.def \
 	  --lef $(CELL_LEFS) --title "Counter-clear ECO of the top" --out $(ECO_PICTURE)
 endif
+
+# Show the edit search failing on a patch that changes nothing, and on a cut netlist
+ifndef ECO_INNER
+.PHONY: eco-patch-bad
+ECO_BAD := $(ECO_BUILD)/bad
+
+eco_patch_bad = python3 $(ROOT)/scripts/eco_patch.py --released $(TOP_BUILD)/synth.v --released-registers $(TOP_BUILD)/synth_registers.tsv \
+  --patched $(1) --patched-registers $(TOP_BUILD)/synth_registers.tsv --routed $(TOP_BUILD)/final.v --lef $(ECO_LEFS) \
+  --liberty $(LIBS_SS) --work $(ECO_BAD)/compare --edits $(ECO_BAD)/edits.tcl --report $(ECO_BAD)/patch.rpt --removed $(ECO_BAD)/removed.tsv
+
+eco_bad_expect = { $(call eco_patch_bad,$(2)) > $(ECO_BAD)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q '$(3)' $(ECO_BAD)/$(1).log && [ ! -e $(ECO_BAD)/edits.tcl ]; then \
+  echo "eco-patch-bad: $(1) failed as expected: $$(grep 'FAIL' $(ECO_BAD)/$(1).log | head -1)"; \
+  else echo "eco-patch-bad: $(1) did not fail on '$(3)' (exit $$status); see $(ECO_BAD)/$(1).log"; failed=1; fi; }
+
+eco-patch-bad: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.odb
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@head -c 200000 $(TOP_BUILD)/synth.v > $(ECO_BAD)/cut.v
+	@failed=0; \
+	$(call eco_bad_expect,unchanged,$(TOP_BUILD)/synth.v,FAIL no endpoint changed); \
+	$(call eco_bad_expect,cut,$(ECO_BAD)/cut.v,FAIL .*unparsed statement); \
+	exit $$failed
+endif
