@@ -10,10 +10,12 @@ The behaviour at the pins is specified in *Hoopoe-MRE interface* and the
 derivation of the sizes below in *Hoopoe-MRE specification*.
 
 The measured figures on this page come from the release 1.0 sign-off (clean
-checkout of ``bee1e02``), in which ``make signoff`` on a clean clone gave
-SIGNOFF PASS at both levels and passed the project's own checks
-(``runs/release_1_0.rst``, verdict lines in
-``runs/excerpts/release_1_0_verdicts.txt``).
+checkout of ``bee1e02``, ``runs/release_1_0.rst``). The release 1.1 sign-off
+(clean checkout of ``61ccd8b``, ``runs/release_1_1.rst``) rebuilt the same
+partition and top. Its ECO of the top gave the same storm power and IR drop to
+the precision given here, and clock arrival and skew within 1 ps of the table
+below (at most 403 ps from ``clk`` at SS, skew 34 ps at SS and 33 ps at FF).
+Its other figures that differ are in `Changes in release 1.1`_.
 
 Changes in release 1.1
 ----------------------
@@ -33,6 +35,9 @@ changes for you:
 * The partition ``mre_egress`` and all its views are release 1.0's, byte for byte.
 * The hand-off now also holds each level's SDC of both modes as plain commands, and
   Liberty of mode ``shift`` at SS, TT and FF (see `Hand-off views`_).
+* The top's worst setup slack is +51.8 ps at SS (release 1.0: +95.0 ps), on a path inside
+  the new counter logic, and its worst hold slack +5.9 ps at FF (+6.4 ps). The top holds
+  17,539 placed cells (17,399).
 
 Clocking
 --------

@@ -179,3 +179,23 @@ runs stand beside this file.
      - 30,867 and 17,399 placed
      - 4,301 and 2,158 cells
      - ``release_1_0.rst``
+   * - Counter-clear ECO of the top, first complete build, repair at placement added (working build of ``f368682``)
+     - GDS; every sign-off check but bench, power, IR and DRC passed; then all but ``levels`` and ``record``
+     - +51.8 top (+21.0 in the flow; -523.9 before the repair at placement was added)
+     - 0
+     - +5.9 top
+     - none
+     - 0
+     - 17,539 placed at the top (347 added, 268 removed)
+     - 2,167 cells
+     - ``eco_counter_clear.rst``
+   * - Release 1.1, whole sign-off with the ECO, hand-off and release runs from a clean checkout (``61ccd8b``)
+     - GDS, SIGNOFF PASS at all three configurations
+     - +50.5 partition, +51.8 ECO top, +50.5 flat
+     - 0
+     - +5.9 partition, +5.9 ECO top, +5.9 flat
+     - none
+     - 0; no DRC marker
+     - 30,867 and 17,539 placed
+     - 4,301 and 2,167 cells
+     - ``release_1_1.rst``

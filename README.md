@@ -10,63 +10,83 @@ corner, with 26 SRAM macros.
 
 ![Top-level layout](runs/pictures/hoopoe_mre.png)
 
-**Release 1.0 is signed off.** `make signoff THREADS=8` on a clean clone of commit `bee1e02`,
-placed beside the locked limits so that the `lock` check compared them, gave
-`SIGNOFF PASS mre_egress: 29 passed` and `SIGNOFF PASS hoopoe_mre: 31 passed`, with `lock` and
-`goals` passed at both levels, storm IR inside its limit at each level and added, and every own
-check passed. `make handoff` then built and read back the hand-off views of both levels, and
-`signoff run signoff/NAME.toml --release` passed at each level on the same build. Every figure
-below comes from that run ([runs/release_1_0.rst](runs/release_1_0.rst)) unless its row names
-another. Later commits change only documents and run records.
+The routed top of release 1.0 (`make top-picture`). The region that the ECO of release 1.1
+changed is drawn in [runs/pictures/hoopoe_mre_eco_region.png](runs/pictures/hoopoe_mre_eco_region.png).
+
+**Release 1.1 is signed off.** It is release 1.0 with one ECO of the top: a write to
+`DROP_COUNT` or `ERROR_COUNT` now clears that counter (*Hoopoe-MRE interface*, section Register
+map). The ECO was made on the top's released final database, and the partition is release 1.0's.
+`make signoff THREADS=8` on a clean clone of commit `61ccd8b`, placed beside the locked limits
+so that the `lock` check compared them, rebuilt release 1.0's partition and top byte for byte,
+made the ECO, and gave `SIGNOFF PASS` for `mre_egress`, `hoopoe_mre` and `hoopoe_mre_eco`, with
+`lock`, `frozen` and `goals` passed, storm IR inside its limit, and every own check passed on the
+released top and on the ECO's. `make handoff` and `signoff run signoff/NAME.toml --release` of
+all three then passed on the same build. Every figure below comes from that run
+([runs/release_1_1.rst](runs/release_1_1.rst)) unless its row names another. Later commits
+change only documents, run records and a demonstration target.
 
 ## Targets and results
 
+The top's figures are those of the ECO's top (`hoopoe_mre_eco`), which is what release 1.1
+hands over; release 1.0's top is in [runs/release_1_0.rst](runs/release_1_0.rst).
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns | +50.5 ps partition, +95.0 ps top, +50.5 ps flat | release 1.0 |
-| Hold at SS and FF | >= 0 | +5.9 ps partition, +6.4 ps top, +6.2 ps flat | release 1.0 |
-| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 1.0 |
-| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift | release 1.0 |
-| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 12 ps of their mean at each level | release 1.0 |
-| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 1.0 |
-| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 1.0 |
-| Clock insertion within a partition | <= 350 ps | 232 ps (SS, flat) | own check, release 1.0 |
-| Clock insertion from `clk`, flat | <= 590 ps | 402 ps (SS) | own check, release 1.0 |
-| Skew within a partition / across the block | <= 80 / 100 ps | 23 / 35 ps (SS) | own check, release 1.0 |
-| SLVT share of cells | <= 25% each level | 0.25% partition, 1.35% top | own check, release 1.0 |
-| Partition utilization | 54% | sized at 54.0% of the synthesized netlist (53.96%, 54.5% with taps); 56.8% placed | own check, release 1.0 |
-| Channels between partitions | <= 12 um | 5.99 um | own check, release 1.0 |
-| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 1.0 |
-| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.91% / 0.29% (VDD), 0.86% / 0.16% (VSS) | release 1.0 |
-| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.498% (VDD), 1.282% (VSS) | own check, release 1.0 |
-| Storm power (TT) | | 28.4 mW a partition, 130.7 mW the block | release 1.0 |
-| Placed cells | about 111,000 (estimate) | 115,002 synthesized, 140,867 placed (4 x 30,867 + 17,399) | release 1.0 |
-| DRC, LVS, routing | clean | clean at both levels (DRC on the sign-off command's sampled windows) | release 1.0 |
-| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at both levels | release 1.0 |
-| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines and branches; 96.7% / 100% partition, 93.3% / 95% top | release 1.0 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns | +50.5 ps partition, +51.8 ps top, +50.5 ps flat | release 1.1 |
+| Hold at SS and FF | >= 0 | +5.9 ps partition, +5.9 ps top, +5.9 ps flat | release 1.1 |
+| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 1.1 |
+| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift | release 1.1 |
+| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 12 ps of their mean at each level | release 1.1 |
+| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 1.1 |
+| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 1.1 |
+| Clock insertion within a partition | <= 350 ps | 232 ps (SS, flat) | own check, release 1.1 |
+| Clock insertion from `clk`, flat | <= 590 ps | 403 ps (SS) | own check, release 1.1 |
+| Skew within a partition / across the block | <= 80 / 100 ps | 23 / 34 ps (SS) | own check, release 1.1 |
+| SLVT share of cells | <= 25% each level | 0.25% partition, 1.39% top | own check, release 1.1 |
+| Partition utilization | 54% | sized at 54.0% of the synthesized netlist (53.96%, 54.5% with taps); 56.8% placed | own check, release 1.1 |
+| Channels between partitions | <= 12 um | 5.99 um | own check, release 1.1 |
+| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 1.1 |
+| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.91% / 0.29% (VDD), 0.86% / 0.16% (VSS) | release 1.1 |
+| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.498% (VDD), 1.282% (VSS) | own check, release 1.1 |
+| Storm power (TT) | | 28.4 mW a partition, 130.7 mW the block | release 1.1 |
+| Placed cells | about 111,000 (estimate) | 141,007 placed (4 x 30,867 + 17,539) | release 1.1 |
+| DRC, LVS, routing | clean | clean at every level (DRC on the sign-off command's sampled windows) | release 1.1 |
+| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at every level | release 1.1 |
+| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines and branches; 96.7% / 100% partition, 93.3% / 95% top | release 1.1 |
+
+The ECO's own targets, set from the patch before its layout run, and its frozen items:
+
+| ECO figure | Goal | Result |
+|---|---|---|
+| Cells added | <= 422 | 347 (211 gates of the new cones, 136 of the repairs) |
+| Cells removed | <= 414 | 268 |
+| Cells resized / start cells moved | 0 / 0 | 0 / 0 |
+| Nets rerouted | <= 1,510 | 1,266 |
+| Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged, the 207 removed gates of the old cones excepted |
 
 All macro timing rests on the kit's typical-only SRAM views, so figures on paths through the
 memories, and the memories' share of power and IR drop, are estimates. The storm IR reports of
-both levels, with the worst drop per rail, where it is, the storm power and the supply points,
-are excerpted in [runs/excerpts/ir_hoopoe_mre.txt](runs/excerpts/ir_hoopoe_mre.txt) and
-[runs/excerpts/ir_mre_egress.txt](runs/excerpts/ir_mre_egress.txt), with pictures of the drop in
-`runs/pictures/ir_*.png`. `make signoff` writes the full reports to `build/ir/NAME/`.
+every level, with the worst drop per rail, where it is, the storm power and the supply points,
+are excerpted in `runs/excerpts/ir_*.txt`, with pictures of the drop in `runs/pictures/ir_*.png`.
+`make signoff` writes the full reports to `build/ir/NAME/`.
 
-Placed cells by class in release 1.0 (`make cell-count`; taps, fill, decap and memories are not
-counted). The specification (*Hoopoe-MRE specification*, section Size) says what each class
-serves and now plans the measured 31,000 cells a partition and 17,400 at the top.
+Placed cells by class (`make cell-count`, and `make own-checks-eco` for the ECO's top; taps,
+fill, decap and memories are not counted). The specification (*Hoopoe-MRE specification*,
+section Size) says what each class serves and plans 31,000 cells a partition and 17,400 at the
+top.
 
-| Class | Partition | Top |
-|---|---|---|
-| Synthesized flops | 4,569 | 2,429 |
-| Synthesized logic | 21,634 | 6,076 |
-| Tie cells | 65 | 256 |
-| Port buffers | 1,465 | 4,914 |
-| Repeaters of the electrical repair | 17 | 835 |
-| Buffers and rebuilt gates of the setup repair | 1,919 | 1,386 |
-| Clock tree buffers and inverters | 135 | 110 |
-| Hold buffers at memory inputs / scan inputs / other | 41 / 555 / 467 | 67 / 135 / 1,191 |
-| Placed cells | 30,867 | 17,399 |
+| Class | Partition | Top, release 1.0 | Top, release 1.1 |
+|---|---|---|---|
+| Synthesized flops | 4,569 | 2,429 | 2,429 |
+| Synthesized logic | 21,634 | 6,076 | 5,876 |
+| Gates of the ECO's new cones | | | 211 |
+| Tie cells | 65 | 256 | 317 |
+| Port buffers | 1,465 | 4,914 | 4,914 |
+| Repeaters of the electrical repair | 17 | 835 | 910 |
+| Buffers and rebuilt gates of the setup repair | 1,919 | 1,386 | 1,379 |
+| Clock tree buffers and inverters | 135 | 110 | 110 |
+| Hold buffers at memory inputs / scan inputs / other | 41 / 555 / 467 | 67 / 135 / 1,191 | 67 / 135 / 1,191 |
+| Placed cells | 30,867 | 17,399 | 17,539 |
 
 Closure removed 4,648 hold buffers that the router had put between the partitions' egress pins
 and the output ports, and about 530 a partition in front of the write-bus register
@@ -74,9 +94,10 @@ and the output ports, and about 530 a partition in front of the write-bus regist
 
 ## Closed and open
 
-Closed: every sign-off check of both levels, the release bars of both levels and every own check,
-in release 1.0. CI (`.ci/run`, which calls `make -k ci`) passed in 9.6 minutes on a clean clone of
-`bee1e02` with an empty HOME and `THREADS=4`. `signoff/pending` is empty and has been removed.
+Closed: every sign-off check of all three configurations, their release bars and every own
+check, in release 1.1. The ECO's own targets (`[[goal]]` in `signoff/hoopoe_mre_eco.toml`) and
+its frozen items passed. CI (`.ci/run`, which calls `make -k ci`) passed on a clean clone with
+an empty HOME and `THREADS=4`, in 9.3 minutes on commit `d53cda9`, which adds only a demonstration target and documents to the release commit. `signoff/pending` is empty and has been removed.
 
 Open, with reasons:
 
@@ -88,11 +109,15 @@ Open, with reasons:
   after a core reset and a bound from a credit return to `eg_sof` while ports wait for
   descriptors, which the specification does not state. Two more survivors at the top change no
   output (*Assertions and formal proof*, section Mutant survivors).
+- No mutant of the sign-off command's draw lies in the ECO's changed logic, so that logic is
+  checked by fault only through five faulty copies that were run once and not committed.
+- The clear of a saturated counter needs a preset inside the design, so it runs only in the
+  project's own build (`make own-checks-eco`), and the sign-off bench reports it as skipped.
 - DRC at each level runs on the sign-off command's sampled windows (40 of 196 in the partition,
-  228 of 1,140 at the top). Three more draws in the partition and two at the top passed on the
-  release build ([runs/release_1_0.rst](runs/release_1_0.rst)), but no run reads the whole die.
-  A fault inside the partition that the partition's own sampled run missed was once found only
-  at the top
+  228 of 1,140 at the top). Three more draws in the partition and two at the released top passed
+  on the release 1.0 build, and two more on the ECO's top, but no run reads the whole die, and it
+  is not known which windows cover the ECO's region. A fault inside the partition that the
+  partition's own sampled run missed was once found only at the top
   ([runs/egress_m4_spacing.rst](runs/egress_m4_spacing.rst)); only that rule was then scanned
   over the whole partition GDS.
 - The RTL assertions are armed by a simulation-only bit with a zero initial value, so that gate
@@ -100,16 +125,27 @@ Open, with reasons:
 
 Weaknesses found and not answered:
 
-- Hold margins are thin at every level (+5.9 ps partition, +6.2 ps flat at FF); the partition's
-  worst hold is at the banks' write data.
+- The ECO's new cones are slower than the logic that synthesis built for the released counters.
+  The top's setup slack fell from +95.0 to +51.8 ps, and its worst path is now
+  `drop_count[9]` to `drop_count[10]`.
+- The ECO's edit search handles a patch that changes only registers' data inputs. A patch that
+  adds or removes a register, or changes a memory input or an output port, stops it.
+- The sign-off command counts 268 cells removed by the ECO. By name the final DEF lacks the 207
+  gates of the old cones and 224 fill and decap cells; which of these make up the count was
+  not found out.
+- Hold margins are thin at every level (+5.9 ps partition, ECO top and flat at FF); the
+  partition's worst hold is at the banks' write data.
 - The four partitions' clock pins are 10.4 ps apart at SS and 11.4 ps at FF, just over the 10 ps
   that the plan derives for them; every clock limit of the specification is met.
 - Nothing holds a port's logic to its column: 42 to 59 of each port's 64 egress data flops sit
   in their own 8.31 um column.
 - The partition's outline is 6.2 um2 under its locked 18,100 um2. A netlist 7.1 um2 larger
   widens the core by two sites and breaks the goal.
-- The hand-off Liberty views cover mode `func` only, and their SDC sources the sign-off
-  command's port budget procedures (`/opt/signoff/sdc.tcl`).
+- The `shift` Liberty differs from the `func` Liberty by at most 0.01 ps, since a timing model
+  carries no port budgets and the scan flops' checks do not depend on the scan enable.
+- The hand-off SDC takes one reference register for each port budget at all three corners.
+  Read one corner at a time, as sign-off does, port slacks move by up to 3 ps against the
+  project's SDC.
 
 ## Hand-off views
 
@@ -147,6 +183,10 @@ scan gate in front of the partitions). Later RTL changes need a reason from a re
 or a failing test. The frozen outline is a block of 565.06 x 190.89 um (107,864 um2) with
 partitions of 134.03 x 135.0 um, and it is a locked goal of the sign-off.
 
+Release 1.0's RTL is locked: the sign-off command's `lock` check fails on any edit under `rtl/`.
+Later changes of function go in a patch in `eco/` and reach the layout as an ECO of the released
+top (*ECOs of the released top*, [doc/eco.rst](doc/eco.rst)).
+
 ## Using the repository
 
 You need the installed tools named in [tools/README.rst](tools/README.rst) (synthesis, the
@@ -165,7 +205,7 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
 | `make model` | The Murphi protocol models (outside CI, about four minutes) |
 | `make formal` | The formal proof of the one-cycle pick |
 | `make top-hold-trace` | The egress hold paths through the top's route-stage repairs |
-| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad` | Each own check, read-back and report failing on a bad input |
+| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad`, `make eco-patch-bad` | Each own check, read-back, report and the ECO's edit search failing on a bad input |
 
 ## Documents
 
