@@ -29,8 +29,8 @@ Edits
 Synthesis of the patched copy with the released top's script and settings gave 8,577 cells
 against the released 8,598. Synthesis restructures logic far from the change, so 2,109 of the
 11,423 endpoints differ in structure between the two netlists. The proof of each left exactly
-the 64 counter registers, in 20 seconds. eqcheck, which the project uses for equivalence,
-stops at the first difference, so it could not list them (``tools/README.rst``).
+the 64 counter registers, in 20 seconds. The project's equivalence checker stops at the first
+difference, so it could not list them (``tools/README.rst``).
 
 =========================================  ==========
 Edit                                       Count
