@@ -164,9 +164,10 @@ class Graph:
         return None
 
 
-def classify(design, components, connections, masters, synthesized, eco_prefix=None):
+def classes_of(design, components, connections, masters, synthesized, eco_prefix=None):
+    """Class of each component."""
     graph = Graph(components, connections, masters, design)
-    counts = Counter()
+    classes = {}
     unknown = []
     for name, master_name in components.items():
         master = masters.get(master_name)
@@ -176,27 +177,27 @@ def classify(design, components, connections, masters, synthesized, eco_prefix=N
 
         # Cells outside the placed count
         if kind.startswith("BLOCK"):
-            counts["macros"] += 1
+            classes[name] = "macros"
         elif kind == "CORE WELLTAP" or kind.startswith("ENDCAP"):
-            counts["taps"] += 1
+            classes[name] = "taps"
         elif master_name.startswith("DECAP"):
-            counts["decap"] += 1
+            classes[name] = "decap"
         elif master_name.startswith("FILLER") or kind == "CORE SPACER":
-            counts["filler"] += 1
+            classes[name] = "filler"
 
         # Placed cells by origin
         elif kind in ("CORE TIEHIGH", "CORE TIELOW") or master_name.startswith("TIE"):
-            counts["ties"] += 1
+            classes[name] = "ties"
         elif CLOCK.match(name):
-            counts["clock"] += 1
+            classes[name] = "clock"
         elif PORT.match(name):
-            counts["ports"] += 1
+            classes[name] = "ports"
         elif DESIGN_REPAIR.match(name):
-            counts["design"] += 1
+            classes[name] = "design"
         elif SETUP_BUFFER.match(name):
-            counts["setup_buffers"] += 1
+            classes[name] = "setup_buffers"
         elif SETUP_GATE.match(name):
-            counts["setup_gates"] += 1
+            classes[name] = "setup_gates"
         elif HOLD.match(name):
             ends = graph.ends(name)
             source = graph.source(name)
@@ -205,23 +206,27 @@ def classify(design, components, connections, masters, synthesized, eco_prefix=N
                       and source is not None and source[0] != "PIN" and masters[components[source[0]]].kind.startswith("BLOCK")
                       and EGRESS_PIN.match(source[1]))
             if memory and len(memory) == len(ends):
-                counts["hold_memory"] += 1
+                classes[name] = "hold_memory"
             elif egress:
-                counts["hold_egress"] += 1
+                classes[name] = "hold_egress"
             elif ends and all(end[1] == "SI" and end[0] != "PIN" and FLOP.match(components[end[0]]) for end in ends):
-                counts["hold_scan"] += 1
+                classes[name] = "hold_scan"
             else:
-                counts["hold_other"] += 1
+                classes[name] = "hold_other"
         elif name in synthesized:
-            counts["flops" if FLOP.match(master_name) else "logic"] += 1
+            classes[name] = "flops" if FLOP.match(master_name) else "logic"
         elif eco_prefix and re.fullmatch(re.escape(eco_prefix) + r"g\d+", name):
-            counts["eco"] += 1
+            classes[name] = "eco"
         else:
             unknown.append(name)
     if unknown:
         raise CannotRun(f"{design}: {len(unknown)} cells are neither synthesized nor named by a known layout step, "
                         f"such as {', '.join(sorted(unknown)[:5])}")
-    return counts
+    return classes
+
+
+def classify(design, components, connections, masters, synthesized, eco_prefix=None):
+    return Counter(classes_of(design, components, connections, masters, synthesized, eco_prefix).values())
 
 
 def table(design, counts, rst):

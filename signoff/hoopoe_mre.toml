@@ -140,3 +140,11 @@ built = "build/hoopoe_mre/bumps.toml"
 [[rebuilt]]
 committed = "flow/top/bumps.csv"
 built = "build/hoopoe_mre/bumps.csv"
+
+# Storm power of the block at TT: release 1.1 drew 130.66 mW, of which 53.6 mW in logic and clock
+# (4 x 11.41 in the partitions, 7.95 at the top). The bound takes 10% off that, to 48.2 mW: the
+# partitions' own goal, and at the top 0.8 mW from flops swapped to RVT, the clock tree's leaves
+# and the repair buffers. Port buffers (2.9 mW) drive the 10 fF loads of the specification and stay.
+[[goal]]
+figure = "power_mw"
+max = 125.3

@@ -258,6 +258,12 @@ max = 0
 figure = "nets_rerouted"
 max = 1510
 
+# Storm power of the block at TT, as for the released top: 10% off the 53.6 mW of logic and clock
+# that release 1.1 drew, from the partitions' goal and the top's flops, clock leaves and repair buffers
+[[goal]]
+figure = "power_mw"
+max = 125.3
+
 # The memories' timing views without power (scripts/macro_power_views.py), so that each
 # memory's power is the specification's figure alone, given at one access per cycle
 [[macro]]

@@ -83,3 +83,11 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
+
+# Storm power at TT: release 1.1 drew 28.38 mW, 16.97 of it in the memories at the specification's
+# figures and 11.41 in logic and clock. The bound takes 10% off the logic and clock: 0.29 mW from flops
+# swapped to RVT where slack allows, 0.3 mW from fewer and smaller clock-tree leaves, and the rest from
+# setup buffers and upsized gates given back where paths have slack
+[[goal]]
+figure = "power_mw"
+max = 27.24

@@ -1,0 +1,63 @@
+# Storm power: the breakdown of each signed-off level, and the flow's own estimate of a saved stage
+
+POWER_PYTHON := python3
+POWER_BREAKDOWN = $(POWER_PYTHON) $(ROOT)/scripts/power_breakdown.py
+
+# Activity of the storm workload, as the sign-off power run of each level counted it on its final netlist
+POWER_ACTIVITY_EGRESS ?= $(BUILD)/signoff/mre_egress/activity/activity.tcl
+POWER_ACTIVITY_TOP    ?= $(BUILD)/signoff/hoopoe_mre/activity/activity.tcl
+
+.PHONY: power-breakdown stage-power
+
+# Breakdown of the sign-off power of each level by the classes of cell-count
+power-breakdown:
+	@mkdir -p $(BUILD)/power_breakdown
+	@status=0 ; \
+	$(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown/mre_egress.txt --power $(BUILD)/signoff/mre_egress/power/instances.tsv \
+	  --def $(BUILD)/signoff/mre_egress/layout/final.def --netlist $(BUILD)/mre_egress/synth.v \
+	  --limits $(ROOT)/signoff/mre_egress.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS) || status=1 ; \
+	$(POWER_BREAKDOWN) --level hoopoe_mre --out $(BUILD)/power_breakdown/hoopoe_mre.txt --power $(BUILD)/signoff/hoopoe_mre/power/instances.tsv \
+	  --def $(BUILD)/signoff/hoopoe_mre/layout/final.def --netlist $(TOP_BUILD)/synth.v \
+	  --limits $(ROOT)/signoff/hoopoe_mre.limits.toml --partition-report $(BUILD)/signoff/mre_egress/report.json \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) || status=1 ; \
+	$(POWER_BREAKDOWN) --level hoopoe_mre --out $(BUILD)/power_breakdown/hoopoe_mre_eco.txt --power $(BUILD)/signoff/hoopoe_mre_eco/power/instances.tsv \
+	  --def $(BUILD)/signoff/hoopoe_mre_eco/layout/final.def --netlist $(TOP_BUILD)/synth.v --eco-prefix $(ECO_PREFIX) \
+	  --limits $(ROOT)/signoff/hoopoe_mre.limits.toml --partition-report $(BUILD)/signoff/mre_egress/report.json \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) || status=1 ; \
+	exit $$status
+
+# The flow's own storm power of one saved stage: LEVEL=egress or top, STAGE=place, cts, route or final
+LEVEL ?= egress
+STAGE ?= cts
+stage_power_env = $(if $(filter top,$(LEVEL)),$(TOP_ENV),$(EGRESS_ENV))
+stage_power_build = $(if $(filter top,$(LEVEL)),$(TOP_BUILD),$(EGRESS_BUILD))
+stage_power_activity = $(if $(filter top,$(LEVEL)),$(POWER_ACTIVITY_TOP),$(POWER_ACTIVITY_EGRESS))
+
+stage-power:
+	@test -f $(stage_power_activity) || { echo "stage-power: FAIL, no activity file $(stage_power_activity)"; exit 1; }
+	@mkdir -p $(stage_power_build)/logs $(stage_power_build)/reports
+	@cd $(stage_power_build) && env $(stage_power_env) FLOW_ROOT=$(ROOT) POWER_STAGE=$(STAGE) POWER_ACTIVITY=$(stage_power_activity) \
+	  POWER_OUT=$(stage_power_build)/reports/$(STAGE).power $(PNR) $(ROOT)/flow/common/stage_power.tcl 2>&1 \
+	  | tee $(stage_power_build)/logs/power_$(STAGE).log | { grep -E '^flow:|Error|ERROR' || true; } ; \
+	  python3 $(ROOT)/scripts/check_log.py --stage power --status $${PIPESTATUS[0]} $(PNR_LOG_CHECKS) $(stage_power_build)/logs/power_$(STAGE).log
+
+# Show the breakdown failing on a missing report, on a cut report line and on a cell that no class takes
+POWER_BAD := $(BUILD)/power_bad
+power_bad_run = $(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown/mre_egress.txt --power $(1) --def $(2) --netlist $(EGRESS_BUILD)/synth.v \
+  --limits $(ROOT)/signoff/mre_egress.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS)
+power_bad_expect = { $(call power_bad_run,$(2),$(3)) > $(POWER_BAD)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q '$(4)' $(POWER_BAD)/$(1).log; then \
+  echo "power-breakdown-bad: $(1) failed as expected: $$(grep FAIL $(POWER_BAD)/$(1).log | head -1)"; \
+  else echo "power-breakdown-bad: $(1) did not fail on '$(4)' (exit $$status); see $(POWER_BAD)/$(1).log"; failed=1; fi; }
+
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	@{ cat $(BUILD)/signoff/mre_egress/power/instances.tsv; printf 'hold1\tBUFx2_ASAP7_75t_R\t0.0\n'; } > $(POWER_BAD)/short_line.tsv
+	@cell=$$(grep -m1 -oE '^ *- _[0-9]+_ ' $(BUILD)/signoff/mre_egress/layout/final.def | awk '{print $$2}'); \
+	  sed -E "s/([ (])$$cell([ )])/\1mystery_cell\2/g" $(BUILD)/signoff/mre_egress/layout/final.def > $(POWER_BAD)/unknown.def
+	@failed=0; \
+	$(call power_bad_expect,missing,$(POWER_BAD)/none.tsv,$(BUILD)/signoff/mre_egress/layout/final.def,cannot read the power report); \
+	$(call power_bad_expect,short_line,$(POWER_BAD)/short_line.tsv,$(BUILD)/signoff/mre_egress/layout/final.def,unparsed line); \
+	$(call power_bad_expect,unknown_cell,$(BUILD)/signoff/mre_egress/power/instances.tsv,$(POWER_BAD)/unknown.def,neither synthesized nor named); \
+	exit $$failed
