@@ -21,6 +21,8 @@ File                                Contents
 ``flow/eco/report.tcl``             Worst paths of a saved ECO stage (``make eco-report``)
 ``mk/top_eco.mk``                   Targets of the ECO
 ``signoff/hoopoe_mre_eco.toml``     Sign-off of the ECO's top, with ``[frozen]`` and goals
+``tests/cases/eco_*.patch``         Faulty copies of the patched register core
+``mk/eco_faults.mk``                The faulty copies' bench runs (``make eco-faults``)
 ==================================  ==========================================================
 
 Running it
@@ -45,6 +47,8 @@ Target                  What it does                                            
 ``eco-picture``         Picture of the changed region                                ``runs/pictures/``
 ``own-checks-eco``      The own checks on the ECO's top, X check and trace check of  ``build/own_checks/hoopoe_mre_eco/``
                         the patched copy
+``eco-faults``          ``counter_clear`` on the unfaulted patched copy and on five  ``build/eco_faults/``
+                        faulty copies (see Faulty copies below)
 ======================= ============================================================ ==============================
 
 How the edits are found
@@ -89,6 +93,45 @@ The sign-off configuration ``signoff/hoopoe_mre_eco.toml`` compares the ECO's fi
 with release 1.0's (``[frozen]``): ports, pins, pin order, outline, clock tree and
 placement. Only the 207 removed gates are excepted, by name. Its goals bound the cells
 added, removed, resized and moved, and the nets rerouted.
+
+Faulty copies
+-------------
+
+The mutants of the sign-off command never reach the counters or their clear, so the ECO's
+logic is checked with five faulty copies of the patched register core
+(``rtl/top/mre_reg_core.sv``). Each fault is a patch in ``tests/cases/eco_NAME.patch`` that
+applies to ``build/eco/src`` with ``patch -p1 -F0``, and its first lines name the rule of
+*Hoopoe-MRE interface*, section Register map, that it breaks.
+
+``make eco-faults`` copies ``build/eco/src`` to ``build/eco_faults/NAME`` for each case,
+applies the patch, builds the bench as ``make own-checks-eco`` does, with
+``tb/mre_tb_count_preset.sv`` bound, and runs ``counter_clear``. Every case must end with a
+``BENCH FAIL`` line. The unfaulted copy is built and run the same way first and must pass
+with both saturated counters cleared, so a case that fails does so because of its fault. A
+patch that does not apply without fuzz or offset, a build error or a run without a
+``BENCH FAIL`` line fails the target, which runs every case before it exits. The two
+saturated cases fail only with the preset bound, and the sign-off bench skips them.
+
+======================== ============================================ ===========================================
+Case                     Fault                                        First ``BENCH FAIL`` line
+======================== ============================================ ===========================================
+``clear_wins``           A clear in the cycle of an event leaves 0,   cycle 4034: DROP_COUNT clear at offset 12
+                         not 1                                        kept 0 events, expected 1
+``clears_both``          A write to ``DROP_COUNT`` also clears        cycle 11259: ERROR_COUNT reads 0, expected
+                         ``ERROR_COUNT``                              10 to 14
+``flip_blocks``          No clear while a flip is pending             cycle 19459: DROP_COUNT reads 28, expected
+                                                                      0 to 0
+``saturated_event_lost`` A saturated counter cleared in the cycle of  cycle 9199: saturated DROP_COUNT cleared in
+                         an event leaves 0, not 1                     the cycle of an event reads 00000000,
+                                                                      expected 1
+``saturated_kept``       A clear of a saturated counter leaves        cycle 8969: DROP_COUNT reads 4294967295,
+                         0xFFFFFFFF                                   expected 0 to 0
+======================== ============================================ ===========================================
+
+The target builds six benches one after the other and takes about four and a half minutes,
+so it runs outside continuous integration and outside ``make signoff``. With
+``eco_flip_blocks.patch`` replaced by a copy that changes nothing, it reported that case as
+not failing and exited with an error.
 
 Making the next ECO
 -------------------

@@ -110,7 +110,8 @@ Open, with reasons:
   descriptors, which the specification does not state. Two more survivors at the top change no
   output (*Assertions and formal proof*, section Mutant survivors).
 - No mutant of the sign-off command's draw lies in the ECO's changed logic, so that logic is
-  checked by fault only through five faulty copies that were run once and not committed.
+  checked by fault only through five faulty copies in tests/cases, which `make eco-faults` runs
+  outside sign-off and CI (each fails `counter_clear`).
 - The clear of a saturated counter needs a preset inside the design, so it runs only in the
   project's own build (`make own-checks-eco`), and the sign-off bench reports it as skipped.
 - DRC at each level runs on the sign-off command's sampled windows (40 of 196 in the partition,
