@@ -68,11 +68,12 @@ $(EGRESS_BUILD)/floorplan.odb: $(EGRESS_BUILD)/synth.v $(EGRESS_BUILD)/flow.sdc 
     $(EGRESS_FLOW)/scan.tcl $(EGRESS_FLOW)/pdn.tcl $(EGRESS_FLOW)/pins.tcl $(ROOT)/flow/common/setup.tcl
 	@$(call egress_pnr,floorplan)
 
-$(EGRESS_BUILD)/place.odb: $(EGRESS_BUILD)/floorplan.odb $(EGRESS_FLOW)/place.tcl $(EGRESS_FLOW)/scan.tcl
+$(EGRESS_BUILD)/place.odb: $(EGRESS_BUILD)/floorplan.odb $(EGRESS_FLOW)/place.tcl $(EGRESS_FLOW)/scan.tcl \
+    $(EGRESS_FLOW)/settings.tcl $(ROOT)/flow/common/power.tcl $(FLOW_HOOKS)/place_start.tcl
 	@$(call egress_pnr,place)
 	@$(call egress_cells,place)
 
-$(EGRESS_BUILD)/cts.odb: $(EGRESS_BUILD)/place.odb $(EGRESS_FLOW)/cts.tcl
+$(EGRESS_BUILD)/cts.odb: $(EGRESS_BUILD)/place.odb $(EGRESS_FLOW)/cts.tcl $(EGRESS_FLOW)/settings.tcl $(FLOW_HOOKS)/cts_options.tcl
 	@$(call egress_pnr,cts)
 
 $(EGRESS_BUILD)/route.odb: $(EGRESS_BUILD)/cts.odb $(EGRESS_FLOW)/route.tcl

@@ -44,11 +44,15 @@ top-cts:       $(TOP_BUILD)/cts.odb
 top-route:     $(TOP_BUILD)/route.odb
 top-final:     $(TOP_BUILD)/final.gds
 
-# Synthesis, with the partition as its view, then cell counts and the SLVT share
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(call TOP_PARTITION_LIB,SS) $(SYNTH_SCRIPT) $(ROOT)/flow/common/platform.mk
+# Synthesis, with the partition as its timing model, then cell counts and the SLVT share
+# The model is the partition's slow view of release 1.1, kept in the repository, so that a new layout of
+# the partition leaves the top's synthesized netlist as released. Layout and sign-off read the new views.
+TOP_SYNTH_PARTITION_LIB := $(ROOT)/flow/top/mre_egress_synth_SS.lib.gz
+
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_PARTITION_LIB) $(SYNTH_SCRIPT) $(ROOT)/flow/common/platform.mk
 	mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
 	cd $(TOP_BUILD) && env $(TOP_ENV) SYNTH_TOP=$(TOP_DESIGN) SYNTH_OUT_DIR=$(TOP_BUILD) \
-	  MACRO_LIBS="$(TOP_MACRO_LIBS) $(call TOP_PARTITION_LIB,SS)" \
+	  MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_SYNTH_PARTITION_LIB)" \
 	  SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(LIBS_SS)" \
 	  DONT_USE_CELLS="$(DONT_USE_SYNTH)" SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
 	  $(SYNTHESIZE) 2>&1 | tee $(TOP_LOGS)/synth.log | grep -E '^(ERROR|Warning)|FLOW-04'
@@ -73,7 +77,8 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/flow.sdc $(TOP_PAR
     $(TOP_FLOW)/grid.tcl $(ROOT)/scripts/bumps.tcl $(ROOT)/flow/common/setup.tcl
 	$(call top_pnr,floorplan)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings.tcl $(ROOT)/flow/common/power.tcl \
+    $(FLOW_HOOKS)/place_start.tcl
 	$(call top_pnr,place)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cts.tcl $(ROOT)/flow/common/clocks.tcl

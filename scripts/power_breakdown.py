@@ -123,8 +123,9 @@ def breakdown(args):
         if key is None:
             raise CannotRun(f"{design}: no class takes {name} ({components[name]})")
         cells[key] += 1
-        # The flow's memory views carry power of their own, which the specification's figure replaces
-        if key == "memories" and args.power.endswith(".json"):
+        # The flow's memory and partition views carry power of their own, which the specification's
+        # figure and the partition's own sign-off power replace
+        if key in ("memories", "partitions") and args.power.endswith(".json"):
             continue
         if name in rows:
             for index in range(3):

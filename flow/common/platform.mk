@@ -35,6 +35,8 @@ DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFL* DFFASR* DHL* DLL* ICG* \
 # Synthesis also bars the scan flops, and DFFHQx4, which has no scan twin, so that every
 # register is a DFFHQN that the scan swap can turn into an SDFH of the same drive
 DONT_USE_SYNTH := $(DONT_USE_COMMON) SDF* DFFHQx4*
-DONT_USE_PNR   := $(DONT_USE_COMMON) DFFHQx4*
+
+# Layout may also use RVT flops, whose clock pins draw less power in the storm
+DONT_USE_PNR   := $(filter-out DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R,$(DONT_USE_COMMON)) DFFHQx4*
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_GDS LIBS_SS LIBS_TT LIBS_FF KLAYOUT_TECH DONT_USE_PNR

@@ -145,6 +145,9 @@ detailed_placement
 # Repair the new cones on the placement estimate, with every start cell kept as it is
 # The patched netlist comes from synthesis on ideal wires, so its new cones meet the clock only
 # once they are sized and buffered like the rest of the top was at placement.
+# The repair aims 50 ps past the clock, since the new cones lost 22 ps from this estimate to the
+# extracted wires on the power-recovered top, whose counters are RVT flops that the ECO may not touch.
+set eco_setup_margin 50
 set start_names {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} { lappend start_names [$inst getName] }
@@ -155,7 +158,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 report_stage eco_place
 unset_dont_touch [get_cells $start_names]

@@ -13,7 +13,12 @@ flow_hook cts_start
 set_wire_rc -clock -layer M5
 
 # Build the tree from LVT buffers, skew bounded to half the partition's 80 ps to leave room for routing
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# Leaves of up to 64 sinks at a slew of 80 ps need a third fewer buffers than the builder's own choice,
+# and the flops' clock pins draw no more below 80 ps.
+set ::cts_options {}
+flow_hook cts_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_leaf_sinks {*}$::cts_options
 set_propagated_clock [all_clocks]
 
 # Read the constraints again behind the tree, so that port budgets count from the mean register latency

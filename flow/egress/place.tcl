@@ -3,6 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $::env(FLOW_ROOT)/flow/egress/settings.tcl
 source $::env(FLOW_ROOT)/flow/egress/scan.tcl
+source $::env(FLOW_ROOT)/flow/common/power.tcl
 
 open_stage floorplan SS
 read_sdc $::env(FLOW_SDC)
@@ -15,9 +16,12 @@ global_placement -density $place_density
 stitch_scan_chains $block $scan_chains $build/scan_chains.tsv
 
 # Buffer the ports and place again for timing, from the stitched netlist
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -virtual_cts -density $place_density
 flow_hook place_global
+
+# Start every scan flop in RVT
+use_rvt_scan_flops $block
 
 # Repair slew, capacitance and fanout, which also builds the scan enable tree
 estimate_parasitics -placement

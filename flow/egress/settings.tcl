@@ -49,10 +49,15 @@ set scan_enable     scan_en
 # Placement
 set place_density   0.60
 
+# Port buffers: the smallest RVT buffer that the layout may use, since the ports' loads set their power
+set port_buffer       BUFx2_ASAP7_75t_R
+
 # Clock tree and repair
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    40
+set clock_max_slew    80
+set clock_leaf_sinks  64
 set hold_margin       10
 set route_adjustment  0.25
 

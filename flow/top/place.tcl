@@ -3,6 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
 source $::env(FLOW_ROOT)/flow/top/scan.tcl
+source $::env(FLOW_ROOT)/flow/common/power.tcl
 
 open_stage floorplan SS
 read_sdc $::env(FLOW_SDC)
@@ -16,9 +17,12 @@ stitch_top_chains $block $scan_chains
 
 # Buffer every port and place again for timing, from the stitched netlist
 # Each egress and credit buffer then stands in the south strip below its partition pin.
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -virtual_cts -density $place_density
 flow_hook place_global
+
+# Start every scan flop in RVT
+use_rvt_scan_flops $block
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

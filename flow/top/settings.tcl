@@ -52,6 +52,9 @@ set scan_chains      8
 set scan_enable      scan_en
 set unscanned_flops  {*_sync.stage0$* *_sync.q$* *.u_sync.stage0$* *.u_sync.q$*}
 
+# Port buffers: the smallest RVT buffer that the layout may use, since the ports' loads set their power
+set port_buffer       BUFx2_ASAP7_75t_R
+
 # Clock tree and repair
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
