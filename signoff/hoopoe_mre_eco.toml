@@ -2,7 +2,7 @@ include = ["signoff/hoopoe_mre_eco.limits.toml", "flow/top/bumps.toml"]
 design = "designs/hoopoe_mre_eco.json"
 patience = 3
 
-# Release 1.0's partition views; CI points this at the placed partition's views
+# The partition's views; CI points this at the placed partition's views
 [vars]
 egress_views = "build/mre_egress/views"
 
@@ -17,7 +17,7 @@ synth = "build/hoopoe_mre_eco/synth.v"
 def = "build/hoopoe_mre_eco/final.def"
 gds = "build/hoopoe_mre_eco/final.gds"
 
-# The ECO starts from release 1.0's final top and may add cells and reroute nets, nothing else
+# The ECO starts from the power-recovered final top and may add cells and reroute nets, nothing else
 [frozen]
 start = "build/hoopoe_mre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -46,6 +46,8 @@ except = [
   "_12517_",
   "_12518_",
   "_12519_",
+  "_12520_",
+  "_12521_",
   "_12522_",
   "_12523_",
   "_12524_",
@@ -56,9 +58,12 @@ except = [
   "_12590_",
   "_12591_",
   "_12592_",
+  "_12593_",
+  "_12594_",
   "_12595_",
   "_12596_",
   "_12659_",
+  "_12660_",
   "_12661_",
   "_12662_",
   "_12663_",
@@ -188,6 +193,7 @@ except = [
   "_14437_",
   "_14438_",
   "_14439_",
+  "_14440_",
   "_14441_",
   "_14442_",
   "_14443_",
@@ -224,18 +230,12 @@ except = [
   "_14474_",
   "_14475_",
   "_14476_",
-  "rebuffer4972",
-  "remap7960",
-  "remap7961",
-  "remap7967",
-  "remap7973",
-  "remap7974",
-  "remap8052"
+  "load_slew7190"
 ]
 reason = "the counters' old next-state cones, which the clear replaces; nothing else reads them"
 
 # The ECO's own targets, set from the patch before its layout run: the edits add 211 gates and
-# remove 207, and touch 302 nets. Repair buffers and the fill that closes the rows may at most
+# remove 207, and touch 306 nets. Repair buffers and the fill that closes the rows may at most
 # double the cells added and removed, no start cell may move or change size, and the router
 # may reroute up to five times the touched nets, since it moves neighbours out of their way.
 [[goal]]
@@ -256,7 +256,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1510
+max = 1530
 
 # Storm power of the block at TT, as for the released top: 10% off the 53.6 mW of logic and clock
 # that release 1.1 drew, from the partitions' goal and the top's flops, clock leaves and repair buffers
