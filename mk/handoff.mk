@@ -66,23 +66,28 @@ corner_libs = $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(LIBS_$(corne
   $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(call view_dir,$(b),$(2))/$(call view_name,$(b),$(2),$(corner)))")
 
 # Self-contained constraints of each level and mode: the project's file as the timer reads it on
-# the final netlist and parasitics, with every corner loaded, written back as plain commands
-handoff_sdc_file = $(HANDOFF_BUILD_$(1))/sdc/$(1).$(2).sdc
-handoff-sdc: $(foreach level,mre_egress hoopoe_mre,$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_file,$(level),$(mode))))
+# the final netlist and parasitics, written back as plain commands. The joint file is written with
+# every corner loaded, and each corner's file with that corner alone, since a port budget takes the
+# register nearest the mean clock arrival of the corners loaded as its reference pin.
+handoff_sdc_file = $(HANDOFF_BUILD_$(1))/sdc/$(1).$(2)$(if $(3),.$(3)).sdc
+handoff-sdc: $(foreach level,mre_egress hoopoe_mre,$(foreach mode,$(HANDOFF_MODES),\
+  $(call handoff_sdc_file,$(level),$(mode)) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_file,$(level),$(mode),$(corner)))))
 
+# Arguments: level, mode, and the corner of a one-corner file or nothing for the joint file
 define handoff_sdc_rule
-$(call handoff_sdc_file,$(1),$(2)): $(HANDOFF_BUILD_$(1))/final.odb $(ROOT)/constraints/$(1).$(2).sdc $(ROOT)/scripts/handoff_sdc.tcl \
+$(call handoff_sdc_file,$(1),$(2),$(3)): $(HANDOFF_BUILD_$(1))/final.odb $(ROOT)/constraints/$(1).$(2).sdc $(ROOT)/scripts/handoff_sdc.tcl \
     $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(EGRESS_BUILD)/views/$(b).lef $(call view_dir,$(b),$(2))/$(call view_name,$(b),$(2),FF))
-	@echo "$(1): self-contained $(2) constraints"
+	@echo "$(1): self-contained $(2) constraints$(if $(3), at $(3))"
 	@mkdir -p $(HANDOFF_BUILD_$(1))/logs && cd $(HANDOFF_BUILD_$(1)) && \
-	  env SDC_DESIGN=$(1) SDC_CORNERS="$(HANDOFF_CORNERS)" SDC_OUT=$$@ SDC_SOURCE=$(ROOT)/constraints/$(1).$(2).sdc \
+	  env SDC_DESIGN=$(1) SDC_CORNERS="$(or $(3),$(HANDOFF_CORNERS))" SDC_OUT=$$@ SDC_SOURCE=$(ROOT)/constraints/$(1).$(2).sdc \
 	  SDC_NETLIST=$(HANDOFF_BUILD_$(1))/final.v SDC_SPEF=$(HANDOFF_BUILD_$(1))/final.spef \
 	  SDC_MACRO_LEFS="$$(call handoff_memory_lefs,$(1)) $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(EGRESS_BUILD)/views/$(b).lef)" \
 	  SDC_MACRO_LIBS="$$(call handoff_memory_libs,$(1))" $$(call corner_libs,$(1),$(2)) \
-	  $$(PNR) $(ROOT)/scripts/handoff_sdc.tcl 2>&1 | tee logs/handoff_sdc_$(2).log | { grep -E '^flow:|Error|ERROR' || true; } ; \
-	  python3 $(ROOT)/scripts/check_log.py --stage handoff_sdc --status $$$${PIPESTATUS[0]} $$(PNR_LOG_CHECKS) logs/handoff_sdc_$(2).log
+	  $$(PNR) $(ROOT)/scripts/handoff_sdc.tcl 2>&1 | tee logs/handoff_sdc_$(2)$(if $(3),_$(3)).log | { grep -E '^flow:|Error|ERROR' || true; } ; \
+	  python3 $(ROOT)/scripts/check_log.py --stage handoff_sdc --status $$$${PIPESTATUS[0]} $$(PNR_LOG_CHECKS) logs/handoff_sdc_$(2)$(if $(3),_$(3)).log
 endef
-$(foreach level,mre_egress hoopoe_mre,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,mre_egress hoopoe_mre,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,joint $(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(filter-out joint,$(corner)))))))
 
 # Gather one file; arguments: level, name, source, the file whose rule writes the source, made or committed, origin
 define handoff_file
@@ -104,6 +109,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,mre_egress,$(call
   $(call view_dir,mre_egress,shift)/$(call view_name,mre_egress,shift,FF),made,egress-shift-views)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_file,mre_egress,mre_egress.$(mode).sdc,\
   $(call handoff_sdc_file,mre_egress,$(mode)),$(call handoff_sdc_file,mre_egress,$(mode)),made,handoff-sdc)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,mre_egress,mre_egress.$(mode).$(corner).sdc,\
+  $(call handoff_sdc_file,mre_egress,$(mode),$(corner)),$(call handoff_sdc_file,mre_egress,$(mode),$(corner)),made,handoff-sdc))))
 
 $(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.gds,$(HANDOFF_TOP_BUILD)/final.gds,$(HANDOFF_TOP_BUILD)/final.gds,made,$(HANDOFF_TOP_GDS)))
 $(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.v,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_TOP_BUILD)/final.odb,made,$(HANDOFF_TOP_FINAL)))
@@ -116,6 +123,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,hoopoe_mre,$(call
   $(call view_dir,hoopoe_mre,shift)/$(call view_name,hoopoe_mre,shift,FF),made,top-shift-views)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.$(mode).sdc,\
   $(call handoff_sdc_file,hoopoe_mre,$(mode)),$(call handoff_sdc_file,hoopoe_mre,$(mode)),made,handoff-sdc)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.$(mode).$(corner).sdc,\
+  $(call handoff_sdc_file,hoopoe_mre,$(mode),$(corner)),$(call handoff_sdc_file,hoopoe_mre,$(mode),$(corner)),made,handoff-sdc))))
 
 # The blocks' hand-off views that a level's reads take; the netlist is linked at SS
 handoff_block_lefs = $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(b)/$(b).lef)
@@ -148,18 +157,17 @@ sdc_record = ( mkdir -p $(2) && cd $(2) && \
   python3 $(ROOT)/scripts/check_log.py --stage sdc_record --status $${PIPESTATUS[0]} $(PNR_LOG_CHECKS) $(2)/$(5).log \
   | { grep -v ': PASS$$' || true; } )
 
-# The hand-off SDC of one mode against the project's: mode, hand-off SDC, corners. Read with all
-# corners at once, as it was written, the two must time alike. Read one corner a session, as the
-# sign-off reads the project's file, each port budget there takes the register nearest that corner's
-# mean as its reference pin, which moves port slacks by up to HANDOFF_SDC_TOLERANCE ps.
-HANDOFF_SDC_TOLERANCE := 5
+# The hand-off SDC of one mode against the project's: mode, joint hand-off SDC, corners, one-corner
+# hand-off SDC with @CORNER@ for the corner. Read with every corner at once, the joint file and the
+# project's must time alike; read one corner a session, as the sign-off reads the project's file,
+# so must that corner's file.
 read_sdc = ( echo "handoff: $(1) $(3) constraints against constraints/$(1).$(3).sdc at $(5)" && \
   $(call sdc_record,$(1),$(2),$(3),$(5),project_joint,$(ROOT)/constraints/$(1).$(3).sdc) && \
   $(call sdc_record,$(1),$(2),$(3),$(5),handoff_joint,$(4)) && \
   $(foreach corner,$(5),$(call sdc_record,$(1),$(2),$(3),$(corner),project_$(corner),$(ROOT)/constraints/$(1).$(3).sdc) && \
-    $(call sdc_record,$(1),$(2),$(3),$(corner),handoff_$(corner),$(4)) &&) \
+    $(call sdc_record,$(1),$(2),$(3),$(corner),handoff_$(corner),$(subst @CORNER@,$(corner),$(6))) &&) \
   cd $(2) && python3 $(ROOT)/scripts/compare_sdc.py --sdc $(4) --pair 0.01 $(2)/project_joint.tsv $(2)/handoff_joint.tsv \
-  $(foreach corner,$(5),--pair $(HANDOFF_SDC_TOLERANCE) $(2)/project_$(corner).tsv $(2)/handoff_$(corner).tsv) \
+  $(foreach corner,$(5),--pair 0.01 $(2)/project_$(corner).tsv $(2)/handoff_$(corner).tsv) \
   $(call handoff_log,$(1),$(2),compare_sdc) )
 
 # Layout: GDS, LEF for the outline
@@ -183,7 +191,7 @@ $(HANDOFF_CHECKS)/$(1)/netlist.ok: $(HANDOFF_FILES_$(1)) $(foreach b,$(HANDOFF_B
 
 $(HANDOFF_CHECKS)/$(1)/sdc.ok: $(HANDOFF_FILES_$(1)) $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_FILES_$(b))) \
     $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(1).$(mode).sdc) $(ROOT)/scripts/sdc_record.tcl $(ROOT)/scripts/compare_sdc.py
-	@$(foreach mode,$(HANDOFF_MODES),$$(call read_sdc,$(1),$(HANDOFF_CHECKS)/$(1)/sdc_$(mode),$(mode),$(HANDOFF)/$(1)/$(1).$(mode).sdc,$(HANDOFF_CORNERS)) &&) true
+	@$(foreach mode,$(HANDOFF_MODES),$$(call read_sdc,$(1),$(HANDOFF_CHECKS)/$(1)/sdc_$(mode),$(mode),$(HANDOFF)/$(1)/$(1).$(mode).sdc,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).@CORNER@.sdc) &&) true
 	@touch $$@
 
 $(HANDOFF_CHECKS)/$(1)/gds.ok: $(HANDOFF_FILES_$(1)) $(ROOT)/scripts/read_gds.py
@@ -203,7 +211,8 @@ handoff: $(HANDOFF_READS)
 	@echo "handoff: both levels in $(HANDOFF)"
 
 # Show each read failing once on a broken copy of the partition's views: each parsed file cut in
-# half, and views that parse but disagree with the netlist, the outline or the constraints
+# half, and views that parse but disagree with the netlist, the outline or the constraints. The
+# joint SDC read at TT alone stands for a one-corner file that took the joint reference pins.
 HANDOFF_BAD  := $(BUILD)/handoff_bad
 HANDOFF_GOOD := $(HANDOFF)/mre_egress
 HANDOFF_SDC  := $(HANDOFF_GOOD)/mre_egress.func.sdc
@@ -216,7 +225,7 @@ handoff_expect = { $(3) > $(HANDOFF_BAD)/$(1).log 2>&1; status=$$?; \
 
 handoff_bad_views = $(call read_views,mre_egress,$(HANDOFF_BAD)/$(1),$(2),$(3),$(4),$(HANDOFF_GOOD)/mre_egress.$(or $(5),func).sdc,$(or $(5),func))
 handoff_bad_netlist = $(call read_netlist,mre_egress,$(HANDOFF_BAD)/$(1),$(2),$(3),$(4))
-handoff_bad_sdc = $(call read_sdc,mre_egress,$(HANDOFF_BAD)/$(1),func,$(2),SS)
+handoff_bad_sdc = $(call read_sdc,mre_egress,$(HANDOFF_BAD)/$(1),func,$(2),SS,$(2))
 handoff_bad_gds = $(call read_gds,$(2),$(HANDOFF_BAD)/$(1),$(3),$(4))
 handoff_bad_manifest = ( mkdir -p $(HANDOFF_BAD)/$(1) && python3 $(ROOT)/scripts/handoff_manifest.py --folder $(2) \
   --level mre_egress --root $(ROOT) $(HANDOFF_ORIGINS_mre_egress) > $(HANDOFF_BAD)/$(1)/manifest.log 2>&1 )
@@ -256,6 +265,8 @@ handoff-bad: $(HANDOFF_FILES_mre_egress) $(HANDOFF_FILES_hoopoe_mre) $(ROOT)/scr
 	$(call handoff_expect,sdc_delay,FAIL the hand-off SDC lacks 4 port delays,$(call handoff_bad_sdc,sdc_delay,$$bad/mre_egress.delay.func.sdc)); \
 	$(call handoff_expect,sdc_period,FAIL clock clk: .1000\.0.* .1100\.0,$(call handoff_bad_sdc,sdc_period,$$bad/mre_egress.period.func.sdc)); \
 	$(call handoff_expect,sdc_tree,FAIL worst .* slack,$(call handoff_bad_sdc,sdc_tree,$$bad/mre_egress.tree.func.sdc)); \
+	$(call handoff_expect,sdc_joint_at_TT,FAIL worst TT .* slack,\
+	  $(call read_sdc,mre_egress,$(HANDOFF_BAD)/sdc_joint_at_TT,func,$$good/mre_egress.func.sdc,TT,$$good/mre_egress.func.sdc)); \
 	$(call handoff_expect,gds_cut,FAIL cannot read,$(call handoff_bad_gds,gds_cut,mre_egress,$$bad/cut/mre_egress.gds,$$good/mre_egress.lef)); \
 	$(call handoff_expect,gds_name,FAIL top cells,$(call handoff_bad_gds,gds_name,mre_egress,$$bad/mre_egress.name.gds,$$good/mre_egress.lef)); \
 	$(call handoff_expect,gds_outline,FAIL the layout spans,$(call handoff_bad_gds,gds_outline,mre_egress,$$good/mre_egress.gds,$$bad/mre_egress.size.lef)); \
