@@ -41,7 +41,8 @@ stage-power:
 	  | tee $(stage_power_build)/logs/power_$(STAGE).log | { grep -E '^flow:|Error|ERROR' || true; } ; \
 	  python3 $(ROOT)/scripts/check_log.py --stage power --status $${PIPESTATUS[0]} $(PNR_LOG_CHECKS) $(stage_power_build)/logs/power_$(STAGE).log
 
-# Show the breakdown failing on a missing report, on a cut report line and on a cell that no class takes
+# Show the breakdown failing on a missing report, on a cut report line and on a cell that no class takes,
+# and the stage estimate failing on an activity line that it cannot parse
 POWER_BAD := $(BUILD)/power_bad
 power_bad_run = $(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown/mre_egress.txt --power $(1) --def $(2) --netlist $(EGRESS_BUILD)/synth.v \
   --limits $(ROOT)/signoff/mre_egress.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS)
@@ -60,4 +61,10 @@ power-breakdown-bad:
 	$(call power_bad_expect,missing,$(POWER_BAD)/none.tsv,$(BUILD)/signoff/mre_egress/layout/final.def,cannot read the power report); \
 	$(call power_bad_expect,short_line,$(POWER_BAD)/short_line.tsv,$(BUILD)/signoff/mre_egress/layout/final.def,unparsed line); \
 	$(call power_bad_expect,unknown_cell,$(BUILD)/signoff/mre_egress/power/instances.tsv,$(POWER_BAD)/unknown.def,neither synthesized nor named); \
+	sed -e '20s/ {/ [/' $(POWER_ACTIVITY_EGRESS) > $(POWER_BAD)/activity.tcl; \
+	$(MAKE) --no-print-directory stage-power LEVEL=egress STAGE=final POWER_ACTIVITY_EGRESS=$(POWER_BAD)/activity.tcl \
+	  > $(POWER_BAD)/stage_power.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'flow: FAIL unparsed activity line' $(EGRESS_BUILD)/logs/power_final.log; then \
+	  echo "power-breakdown-bad: stage_power failed as expected: $$(grep -m1 'flow: FAIL' $(EGRESS_BUILD)/logs/power_final.log)"; \
+	else echo "power-breakdown-bad: stage_power did not fail on an unparsed activity line (exit $$status)"; failed=1; fi; \
 	exit $$failed
