@@ -1,11 +1,12 @@
 ECOs of the released top
 ========================
 
-Release 1.0 is frozen. Its RTL, its scripts and its databases stay as they are, and
-``make`` rebuilds them unchanged. A later change to the top is made as an ECO on the top's
-released final database, and released as 1.1, 1.2 and so on. Release 1.1 holds one ECO,
-the counter clear: a write to ``DROP_COUNT`` or ``ERROR_COUNT`` clears that counter (see
-*Hoopoe-MRE interface*, section Register map). The partitions are not touched.
+Release 1.0's RTL is frozen. A later change to the top's function is made as an ECO on the
+top's final database, with its RTL change in a patch that ``make`` applies to a copy. Release
+1.1 holds one ECO, the counter clear: a write to ``DROP_COUNT`` or ``ERROR_COUNT`` clears that
+counter (see *Hoopoe-MRE interface*, section Register map). The partitions are not touched.
+Release 1.2 recovers storm power in the layout of both levels and makes the same ECO again, by
+the same stage, on the recovered top's final database.
 
 Files
 -----
@@ -43,7 +44,7 @@ Target                  What it does                                            
                                                                                      ``eco/removed.tsv``
 ``eco-route``           Edits, placement, repair at placement, routing               ``eco_route.odb``
 ``eco-final``           Repair on extracted wires, fill, netlist, DEF, SPEF          ``final.*``
-``eco-gds``             GDS with release 1.0's partition GDS                         ``final.gds``
+``eco-gds``             GDS with the partition's GDS                                 ``final.gds``
 ``eco-picture``         Picture of the changed region                                ``runs/pictures/``
 ``own-checks-eco``      The own checks on the ECO's top, X check and trace check of  ``build/own_checks/hoopoe_mre_eco/``
                         the patched copy
@@ -78,21 +79,27 @@ on the released netlist given as the patched one, and on a netlist cut short.
 Layout
 ------
 
-``flow/eco/route.tcl`` starts from release 1.0's ``final.odb`` and records where every
+``flow/eco/route.tcl`` starts from the top's ``final.odb`` and records where every
 cell stands. It keeps the global routes, takes the fill out, makes the edits, and seeds each
 new cell at the mean place of the cells that it connects to. The new cells are then
 legalized with every start cell locked. The new cones come from synthesis on ideal wires, so
 they are repaired on the placement estimate (``repair_design``, ``repair_timing -setup``)
-with every start cell kept as it is. The fill goes back wherever no new cell stands, and
+with every start cell kept as it is. The repair aims 50 ps past the clock: on release 1.2's top
+the counters are RVT flops, which the ECO may not change, and cones repaired to the clock alone
+ended at +8.3 ps on extracted wires. The fill goes back wherever no new cell stands, and
 the nets that the edits and the repair touched are routed again. ``flow/eco/final.tcl``
 locks the start cells again, repairs on extracted wires with the flow's margins, fills the
 gaps, and writes DEF, netlist and SPEF. Both stages stop if a start cell has moved or
 changed size. The stage repeats exactly at a fixed thread count.
 
 The sign-off configuration ``signoff/hoopoe_mre_eco.toml`` compares the ECO's final DEF
-with release 1.0's (``[frozen]``): ports, pins, pin order, outline, clock tree and
-placement. Only the 207 removed gates are excepted, by name. Its goals bound the cells
-added, removed, resized and moved, and the nets rerouted.
+with the top's (``[frozen]``): ports, pins, pin order, outline, clock tree and placement.
+Only the 207 removed gates are excepted, by name, as ``eco/removed.tsv`` lists them for the
+start database. Its goals bound the cells added, removed, resized and moved, and the nets
+rerouted, and are set from the patch before the layout run: on release 1.2's top the edits
+add 211 gates, remove 207 and touch 306 nets. The new cones are the same as on release 1.0's
+top. Seven of the removed gates have other names, where the recovered top's repair had rebuilt
+the dead cones.
 
 Faulty copies
 -------------

@@ -234,6 +234,28 @@ stitching replaces that tie. Every SDFH inverts, so a chain of n flops inverts n
 partition has no synchronizer, so no chain can end on a first stage. ``repair_design`` then builds
 the buffer tree of ``scan_en``.
 
+Storm power
+-----------
+
+From release 1.2 the layout keeps storm power down at both levels, with synthesis as before.
+Placement swaps every LVT scan flop to its RVT twin before repair, since an RVT flop's clock pin
+draws about 5% less in the storm, and setup repair brings back LVT where a path needs it. The
+layout's list of cells allows RVT flops for this, and synthesis keeps its own. Placement also
+prices power (the router's ``place_start`` hook), so that registers line up along their clock.
+The port buffers are ``BUFx2`` in RVT (``port_buffer`` in the settings), the smallest buffer
+that the layout may use. The partition's tree builds leaves of up to 64 sinks
+(``clock_leaf_sinks``) at a slew of 80 ps (``clock_max_slew``, passed by the router's
+``cts_options`` hook): 84 tree cells where the builder's own choice took 135, while the flops'
+clock energy rises only above 80 ps of slew. The top's tree stays as in release 1.1, since a
+slower top tree moved the ports' reference and took thousands of hold buffers at the egress
+ports.
+
+``make stage-power LEVEL=egress STAGE=cts`` estimates the storm power of a saved stage with the
+flow's own power report, from the activity that an earlier sign-off power run counted, and
+writes ``reports/STAGE.power.json``, ``.rpt`` and ``.def``. ``make power-breakdown`` splits each
+level's sign-off power by the classes of ``make cell-count``. The run record *Storm power
+recovery* gives what each change gained and what did not pay.
+
 Constraints
 -----------
 
@@ -322,7 +344,7 @@ scan flop once (through buffers and inverters that repair may add), and a buffer
 Results
 -------
 
-Figures of the current RTL. Timing is at SS with the derates, by the router's own extraction;
+Figures of the RTL before its freeze, with the layout settings of release 1.0. Timing is at SS with the derates, by the router's own extraction;
 hold is the worst of SS and FF. The sign-off figures are from ``signoff run`` on the same layout
 (``runs/egress_signoff_1.rst``). Figures near the macros rest on their typical-only models and
 are estimates.

@@ -9,13 +9,31 @@ edge. The register port on the north edge connects to the management bus.
 The behaviour at the pins is specified in *Hoopoe-MRE interface* and the
 derivation of the sizes below in *Hoopoe-MRE specification*.
 
-The measured figures on this page come from the release 1.0 sign-off (clean
-checkout of ``bee1e02``, ``runs/release_1_0.rst``). The release 1.1 sign-off
-(clean checkout of ``61ccd8b``, ``runs/release_1_1.rst``) rebuilt the same
-partition and top. Its ECO of the top gave the same storm power and IR drop to
-the precision given here, and clock arrival and skew within 1 ps of the table
-below (at most 403 ps from ``clk`` at SS, skew 34 ps at SS and 33 ps at FF).
-Its other figures that differ are in `Changes in release 1.1`_.
+The measured figures on this page come from the release 1.2 sign-off (clean
+checkout of ``3aeb011``, ``runs/release_1_2.rst``), and are those of the ECO's top unless a row
+says otherwise. What changed for you since release 1.1 is in `Changes in release 1.2`_.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with its storm power recovered in layout. RTL, function, ports,
+pins, pin order, outlines, power grids and bump map are unchanged:
+
+* Storm power falls from 28.4 to 27.5 mW a partition and from 130.7 to 126.8 mW for the block
+  (`Power`_). The static IR drop at storm power falls to 0.88% at the top and 0.17% in a
+  partition (`IR drop`_).
+* The Liberty of both levels changes, at every corner and in both modes, since flops, clock
+  tree and repair changed. The partition's LEF is byte for byte release 1.1's, and so are the
+  top's ports, pins and outline. The netlists, DEF, SPEF and GDS of both levels are new.
+* The mean clock arrival of the port registers moves from 387 to 372 ps at SS and from 237 to
+  232 ps at FF (`Clocking`_). Clock the switch core's and the MACs' interface registers at the
+  new figures. The port registers stay within 24 ps of their mean, inside the 30 ps of the
+  specification.
+* Worst setup slack at SS is +70.0 ps in the partition, +79.5 ps at the top and +92.8 ps flat.
+  Worst hold slack at FF is +8.2 ps in the partition and +5.9 ps at the top and flat.
+* The counter-clear ECO of release 1.1 is made again on the new top, with the same logic.
+* The hand-off adds the SDC of each mode at each corner, written with that corner alone
+  (`Constraints`_). The joint SDC of each mode stays.
 
 Changes in release 1.1
 ----------------------
@@ -53,162 +71,32 @@ block's ``clk`` pin to any flop or memory is at most 590 ps. The switch core
 and the MACs trade their buses with the block unretimed, so you must clock
 their interface registers at the mean arrival of the block's port registers.
 Place the block's ``clk`` pin earlier on the chip's tree by that latency,
-387 ps at SS and 237 ps at FF.
+372 ps at SS and 232 ps at FF.
 
 The table gives the arrival of ``clk`` after the block's ``clk`` pin, midway
 between early and late arrival. It comes from the project's flat timing of both
-levels on the sign-off parasitics, in the release 1.0 sign-off (clean
-checkout of ``bee1e02``). A partition's clock pin is read at the first buffer
-behind it.
+levels on the sign-off parasitics, in the release 1.2 sign-off. A partition's
+clock pin is read at the first buffer behind it. The port registers are those
+that take a block input or drive a block output of ``clk``'s ports (``in_``,
+``eg_`` and ``cr_``).
 
 =============================================  ============  ============
 Point                                          SS (ps)       FF (ps)
 =============================================  ============  ============
-Partition clock pins, ``u_egress0`` to 3       160 to 171    97 to 109
-Partition flops and memories, after its pin    207 to 232    123 to 145
-Top's own flops and memories                   390 to 401    231 to 240
-Port registers, mean                           387           237
-Port registers, around their mean              -19 to +16    -16 to +16
-Every flop and memory on ``clk``               368 to 402    220 to 253
-Flops on ``mgmt_clk``, after its pin           111 to 113    69 to 71
+Partition clock pins, ``u_egress0`` to 3       151 to 169    91 to 108
+Partition flops and memories, after its pin    192 to 230    116 to 148
+Top's own flops and memories                   383 to 391    223 to 235
+Port registers, mean                           372           232
+Port registers, around their mean              -24 to +17    -24 to +16
+Every flop and memory on ``clk``               343 to 399    206 to 256
+Flops on ``mgmt_clk``, after its pin           111 to 114    66 to 69
 =============================================  ============  ============
 
-The skew is 35 ps across the block at SS and 34 ps at FF, against 100 ps,
-and 23 ps inside a partition, against 80 ps. The four partition clock pins
-differ by 10.4 ps at SS and 11.4 ps at FF, slightly more than the 10 ps that
-the specification allows them under Clocking, and the port registers stay
-within their 30 ps all the same.
-
-Each level's sign-off counts only the registers of its own netlist. In the
-same run it gives a mean arrival of 223 ps at SS and 135 ps at FF at the
-partition's port registers after the partition's ``clk`` pin, with 23.5 ps of
-skew over the partition's registers, and 394 ps and 235 ps at the top's own
-port registers, with 8.7 ps of skew over the top's registers.
-
-Port timing
------------
-
-The budgets count from the mean clock arrival at the block's port registers,
-and every minimum delay is 0. Setup uncertainty is 30 ps and hold uncertainty
-8 ps on both clocks. The inputs are driven by ``BUFx2_ASAP7_75t_R``, and the
-outputs carry 10 fF on ``eg_*`` and 4 fF on the others. The table gives the
-delay outside the block in each mode, as ``constraints/hoopoe_mre.func.sdc``
-and ``constraints/hoopoe_mre.shift.sdc`` set it.
-
-==================  ====================================  ============  ===========  ===========
-Interface           Ports                                 Clock         ``func``     ``shift``
-==================  ====================================  ============  ===========  ===========
-Ingress bus         ``in_*`` in, ``in_ready`` out          ``clk``       400 ps       400 ps
-Egress ports        ``eg_*`` and ``eg_live`` out           ``clk``       500 ps       500 ps
-Credit returns      ``cr_return`` in                      ``clk``       500 ps       500 ps
-Register port       ``reg_*``                             ``mgmt_clk``  2.5 ns       2.5 ns
-Scan chains 0 to 7  ``scan_in[7:0]``, ``scan_out[7:0]``   ``clk``       400 ps       4.0 ns
-Scan chain 8        ``scan_in[8]``, ``scan_out[8]``       ``mgmt_clk``  2.5 ns       4.0 ns
-==================  ====================================  ============  ===========  ===========
-
-In mode ``func`` ``clk`` runs at 1.0 ns, ``mgmt_clk`` at 5.0 ns and
-``scan_en`` is held at 0. In mode ``shift`` both clocks run at 10 ns and
-``scan_en`` is held at 1. The resets are asynchronous inputs whose wire is
-bounded by one period of their own clock, and their hold is not checked.
-
-The switch core abuts the block, so its 400 ps covers its flop and the
-short abutted wire. The MACs sit across the die, so their 500 ps must cover
-the chip's repeaters on the egress and credit buses. Inside the block the
-partition gets 540 ps outside its ``eg_*`` and ``cr_return`` pins and 650 ps
-outside its write bus, returns and reset, as the specification derives under
-Port budgets. Its write bus also has a minimum delay of 20 ps.
-
-Pin map
--------
-
-North edge, from west to east:
-
-#. ``mgmt_clk``, ``mgmt_rst_n`` and the register port (``reg_req``,
-   ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``)
-#. the ingress bus (``in_valid``, ``in_sof``, ``in_eof``, ``in_port``,
-   ``in_words``, ``in_data``, ``in_ready``), centred on the die, with
-   ``clk`` and ``rst_n`` at its centre
-#. the scan ports (``scan_en``, ``scan_in``, ``scan_out``)
-
-South edge, from west to east, ports 0 to 63 in MAC order. Each port's 71
-pins stand together in one group, ordered from west to east as
-``eg_valid``, ``eg_sof``, ``eg_eof``, ``eg_half``, ``eg_err``,
-``eg_data[0]`` to ``eg_data[63]``, ``eg_live`` and ``cr_return``, at a pitch
-of 0.096 um. Ports 16k to 16k+15 lie below partition k. Inside a partition
-the groups repeat every 8.304 um, with one step of 8.352 um between ports
-16k+8 and 16k+9, because each group is centred on a sixteenth of the
-partition's core width (8.309 um) and every pin stands on the nearest M5
-track. From port 16k+15 to port 16k+16 the
-step is 15.408 um, across the channel between the partitions. Port 0 spans
-x = 6.780 to 13.500 um and port 63 x = 551.436 to 558.156 um from the block's
-south-west corner, as measured in the layout of the release 1.0 sign-off
-(clean checkout of ``bee1e02``).
-
-The block's LEF gives the exact pin positions. The east and west edges carry
-no pins.
-
-Bump map
---------
-
-Bumps stand on a 50 um grid over the whole block, VDD and VSS alternating in
-both directions. With the frozen outline, 565.06 x 190.89 um, the grid has
-11 columns and 4 rows, centred on the die, 22 bumps for each rail. The bump in
-column i (0 to 10) and row j (0 to 3) stands at x = 32.528 + 50 i um and
-y = 20.445 + 50 j um from the block's south-west corner, and it is VDD when
-i + j is even and VSS otherwise. The south-west bump is therefore VDD, and
-the east column stands at x = 532.528 um. Each bump lands on a 16 um square
-of M9.
-
-======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-Row     0      1      2      3      4      5      6      7      8      9      10
-======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-3       VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-2       VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-1       VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS
-0       VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-
-The flow writes the bump map for the outline it builds. ``flow/top/bumps.csv``
-gives each bump (``B<row>_<column>``) with its net, centre, pad size and the
-number of points at which it feeds the M9 straps under it, and
-``flow/top/bumps.toml`` gives those feed points to the sign-off IR analysis.
-Both are generated by ``scripts/bumps.tcl``. If the outline changes, the grid
-stays centred and keeps the same rule.
-
-Power grid
-----------
-
-Each level's grid is built by one script of the flow, with its widths and
-pitches in the level's settings file under Power grid. Pitches are per rail,
-and the VDD and VSS straps alternate at half the pitch. The widths and pitches
-are derived from the storm current in *Hoopoe-MRE specification*, section
-Power and grid.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 56
-
-   * - Script
-     - Settings
-     - Builds
-   * - ``flow/egress/pdn.tcl``
-     - ``flow/egress/settings.tcl``
-     - the partition's M1 and M2 rails, M5 straps of 0.12 um at 2.16 um, M6
-       straps of 0.288 um at 4.32 um and M7 straps of 0.544 um at 10.8 um,
-       which are its supply pins, with M5 straps over the banks' M4 supply
-       stripes and denser M5 and M6 straps over the descriptor memory
-   * - ``flow/top/grid.tcl``
-     - ``flow/top/settings.tcl``
-     - the top's north and south strips in the partition's M1 to M7 pattern,
-       M8 and M9 straps of 1.6 um at 5.2 um over the whole die, the M9 straps
-       being its supply pins, M8 straps over each partition's M7 pins and M5
-       straps over each top memory
-   * - ``scripts/bumps.tcl``
-     - ``flow/top/settings.tcl`` (``bump_pitch``, ``bump_pad``)
-     - the bump map and the M9 feed points, run by the top's floorplan script
-
-``make top-bumps`` compares the committed bump files with the ones that the
-floorplan writes, and the top's sign-off does the same.
+The skew is 56 ps across the block at SS and 50 ps at FF, against 100 ps,
+and 37 ps inside a partition, against 80 ps. The four partition clock pins
+differ by 18.0 ps at SS and 17.5 ps at FF, more than the 10 ps that the
+specification allows them under Clocking, and the port registers stay within
+their 30 ps all the same.
 
 Power
 -----
@@ -219,20 +107,21 @@ chip must hold the supply at the bumps, and its drop up to them is outside the
 block's budget.
 
 Storm power is measured by the sign-off power check of each level at TT, over
-the steady state of the ``storm`` run, in the release 1.0 sign-off (clean
-checkout of ``bee1e02``). The memories count at the specification's figure
-for each macro, so the figures are estimates.
+the steady state of the ``storm`` run, in the release 1.2 sign-off. The
+memories count at the specification's figure for each macro, so the figures
+are estimates. Release 1.1's figures are in brackets.
 
-==================  ===========  ==========  ===============
-Level               Storm power  Memories    Logic and clock
-==================  ===========  ==========  ===============
-Partition, each     28.4 mW      17.0 mW     11.4 mW
-Top's own           17.2 mW      9.2 mW      7.9 mW
-Block               130.7 mW     77.1 mW     53.6 mW
-==================  ===========  ==========  ===============
+==================  ===================  ==========  ===============
+Level               Storm power          Memories    Logic and clock
+==================  ===================  ==========  ===============
+Partition, each     27.5 mW (28.4)       17.0 mW     10.5 mW (11.4)
+Top's own           16.9 mW (17.2)       9.2 mW      7.7 mW (7.9)
+Block               126.8 mW (130.7)     77.1 mW     49.7 mW (53.6)
+==================  ===================  ==========  ===============
 
-The block draws 187 mA at 0.7 V in the storm, against the 164 mW that the
-specification estimated before synthesis.
+The block draws 181 mA at 0.7 V in the storm, against the 164 mW that the
+specification estimated before synthesis. The top's figures are those of the
+ECO's top, which draws 0.01 mW more than the top without it.
 
 IR drop
 -------
@@ -242,15 +131,15 @@ the two levels add, so the specification shares the limit between them at
 storm power itself. Each level's sign-off measures its own share with ideal
 supply points, the top from its bumps' feed points to the partition pins and
 the partition from its M7 pins to its cells. The figures are from the
-release 1.0 sign-off (clean checkout of ``bee1e02``).
+release 1.2 sign-off, the top's from the ECO's top.
 
 ======================================  ================  ================  ================
 Path                                    Share             VDD               VSS
 ======================================  ================  ================  ================
-Top, bumps to partition M7 pins         1.4% (9.8 mV)     0.906% (6.34 mV)  0.863% (6.04 mV)
-Partition, M7 pins to cells             1.0% (7.0 mV)     0.292% (2.04 mV)  0.162% (1.13 mV)
-Both levels at storm power              2.4% (16.8 mV)    1.198% (8.39 mV)  1.025% (7.18 mV)
-Both levels at 1.25 times storm power   3.0% (21.0 mV)    1.498%            1.282%
+Top, bumps to partition M7 pins         1.4% (9.8 mV)     0.877% (6.14 mV)  0.835% (5.85 mV)
+Partition, M7 pins to cells             1.0% (7.0 mV)     0.164% (1.15 mV)  0.166% (1.16 mV)
+Both levels at storm power              2.4% (16.8 mV)    1.041% (7.29 mV)  1.001% (7.01 mV)
+Both levels at 1.25 times storm power   3.0% (21.0 mV)    1.301%            1.252%
 ======================================  ================  ================  ================
 
 The top's worst drop on both rails is at the supply point of ``u_egress2``,
@@ -315,8 +204,7 @@ synchronizer flops are not on any chain. The scan chain description delivered
 with the netlist gives each chain's flops in order.
 
 The lengths are those that the project's scan shift simulation drove through
-the routed netlists in the release 1.0 sign-off (clean checkout of
-``bee1e02``). An
+the routed netlists in the release 1.2 sign-off, the same as in release 1.0. An
 inverting chain delivers at ``scan_out`` the complement of the bit shifted
 in.
 
@@ -340,7 +228,7 @@ Known limitations
 -----------------
 
 The figures are from the release 1.0 sign-off (clean checkout of
-``bee1e02``).
+``bee1e02``). The layouts of release 1.2 were not counted again for this table.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +311,8 @@ In the table ``build/NAME/`` stands for the level's build folder.
        the kit's extraction rules have a single corner
      - ``egress-final``, ``eco-final``
    * - SDC
-     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``, and ``NAME.MODE.CORNER.sdc``
+       for SS, TT and FF
      - ``build/NAME/sdc/``, the constraints of ``constraints/`` as the timer
        reads them on the final netlist, written back as plain SDC
      - ``handoff-sdc``
@@ -476,26 +365,29 @@ Constraints
 
 The hand-off SDC files are self-contained. They hold SDC commands with numbers
 and object names only, and you need no tool of the project to read them.
-``scripts/handoff_sdc.tcl`` reads the final netlist and SPEF with the SS, TT
-and FF Liberty together, reads the level's file of ``constraints/`` on the
-routed clock tree, and writes the constraints back as the timer holds them.
+``scripts/handoff_sdc.tcl`` reads the final netlist and SPEF, reads the
+level's file of ``constraints/`` on the routed clock tree, and writes the
+constraints back as the timer holds them. It writes ``NAME.MODE.sdc`` with the
+SS, TT and FF Liberty together, and ``NAME.MODE.CORNER.sdc`` with one corner's
+Liberty alone.
 
 The files in ``constraints/`` count the port budgets from the mean clock
 arrival at the level's registers, which a Tcl procedure of the sign-off
 command finds on the routed tree. In the hand-off file each budget is a plain
 ``set_input_delay`` or ``set_output_delay`` with the same value, given against
 the clock arrival at one register (``-reference_pin``). That register is the
-one that lies nearest the mean at all three corners together. Read the file
-after the netlist and the SPEF, with the clock tree propagated, as the file
-itself sets it.
+one that lies nearest the mean at the corners loaded. Read the file after the
+netlist and the SPEF, with the clock tree propagated, as the file itself sets
+it.
 
 The sign-off reads ``constraints/`` one corner at a time, and takes the
-register nearest the mean of that corner. With one register for all corners,
-a port slack that you read at one corner can therefore differ from the
-sign-off's by a few picoseconds, because a different reference register
-shares a different part of the clock tree with the port's register. The
-read-back allows 5 ps. On the release 1.0 databases the largest difference is
-2.95 ps, at the partition's outputs at TT.
+register nearest the mean of that corner. Use ``NAME.MODE.CORNER.sdc`` when
+you time one corner at a time, and ``NAME.MODE.sdc`` when you load all three.
+Each times exactly as the project's file does in the same session. The joint
+file read at one corner alone can differ by a few picoseconds, since a
+different reference register shares a different part of the clock tree with
+the port's register: 5.1 ps at the partition's outputs at TT on the release
+1.2 databases, which is why release 1.2 adds the files of each corner.
 
 The writer names the slow corner's library in every ``set_driving_cell``, and
 ``scripts/handoff_sdc.tcl`` removes that name, so that a session of any corner
@@ -536,13 +428,13 @@ reports go to ``build/handoff_checks/NAME/``.
      - ``scripts/sdc_record.tcl`` reads the netlist and SPEF with one SDC and
        records its clocks, every port delay and the worst setup and hold
        slack of each path group, over all paths, from the inputs and to the
-       outputs. It reads the hand-off SDC and the file of ``constraints/``,
-       with the three corners together and then at each corner alone, and
+       outputs. It reads the joint hand-off SDC and the file of
+       ``constraints/`` with the three corners together, then each corner's
+       hand-off SDC and the project's file at that corner alone, and
        ``scripts/compare_sdc.py`` compares each pair of records
      - the hand-off SDC uses a command outside the SDC standard or names a
        path, a clock or its period differs, a port delay is missing, added or
-       different, or a worst slack differs by more than 0.01 ps with the
-       corners together or by more than 5 ps at one corner
+       different, or a worst slack differs by more than 0.01 ps
    * - GDS
      - ``scripts/read_gds.py`` in KLayout
      - the file does not read, its one top cell is not the level's, its

@@ -133,8 +133,10 @@ run at 10.0 ns.
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks in both
 modes. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 on cells and nets. TT (0.7 V) is the corner for power and IR drop. SLVT cells
-are at most 25% of the cells at each level, LVT is free, and the flops and the
-clock tree use LVT.
+are at most 25% of the cells at each level, LVT is free, and the clock tree uses
+LVT. Synthesis gives every flop in LVT. From release 1.2 the layout starts every
+scan flop in RVT, whose clock pin draws less power, and brings back LVT where a
+path needs it.
 
 All flops use a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. Each reset is synchronized in its domain, with
@@ -661,7 +663,8 @@ Block                75.6           88.8           164.4
 
 The block draws 235 mA at 0.7 V by this estimate. The sign-off storm run
 measures 28.45 mW for each partition and 18.3 mW for the top's own cells and
-memories, 132.1 mW (189 mA) for the block. The densest load is a bank, at
+memories, 132.1 mW (189 mA) for the block. After the recovery of release 1.2
+it measures 27.46 mW, 16.92 mW and 126.75 mW (181 mA). The densest load is a bank, at
 about 4.1 uA per um2, against 2.8 uA per um2 on average over a partition.
 
 IR budget

@@ -357,7 +357,8 @@ with one fault, and each fault failed its case: a clear that wins over the event
 cycle, no clear while a flip is pending, a saturated count that is not cleared, the event
 lost in the clearing cycle of a saturated counter, and a drop clear that clears the error
 count too. The five faults are kept as patches in tests/cases, and ``make eco-faults`` runs
-``counter_clear`` on each (doc/eco.rst, Faulty copies). The storm and latency figures are unchanged:
+``counter_clear`` on each (*ECOs of the released top*, section Faulty copies). The storm and
+latency figures are unchanged:
 10 cycles of latency, 573 cycles a frame, storm from 12,130 to 35,046 ns.
 
 The mutants check on the patched copy (``signoff run signoff/hoopoe_mre_eco.toml``) drew

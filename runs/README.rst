@@ -199,3 +199,33 @@ runs stand beside this file.
      - 30,867 and 17,539 placed
      - 4,301 and 2,167 cells
      - ``release_1_1.rst``
+   * - Storm-power recovery, first whole sign-off (working build of ``ec0a80c``)
+     - GDS; every check passed but the storm-power goals, ``levels`` and ``record``; the record renewed
+     - +70.0 partition, +79.8 top, +79.5 ECO top, +92.8 flat
+     - 0
+     - +8.2 partition, +5.9 ECO top, +5.9 flat
+     - none
+     - 0; no DRC marker
+     - 30,062 and 17,241 placed
+     - 4,219 and 2,147 cells
+     - ``power_recovery.rst``
+   * - Release 1.2 candidate from a clean checkout (``a8e699c``)
+     - GDS, SIGNOFF OPEN at all three (storm-power goals); ``make handoff`` failed at the partition's TT hand-off SDC (5.1 ps)
+     - +70.0 partition, +79.5 ECO top, +92.8 flat
+     - 0
+     - +8.2 partition, +5.9 ECO top, +5.9 flat
+     - none
+     - 0; no DRC marker
+     - 30,062 and 17,241 placed
+     - 4,219 and 2,147 cells
+     - ``release_1_2.rst``
+   * - Release 1.2, whole sign-off with the ECO, hand-off and release runs from a clean checkout (``3aeb011``)
+     - GDS, SIGNOFF OPEN at all three (storm-power goals)
+     - +70.0 partition, +79.5 ECO top, +92.8 flat
+     - 0
+     - +8.2 partition, +5.9 ECO top, +5.9 flat
+     - none
+     - 0; no DRC marker
+     - 30,062 and 17,241 placed
+     - 4,219 and 2,147 cells
+     - ``release_1_2.rst``

@@ -10,59 +10,82 @@ corner, with 26 SRAM macros.
 
 ![Top-level layout](runs/pictures/hoopoe_mre.png)
 
-The routed top of release 1.0 (`make top-picture`). The region that the ECO of release 1.1
-changed is drawn in [runs/pictures/hoopoe_mre_eco_region.png](runs/pictures/hoopoe_mre_eco_region.png).
+The routed top of release 1.2 (`make top-picture`). The region that the counter-clear ECO
+changes is drawn in [runs/pictures/hoopoe_mre_eco_region.png](runs/pictures/hoopoe_mre_eco_region.png).
 
-**Release 1.1 is signed off.** It is release 1.0 with one ECO of the top: a write to
-`DROP_COUNT` or `ERROR_COUNT` now clears that counter (*Hoopoe-MRE interface*, section Register
-map). The ECO was made on the top's released final database, and the partition is release 1.0's.
-`make signoff THREADS=8` on a clean clone of commit `61ccd8b`, placed beside the locked limits
-so that the `lock` check compared them, rebuilt release 1.0's partition and top byte for byte,
-made the ECO, and gave `SIGNOFF PASS` for `mre_egress`, `hoopoe_mre` and `hoopoe_mre_eco`, with
-`lock`, `frozen` and `goals` passed, storm IR inside its limit, and every own check passed on the
-released top and on the ECO's. `make handoff` and `signoff run signoff/NAME.toml --release` of
-all three then passed on the same build. Every figure below comes from that run
-([runs/release_1_1.rst](runs/release_1_1.rst)) unless its row names another. Later commits
-change only documents, run records and a demonstration target.
+**Release 1.2 is release 1.1 with its storm power recovered**, from placement on. RTL,
+testbench, synthesis, floorplans, pins, power grids and bump map are those of release 1.1, and
+the synthesized netlists and the partition's LEF are unchanged byte for byte. The scan flops are
+RVT, the partition's clock tree has fewer and fuller leaves, and the port buffers are the smallest
+RVT buffer. The counter-clear ECO of release 1.1 is made again, by the same stage, on the
+recovered top. The block's logic and clock power fell from 53.6 to 49.7 mW (7.3%) and the block's
+storm power from 130.7 to 126.8 mW. The goal was 10% (125.3 mW), and it is missed
+([runs/power_recovery.rst](runs/power_recovery.rst)).
+
+`make signoff THREADS=8` on a clean clone of commit `3aeb011`, placed beside the locked limits
+so that the `lock` check compared them, gave `SIGNOFF OPEN` for `mre_egress`, `hoopoe_mre` and
+`hoopoe_mre_eco`: every check passed except the storm-power goal of each, which
+`signoff/pending` lists, and at the tops `levels`, which is open because the partition is.
+`lock`, `frozen` and the ECO's own goals passed, storm IR is inside its limit, and every own
+check passed on the released top and on the ECO's. `make handoff` then passed on the same build.
+Every figure below comes from that run ([runs/release_1_2.rst](runs/release_1_2.rst)) unless
+its row names another. Later commits change only documents, run records, pictures and one case
+of `make power-breakdown-bad`.
 
 ## Targets and results
 
-The top's figures are those of the ECO's top (`hoopoe_mre_eco`), which is what release 1.1
-hands over; release 1.0's top is in [runs/release_1_0.rst](runs/release_1_0.rst).
+The top's figures are those of the ECO's top (`hoopoe_mre_eco`), which is what release 1.2
+hands over. Release 1.1's figures are in [runs/release_1_1.rst](runs/release_1_1.rst), and the
+changes of release 1.2 in [runs/power_recovery.rst](runs/power_recovery.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns | +50.5 ps partition, +51.8 ps top, +50.5 ps flat | release 1.1 |
-| Hold at SS and FF | >= 0 | +5.9 ps partition, +5.9 ps top, +5.9 ps flat | release 1.1 |
-| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 1.1 |
-| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift | release 1.1 |
-| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 12 ps of their mean at each level | release 1.1 |
-| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 1.1 |
-| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 1.1 |
-| Clock insertion within a partition | <= 350 ps | 232 ps (SS, flat) | own check, release 1.1 |
-| Clock insertion from `clk`, flat | <= 590 ps | 403 ps (SS) | own check, release 1.1 |
-| Skew within a partition / across the block | <= 80 / 100 ps | 23 / 34 ps (SS) | own check, release 1.1 |
-| SLVT share of cells | <= 25% each level | 0.25% partition, 1.39% top | own check, release 1.1 |
-| Partition utilization | 54% | sized at 54.0% of the synthesized netlist (53.96%, 54.5% with taps); 56.8% placed | own check, release 1.1 |
-| Channels between partitions | <= 12 um | 5.99 um | own check, release 1.1 |
-| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 1.1 |
-| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.91% / 0.29% (VDD), 0.86% / 0.16% (VSS) | release 1.1 |
-| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.498% (VDD), 1.282% (VSS) | own check, release 1.1 |
-| Storm power (TT) | | 28.4 mW a partition, 130.7 mW the block | release 1.1 |
-| Placed cells | about 111,000 (estimate) | 141,007 placed (4 x 30,867 + 17,539) | release 1.1 |
-| DRC, LVS, routing | clean | clean at every level (DRC on the sign-off command's sampled windows) | release 1.1 |
-| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at every level | release 1.1 |
-| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines and branches; 96.7% / 100% partition, 93.3% / 95% top | release 1.1 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, and +20 ps kept at every level | +70.0 ps partition, +79.5 ps top, +92.8 ps flat | release 1.2 |
+| Hold at SS and FF | >= 0 | +8.2 ps partition, +5.9 ps top, +5.9 ps flat | release 1.2 |
+| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 1.2 |
+| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift | release 1.2 |
+| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 15 ps of their mean at each level | release 1.2 |
+| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 1.2 |
+| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 1.2 |
+| Storm power (TT), goal of release 1.2 | 10% off release 1.1's logic and clock power: <= 27.24 mW a partition, <= 125.3 mW the block | 27.46 mW a partition, 126.76 mW the block (logic and clock 49.7 mW, 7.3% off); missed | release 1.2 |
+| Clock insertion within a partition | <= 350 ps | 230 ps (SS, flat) | own check, release 1.2 |
+| Clock insertion from `clk`, flat | <= 590 ps | 399 ps (SS) | own check, release 1.2 |
+| Skew within a partition / across the block | <= 80 / 100 ps | 37 / 56 ps (SS) | own check, release 1.2 |
+| SLVT share of cells | <= 25% each level | 0.06% partition, 1.37% top | own check, release 1.2 |
+| Partition utilization | 54% | sized at 54.0% of the synthesized netlist (53.96%, 54.5% with taps); 56.3% placed | own check, release 1.2 |
+| Channels between partitions | <= 12 um | 5.99 um | own check, release 1.2 |
+| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 1.2 |
+| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.88% / 0.16% (VDD), 0.84% / 0.17% (VSS) | release 1.2 |
+| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.301% (VDD), 1.252% (VSS) | own check, release 1.2 |
+| Placed cells | about 111,000 (estimate) | 137,489 placed (4 x 30,062 + 17,241) | release 1.2 |
+| DRC, LVS, routing | clean | clean at every level (DRC on the sign-off command's sampled windows) | release 1.2 |
+| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at every level | release 1.2 |
+| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines and branches; 96.7% / 100% partition, 93.3% / 95% top | release 1.2 |
 
 The ECO's own targets, set from the patch before its layout run, and its frozen items:
 
 | ECO figure | Goal | Result |
 |---|---|---|
-| Cells added | <= 422 | 347 (211 gates of the new cones, 136 of the repairs) |
-| Cells removed | <= 414 | 268 |
+| Cells added | <= 422 | 213 (211 gates of the new cones, 2 of the repairs) |
+| Cells removed | <= 414 | 207 |
 | Cells resized / start cells moved | 0 / 0 | 0 / 0 |
-| Nets rerouted | <= 1,510 | 1,266 |
+| Nets rerouted | <= 1,530 | 588 |
 | Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged, the 207 removed gates of the old cones excepted |
+
+Storm power by class (`make power-breakdown`, TT, mW; the memories are at the specification's
+figures):
+
+| Class | Partition 1.1 | Partition 1.2 | Top 1.1 | Top 1.2 |
+|---|---|---|---|---|
+| Synthesized flops | 6.25 | 5.98 | 3.01 | 2.89 |
+| Synthesized logic | 1.46 | 1.46 | 0.07 | 0.08 |
+| Port buffers | 0.71 | 0.71 | 2.91 | 2.89 |
+| Repeaters and setup repair | 0.46 | 0.47 | 0.30 | 0.29 |
+| Clock tree | 2.48 | 1.87 | 1.63 | 1.54 |
+| Hold buffers | 0.05 | 0.01 | 0.04 | 0.03 |
+| Logic and clock | 11.41 | 10.49 | 7.95 | 7.72 |
+| Memories | 16.97 | 16.97 | 9.21 | 9.21 |
+| Level | 28.38 | 27.46 | 130.66 | 126.75 |
 
 All macro timing rests on the kit's typical-only SRAM views, so figures on paths through the
 memories, and the memories' share of power and IR drop, are estimates. The storm IR reports of
@@ -75,32 +98,42 @@ fill, decap and memories are not counted). The specification (*Hoopoe-MRE specif
 section Size) says what each class serves and plans 31,000 cells a partition and 17,400 at the
 top.
 
-| Class | Partition | Top, release 1.0 | Top, release 1.1 |
-|---|---|---|---|
-| Synthesized flops | 4,569 | 2,429 | 2,429 |
-| Synthesized logic | 21,634 | 6,076 | 5,876 |
-| Gates of the ECO's new cones | | | 211 |
-| Tie cells | 65 | 256 | 317 |
-| Port buffers | 1,465 | 4,914 | 4,914 |
-| Repeaters of the electrical repair | 17 | 835 | 910 |
-| Buffers and rebuilt gates of the setup repair | 1,919 | 1,386 | 1,379 |
-| Clock tree buffers and inverters | 135 | 110 | 110 |
-| Hold buffers at memory inputs / scan inputs / other | 41 / 555 / 467 | 67 / 135 / 1,191 | 67 / 135 / 1,191 |
-| Placed cells | 30,867 | 17,399 | 17,539 |
+| Class | Partition 1.1 | Partition 1.2 | Top 1.1 | Top 1.2 |
+|---|---|---|---|---|
+| Synthesized flops | 4,569 | 4,569 | 2,429 | 2,429 |
+| Synthesized logic | 21,634 | 21,651 | 5,876 | 5,948 |
+| Gates of the ECO's new cones | | | 211 | 211 |
+| Tie cells | 65 | 65 | 317 | 256 |
+| Port buffers | 1,465 | 1,466 | 4,914 | 4,914 |
+| Repeaters of the electrical repair | 17 | 21 | 910 | 698 |
+| Buffers and rebuilt gates of the setup repair | 1,919 | 1,886 | 1,379 | 1,744 |
+| Clock tree buffers and inverters | 135 | 84 | 110 | 102 |
+| Hold buffers at memory inputs / scan inputs / other | 41 / 555 / 467 | 4 / 131 / 185 | 67 / 135 / 1,191 | 47 / 28 / 864 |
+| Placed cells | 30,867 | 30,062 | 17,539 | 17,241 |
 
-Closure removed 4,648 hold buffers that the router had put between the partitions' egress pins
-and the output ports, and about 530 a partition in front of the write-bus register
-([runs/hold_closure.rst](runs/hold_closure.rst)).
+The tops are the ECO's. In release 1.0, closure removed 4,648 hold buffers that the router had
+put between the partitions' egress pins and the output ports, and about 530 a partition in front
+of the write-bus register ([runs/hold_closure.rst](runs/hold_closure.rst)). In release 1.2 the
+RVT flops' longer clock-to-output took the partition's hold buffers from 1,063 to 320.
 
 ## Closed and open
 
-Closed: every sign-off check of all three configurations, their release bars and every own
-check, in release 1.1. The ECO's own targets (`[[goal]]` in `signoff/hoopoe_mre_eco.toml`) and
-its frozen items passed. CI (`.ci/run`, which calls `make -k ci`) passed on a clean clone with
-an empty HOME and `THREADS=4`, in 9.3 minutes on commit `d53cda9`, which adds only a demonstration target and documents to the release commit. `signoff/pending` is empty and has been removed.
+Closed: every sign-off check of all three configurations but the storm-power goals, and every
+own check, in release 1.2. The ECO's own targets and its frozen items passed. CI (`.ci/run`,
+which calls `make -k ci`) passed on a clean clone with an empty HOME and `THREADS=4`, in 8.2
+minutes on commit `a8e699c`; `3aeb011` changes only the hand-off, which CI does not run.
 
 Open, with reasons:
 
+- The storm-power goals are missed at every level: 27.46 mW against 27.24 mW a partition, and
+  126.76 mW against 125.3 mW for the block. The recovery took 3.9 mW (7.3%) off the block's
+  53.6 mW of logic and clock power, against 5.4 mW aimed for. What is left is mostly the flops'
+  clock pins (26 mW for the block), the 10 fF egress loads of the specification (4.7 mW) and the
+  clock pins' capacitance, which placement, repair and the tree do not move. Clock gating would
+  need a change of RTL and synthesis ([runs/power_recovery.rst](runs/power_recovery.rst),
+  section What limits it). `signoff/pending` lists the three goals, so the verdicts of
+  `make signoff` are `SIGNOFF OPEN`, and the `--release` runs, which allow nothing open, fail on
+  the goals alone, and at the tops on `levels`, which follows the partition's verdict.
 - Partition mutant 9 and top mutant 14 survive the mutants check. Testbench checks bound inside
   the partition catch both (`turn_after_reset`, `descriptor_by_edge_17` in
   `tb/mre_tb_desc_checks.sv`, run by the project's own builds), and the RTL assertion
@@ -126,35 +159,40 @@ Open, with reasons:
 
 Weaknesses found and not answered:
 
-- The ECO's new cones are slower than the logic that synthesis built for the released counters.
-  The top's setup slack fell from +95.0 to +51.8 ps, and its worst path is now
-  `drop_count[9]` to `drop_count[10]`.
+- The ECO's new cones are slower than the logic that synthesis built for the released counters,
+  and on the recovered top they read RVT flops that the ECO may not touch. Repaired to the clock
+  alone they ended at +8.3 ps, so the ECO's repair now aims 50 ps past the clock; the ECO's top
+  ends at +79.5 ps.
 - The ECO's edit search handles a patch that changes only registers' data inputs. A patch that
   adds or removes a register, or changes a memory input or an output port, stops it.
-- The sign-off command counts 268 cells removed by the ECO. By name the final DEF lacks the 207
-  gates of the old cones and 224 fill and decap cells; which of these make up the count was
+- In release 1.1 the sign-off command counted 268 cells removed by the ECO, and in release 1.2
+  it counts 207, the gates of the old cones alone. Why the count of release 1.1 was higher was
   not found out.
-- Hold margins are thin at every level (+5.9 ps partition, ECO top and flat at FF); the
-  partition's worst hold is at the banks' write data.
-- The four partitions' clock pins are 10.4 ps apart at SS and 11.4 ps at FF, just over the 10 ps
-  that the plan derives for them; every clock limit of the specification is met.
+- Hold margins are thin (+8.2 ps partition, +5.9 ps ECO top and flat at FF).
+- The four partitions' clock pins are 18.0 ps apart at SS and 17.5 ps at FF, over the 10 ps that
+  the plan derives for them (10.5 and 11.5 ps in release 1.1). With the partition's fuller clock
+  leaves, its skew rose from 23 to 37 ps, the block's from 34 to 56 ps and the highest clock-tree
+  slew from 73.6 to 101.6 ps. Every clock limit of the specification is met.
+- The top is synthesized against release 1.1's slow view of the partition, kept in `flow/top`,
+  so that its netlist stays as released. A later change of the partition's interface timing
+  reaches the top's synthesis only once that model is replaced.
+- `make stage-power` reads the storm activity from a sign-off power run (its `activity` folder,
+  which the sign-off command does not document), so the flow's own estimate needs such a run of
+  an earlier release. Nets that a new layout adds take the timer's propagated activity.
 - Nothing holds a port's logic to its column: 42 to 59 of each port's 64 egress data flops sit
   in their own 8.31 um column.
 - The partition's outline is 6.2 um2 under its locked 18,100 um2. A netlist 7.1 um2 larger
   widens the core by two sites and breaks the goal.
 - The `shift` Liberty differs from the `func` Liberty by at most 0.01 ps, since a timing model
   carries no port budgets and the scan flops' checks do not depend on the scan enable.
-- The hand-off SDC takes one reference register for each port budget at all three corners.
-  Read one corner at a time, as sign-off does, port slacks move by up to 3 ps against the
-  project's SDC.
 
 ## Hand-off views
 
 `make handoff` builds what is missing, gathers each level's views into `build/handoff/NAME/`,
 reads every view back with a tool that uses it, and writes `MANIFEST.txt` with the commit and
-the make target of each file. From release 1.1 the top's views are those of the ECO
-(`build/hoopoe_mre_eco/`), beside release 1.0's partition views. `make handoff-bad` shows each
-read failing on a broken copy.
+the make target of each file. The top's views are those of the ECO (`build/hoopoe_mre_eco/`).
+In release 1.2 the Liberty, netlist, SPEF and GDS of both levels are new, and the partition's
+LEF is unchanged. `make handoff-bad` shows each read failing on a broken copy.
 
 | View | Built under | Target |
 |---|---|---|
@@ -164,17 +202,18 @@ read failing on a broken copy.
 | Liberty of mode `shift` at SS, TT and FF | `build/NAME/views_shift/NAME_shift_CORNER.lib` | `egress-shift-views`, `top-shift-views` |
 | Netlist | `build/NAME/final.v` | `egress-final`, `eco-final` |
 | SPEF | `build/NAME/final.spef` | `egress-final`, `eco-final` |
-| SDC of modes `func` and `shift`, self-contained | `build/NAME/sdc/NAME.MODE.sdc` | `handoff-sdc` |
+| SDC of modes `func` and `shift`, self-contained, all corners and each corner | `build/NAME/sdc/NAME.MODE.sdc`, `NAME.MODE.CORNER.sdc` | `handoff-sdc` |
 | Bump map | `flow/top/bumps.csv` | generated by `scripts/bumps.tcl`, checked by `make top-bumps` |
 | Grid scripts | `flow/egress/pdn.tcl`, `flow/top/grid.tcl` | committed |
 | Storm IR reports | `build/ir/NAME/ir.rpt`, `ir.png` | `make signoff` (`make ir-report`) |
 
 Here NAME is `mre_egress` or, for the top, `hoopoe_mre` in the ECO's folder. The SDC files hold
 the project's constraints as the timer reads them on the final netlist and parasitics, with
-numeric port budgets and no procedure of the sign-off command.
+numeric port budgets and no procedure of the sign-off command. Each corner's file times that
+corner alone exactly as the project's file does, and the joint file all three corners together.
 
 *Hoopoe-MRE integration* ([doc/integration.rst](doc/integration.rst)) gives the changes of
-release 1.1, the clock arrival, port timing, reset sequence, scan chains, storm power, IR budget
+releases 1.1 and 1.2, the clock arrival, port timing, reset sequence, scan chains, storm power, IR budget
 and known limitations.
 
 ## RTL freeze
@@ -203,10 +242,13 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
 | `make handoff` | The hand-off views of both levels, each read back |
 | `make eco-final eco-gds` | The ECO of the top (*ECOs of the released top*, [doc/eco.rst](doc/eco.rst)) |
 | `make own-checks-eco` | The own checks on the ECO's top, and the X, trace and saturated-clear checks of the patched copy |
+| `make power-breakdown` | Each level's sign-off storm power by cell class, after `make signoff` |
+| `make stage-power LEVEL=egress STAGE=cts` | The flow's own storm-power estimate of a saved stage (`LEVEL=top` for the top), from the activity of an earlier sign-off run |
+| `make eco-faults` | The ECO's five faulty copies in tests/cases, each failing `counter_clear` (outside CI, about five minutes) |
 | `make model` | The Murphi protocol models (outside CI, about four minutes) |
 | `make formal` | The formal proof of the one-cycle pick |
 | `make top-hold-trace` | The egress hold paths through the top's route-stage repairs |
-| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad`, `make eco-patch-bad` | Each own check, read-back, report and the ECO's edit search failing on a bad input |
+| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad`, `make eco-patch-bad`, `make power-breakdown-bad` | Each own check, read-back, report, the ECO's edit search and the power breakdown failing on a bad input |
 
 ## Documents
 
