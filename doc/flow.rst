@@ -245,8 +245,8 @@ prices power (the router's ``place_start`` hook), so that registers line up alon
 The port buffers are ``BUFx2`` in RVT (``port_buffer`` in the settings), the smallest buffer
 that the layout may use. The partition's tree builds leaves of up to 64 sinks
 (``clock_leaf_sinks``) at a slew of 80 ps (``clock_max_slew``, passed by the router's
-``cts_options`` hook): 84 tree cells where the builder's own choice took 135, while the flops'
-clock energy rises only above 80 ps of slew. The top's tree stays as in release 1.1, since a
+``cts_options`` hook): 84 tree cells where the builder's own choice took 135, and the flops
+drew no more power than under the builder's own tree. The top's tree stays as in release 1.1, since a
 slower top tree moved the ports' reference and took thousands of hold buffers at the egress
 ports.
 

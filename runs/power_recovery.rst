@@ -5,8 +5,8 @@ Release 1.2 takes storm power out of both levels from placement on. RTL, testben
 floorplans, pins, power grids and bump map stay as in release 1.1. The memories' power is the
 specification's figure and stays, so the work is on the logic and clock power, 53.6 mW of the
 block's 130.7 mW in release 1.1. The goal was 10% of that, at most 48.2 mW, or 125.3 mW for the
-block. The recovery reached 49.7 mW (7.3%), and the goals are missed. Both tops and the partition
-are otherwise signed off as before.
+block. The recovery reached 49.7 mW (7.3%), and the goals are missed. Every other check of the
+partition and of both tops passes as before.
 
 The figures below come from sign-off runs: release 1.1's (commit ``61ccd8b``,
 ``release_1_1.rst``) and release 1.2's (commit ``3aeb011``, ``release_1_2.rst``). The full
@@ -34,7 +34,7 @@ Hold buffers                                   0.053       0.044
 Logic and clock                                11.411      7.947
 =============================================  ==========  ========
 
-Three items fix most of it. The flops' clock pins draw 5.8 mW in each partition and 2.9 mW at the
+Three items set most of it. The flops' clock pins draw 5.8 mW in each partition and 2.9 mW at the
 top, whatever the data does: with the workload's activity removed, the partition's flops still
 drew 5.79 mW. The output port buffers drive the 10 fF loads that the specification gives the
 egress ports, 0.6 mW in each partition and 2.4 mW at the top. Of the partition's 1.76 mW of
@@ -60,7 +60,9 @@ The partition's clock leaves.
    The tree builder drove 132 leaves with BUFx12. Smaller buffers alone made it worse: with
    BUFx4 to BUFx8 the tree took 234 to 243 cells and 2.55 to 2.59 mW, and with BUFx2 to BUFx4
    509 cells and 2.77 mW. Leaves of up to 64 sinks at a slew of 80 ps need 84 cells, BUFx8
-   mostly, and the flops draw no more, since their clock energy rises only above 80 ps of slew.
+   mostly. The flops' clock energy rises with slew in the cells' tables (9% from 20 to 80 ps), but
+   the flops drew no more than under the builder's own tree (5.96 against 5.97 mW), since most
+   clock pins still see a fast edge.
    Pricing power in placement, so that registers line up along their clock, took another
    0.11 mW off the clock wires. The tree went from 2.48 to 1.87 mW.
 
@@ -178,6 +180,7 @@ What was not run
 ----------------
 
 The flow's estimate was checked against sign-off on release 1.1 only, at the tree and at the
-routed stage (11.49 against 11.41 mW). The trials ran on the partition and the top alone, each
-from the same floorplan, and were judged at the routed stage. Their spread between runs that
-differ only in placement was about 0.04 mW, so smaller differences were not taken.
+routed stage (11.44 and 11.49 against 11.41 mW). The trials ran on the partition and the top
+alone, each from the released floorplan, and were judged after the tree or at the routed stage;
+only the chosen settings reached sign-off. Differences of 0.04 mW or less were taken as noise,
+since that much came and went with settings that had no cause of their own.

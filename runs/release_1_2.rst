@@ -61,8 +61,8 @@ all three passed, with the release bars::
 
 Every verdict line of ``make signoff``, with the own checks, and the verdicts of the release
 runs are in ``excerpts/release_1_2_verdicts.txt``. CI (``.ci/run``) passed in 8.2 minutes on a
-clean clone of ``a8e699c`` with an empty HOME and ``THREADS=4``; ``3aeb011`` changes only the
-hand-off, which CI does not run.
+clean clone of ``a8e699c`` with an empty HOME and ``THREADS=4``, and in 5.9 minutes on
+``043ecb2``, which adds records and one case of ``make power-breakdown-bad`` to ``3aeb011``.
 
 A first clean build, of ``a8e699c``, gave the same verdicts and figures from ``make signoff``
 (46.6 minutes), but its ``make handoff`` failed. Read one corner at a time, the partition's

@@ -120,8 +120,9 @@ RVT flops' longer clock-to-output took the partition's hold buffers from 1,063 t
 
 Closed: every sign-off check of all three configurations but the storm-power goals, and every
 own check, in release 1.2. The ECO's own targets and its frozen items passed. CI (`.ci/run`,
-which calls `make -k ci`) passed on a clean clone with an empty HOME and `THREADS=4`, in 8.2
-minutes on commit `a8e699c`; `3aeb011` changes only the hand-off, which CI does not run.
+which calls `make -k ci`) passed on a clean clone with an empty HOME and `THREADS=4`, in 5.9
+minutes on commit `043ecb2`, which adds records and one case of `make power-breakdown-bad` to
+the release commit.
 
 Open, with reasons:
 
