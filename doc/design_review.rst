@@ -261,3 +261,82 @@ worked through in the same way, on the routed top and partition.
        hold repair meets it. The other inputs keep a minimum of 0.
      - Flat timing across the hierarchy at SS and FF, hold at the
        partition pins
+
+Review of the clock gating
+--------------------------
+
+The clock gating of release 2.0 (*Hoopoe-MRE specification*, section Clock
+gating) was reviewed before its RTL, in rows R11 to R14. Rows from G1 on are
+faults that the gated design showed on its way to layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R11
+     - ``eg_valid`` and the other egress flags are cleared in every cycle
+       without a push or a held half. Gated with ``eg_data`` on
+       ``!rst_q | push | held``, they keep 1 in the rest cycles, so the MAC
+       takes each word again and a short frame repeats ``eg_sof`` and
+       ``eg_eof``.
+     - serious
+     - Only ``eg_data`` is gated at the egress register. The five flags are
+       written in every cycle and stay on the free clock.
+     - The testbench on the RTL and on the netlists of both levels
+       (``storm``, ``credits``, ``framing``), and ``make gating-proof``,
+       which proves each level's gated netlist equal to release 1.2's RTL
+       register by register
+   * - R12
+     - One ``ICGx1`` driving a port's 64 ``eg_data`` clock pins (30.5 fF)
+       rises in 225 ps at SS, against 64 ps for the ``BUFx8`` leaf that it
+       replaces. Partition insertion, skew and the port window then break
+       their limits, and hold at FF fails on the push and scan paths.
+     - serious
+     - Every gate is ``ICGx8DC_ASAP7_75t_L`` (LVT, 40 ps into 30 fF at SS),
+       placed beside its flops, and drives its flops or leaf buffers that
+       the tree builds. The tree was measured on a trial layout of the
+       partition before the gating was frozen.
+     - The partition's trial tree, and at the final layout the project's
+       clock-tree, clock-slew and flat-timing checks at every corner, with
+       sign-off's timing and clocks checks
+   * - R13
+     - Gating ``DROP_COUNT`` and ``ERROR_COUNT`` puts the counter clear into
+       a gate's enable, which the ECO's edit search takes as a
+       non-register endpoint and refuses. Any gate in ``mre_reg_core.sv``
+       also shifts the patch's hunk.
+     - serious
+     - The register file stays on the free clock, so the patch and its
+       five faulty copies apply as they stand.
+     - ``make signoff`` of ``hoopoe_mre_eco`` with ``frozen`` and the ECO's
+       goals, and ``make eco-faults``
+   * - R14
+     - The project's scan shift simulation reads cells from Liberty, which
+       leaves the gate's state function out. GCLK is then undriven, and
+       about 2,900 gated flops a partition never shift.
+     - serious
+     - The scan shift simulation has its own model of the gate (latch open
+       on ENA or SE while CLK is low, GCLK = CLK and the latch), and
+       reports the gated flops that shifted.
+     - ``make so-scan-shift`` in ``make signoff``, and its bad-input case
+       without the gate's model
+   * - G1
+     - The top's chain stitching sorts scan flops by the clock port on
+       their clock pin. A flop behind a gate has the gate's output there,
+       so placement stopped on the first FIFO entry flop.
+     - serious
+     - The stitching looks through one clock gate to its clock port.
+     - The top's placement stage, and ``make so-scan-shift`` on the top
+   * - G2
+     - The partition's floorplan sized its core from the cell area. The
+       gates add about 46 um2, which would have widened the outline that
+       the top's floorplan, pins and grid are built around.
+     - serious
+     - The core width is held at release 1.2's 132.948 um, and the
+       utilization that the cell area asks for is reported beside it.
+     - ``make signoff`` of both levels (outline goals) and the hand-off
+       LEF comparison

@@ -667,6 +667,93 @@ memories, 132.1 mW (189 mA) for the block. After the recovery of release 1.2
 it measures 27.46 mW, 16.92 mW and 126.75 mW (181 mA). The densest load is a bank, at
 about 4.1 uA per um2, against 2.8 uA per um2 on average over a partition.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 2.0 the clocks of register groups that hold their value in many
+storm cycles are gated. Each gate is an instance of ``mre_clock_gate``
+(rtl/common), which synthesis maps to the kit's integrated clock gate with
+test enable (ENA, SE, CLK, GCLK) and which the layout sizes to
+``ICGx8DC_ASAP7_75t_L``. Its ``test_enable`` is ``scan_en`` at both levels, so
+every gated clock runs in mode ``shift``. Synthesis infers no gates of its own.
+
+A group's enable is its existing load condition, with its synchronous reset
+term, so a gate stops the clock only in cycles in which the group would have
+kept its value, and nothing changes at any port or register. The gate samples
+the enable ahead of the edge at its flops, so every enable comes from
+registers through a few gates. The one-cycle pick (credit check, credit take,
+mask clear) feeds no enable. The queue masks take a coarser enable from
+registers instead: a pick or a disabled port only clears bits, so a mask that
+is already zero keeps its value.
+
+The load rates below were counted on release 1.2's RTL in the storm run, over
+its power window (12,130 to 35,046 ns), by counters bound into the design
+beside the locked testbench (``make load-rates``, tests/activity). The gated
+RTL gives the same rates.
+
+======  ===================  ==============================================  =====  =====  ======================================================  =========  ======
+Level   Group                Registers                                       Flops  Gates  Enable (registers it comes from)                        Load rate  Saving
+======  ===================  ==============================================  =====  =====  ======================================================  =========  ======
+Part.   Egress data          ``u_out.eg_data``, 64 a port                    1,024  16     ``~rst_q | push | held``                                45.9%      0.76
+Part.   Held upper half      ``u_out.held_data``, ``held_last``,             1,072  16     ``push``                                                23.0%      1.17
+                             ``held_half``, ``held_err``, 67 a port
+Part.   Queue entry mask     ``u_queue.mask[e]``, 16 an entry                512    32     ``~rst_q | alloc & tail == e | (|mask[e])``             15.6%      0.53
+                                                                                           (``rst_q``, ``in_valid``, ``in_sof``, ``in_mask``,
+                                                                                           ``tail``, ``mask``)
+Part.   Word counts          ``u_queue.words``                               224    1      ``~rst_q | done`` (``in_valid``, ``in_mask``,           0.15%      0.33
+                                                                                           ``in_eof``)
+Part.   Write pointers       ``u_write`` ``lo_*``, ``hi_*``,                 55     1      ``~rst_q | take`` (``in_valid``, ``in_mask``)           10.1%      0.07
+                             ``frame_words``, ``wb_*``
+Top     Frame FIFO entry     ``u_frame_fifo.entry[e]``, 75 an entry          600    8      ``push & write_ptr == e`` (``record_valid``,            0.02%      0.87
+                                                                                           ``write_ptr``)
+Top     Tree masks           ``u_table_ctrl`` ``isl_*``, ``fport_*``         256    1      ``~rst_n | flip | tree_write`` (``closed``,             0%         0.38
+                                                                                           ``drained``, ``capture``, ``access_*``)
+Top     Frame head           ``u_launch.wr_epoch``, ``wr_port``,             71     1      ``~rst_n | launch_first`` (``read_valid``,              0.15%      0.10
+                             ``wr_mask``                                                   ``read_first``)
+======  ===================  ==============================================  =====  =====  ======================================================  =========  ======
+
+Savings are in mW at TT. The gates cover 2,887 of a partition's 4,569 flops
+and 927 of the top's 2,429. Groups that stay on the free clock:
+
+===================================================  =====================================================================
+Registers                                            Reason
+===================================================  =====================================================================
+``eg_valid``, ``eg_sof``, ``eg_eof``, ``eg_half``,   Written in every cycle (design review, R11)
+``eg_err``
+``u_reader`` frame state (32 a port)                 Its load condition holds the grant, the one-cycle pick. The coarse
+                                                     enable from registers (reset, wait, descriptor, open, request) holds
+                                                     in 74.7% of cycles, which saves about 0.1 mW a partition
+``u_credit`` counts (8 a port)                       At the smallest group size; they load on the registered take in
+                                                     0.34% of cycles, for about 0.14 mW a partition, left to a later
+                                                     release with 16 more gated branches
+``u_write`` bus register (272), ``u_ingress``        Written in every cycle; an enable would come from input ports
+stage (262), ``u_launch.wr_data`` (256)
+Queue state, heads, tails, counters, pipeline        Written in every cycle, or fewer than 8 flops on one condition
+flags
+``mre_reg_core``                                     The register file stays free, so the counter-clear ECO and its
+                                                     faulty copies apply as they stand (design review, R13)
+``mgmt_clk`` domain                                  Not gated
+Memories                                             They keep their own enables
+===================================================  =====================================================================
+
+A gated flop saves, in each cycle that its gate is shut, its clock pin's
+internal energy and the switching of its pin, about 1.5 fJ. The first figure
+is release 1.2's sign-off breakdown (5.77 mW over 4,569 flops in a partition).
+A gate costs about 3.4 fJ a cycle when shut (its 5.7 fF clock pin and latch)
+and 6 fJ when open. Each group saves flops x (1 - rate) x 1.5 uW less gates x
+(3.4 + 2.6 rate) uW. That gives 2.86 mW a partition, 1.36 mW at the top and
+12.8 mW for the block. The tree's added leaves behind the larger gates are not
+in this estimate, so the goals keep a reserve. The storm-power goals are 26.2
+mW a partition and 120.0 mW for the block (release 1.2: 27.46 and 126.75 mW).
+
+Each gate stands beside its flops and is sized like the leaf buffer that it
+replaces (``ICGx8DC_ASAP7_75t_L``: 40 ps and 49 ps of slew into 30 fF at SS,
+against 53 ps and 54 ps for ``BUFx8``). A gate with more flops than a leaf
+drives leaf buffers that the tree builds. Its delay enters the clock budget,
+and insertion, skew and the window of the port registers (gated ``eg_data``
+with free ``eg_valid`` and ``cr_return``) are held to the limits of `Clocks,
+modes and corners`_.
+
 IR budget
 ~~~~~~~~~
 

@@ -141,10 +141,11 @@ built = "build/hoopoe_mre/bumps.toml"
 committed = "flow/top/bumps.csv"
 built = "build/hoopoe_mre/bumps.csv"
 
-# Storm power of the block at TT: release 1.1 drew 130.66 mW, of which 53.6 mW in logic and clock
-# (4 x 11.41 in the partitions, 7.95 at the top). The bound takes 10% off that, to 48.2 mW: the
-# partitions' own goal, and at the top 0.8 mW from flops swapped to RVT, the clock tree's leaves
-# and the repair buffers. Port buffers (2.9 mW) drive the 10 fF loads of the specification and stay.
+# Storm power of the block at TT: release 1.2 drew 126.75 mW, of which 49.7 mW in logic and clock.
+# Clock gates (specification, section Clock gating) are expected to save about 2.5 mW net in each
+# partition and 1.3 mW at the top, on the frame FIFO's entries (0.9 mW), the tree masks (0.4 mW) and
+# the launch's frame head, to about 116 mW. The bound is the partitions' own, four times, and the
+# top's gates, with about 4 mW in reserve for the trees.
 [[goal]]
 figure = "power_mw"
-max = 125.3
+max = 120.0

@@ -258,11 +258,11 @@ max = 0
 figure = "nets_rerouted"
 max = 1530
 
-# Storm power of the block at TT, as for the released top: 10% off the 53.6 mW of logic and clock
-# that release 1.1 drew, from the partitions' goal and the top's flops, clock leaves and repair buffers
+# Storm power of the block at TT, as for the released top: the partitions' clock gates and the top's
+# on the frame FIFO, the tree masks and the launch's frame head; the ECO's cones add about 0.01 mW
 [[goal]]
 figure = "power_mw"
-max = 125.3
+max = 120.0
 
 # The memories' timing views without power (scripts/macro_power_views.py), so that each
 # memory's power is the specification's figure alone, given at one access per cycle

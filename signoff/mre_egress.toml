@@ -84,10 +84,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
 
-# Storm power at TT: release 1.1 drew 28.38 mW, 16.97 of it in the memories at the specification's
-# figures and 11.41 in logic and clock. The bound takes 10% off the logic and clock: 0.29 mW from flops
-# swapped to RVT where slack allows, 0.3 mW from fewer and smaller clock-tree leaves, and the rest from
-# setup buffers and upsized gates given back where paths have slack
+# Storm power at TT: release 1.2 drew 27.46 mW, 16.97 of it in the memories at the specification's
+# figures and 10.49 in logic and clock. Clock gates (specification, section Clock gating) are expected
+# to save about 2.5 mW net: 1.2 mW on the held upper halves, 0.7 mW on eg_data, 0.5 mW on the queue
+# masks, 0.3 mW on the word counts and 0.1 mW on the write pointers, less the gates' own power and the
+# leaf buffers behind them. The bound keeps about 1.2 mW of that in reserve for the tree.
 [[goal]]
 figure = "power_mw"
-max = 27.24
+max = 26.2
