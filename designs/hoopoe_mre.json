@@ -1,6 +1,7 @@
 {
   "top": "hoopoe_mre",
   "files": [
+    "rtl/common/mre_clock_gate.sv",
     "rtl/common/mre_ram_256x128.sv",
     "rtl/common/mre_ram_256x64.sv",
     "rtl/common/mre_regfile_32x46.sv",

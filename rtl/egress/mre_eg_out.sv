@@ -14,7 +14,8 @@ module mre_eg_out (
   output logic         eg_eof,
   output logic         eg_half,
   output logic         eg_err,
-  output logic [63:0]  eg_data
+  output logic [63:0]  eg_data,
+  input  logic         scan_en
 );
 
   logic        rst_q;
@@ -25,6 +26,9 @@ module mre_eg_out (
   logic        held_last;
   logic        held_half;
   logic        held_err;
+  logic        data_load;
+  logic        data_clk;
+  logic        held_clk;
 
   // Register the reset
   always_ff @(posedge clk) begin
@@ -45,7 +49,25 @@ module mre_eg_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock gates: eg_data loads on a reset, a push or a held half; the held half on a push.
+  // The five flags are written in every cycle and stay on the free clock.
+  assign data_load = ~rst_q | push | held;
+
+  mre_clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  mre_clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (push) begin
       held_data <= {push_data[127:96] & {32{~(push_last & odd)}}, push_data[95:64]};
       held_last <= push_last;
@@ -62,27 +84,34 @@ module mre_eg_out (
       eg_eof <= 1'b0;
       eg_half <= 1'b0;
       eg_err <= 1'b0;
-      eg_data <= '0;
     end else if (push) begin
       eg_valid <= 1'b1;
       eg_sof <= push_first;
       eg_eof <= single;
       eg_half <= single & odd;
       eg_err <= single & push_err;
-      eg_data <= {push_data[63:32] & {32{~(single & odd)}}, push_data[31:0]};
     end else if (held) begin
       eg_valid <= 1'b1;
       eg_sof <= 1'b0;
       eg_eof <= held_last;
       eg_half <= held_half;
       eg_err <= held_err;
-      eg_data <= held_data;
     end else begin
       eg_valid <= 1'b0;
       eg_sof <= 1'b0;
       eg_eof <= 1'b0;
       eg_half <= 1'b0;
       eg_err <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_q) begin
+      eg_data <= '0;
+    end else if (push) begin
+      eg_data <= {push_data[63:32] & {32{~(single & odd)}}, push_data[31:0]};
+    end else if (held) begin
+      eg_data <= held_data;
     end
   end
 

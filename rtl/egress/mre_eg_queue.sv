@@ -19,7 +19,8 @@ module mre_eg_queue (
   output logic [15:0][4:0] pick_entry,
   output logic             pt_ret_valid,
   output logic [7:0]       pt_ret_words,
-  output logic             pt_ret_epoch
+  output logic             pt_ret_epoch,
+  input  logic             scan_en
 );
 
   logic                    rst_q;
@@ -40,6 +41,8 @@ module mre_eg_queue (
   logic                    retire;
   logic [6:0]              head_words;
   logic                    head_epoch;
+  logic                    words_load;
+  logic                    words_clk;
 
   // Register the reset and the port disable
   always_ff @(posedge clk) begin
@@ -75,11 +78,25 @@ module mre_eg_queue (
   // Clear picked and disabled mask bits, load a new entry
   for (genvar e = 0; e < 32; e++) begin : g_entry
     logic [15:0] picked_by;
+    logic        mask_load;
+    logic        mask_clk;
     for (genvar p = 0; p < 16; p++) begin : g_picked
       assign picked_by[p] = grant[p][e];
     end
 
-    always_ff @(posedge clk) begin
+    // Clock gate of the entry's mask. A pick or a disabled port only clears bits, so a mask of
+    // zeros keeps its value, and the enable needs no term of the one-cycle pick: a reset, the
+    // entry's allocation, or any bit still set.
+    assign mask_load = ~rst_q | (alloc & (tail == 5'(e))) | (|mask[e]);
+
+    mre_clock_gate u_gate_mask (
+      .clk         (clk),
+      .enable      (mask_load),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
       if (!rst_q) begin
         mask[e] <= '0;
       end else if (alloc && tail == 5'(e)) begin
@@ -121,7 +138,6 @@ module mre_eg_queue (
       valid <= '0;
       complete <= '0;
       epoch <= '0;
-      words <= '0;
     end else begin
       if (retire) begin
         valid[head] <= 1'b0;
@@ -134,8 +150,25 @@ module mre_eg_queue (
       end
       if (done) begin
         complete[done_entry] <= 1'b1;
-        words[done_entry] <= done_words;
       end
+    end
+  end
+
+  // Clock gate of the entries' word counts, which load only at the end of a frame
+  assign words_load = ~rst_q | done;
+
+  mre_clock_gate u_gate_words (
+    .clk         (clk),
+    .enable      (words_load),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    if (!rst_q) begin
+      words <= '0;
+    end else if (done) begin
+      words[done_entry] <= done_words;
     end
   end
 

@@ -35,7 +35,8 @@ module mre_eg_write #(
   output logic [BANK_W-1:0]       wb_bank,
   output logic [7:0]              wb_row,
   output logic [1:0]              wb_last,
-  output logic                    wb_err
+  output logic                    wb_err,
+  input  logic                    scan_en
 );
 
   logic                rst_q;
@@ -63,6 +64,8 @@ module mre_eg_write #(
   logic [7:0]          read_len;
   logic [BANK_W-1:0]   start_bank;
   logic [7:0]          start_row;
+  logic                frame_load;
+  logic                frame_clk;
 
   function automatic logic [BANK_W+7:0] next_word(input logic [BANK_W+7:0] address);
     logic [BANK_W-1:0] bank;
@@ -143,7 +146,18 @@ module mre_eg_write #(
   assign next_lo = next_word({hi_row, hi_bank});
   assign next_hi = next_word(next_lo);
 
-  always_ff @(posedge clk) begin
+  // Clock gate of the write pointers and of the published frame, which load on a reset or a
+  // bus word taken
+  assign frame_load = ~rst_q | take;
+
+  mre_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (!rst_q) begin
       lo_bank <= '0;
       lo_row <= '0;
@@ -160,7 +174,7 @@ module mre_eg_write #(
   end
 
   // Publish the frame in progress to the port readers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_q) begin
       wb_valid <= 1'b0;
       wb_entry <= '0;

@@ -27,8 +27,8 @@ module mre_egress #(
   output logic [1023:0] eg_data,
   output logic [15:0]   eg_live,
   input  logic [15:0]   cr_return,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic          scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]    scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]    scan_out
@@ -119,7 +119,8 @@ module mre_egress #(
     .wb_bank     (wb_bank),
     .wb_row      (wb_row),
     .wb_last     (wb_last),
-    .wb_err      (wb_err)
+    .wb_err      (wb_err),
+    .scan_en     (scan_en)
   );
 
   mre_eg_queue u_queue (
@@ -141,7 +142,8 @@ module mre_egress #(
     .pick_entry   (pick_entry),
     .pt_ret_valid (pt_ret_valid),
     .pt_ret_words (pt_ret_words),
-    .pt_ret_epoch (pt_ret_epoch)
+    .pt_ret_epoch (pt_ret_epoch),
+    .scan_en      (scan_en)
   );
 
   mre_eg_credit u_credit (
@@ -246,7 +248,8 @@ module mre_egress #(
       .eg_eof     (eg_eof[p]),
       .eg_half    (eg_half[p]),
       .eg_err     (eg_err[p]),
-      .eg_data    (eg_data[64*p +: 64])
+      .eg_data    (eg_data[64*p +: 64]),
+      .scan_en    (scan_en)
     );
   end
 

@@ -238,7 +238,8 @@ module hoopoe_mre (
     .push_data  ({record_epoch, record_port, record_targets, record_mask}),
     .pop        (frame_pop),
     .head_valid (head_valid),
-    .head_data  (head_data)
+    .head_data  (head_data),
+    .scan_en    (scan_en)
   );
 
   assign head_mask = head_data[63:0];
@@ -291,7 +292,8 @@ module hoopoe_mre (
     .wr_port          (wr_port),
     .wr_data          (wr_data),
     .wr_mask          (wr_mask),
-    .idle             (launch_idle)
+    .idle             (launch_idle),
+    .scan_en          (scan_en)
   );
 
   // Table control
@@ -312,7 +314,8 @@ module hoopoe_mre (
     .isl_active     (isl_active),
     .fport_active   (fport_active),
     .isl_shadow     (isl_shadow),
-    .fport_shadow   (fport_shadow)
+    .fport_shadow   (fport_shadow),
+    .scan_en        (scan_en)
   );
 
   // Register port

@@ -10,7 +10,8 @@ module mre_frame_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  input  logic             scan_en
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -20,10 +21,24 @@ module mre_frame_fifo #(
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W:0]   count;
 
-  // Store the record
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= push_data;
+  // Store the record, each entry behind a clock gate that opens when the record is pushed into it
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push & (write_ptr == PTR_W'(e));
+
+    mre_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push && write_ptr == PTR_W'(e)) begin
+        entry[e] <= push_data;
+      end
     end
   end
 

@@ -40,7 +40,9 @@ module mre_launch (
   output logic [255:0] wr_data,
   output logic [63:0]  wr_mask,
 
-  output logic         idle
+  output logic         idle,
+
+  input  logic         scan_en
 );
 
   localparam logic [6:0] LAST_INDEX = 7'd67;
@@ -66,6 +68,8 @@ module mre_launch (
   logic       frame_send;
   logic [3:0] frame_targets;
   logic [6:0] frame_words;
+  logic       head_load;
+  logic       head_clk;
 
   // Start a frame at the buffer head
   // The record of a frame arrives one cycle after its first word can be read.
@@ -151,20 +155,34 @@ module mre_launch (
       wr_eof <= 1'b0;
       wr_words <= 3'd0;
       wr_err <= 1'b0;
-      wr_epoch <= 1'b0;
-      wr_port <= 6'd0;
-      wr_mask <= 64'd0;
     end else begin
       wr_valid <= read_valid & launch_send;
       wr_sof <= launch_first & launch_send;
       wr_eof <= read_valid & read_last & launch_send;
       wr_words <= read_words & {3{launch_send}};
       wr_err <= read_err & launch_send;
-      if (launch_first) begin
-        wr_epoch <= head_epoch;
-        wr_port <= head_port;
-        wr_mask <= head_mask;
-      end
+    end
+  end
+
+  // The frame's epoch, port and mask load at its first word, behind a clock gate
+  assign head_load = ~rst_n | launch_first;
+
+  mre_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      wr_epoch <= 1'b0;
+      wr_port <= 6'd0;
+      wr_mask <= 64'd0;
+    end else if (launch_first) begin
+      wr_epoch <= head_epoch;
+      wr_port <= head_port;
+      wr_mask <= head_mask;
     end
   end
 

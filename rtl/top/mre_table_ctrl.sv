@@ -22,10 +22,14 @@ module mre_table_ctrl (
   output logic [63:0] isl_active,
   output logic [63:0] fport_active,
   output logic [63:0] isl_shadow,
-  output logic [63:0] fport_shadow
+  output logic [63:0] fport_shadow,
+
+  input  logic        scan_en
 );
 
   logic drained;
+  logic masks_load;
+  logic masks_clk;
 
   // See the engine drained only after the ingress has closed
   // Because the close and the last accepted word fall on one edge, the idle
@@ -57,8 +61,17 @@ module mre_table_ctrl (
     end
   end
 
-  // Swap or write the tree masks
-  always_ff @(posedge clk) begin
+  // Swap or write the tree masks, behind a clock gate that opens on a reset, a flip or a write
+  assign masks_load = ~rst_n | flip | tree_write;
+
+  mre_clock_gate u_gate_masks (
+    .clk         (clk),
+    .enable      (masks_load),
+    .test_enable (scan_en),
+    .gated_clk   (masks_clk)
+  );
+
+  always_ff @(posedge masks_clk) begin
     if (!rst_n) begin
       isl_active <= 64'd0;
       fport_active <= 64'd0;
