@@ -19,8 +19,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates: each instance of the RTL's wrapper becomes the kit's integrated clock gate
+# (MRE_CLOCK_GATE_CELL), and synthesis makes none of its own, so that every gate is named in the RTL
+set_clock_gating -off
+
 # Read the RTL and the functional constraints
-read_rtl -top $top {*}[split [string trim $::env(SYNTH_RTL)]]
+read_rtl -top $top -define MRE_CLOCK_GATE_CELL=1 {*}[split [string trim $::env(SYNTH_RTL)]]
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
