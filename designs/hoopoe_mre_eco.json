@@ -1,6 +1,7 @@
 {
   "top": "hoopoe_mre",
   "files": [
+    "build/eco/src/rtl/common/mre_clock_gate.sv",
     "build/eco/src/rtl/common/mre_ram_256x128.sv",
     "build/eco/src/rtl/common/mre_ram_256x64.sv",
     "build/eco/src/rtl/common/mre_regfile_32x46.sv",

@@ -96,6 +96,10 @@ $(EGRESS_BUILD)/views/mre_egress.lef: $(EGRESS_BUILD)/final.odb $(EGRESS_FLOW)/v
 	@for corner in SS TT FF; do \
 	  $(call egress_view,$$corner) || exit 1; \
 	done
+	@touch -r $@ $(foreach corner,SS TT FF,$(EGRESS_BUILD)/views/mre_egress_$(corner).lib)
+
+# Each corner's Liberty comes with the LEF, so that a level reading one waits for all of them
+$(foreach corner,SS TT FF,$(EGRESS_BUILD)/views/mre_egress_$(corner).lib): $(EGRESS_BUILD)/views/mre_egress.lef ;
 
 egress_view = echo "egress: views $(1)" && mkdir -p $(EGRESS_BUILD)/views && cd $(EGRESS_BUILD) && \
   env $(EGRESS_ENV) VIEW_CORNER=$(1) $(PNR) $(EGRESS_FLOW)/views.tcl 2>&1 | tee $(EGRESS_LOGS)/views_$(1).log | { grep -E '^flow:|Error|ERROR' || true; } ; \

@@ -44,15 +44,12 @@ top-cts:       $(TOP_BUILD)/cts.odb
 top-route:     $(TOP_BUILD)/route.odb
 top-final:     $(TOP_BUILD)/final.gds
 
-# Synthesis, with the partition as its timing model, then cell counts and the SLVT share
-# The model is the partition's slow view of release 1.1, kept in the repository, so that a new layout of
-# the partition leaves the top's synthesized netlist as released. Layout and sign-off read the new views.
-TOP_SYNTH_PARTITION_LIB := $(ROOT)/flow/top/mre_egress_synth_SS.lib.gz
-
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_PARTITION_LIB) $(SYNTH_SCRIPT) $(ROOT)/flow/common/platform.mk
+# Synthesis, with the partition's slow view from the same build as its timing model, then cell counts
+# and the SLVT share
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(call TOP_PARTITION_LIB,SS) $(SYNTH_SCRIPT) $(ROOT)/flow/common/platform.mk
 	mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
 	cd $(TOP_BUILD) && env $(TOP_ENV) SYNTH_TOP=$(TOP_DESIGN) SYNTH_OUT_DIR=$(TOP_BUILD) \
-	  MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_SYNTH_PARTITION_LIB)" \
+	  MACRO_LIBS="$(TOP_MACRO_LIBS) $(call TOP_PARTITION_LIB,SS)" \
 	  SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(LIBS_SS)" \
 	  DONT_USE_CELLS="$(DONT_USE_SYNTH)" SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
 	  $(SYNTHESIZE) 2>&1 | tee $(TOP_LOGS)/synth.log | grep -E '^(ERROR|Warning)|FLOW-04'

@@ -145,9 +145,10 @@ detailed_placement
 # Repair the new cones on the placement estimate, with every start cell kept as it is
 # The patched netlist comes from synthesis on ideal wires, so its new cones meet the clock only
 # once they are sized and buffered like the rest of the top was at placement.
-# The repair aims 50 ps past the clock, since the new cones lost 22 ps from this estimate to the
-# extracted wires on the power-recovered top, whose counters are RVT flops that the ECO may not touch.
-set eco_setup_margin 50
+# The repair aims 100 ps past the clock. The counters are RVT flops that the ECO may not touch, and
+# on the clock-gated top the new cones lost 78 ps from this estimate to the final repair on
+# extracted wires when the repair aimed 50 ps past it.
+set eco_setup_margin 100
 set start_names {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} { lappend start_names [$inst getName] }

@@ -14,6 +14,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_PNR)
 flow_hook floorplan_start
 
+# Size the RTL's clock gates like leaf buffers
+source $::env(FLOW_ROOT)/flow/common/clock_gates.tcl
+size_clock_gates [ord::get_db_block] $clock_gate_cell
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
@@ -61,6 +65,10 @@ if {$core_width < $macro_row} {
   set core_width $macro_row
 }
 set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
+# The outline is the released one: the top's floorplan, pins and grid are built around it. The
+# utilization of the sizing above is reported against it.
+puts "flow: the utilization target asks for a core [format %.3f $core_width] um wide; the released outline's is [format %.3f $core_width_released] um"
+set core_width $core_width_released
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left  $core_margin

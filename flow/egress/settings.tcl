@@ -4,6 +4,8 @@
 set utilization     0.54
 set core_rows       496
 set core_margin     0.54
+# Core width of the outline of release 1.2, held while the cells change
+set core_width_released 132.948
 set bank_master     fakeram_256x128
 set desc_master     fakeregfile_32x46
 set bank_channel    14.04
@@ -54,6 +56,8 @@ set port_buffer       BUFx2_ASAP7_75t_R
 
 # Clock tree and repair
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# Integrated clock gates of the RTL, sized like a leaf buffer (flow/common/clock_gates.tcl)
+set clock_gate_cell   ICGx8DC_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    40
 set clock_max_slew    80

@@ -14,6 +14,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_PNR)
 flow_hook floorplan_start
 
+# Size the RTL's clock gates like leaf buffers
+source $::env(FLOW_ROOT)/flow/common/clock_gates.tcl
+size_clock_gates [ord::get_db_block] $clock_gate_cell
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]

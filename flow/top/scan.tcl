@@ -2,9 +2,14 @@
 
 source $::env(FLOW_ROOT)/flow/egress/scan.tcl
 
-# Clock port that reaches a flop's clock pin directly, as before the clock tree
+# Clock port that reaches a flop's clock pin directly or through one clock gate, as before the tree
 proc flop_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
   foreach bterm [$net getBTerms] {
     return [$bterm getName]
   }

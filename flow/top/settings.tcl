@@ -57,6 +57,8 @@ set port_buffer       BUFx2_ASAP7_75t_R
 
 # Clock tree and repair
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# Integrated clock gates of the RTL, sized like a leaf buffer (flow/common/clock_gates.tcl)
+set clock_gate_cell   ICGx8DC_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    30
 set hold_margin       10
