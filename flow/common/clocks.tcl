@@ -41,3 +41,52 @@ proc report_clock_figures {clock path} {
   }
   close $out
 }
+
+# Mean of the early and late arrival of the rising clock at a pin, in one scene
+proc clock_pin_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene [get_pins $pin] }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    flow_fail "no rising clock arrival at $pin: [string trim $text]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Put a buffer before each partition clock pin that lags the latest by more than the spread, trying
+# each buffer size and keeping the one that leaves the pin nearest the latest
+proc even_partition_pins {block master buffers spread} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend pins "[$inst getName]/clk"
+    }
+  }
+  set arrival {}
+  foreach pin $pins {
+    dict set arrival $pin [clock_pin_arrival $pin SS]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+  foreach pin $pins {
+    set lag [expr {$latest - [dict get $arrival $pin]}]
+    if {$lag <= $spread} {
+      puts "flow: partition clock pin $pin at [format %.1f [dict get $arrival $pin]] ps, [format %.1f $lag] ps early"
+      continue
+    }
+    set best ""
+    foreach cell $buffers {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clk_pin_delay -net_name clk_pin_delay]
+      estimate_parasitics -placement
+      set after [clock_pin_arrival $pin SS]
+      set miss [expr {abs($latest - $after)}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $cell $miss $after]
+      }
+      remove_buffers [list [get_name $buffer]]
+      estimate_parasitics -placement
+    }
+    lassign $best cell miss after
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clk_pin_delay -net_name clk_pin_delay
+    puts "flow: partition clock pin $pin [format %.1f $lag] ps early, now [format %.1f [expr {$latest - $after}]] ps behind the latest with $cell before it"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}

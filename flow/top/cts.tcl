@@ -19,6 +19,13 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# Delay each partition clock pin that the tree reaches early
+# The builder balances each pin against the partition's insertion, which the view gives as a range,
+# and leaves the pins up to 16 ps apart. A buffer before an early pin, the size whose delay comes
+# nearest its lag, brings the four within the plan's 10 ps.
+estimate_parasitics -placement
+even_partition_pins $block $partition_master $partition_pin_buffers $partition_pin_spread
+
 # Read the constraints again behind the tree, so that port budgets count from the mean register latency
 estimate_parasitics -placement
 set ::clock_tree_built 1

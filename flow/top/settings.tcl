@@ -59,6 +59,9 @@ set port_buffer       BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx12_ASAP7_75t_L
 # Integrated clock gates of the RTL, sized like a leaf buffer (flow/common/clock_gates.tcl)
 set clock_gate_cell   ICGx8DC_ASAP7_75t_L
+# Buffers that may delay an early partition clock pin, and the spread left alone (plan: 10 ps)
+set partition_pin_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set partition_pin_spread  4
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    30
 set hold_margin       10
