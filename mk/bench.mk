@@ -25,3 +25,17 @@ trace-check: $(BENCH_BUILD)/obj/Vhoopoe_mre_tb
 # No control output unknown after reset, in four states
 xcheck:
 	scripts/xcheck.sh
+
+# The X check failing on a copy of the RTL whose eg_data clock gate has an unknown enable
+XCHECK_BAD := $(BUILD)/xcheck_bad
+.PHONY: xcheck-bad
+xcheck-bad:
+	@rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD) && cp -r rtl $(XCHECK_BAD)/rtl
+	@sed -i 's/^    \.enable      (data_load),$$/    .enable      (data_load ^ 1'"'"'bx),/' $(XCHECK_BAD)/rtl/egress/mre_eg_out.sv
+	@grep -q "data_load ^ 1'bx" $(XCHECK_BAD)/rtl/egress/mre_eg_out.sv || { echo "xcheck-bad: FAIL, the fault could not be planted"; exit 1; }
+	@sed -e 's#^-y rtl/#-y $(XCHECK_BAD)/rtl/#' tb/tb.f > $(XCHECK_BAD)/tb.f
+	@if XCHECK_LOG_DIR=$(XCHECK_BAD)/log scripts/xcheck.sh $(XCHECK_BAD)/tb.f > $(XCHECK_BAD)/xcheck.out 2>&1; then \
+	  echo "xcheck-bad: FAIL, the X check passed on an unknown clock gate enable"; exit 1; \
+	elif grep -q 'XCHECK FAIL .*u_gate_data.* has enable=x' $(XCHECK_BAD)/xcheck.out; then \
+	  echo "xcheck-bad: the X check failed as expected: $$(grep -m1 'XCHECK FAIL' $(XCHECK_BAD)/xcheck.out)"; \
+	else echo "xcheck-bad: FAIL, the X check failed for another reason, see $(XCHECK_BAD)/xcheck.out"; exit 1; fi

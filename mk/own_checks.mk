@@ -130,5 +130,6 @@ own-checks-bad:
 	  --limits $(OWN_BAD)/limits_small.toml,floorplan_goal,MISS mre_egress: derived die 47.736 x 6.480 um); \
 	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(OWN_BAD)/top.json --partition-report $(OWN_BAD)/partition.json,ir_sum,MISS VSS 1.25 x); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_cut.v --clocks clk --out $(OWN_BAD)/scan_cut,scan_cut,chain 3 of bad_chains is cut); \
-	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_stuck.v --clocks clk --out $(OWN_BAD)/scan_stuck,scan_stuck,MISS chain 5: 3 flops shifted); \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_stuck.v --clocks clk --out $(OWN_BAD)/scan_stuck,scan_stuck,MISS chain 5: 3 flops (0 behind clock gates)); \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_gated.v --clocks clk --without-gate-model --out $(OWN_BAD)/scan_gated,scan_gated,MISS 0 of the 10 flops behind clock gates shifted); \
 	exit $$failed

@@ -10,6 +10,7 @@ import re
 FLOP = "SDFHx1_ASAP7_75t_L"
 BUFFER = "BUFx2_ASAP7_75t_R"
 INVERTER = "INVx1_ASAP7_75t_R"
+GATES = ("ICGx8DC_ASAP7_75t_L", "ICGx1_ASAP7_75t_R")
 
 
 def write(folder, name, text):
@@ -146,10 +147,19 @@ def ir_reports():
     return report("hoopoe_mre", 1.2, 1.3), report("mre_egress", 0.8, 1.2)
 
 
-def scan_netlist(cut_chain=None, stuck_chain=None):
-    """Eight chains of three flops behind buffers, one cut or one with its scan enable held low."""
+def scan_netlist(cut_chain=None, stuck_chain=None, gated_chain=None):
+    """Eight chains of three flops behind buffers, one cut, one with its scan enable held low, or ten
+    flops behind two clock gates that only their test enable opens."""
     lines = ["module bad_chains (clk, scan_en, d, scan_in, scan_out);", " input clk;", " input scan_en;", " input d;",
              " input [7:0] scan_in;", " output [7:0] scan_out;"]
+    clocks = {}
+    if gated_chain is not None:
+        lines += [" wire gclk0;", " wire gclk0_buf;", " wire gclk1;",
+                  f" {GATES[0]} gate0 (.ENA(d), .SE(scan_en), .CLK(clk), .GCLK(gclk0));",
+                  f" {BUFFER} gate0_buf (.A(gclk0), .Y(gclk0_buf));",
+                  f" {GATES[1]} gate1 (.ENA(d), .SE(scan_en), .CLK(clk), .GCLK(gclk1));"]
+        clocks = {(chain, 1): "gclk0_buf" for chain in range(8)}
+        clocks.update({(gated_chain, stage): "gclk1" for stage in (0, 2)})
     for chain in range(8):
         previous = f"scan_in[{chain}]"
         for stage in range(3):
@@ -159,7 +169,8 @@ def scan_netlist(cut_chain=None, stuck_chain=None):
             source = "dangling" + name if chain == cut_chain and stage == 1 else previous
             lines.append(f" {BUFFER} {name}_buf (.A({source}), .Y({name}_si));")
             enable = "1'b0" if chain == stuck_chain and stage == 1 else "scan_en"
-            lines.append(f" {FLOP} {name} (.CLK(clk), .D(d), .SE({enable}), .SI({name}_si), .QN({name}_qn));")
+            clock = clocks.get((chain, stage), "clk")
+            lines.append(f" {FLOP} {name} (.CLK({clock}), .D(d), .SE({enable}), .SI({name}_si), .QN({name}_qn));")
             previous = f"{name}_qn"
         lines.append(f" {INVERTER} c{chain}_out (.A({previous}), .Y(scan_out[{chain}]));")
     return "\n".join(lines + ["endmodule", ""])
@@ -243,6 +254,7 @@ def main():
     write(args.folder, "partition.json", partition_report)
     write(args.folder, "chain_cut.v", scan_netlist(cut_chain=3))
     write(args.folder, "chain_stuck.v", scan_netlist(stuck_chain=5))
+    write(args.folder, "chain_gated.v", scan_netlist(gated_chain=6))
     block, top_netlist = timing_design()
     write(args.folder, "block.v", block)
     write(args.folder, "top.v", top_netlist)

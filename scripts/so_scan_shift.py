@@ -10,6 +10,8 @@ from so_common import CannotRun, bit_name, read_lefs, read_verilog, run
 
 PASS_THROUGH = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)\w*$")
 INVERTING = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+GATE_PINS = {"ENA", "SE", "CLK", "GCLK"}
 
 
 class Design:
@@ -21,6 +23,8 @@ class Design:
         self.drivers = {}
         self.chains = {}
         self.own = {}
+        self.gated = {}
+        self.sources = {}
 
     def direction(self, master, pin):
         if master in self.modules:
@@ -73,6 +77,51 @@ class Design:
             net = self.single(instance, inputs[0])
         return False
 
+    def is_flop(self, master):
+        pins = self.masters[master].pins if master in self.masters else {}
+        return "CLK" in pins and not CLOCK_GATE.match(master) and bool({"Q", "QN"} & set(pins))
+
+    def clock_gate(self, name, net):
+        """The clock gate whose GCLK reaches the net through buffers and inverters, or None."""
+        key = (name, net)
+        if key in self.sources:
+            return self.sources[key]
+        drivers = self.driver_map(name)
+        gate, seen = None, set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            driver = drivers[net]
+            if driver[0] == "port":
+                break
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            _, instance, pin, _ = driver
+            if CLOCK_GATE.match(instance.master) and pin == "GCLK":
+                gate = instance.name
+                break
+            if instance.master in self.modules or not PASS_THROUGH.match(instance.master):
+                break
+            inputs = [p for p in instance.pins if self.direction(instance.master, p) == "input"]
+            if len(inputs) != 1:
+                break
+            net = self.single(instance, inputs[0])
+        self.sources[key] = gate
+        return gate
+
+    def behind_gate(self, name, instance):
+        return "CLK" in instance.pins and self.clock_gate(name, self.single(instance, "CLK")) is not None
+
+    def gated_flops(self, name):
+        """Flops behind clock gates in the module and every module below it, each copy counted."""
+        count = 0
+        for instance in self.modules[name].instances:
+            if instance.master in self.modules:
+                count += self.gated_flops(instance.master)
+            elif self.is_flop(instance.master) and self.behind_gate(name, instance):
+                count += 1
+        return count
+
     def trace(self, name, chain, scan_in, scan_out):
         """Flops from the module's scan_out[chain] back to scan_in[chain], and whether the chain inverts."""
         key = (name, chain)
@@ -81,7 +130,7 @@ class Design:
         module = self.modules[name]
         drivers = self.driver_map(name)
         net = (scan_out, chain)
-        flops, own, inverts = 0, 0, False
+        flops, own, gated, inverts = 0, 0, 0, False
         seen = set()
         while True:
             if net not in drivers:
@@ -106,6 +155,7 @@ class Design:
                     raise Miss(f"chain {chain} of {name} comes from {instance.name}/{pin}[{index}], not from a chain of {master}")
                 length, inner = self.trace(master, index, scan_in, scan_out)
                 flops += length
+                gated += self.gated[(master, index)]
                 inverts ^= inner
                 net = instance.pins[scan_in][self.modules[master].bits(scan_in).index((scan_in, index))]
             elif master not in self.masters:
@@ -113,6 +163,7 @@ class Design:
             elif {"SI", "SE"} <= set(self.masters[master].pins) and pin in ("Q", "QN"):
                 flops += 1
                 own += 1
+                gated += self.behind_gate(name, instance)
                 inverts ^= pin == "QN"
                 net = self.single(instance, "SI")
             elif re.match(r"^AND2x", master):
@@ -133,6 +184,7 @@ class Design:
                 raise Miss(f"chain {chain} of {name} is cut at {instance.name}: its input is tied to {net[0]}")
         self.chains[key] = (flops, inverts)
         self.own[key] = own
+        self.gated[key] = gated
         return flops, inverts
 
     @staticmethod
@@ -155,6 +207,21 @@ def cell_models(verdict, libraries, folder, yosys):
     result = subprocess.run([*yosys.split(), "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0 or not os.path.isfile(path):
         raise CannotRun(f"the cell models were not written: {result.stderr.strip()[-400:]}")
+    return path
+
+
+def gate_models(verdict, masters, path, modelled):
+    """Models of the clock gate cells, whose function the Liberty reader leaves out, or shells with GCLK undriven."""
+    lines = []
+    for master in sorted(masters):
+        lines += [f"module {master} (ENA, SE, CLK, GCLK);", "  input ENA, SE, CLK;", "  output GCLK;"]
+        if modelled:
+            lines += ["  reg IQ;", "", "  always @(CLK or ENA or SE)", "    if (!CLK) IQ = ENA | SE;", "",
+                      "  assign GCLK = CLK & IQ;"]
+        lines += ["endmodule", ""]
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines))
+    verdict.say(f"{'modelling' if modelled else 'leaving out the model of'} {len(masters)} clock gate cells: {' '.join(sorted(masters)) or 'none'}")
     return path
 
 
@@ -242,6 +309,8 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--without-gate-model", action="store_true",
+                        help="simulate the clock gates as the Liberty reader leaves them, with GCLK undriven")
     args = parser.parse_args()
 
     def body(verdict):
@@ -261,6 +330,17 @@ def main():
         chains = len(top.bits(args.scan_out))
         design = Design(modules, read_lefs(args.lef))
 
+        # Check the clock gate cells
+        gates = {instance.master for module in modules.values() for instance in module.instances if CLOCK_GATE.match(instance.master)}
+        for master in sorted(gates):
+            if master not in design.masters:
+                raise CannotRun(f"clock gate {master} is in no LEF file given")
+            signals = {pin for pin in design.masters[master].pins if pin not in ("VDD", "VSS")}
+            if signals != GATE_PINS:
+                raise CannotRun(f"clock gate {master} has pins {' '.join(sorted(signals))}, not {' '.join(sorted(GATE_PINS))}")
+        all_gated = design.gated_flops(args.top)
+        verdict.say(f"{args.top}: {all_gated} flops behind clock gates, counting every copy of a hardened block")
+
         # Trace each chain from its end back to its start
         lengths, inverts = [], []
         for chain in range(chains):
@@ -275,7 +355,7 @@ def main():
             inverts.append(inverted)
         for (name, chain), (length, _) in sorted(design.chains.items()):
             if name != args.top:
-                verdict.say(f"     {name} chain {chain}: {length} flops")
+                verdict.say(f"     {name} chain {chain}: {length} flops, {design.gated[(name, chain)]} behind clock gates")
         scan_flops = {name: sum(1 for instance in module.instances
                                 if instance.master in design.masters and {"SI", "SE"} <= set(design.masters[instance.master].pins))
                       for name, module in modules.items()}
@@ -293,7 +373,8 @@ def main():
                 raise CannotRun(f"there is no model {model}")
         bench = testbench(os.path.join(args.out, "so_scan_tb.sv"), top, chains, lengths, inverts,
                           args.clocks, args.scan_enable, args.scan_in, args.scan_out)
-        sources = [cell_models(verdict, args.liberty, args.out, args.yosys), *args.model, *netlists, bench]
+        models = gate_models(verdict, gates, os.path.join(args.out, "gates.v"), not args.without_gate_model)
+        sources = [cell_models(verdict, args.liberty, args.out, args.yosys), models, *args.model, *netlists, bench]
         objects = os.path.join(args.out, "obj")
         command = [*args.verilator.split(), "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps", "-j", str(args.jobs), "--top-module", "so_scan_tb",
@@ -313,9 +394,16 @@ def main():
                  re.findall(r"^chain (\d+) length (\d+) mismatches (\d+) of (\d+)$", result.stdout, re.M)}
         if result.returncode != 0 or "SCAN DONE" not in result.stdout or len(found) != chains:
             raise CannotRun(f"the simulation did not finish; see {log.name}")
+        passed, shifted = 0, 0
         for chain, (length, bad, total) in sorted(found.items()):
-            verdict.check(bad == 0, f"chain {chain}: {length} flops shifted, {bad} of {total} bits wrong at {args.scan_out}[{chain}]")
-        return f"{chains} chains of {min(lengths)} to {max(lengths)} flops shifted"
+            gated = design.gated[(args.top, chain)]
+            if verdict.check(bad == 0, f"chain {chain}: {length} flops ({gated} behind clock gates), {bad} of {total} bits wrong at {args.scan_out}[{chain}]"):
+                passed += 1
+                shifted += gated
+
+        # Count a gated flop as shifted only on a chain that passed
+        verdict.check(shifted == all_gated, f"{shifted} of the {all_gated} flops behind clock gates shifted")
+        return f"{passed} of {chains} chains of {min(lengths)} to {max(lengths)} flops shifted, with {shifted} of {all_gated} flops behind clock gates"
 
     run("so_scan_shift", body)
 

@@ -25,10 +25,22 @@ if [ ! -f "$file_list" ]; then
   exit 1
 fi
 
+# Add the watch of the clock gates' enables to the design's files
+gate_watch=tests/xcheck/mre_gate_xcheck.sv
+if [ ! -f "$gate_watch" ]; then
+  echo "xcheck: FAIL, $gate_watch not found"
+  exit 1
+fi
+run_list=$log_dir/xcheck.f
+{ cat "$file_list"; echo; echo "$gate_watch"; } > "$run_list"
+gates=$(grep -l 'mre_clock_gate u_gate' rtl/*/*.sv | wc -l)
+echo "xcheck: watching the enable of every clock gate, in $gates files of the RTL"
+
+# Cap the log, so that a run that hangs with a failing assertion cannot fill the disk
 echo "xcheck: simulating hoopoe_mre from reset in four states ($file_list)"
-timeout 900 "$simulator" "$file_list" tb/hoopoe_mre_xcheck_tb.sv hoopoe_mre_xcheck_tb 1 > "$log" 2>&1
-status=$?
-grep -E '^(xcheck|XCHECK)' "$log"
+timeout 900 "$simulator" "$run_list" tb/hoopoe_mre_xcheck_tb.sv hoopoe_mre_xcheck_tb 1 2>&1 | head -c 100000000 > "$log"
+status=${PIPESTATUS[0]}
+grep -E '^(xcheck|XCHECK)' "$log" | head -40
 
 # Pass only on a clean exit with the pass line and no failure line
 if [ $status -ne 0 ] || grep -q 'XCHECK FAIL' "$log" || ! grep -q 'XCHECK PASS' "$log"; then
