@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--scan-enable", required=True)
     parser.add_argument("--scan-out", required=True)
     parser.add_argument("--stages")
+    parser.add_argument("--define", nargs="*", default=[])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="1800")
     args = parser.parse_args()
@@ -53,13 +54,22 @@ def main():
     shutil.rmtree(workdir, ignore_errors=True)
     os.makedirs(inputs)
 
+    # Read the RTL with the defines of synthesis, so that each clock gate wrapper holds the kit's gate
+    # as the netlist does. The reference reader takes no define option: a header read first sets them.
+    sources = list(args.rtl)
+    if args.define:
+        header = os.path.join(workdir, "defines.svh")
+        with open(header, "w") as out:
+            out.writelines(f"`define {name} 1\n" for name in args.define)
+        sources.insert(0, header)
+
     # Reference from the RTL, without the scan outputs that only the layout drives
     reference = os.path.join(inputs, "ref.v")
     command = ["gatesyn", "ref", "--top", args.top, "-o", reference, "--remove-port", args.scan_out,
                "--findings", os.path.join(workdir, "findings.txt")]
     for lib in args.libs:
         command += ["--lib", lib]
-    if run(command + args.rtl, os.path.join(workdir, "ref.log")) != 0:
+    if run(command + sources, os.path.join(workdir, "ref.log")) != 0:
         print(f"equiv: FAIL the reference could not be written, see {workdir}/ref.log")
         return 1
 

@@ -22,6 +22,9 @@ KLAYOUT       := klayout
 SIMULATOR     := poppy
 EQUIV_TOOL    := eqcheck
 
+# Storm runs of the testbench: the RTL run for its window, and a netlist's run for its activity
+STORM_SIM     := $(ROOT)/tools/storm_sim.sh
+
 # Hooks that the flow sources at fixed points, for commands of the router's own
 export FLOW_HOOKS := $(ROOT)/tools/hooks
 
@@ -30,5 +33,6 @@ export FLOW_HOOKS := $(ROOT)/tools/hooks
 PNR_LOG_CHECKS := --fail 'STA-0(101|349|35[0-9]|36[0-7]|47[1-5])\]' --fail 'PDN-0(110|112|179|185|189|232)\]'
 
 # Equivalence of a layout netlist with the RTL; arguments: top, netlist, work folder, RTL, Liberty, synthesis stages
+# The reference reads the RTL with the define of synth.tcl, so that its clock gates are the kit's cell
 equiv_check = python3 $(ROOT)/tools/equiv.py --top $(1) --netlist $(2) --workdir $(3) --rtl $(4) --libs $(5) \
-  --stages $(6) --clock clk --scan-enable scan_en --scan-out scan_out --threads $(THREADS)
+  --stages $(6) --clock clk --scan-enable scan_en --scan-out scan_out --define MRE_CLOCK_GATE_CELL --threads $(THREADS)
