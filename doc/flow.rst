@@ -251,10 +251,30 @@ slower top tree moved the ports' reference and took thousands of hold buffers at
 ports.
 
 ``make stage-power LEVEL=egress STAGE=cts`` estimates the storm power of a saved stage with the
-flow's own power report, from the activity that an earlier sign-off power run counted, and
-writes ``reports/STAGE.power.json``, ``.rpt`` and ``.def``. ``make power-breakdown`` splits each
-level's sign-off power by the classes of ``make cell-count``. The run record *Storm power
-recovery* gives what each change gained and what did not pay.
+flow's own power report, from the storm activity of ``make storm-activity``, and writes
+``reports/STAGE.power.json``, ``.rpt`` and ``.def``. ``POWER_BUILD`` names another folder that
+holds the stage and takes the reports.
+
+``make storm-activity`` runs the storm test of the testbench on the RTL for the storm window
+(``FIGURE storm_from_ns`` and ``storm_to_ns``). Then the partition's synthesized netlist
+runs in the RTL top, and the top's netlist around the RTL partitions, each with cell models
+written from the typical Liberty. The clock gates get their own model there, since their
+function is a state table that the Liberty reader leaves out. Each run counts the transitions
+and the time high of every net of the level over the window, in the testbench's partition
+``u_egress0`` or in the top. ``build/activity/LEVEL.activity`` then gives, for every input port,
+every output of a synthesized cell, macro or partition, every register's clock pin and every
+clock gate's enable, the transitions a second and the duty. The format is
+described at the top of ``scripts/storm_activity.py``.
+
+The timer takes a gated clock at the full rate of its source when it knows nothing of the gate's
+enable, so the estimate sets the activity of every gate output and of every register clock pin
+from the file. A gate's output activity reaches the tree buffers that the layout put behind it,
+and a register's own clock activity wins over it. The estimate fails when a gate or a register
+behind one has no activity of its own, and on any line that it cannot parse.
+
+``make power-breakdown`` splits each level's sign-off power by the classes of ``make cell-count``,
+with the clock gates (``ICG*``) in a class of their own. The run record *Storm power recovery*
+gives what each change gained and what did not pay.
 
 Constraints
 -----------

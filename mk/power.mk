@@ -3,9 +3,9 @@
 POWER_PYTHON := python3
 POWER_BREAKDOWN = $(POWER_PYTHON) $(ROOT)/scripts/power_breakdown.py
 
-# Activity of the storm workload, as the sign-off power run of each level counted it on its final netlist
-POWER_ACTIVITY_EGRESS ?= $(BUILD)/signoff/mre_egress/activity/activity.tcl
-POWER_ACTIVITY_TOP    ?= $(BUILD)/signoff/hoopoe_mre/activity/activity.tcl
+# Storm activity of each level, from the project's own run of the storm on its synthesized netlist
+POWER_ACTIVITY_EGRESS ?= $(ACTIVITY_BUILD)/mre_egress.activity
+POWER_ACTIVITY_TOP    ?= $(ACTIVITY_BUILD)/hoopoe_mre.activity
 
 .PHONY: power-breakdown stage-power
 
@@ -26,30 +26,38 @@ power-breakdown:
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) || status=1 ; \
 	exit $$status
 
-# The flow's own storm power of one saved stage: LEVEL=egress or top, STAGE=place, cts, route or final
+# The flow's own storm power of one saved stage: LEVEL=egress or top, STAGE=place, cts, route or final.
+# POWER_BUILD names another folder that holds the stage, which then also takes the reports.
 LEVEL ?= egress
 STAGE ?= cts
 stage_power_env = $(if $(filter top,$(LEVEL)),$(TOP_ENV),$(EGRESS_ENV))
-stage_power_build = $(if $(filter top,$(LEVEL)),$(TOP_BUILD),$(EGRESS_BUILD))
+stage_power_build = $(or $(POWER_BUILD),$(if $(filter top,$(LEVEL)),$(TOP_BUILD),$(EGRESS_BUILD)))
 stage_power_activity = $(if $(filter top,$(LEVEL)),$(POWER_ACTIVITY_TOP),$(POWER_ACTIVITY_EGRESS))
 
 stage-power:
-	@test -f $(stage_power_activity) || { echo "stage-power: FAIL, no activity file $(stage_power_activity)"; exit 1; }
+	@test -f $(stage_power_activity) || { echo "stage-power: FAIL, no activity file $(stage_power_activity) (make storm-activity)"; exit 1; }
 	@mkdir -p $(stage_power_build)/logs $(stage_power_build)/reports
-	@cd $(stage_power_build) && env $(stage_power_env) FLOW_ROOT=$(ROOT) POWER_STAGE=$(STAGE) POWER_ACTIVITY=$(stage_power_activity) \
+	@cd $(stage_power_build) && env $(stage_power_env) BUILD_DIR=$(stage_power_build) FLOW_ROOT=$(ROOT) POWER_STAGE=$(STAGE) POWER_ACTIVITY=$(stage_power_activity) \
 	  POWER_OUT=$(stage_power_build)/reports/$(STAGE).power $(PNR) $(ROOT)/flow/common/stage_power.tcl 2>&1 \
 	  | tee $(stage_power_build)/logs/power_$(STAGE).log | { grep -E '^flow:|Error|ERROR' || true; } ; \
 	  python3 $(ROOT)/scripts/check_log.py --stage power --status $${PIPESTATUS[0]} $(PNR_LOG_CHECKS) $(stage_power_build)/logs/power_$(STAGE).log
 
 # Show the breakdown failing on a missing report, on a cut report line and on a cell that no class takes,
-# and the stage estimate failing on an activity line that it cannot parse
+# and the stage estimate failing on an activity line that it cannot parse and on a clock gate without
+# its own activity
 POWER_BAD := $(BUILD)/power_bad
+POWER_BAD_LOG = $(or $(POWER_BUILD),$(EGRESS_BUILD))/logs/power_final.log
 power_bad_run = $(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown/mre_egress.txt --power $(1) --def $(2) --netlist $(EGRESS_BUILD)/synth.v \
   --limits $(ROOT)/signoff/mre_egress.limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS)
 power_bad_expect = { $(call power_bad_run,$(2),$(3)) > $(POWER_BAD)/$(1).log 2>&1; status=$$?; \
   if [ $$status -ne 0 ] && grep -q '$(4)' $(POWER_BAD)/$(1).log; then \
   echo "power-breakdown-bad: $(1) failed as expected: $$(grep FAIL $(POWER_BAD)/$(1).log | head -1)"; \
   else echo "power-breakdown-bad: $(1) did not fail on '$(4)' (exit $$status); see $(POWER_BAD)/$(1).log"; failed=1; fi; }
+stage_bad_expect = { $(MAKE) --no-print-directory stage-power LEVEL=egress STAGE=final POWER_ACTIVITY_EGRESS=$(POWER_BAD)/$(1).txt \
+  > $(POWER_BAD)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q 'flow: FAIL $(2)' $(POWER_BAD_LOG); then \
+  echo "power-breakdown-bad: stage_power $(1) failed as expected: $$(grep -m1 'flow: FAIL' $(POWER_BAD_LOG))"; \
+  else echo "power-breakdown-bad: stage_power $(1) did not fail on '$(2)' (exit $$status)"; failed=1; fi; }
 
 .PHONY: power-breakdown-bad
 power-breakdown-bad:
@@ -57,14 +65,12 @@ power-breakdown-bad:
 	@{ cat $(BUILD)/signoff/mre_egress/power/instances.tsv; printf 'hold1\tBUFx2_ASAP7_75t_R\t0.0\n'; } > $(POWER_BAD)/short_line.tsv
 	@cell=$$(grep -m1 -oE '^ *- _[0-9]+_ ' $(BUILD)/signoff/mre_egress/layout/final.def | awk '{print $$2}'); \
 	  sed -E "s/([ (])$$cell([ )])/\1mystery_cell\2/g" $(BUILD)/signoff/mre_egress/layout/final.def > $(POWER_BAD)/unknown.def
+	@sed -e '20s/\t/ /' $(POWER_ACTIVITY_EGRESS) > $(POWER_BAD)/unparsed.txt
+	@grep -v -P '\tGCLK\t' $(POWER_ACTIVITY_EGRESS) > $(POWER_BAD)/ungated.txt
 	@failed=0; \
 	$(call power_bad_expect,missing,$(POWER_BAD)/none.tsv,$(BUILD)/signoff/mre_egress/layout/final.def,cannot read the power report); \
 	$(call power_bad_expect,short_line,$(POWER_BAD)/short_line.tsv,$(BUILD)/signoff/mre_egress/layout/final.def,unparsed line); \
 	$(call power_bad_expect,unknown_cell,$(BUILD)/signoff/mre_egress/power/instances.tsv,$(POWER_BAD)/unknown.def,neither synthesized nor named); \
-	sed -e '20s/ {/ [/' $(POWER_ACTIVITY_EGRESS) > $(POWER_BAD)/activity.tcl; \
-	$(MAKE) --no-print-directory stage-power LEVEL=egress STAGE=final POWER_ACTIVITY_EGRESS=$(POWER_BAD)/activity.tcl \
-	  > $(POWER_BAD)/stage_power.log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'flow: FAIL unparsed activity line' $(EGRESS_BUILD)/logs/power_final.log; then \
-	  echo "power-breakdown-bad: stage_power failed as expected: $$(grep -m1 'flow: FAIL' $(EGRESS_BUILD)/logs/power_final.log)"; \
-	else echo "power-breakdown-bad: stage_power did not fail on an unparsed activity line (exit $$status)"; failed=1; fi; \
+	$(call stage_bad_expect,unparsed,unparsed activity line); \
+	$(call stage_bad_expect,ungated,[0-9]* gated clock pins have no activity); \
 	exit $$failed

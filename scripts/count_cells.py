@@ -10,8 +10,9 @@ from so_common import CannotRun, read_lefs, read_text, read_verilog
 
 MEMORY = re.compile(r"^(fakeram|fakeregfile)")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
-FLOP = re.compile(r"^(SDF|DFF|ASYNC|DHL|DLL|ICG)")
-CLOCK = re.compile(r"^clk(buf|inv|load)_")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK = re.compile(r"^(clk(buf|inv|load)_|clk_pin_delay\d*$)")
 PORT = re.compile(r"^(input|output)\d+$")
 HOLD = re.compile(r"^hold\d+$")
 DESIGN_REPAIR = re.compile(r"^(wire|max_length|max_cap|load_slew|fanout)\d+$")
@@ -23,6 +24,7 @@ LAYOUT_NAMES = (CLOCK, PORT, HOLD, DESIGN_REPAIR, SETUP_BUFFER, SETUP_GATE)
 # Rows in the order of the table, and whether they count as placed cells
 CLASSES = (
     ("flops", "Synthesized flops", True),
+    ("clock_gates", "Clock gates (ICG*)", True),
     ("logic", "Synthesized logic", True),
     ("eco", "Gates of an ECO's new cones", True),
     ("ties", "Tie cells", True),
@@ -188,6 +190,8 @@ def classes_of(design, components, connections, masters, synthesized, eco_prefix
         # Placed cells by origin
         elif kind in ("CORE TIEHIGH", "CORE TIELOW") or master_name.startswith("TIE"):
             classes[name] = "ties"
+        elif CLOCK_GATE.match(master_name):
+            classes[name] = "clock_gates"
         elif CLOCK.match(name):
             classes[name] = "clock"
         elif PORT.match(name):

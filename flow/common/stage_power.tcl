@@ -20,51 +20,41 @@ if {$stage ne "place"} {
 estimate_parasitics -placement
 
 # Read the storm activity of ports and of the synthesized cells' pins
-# The file gives transitions a second and the share of time high for each port or pin. Cells that the
-# layout adds (buffers, the tree, repair) are left to the timer, because a name such as hold12 can
-# stand for another net in another layout.
-set layout_names {^(clk(buf|inv|load)_|input\d+$|output\d+$|hold\d+$|wire\d+$|max_length\d+$|max_cap\d+$|load_slew\d+$|fanout\d+$|rebuffer\d+$|split\d+$|remap\d+$|clone\d+$)}
+# Each line gives transitions a second and the share of time high for an input port or a cell pin. Cells
+# that the layout adds (buffers, the tree, repair) take their activity from the pins that drive them.
 set block [ord::get_db_block]
 set file [open $activity]
 set applied 0
-set skipped 0
 set missing 0
-set tail 0
+set annotated [dict create]
 while {[gets $file line] >= 0} {
-  if {![regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name density duty]} {
-    if {[string match "set *" $line]} {
-      flow_fail "unparsed activity line: $line"
-    }
-    incr tail
+  if {[string index $line 0] eq "#"} {
     continue
   }
-  if {$tail} {
-    flow_fail "activity line after the file's closing block: $line"
+  set fields [split $line "\t"]
+  lassign $fields kind name pin density duty
+  if {[llength $fields] != 5 || $kind ni {port pin} || ![string is double -strict $density] || ![string is double -strict $duty]} {
+    flow_fail "unparsed activity line: $line"
   }
-  set name [subst -nocommands -novariables $name]
   set per_period [expr {$density * 1e-9}]
-  if {[regexp {^(.+)\.([A-Za-z0-9_]+(\[[0-9]+\])?)$} $name -> inst pin] && [$block findInst $inst] ne "NULL"} {
-    if {[regexp $layout_names $inst]} {
-      incr skipped
-      continue
-    }
-    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $inst/$pin]]
-    if {[llength $pins] != 1} {
-      if {$missing < 5} { puts "flow: no pin $inst/$pin" }
+  if {$kind eq "pin"} {
+    set inst [$block findInst $name]
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name/$pin]]
+    if {$inst eq "NULL" || [llength $pins] != 1} {
+      if {$missing < 5} { puts "flow: no pin $name/$pin" }
       incr missing
       continue
     }
     set_power_activity -pins $pins -activity $per_period -duty $duty
-  } elseif {[$block findBTerm $name] ne "NULL"} {
-    if {[[$block findBTerm $name] getIoType] ne "INPUT"} {
-      incr skipped
+    dict set annotated [$inst getName]/$pin 1
+  } else {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getIoType] ne "INPUT"} {
+      if {$missing < 5} { puts "flow: no input port $name" }
+      incr missing
       continue
     }
     set_power_activity -input_ports [get_ports [string map {[ \\[ ] \\]} $name]] -activity $per_period -duty $duty
-  } else {
-    if {$missing < 5} { puts "flow: no port or instance $name" }
-    incr missing
-    continue
   }
   incr applied
 }
@@ -72,7 +62,54 @@ close $file
 if {$applied == 0} {
   flow_fail "no activity from $activity applies to this stage"
 }
-puts "flow: storm activity on $applied ports and pins, $skipped outputs and pins of layout cells left to the timer, $missing names not in this stage"
+puts "flow: storm activity on $applied ports and pins, $missing names not in this stage"
+
+# Check that every clock gate and every register behind one has its own activity
+# The timer takes a gated clock at the full rate of its source unless told otherwise. A gate's GCLK
+# activity reaches the tree buffers that the layout put behind it, and a register's own clock pin
+# activity wins over that.
+set gates 0
+set behind 0
+set unset {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  if {![dict exists $annotated [$inst getName]/GCLK]} {
+    lappend unset [$inst getName]/GCLK
+  }
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        incr behind
+        if {![dict exists $annotated [$load getName]/CLK]} {
+          lappend unset [$load getName]/CLK
+        }
+      }
+    }
+  }
+}
+if {[llength $unset]} {
+  flow_fail "[llength $unset] gated clock pins have no activity of their own, such as [lrange $unset 0 2]"
+}
+puts "flow: $behind registers behind $gates clock gates, each clock pin and gate output at its own activity"
 
 # Write each instance's power, and the groups
 report_power -instances [get_cells *] -format json -digits 6 > $out.json

@@ -177,9 +177,11 @@ Weaknesses found and not answered:
 - The top is synthesized against release 1.1's slow view of the partition, kept in `flow/top`,
   so that its netlist stays as released. A later change of the partition's interface timing
   reaches the top's synthesis only once that model is replaced.
-- `make stage-power` reads the storm activity from a sign-off power run (its `activity` folder,
-  which the sign-off command does not document), so the flow's own estimate needs such a run of
-  an earlier release. Nets that a new layout adds take the timer's propagated activity.
+- `make stage-power` reads the storm activity that `make storm-activity` counts on the
+  synthesized netlists. Cells that a layout adds take the timer's propagated activity, and the
+  pins of synthesized cells that the layout replaced are left out (about 2% of the partition's
+  pins). On release 1.2's partition the estimate gives 10.55 mW of logic and clock
+  against sign-off's 10.49 mW.
 - Nothing holds a port's logic to its column: 42 to 59 of each port's 64 egress data flops sit
   in their own 8.31 um column.
 - The partition's outline is 6.2 um2 under its locked 18,100 um2. A netlist 7.1 um2 larger
@@ -244,7 +246,8 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
 | `make eco-final eco-gds` | The ECO of the top (*ECOs of the released top*, [doc/eco.rst](doc/eco.rst)) |
 | `make own-checks-eco` | The own checks on the ECO's top, and the X, trace and saturated-clear checks of the patched copy |
 | `make power-breakdown` | Each level's sign-off storm power by cell class, after `make signoff` |
-| `make stage-power LEVEL=egress STAGE=cts` | The flow's own storm-power estimate of a saved stage (`LEVEL=top` for the top), from the activity of an earlier sign-off run |
+| `make storm-activity` | The storm activity of each level, from the testbench's storm run on its synthesized netlist (under two minutes) |
+| `make stage-power LEVEL=egress STAGE=cts` | The flow's own storm-power estimate of a saved stage (`LEVEL=top` for the top), from the activity of `make storm-activity` |
 | `make eco-faults` | The ECO's five faulty copies in tests/cases, each failing `counter_clear` (outside CI, about five minutes) |
 | `make model` | The Murphi protocol models (outside CI, about four minutes) |
 | `make formal` | The formal proof of the one-cycle pick |
