@@ -22,9 +22,12 @@ module mre_frame_fifo #(
   logic [PTR_W:0]   count;
 
   // Store the record, each entry behind a clock gate that opens when the record is pushed into it
+  // Each entry is a register of its own, since an array written under eight clocks reads as a
+  // memory with eight write clocks, which equivalence and mutation tools cannot map to flops.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_load;
-    logic entry_clk;
+    logic             entry_load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
 
     assign entry_load = push & (write_ptr == PTR_W'(e));
 
@@ -37,9 +40,11 @@ module mre_frame_fifo #(
 
     always_ff @(posedge entry_clk) begin
       if (push && write_ptr == PTR_W'(e)) begin
-        entry[e] <= push_data;
+        word <= push_data;
       end
     end
+
+    assign entry[e] = word;
   end
 
   // Advance the pointers
