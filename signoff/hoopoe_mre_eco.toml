@@ -24,232 +24,227 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The gates of the old counter cones that the patch leaves without loads, as scripts/eco_patch.py
 # lists them in build/hoopoe_mre_eco/eco/removed.tsv
 except = [
-  "_11198_",
-  "_11199_",
-  "_11337_",
-  "_11338_",
-  "_11339_",
-  "_11340_",
-  "_11341_",
-  "_11343_",
-  "_11344_",
-  "_11345_",
-  "_11346_",
-  "_11347_",
-  "_11348_",
-  "_11350_",
-  "_11352_",
-  "_11353_",
-  "_11356_",
-  "_11357_",
-  "_11358_",
-  "_11395_",
-  "_11396_",
-  "_11705_",
-  "_11706_",
-  "_11707_",
-  "_11708_",
-  "_11709_",
-  "_11710_",
-  "_11711_",
-  "_11714_",
-  "_11715_",
-  "_11865_",
-  "_11866_",
-  "_11869_",
-  "_11871_",
-  "_12020_",
-  "_12676_",
-  "_13011_",
-  "_13012_",
-  "_13197_",
-  "_13198_",
-  "_13205_",
-  "_13206_",
-  "_13472_",
-  "_13473_",
-  "_13930_",
-  "_13931_",
-  "_14486_",
-  "_14487_",
-  "_14488_",
-  "_14489_",
-  "_14490_",
-  "_14491_",
-  "_14492_",
-  "_14493_",
-  "_14494_",
-  "_14495_",
-  "_14496_",
-  "_14497_",
-  "_14499_",
-  "_14500_",
-  "_14501_",
-  "_14502_",
-  "_14503_",
-  "_14504_",
-  "_14505_",
-  "_14506_",
-  "_14507_",
-  "_14508_",
-  "_14509_",
-  "_14510_",
-  "_14511_",
-  "_14512_",
-  "_14514_",
-  "_14515_",
-  "_14516_",
-  "_14517_",
-  "_14518_",
-  "_14519_",
-  "_14520_",
-  "_14521_",
-  "_14522_",
-  "_14523_",
-  "_14524_",
-  "_14525_",
-  "_14526_",
-  "_14527_",
-  "_14528_",
-  "_14529_",
-  "_14530_",
-  "_14531_",
-  "_14533_",
-  "_14534_",
-  "_14535_",
-  "_14536_",
-  "_14537_",
-  "_14538_",
-  "_14539_",
-  "_14540_",
-  "_14541_",
-  "_14542_",
-  "_14544_",
-  "_14545_",
-  "_14546_",
-  "_14547_",
-  "_14548_",
-  "_14549_",
-  "_14550_",
-  "_14551_",
-  "_14552_",
-  "_14553_",
-  "_14554_",
-  "_14555_",
-  "_14556_",
-  "_14557_",
-  "_14558_",
-  "_14559_",
-  "_14560_",
-  "_14561_",
-  "_14562_",
-  "_14563_",
-  "_14564_",
-  "_14565_",
-  "_14566_",
-  "_14567_",
-  "_14568_",
-  "_14569_",
-  "_14570_",
-  "_14571_",
-  "_14572_",
-  "_14573_",
-  "_14574_",
-  "_14575_",
-  "_14576_",
-  "_14577_",
-  "_14578_",
-  "_14579_",
-  "_14580_",
-  "_14581_",
-  "_14582_",
-  "_14583_",
-  "_14584_",
-  "_14585_",
-  "_14586_",
-  "_14587_",
-  "_14588_",
-  "_14589_",
-  "_14590_",
-  "_14591_",
-  "_14592_",
-  "_14593_",
-  "_14594_",
-  "_14595_",
-  "_14596_",
-  "_14597_",
-  "_14598_",
-  "_14599_",
-  "_14600_",
-  "_14601_",
-  "_14602_",
-  "_14603_",
-  "_14604_",
-  "_14605_",
-  "_14606_",
-  "_14607_",
-  "_14608_",
-  "_14609_",
-  "_14610_",
-  "_14611_",
-  "_14612_",
-  "_14613_",
-  "_14614_",
-  "_14615_",
-  "_14620_",
-  "_14621_",
-  "_14622_",
-  "_14623_",
-  "_14624_",
-  "_14625_",
-  "_14626_",
-  "_14627_",
-  "_14629_",
-  "_14630_",
-  "_14631_",
-  "_14634_",
-  "_14635_",
-  "_14636_",
-  "_14637_",
-  "_14638_",
-  "_14639_",
-  "_14640_",
-  "_14641_",
-  "_14642_",
-  "_14643_",
-  "_14644_",
-  "_14645_",
-  "rebuffer6428",
-  "remap8019",
-  "remap8032",
-  "remap8039",
-  "remap8040",
-  "remap8044",
-  "remap8047",
-  "remap8048",
-  "remap8050",
-  "remap8051",
-  "remap8161",
-  "remap8162",
-  "remap8166",
-  "remap8168",
-  "remap8170",
-  "remap8173",
-  "remap8174"
+  "_10747_",
+  "_10748_",
+  "_10749_",
+  "_10750_",
+  "_10751_",
+  "_10752_",
+  "_10753_",
+  "_10754_",
+  "_10755_",
+  "_10758_",
+  "_10759_",
+  "_10760_",
+  "_10761_",
+  "_10762_",
+  "_11001_",
+  "_11002_",
+  "_11003_",
+  "_11004_",
+  "_11005_",
+  "_11006_",
+  "_11007_",
+  "_11008_",
+  "_11009_",
+  "_11010_",
+  "_11011_",
+  "_11013_",
+  "_11061_",
+  "_11062_",
+  "_11063_",
+  "_11064_",
+  "_11065_",
+  "_11066_",
+  "_11217_",
+  "_11218_",
+  "_12614_",
+  "_12615_",
+  "_12616_",
+  "_12656_",
+  "_12683_",
+  "_12816_",
+  "_12828_",
+  "_12829_",
+  "_12830_",
+  "_12831_",
+  "_12832_",
+  "_12834_",
+  "_12835_",
+  "_12842_",
+  "_12843_",
+  "_12844_",
+  "_12845_",
+  "_12846_",
+  "_13536_",
+  "_14260_",
+  "_14261_",
+  "_14262_",
+  "_14263_",
+  "_14264_",
+  "_14267_",
+  "_14268_",
+  "_14269_",
+  "_14270_",
+  "_14271_",
+  "_14272_",
+  "_14273_",
+  "_14274_",
+  "_14275_",
+  "_14276_",
+  "_14278_",
+  "_14279_",
+  "_14280_",
+  "_14282_",
+  "_14283_",
+  "_14284_",
+  "_14285_",
+  "_14286_",
+  "_14287_",
+  "_14288_",
+  "_14289_",
+  "_14290_",
+  "_14291_",
+  "_14292_",
+  "_14293_",
+  "_14294_",
+  "_14295_",
+  "_14296_",
+  "_14297_",
+  "_14298_",
+  "_14305_",
+  "_14306_",
+  "_14307_",
+  "_14308_",
+  "_14309_",
+  "_14310_",
+  "_14311_",
+  "_14312_",
+  "_14313_",
+  "_14314_",
+  "_14315_",
+  "_14316_",
+  "_14317_",
+  "_14318_",
+  "_14319_",
+  "_14320_",
+  "_14321_",
+  "_14322_",
+  "_14323_",
+  "_14324_",
+  "_14326_",
+  "_14327_",
+  "_14328_",
+  "_14329_",
+  "_14330_",
+  "_14331_",
+  "_14332_",
+  "_14333_",
+  "_14334_",
+  "_14335_",
+  "_14336_",
+  "_14337_",
+  "_14338_",
+  "_14339_",
+  "_14340_",
+  "_14341_",
+  "_14342_",
+  "_14343_",
+  "_14344_",
+  "_14347_",
+  "_14348_",
+  "_14349_",
+  "_14350_",
+  "_14351_",
+  "_14352_",
+  "_14353_",
+  "_14354_",
+  "_14355_",
+  "_14356_",
+  "_14357_",
+  "_14358_",
+  "_14360_",
+  "_14361_",
+  "_14362_",
+  "_14363_",
+  "_14364_",
+  "_14365_",
+  "_14366_",
+  "_14367_",
+  "_14368_",
+  "_14369_",
+  "_14371_",
+  "_14372_",
+  "_14373_",
+  "_14374_",
+  "_14375_",
+  "_14376_",
+  "_14378_",
+  "_14379_",
+  "_14380_",
+  "_14381_",
+  "_14382_",
+  "_14383_",
+  "_14384_",
+  "_14385_",
+  "_14386_",
+  "_14387_",
+  "_14388_",
+  "_14390_",
+  "_14391_",
+  "_14392_",
+  "_14393_",
+  "_14394_",
+  "_14395_",
+  "_14396_",
+  "_14397_",
+  "_14398_",
+  "_14399_",
+  "_14401_",
+  "_14402_",
+  "_14403_",
+  "_14406_",
+  "_14407_",
+  "_14408_",
+  "_14409_",
+  "_14410_",
+  "_14412_",
+  "_14413_",
+  "_14414_",
+  "_14415_",
+  "_14416_",
+  "_14417_",
+  "_14418_",
+  "_14419_",
+  "_14420_",
+  "_14421_",
+  "_14422_",
+  "remap7738",
+  "remap7739",
+  "remap7752",
+  "remap7753",
+  "remap7754",
+  "remap7756",
+  "remap7757",
+  "remap7758",
+  "remap7759",
+  "remap7760",
+  "remap7761",
+  "remap7766"
 ]
 reason = "the counters' old next-state cones, which the clear replaces; nothing else reads them"
 
 # The ECO's own targets, set from the patch before its layout run: on release 2.0's top the edits
-# add 212 gates, remove 212 and touch 307 nets. Repair buffers and the fill that closes the rows may
+# add 211 gates, remove 207 and touch 306 nets. Repair buffers and the fill that closes the rows may
 # at most double the cells added and removed, no start cell may move or change size, and the router
 # may reroute up to five times the touched nets, since it moves neighbours out of their way.
 [[goal]]
 figure = "cells_added"
-max = 424
+max = 422
 
 [[goal]]
 figure = "cells_removed"
-max = 424
+max = 414
 
 [[goal]]
 figure = "cells_resized"
@@ -261,7 +256,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1535
+max = 1530
 
 # Storm power of the block at TT, as for the released top: the partitions' clock gates and the top's
 # on the frame FIFO, the tree masks and the launch's frame head; the ECO's cones add about 0.01 mW

@@ -52,7 +52,8 @@ proc clock_pin_arrival {pin scene} {
 }
 
 # Put a buffer before each partition clock pin that lags the latest by more than the spread, trying
-# each buffer size and keeping the one that leaves the pin nearest the latest
+# each buffer size and keeping the one that leaves the pin nearest the latest, if that is nearer
+# than the pin was
 proc even_partition_pins {block master buffers spread} {
   set pins {}
   foreach inst [$block getInsts] {
@@ -84,6 +85,10 @@ proc even_partition_pins {block master buffers spread} {
       estimate_parasitics -placement
     }
     lassign $best cell miss after
+    if {$miss >= $lag} {
+      puts "flow: partition clock pin $pin [format %.1f $lag] ps early, left so: the smallest buffer would put it [format %.1f $miss] ps late"
+      continue
+    }
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clk_pin_delay -net_name clk_pin_delay
     puts "flow: partition clock pin $pin [format %.1f $lag] ps early, now [format %.1f [expr {$latest - $after}]] ps behind the latest with $cell before it"
   }

@@ -13,8 +13,9 @@ flow_hook cts_start
 set_wire_rc -clock -layer M5
 
 # Build the tree from LVT buffers, skew bounded to half the partition's 80 ps to leave room for routing
-# Leaves of up to 64 sinks at a slew of 80 ps need a third fewer buffers than the builder's own choice,
-# and the flops' clock pins draw no more below 80 ps.
+# Leaves of up to 64 sinks at a slew of 75 ps need fewer buffers than the builder's own choice, and the
+# flops' clock pins draw no more below 80 ps. With the clock gates, an aim of 80 ps left 36 clock pins
+# over the 60 ps limit at TT.
 set ::cts_options {}
 flow_hook cts_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \

@@ -60,7 +60,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_gate_cell   ICGx8DC_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    40
-set clock_max_slew    80
+set clock_max_slew    75
 set clock_leaf_sinks  64
 set hold_margin       10
 set route_adjustment  0.25
