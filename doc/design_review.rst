@@ -340,3 +340,34 @@ faults that the gated design showed on its way to layout.
        utilization that the cell area asks for is reported beside it.
      - ``make signoff`` of both levels (outline goals) and the hand-off
        LEF comparison
+   * - G3
+     - Each frame FIFO entry, written under its own gated clock, turned the
+       entry array into a memory with eight write clocks. The sign-off RTL
+       comparison and the mutation prover could not map it to flops, so
+       the RTL comparison stopped and no top mutant could be proved
+       harmless.
+     - serious
+     - Each entry is a register of its own in its generate block
+       (``g_entry[e].word``), and the array is its read view. The gating
+       proof pairs the renamed flops with release 1.2's ``entry[e]``.
+     - ``make signoff`` of ``hoopoe_mre`` (``rtl``, ``mutants``), and
+       ``make gating-proof``
+   * - G4
+     - With the gates, the partition's tree aimed at 80 ps of clock slew
+       left 36 clock pins at 62.4 ps at TT, over the 60 ps limit.
+     - serious
+     - The tree aims at 75 ps.
+     - ``make signoff`` of ``mre_egress`` (``clocks``), and the project's
+       clock-slew check
+   * - G5
+     - The ECO's routing moved a clock trunk near its new cells by 5 um on
+       the gated top, so 154 flops clocked 18 ps later. Scan paths into
+       them from the early flops behind the table control's gate then
+       missed hold, and the final repair found no room to route hold
+       buffers.
+     - serious
+     - At placement the ECO puts a buffer before each scan input within
+       20 um of a new cell that a gated flop drives and whose hold slack
+       is under 25 ps, and its final repair holds 10 ps.
+     - ``make signoff`` of ``hoopoe_mre_eco`` (``slack``, ``frozen``, the
+       ECO's goals)

@@ -713,7 +713,9 @@ Top     Frame head           ``u_launch.wr_epoch``, ``wr_port``,             71 
 ======  ===================  ==============================================  =====  =====  ======================================================  =========  ======
 
 Savings are in mW at TT. The gates cover 2,887 of a partition's 4,569 flops
-and 927 of the top's 2,429. Groups that stay on the free clock:
+and 927 of the top's 2,429. Each frame FIFO entry is a register of its own
+(``g_entry[e].word``), because an array written under eight gated clocks
+reads as a memory with eight write clocks. Groups that stay on the free clock:
 
 ===================================================  =====================================================================
 Registers                                            Reason

@@ -3,13 +3,13 @@
 SIGNOFF_CMD := signoff
 SO_LEVELS   := mre_egress hoopoe_mre hoopoe_mre_eco
 
-CI_TARGETS += ci-bench ci-early-top
+CI_TARGETS += ci-bench ci-early-top ci-gating-proof
 
-.PHONY: signoff signoff-build signoff-egress signoff-top signoff-eco ci-bench ci-early-top
+.PHONY: signoff signoff-build signoff-egress signoff-top signoff-eco ci-bench ci-early-top ci-gating-proof
 
 # Rebuild every level to GDS, sign off the partition and then the top, make the ECO on the top's
 # final database and sign it off, write the storm IR reports, then run the own checks on the
-# released top and on the ECO's.
+# released top and on the ECO's, and prove both gated netlists equal to release 1.2.
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end.
 signoff:
 	@status=0 ; \
@@ -22,6 +22,7 @@ signoff:
 	$(MAKE) --no-print-directory -k ir-report || status=1 ; \
 	$(MAKE) --no-print-directory -k own-checks || status=1 ; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1 ; \
+	$(MAKE) --no-print-directory gating-proof || status=1 ; \
 	if [ $$status -ne 0 ]; then echo "signoff: one or more steps failed" ; exit 1 ; fi ; \
 	echo "signoff: every level and every own check passed"
 
@@ -55,6 +56,10 @@ ci-early-top: $(BUILD)/mre_egress/views_place/mre_egress.lef
 	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(CI_TOP_BUILD) TOP_PARTITION_VIEWS=$(BUILD)/mre_egress/views_place
 	@echo "ci: early sign-off of hoopoe_mre"
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre.toml --early $(CI_TOP_BUILD)/synth.v -D egress_views=build/mre_egress/views_place
+
+# The gating proof on the synthesized partition and on the early top's netlist
+ci-gating-proof: ci-early-top
+	$(MAKE) --no-print-directory gating-proof TOP_BUILD=$(CI_TOP_BUILD) TOP_PARTITION_VIEWS=$(BUILD)/mre_egress/views_place
 
 # Memory views whose power is only the specification's per-macro figure (power.macro_mw)
 MACRO_VIEWS := $(BUILD)/views/macros
