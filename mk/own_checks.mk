@@ -128,6 +128,9 @@ own-checks-bad:
 	  --limits $(OWN_BAD)/limits.toml,floorplan_offgrid,MISS mre_egress: die and core on the grid); \
 	$(call own_expect,$(OWN_FLOORPLAN_BAD) --partition-def $(OWN_BAD)/partition.def --top-def $(OWN_BAD)/top.def \
 	  --limits $(OWN_BAD)/limits_small.toml,floorplan_goal,MISS mre_egress: derived die 47.736 x 6.480 um); \
+	{ cat $(OWN_BAD)/settings.tcl; echo "set core_width_released 30.024"; } > $(OWN_BAD)/settings_held.tcl; \
+	$(call own_expect,$(subst $(OWN_BAD)/settings.tcl,$(OWN_BAD)/settings_held.tcl,$(OWN_FLOORPLAN_BAD)) --partition-def $(OWN_BAD)/partition.def \
+	  --top-def $(OWN_BAD)/top.def --limits $(OWN_BAD)/limits.toml,floorplan_held,MISS mre_egress: planned utilization); \
 	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(OWN_BAD)/top.json --partition-report $(OWN_BAD)/partition.json,ir_sum,MISS VSS 1.25 x); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_cut.v --clocks clk --out $(OWN_BAD)/scan_cut,scan_cut,chain 3 of bad_chains is cut); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_stuck.v --clocks clk --out $(OWN_BAD)/scan_stuck,scan_stuck,MISS chain 5: 3 flops (0 behind clock gates)); \

@@ -168,6 +168,10 @@ def partition_outline(netlist, module, masters, settings):
     needed = (cell_area + macro_area) / utilization / core_height
     core_width = max(needed, macro_row)
     core_width = math.ceil(core_width / (2 * site_width)) * 2 * site_width
+    # A released outline, where the settings hold one, stands in for the derived width
+    held = settings.get("core_width_released")
+    if held is not None:
+        core_width = float(held)
     margin = setting(settings, "core_margin")
     outline = Outline(module, core_width + 2 * margin, core_height + 2 * margin,
                       (margin, margin, margin + core_width, margin + core_height))
@@ -176,7 +180,8 @@ def partition_outline(netlist, module, masters, settings):
     outline.planned = 100.0 * (cell_area + macro_area) / (core_width * core_height)
     outline.notes.append(f"cells {cell_area:.1f} um2 with scan flops, macros {macro_area:.1f} um2 "
                          f"({banks} banks, {descriptors} descriptor), core of {utilization * 100:g}% {needed:.3f} um wide, "
-                         f"macro row {macro_row:.3f} um")
+                         f"macro row {macro_row:.3f} um" + (f", outline held at a core {core_width:.3f} um wide" if held is not None else ""))
+    outline.target = utilization * 100.0
     return outline
 
 
@@ -304,6 +309,8 @@ def main():
         derived = partition_outline(args.netlist, args.module, masters, read_settings(args.settings))
         check_outline(verdict, partition, derived, masters, die_goal(args.limits))
         verdict.say(f"{args.module}: planned utilization {derived.planned:.2f}% of the synthesized netlist and macros")
+        verdict.check(derived.planned <= derived.target + 1.0,
+                      f"{args.module}: planned utilization {derived.planned:.2f}%, at most 1 point over the target of {derived.target:g}%")
         percent = utilization(verdict, partition, masters)
 
         verdict.say(f"reading {args.top_def}")

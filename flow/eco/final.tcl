@@ -33,10 +33,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage eco_routed
-# Repair hold to 10 ps past the clock: the ECO's routing moves clock wires near the new cells, and on
-# the clock-gated top that shifted some latencies by up to 19 ps, so that hold repaired to 5 ps ended
-# 0.7 ps short after the last reroute
-set ::final_hold_margin 10
 flow_hook final_repair
 
 foreach inst $locked {

@@ -133,6 +133,11 @@ foreach inst $new_insts {
 }
 
 # Legalize the new cells alone, with every start cell locked where it stands
+# Each new cell keeps two sites free on either side. Packed into the gaps round the counters, the
+# new cones overflowed the global route there, and the nets rerouted round the overflow took a
+# clock trunk of the clock-gated top 5 um further, which put 154 flops 18 ps later and broke hold
+# on scan paths into them.
+set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
@@ -149,8 +154,6 @@ detailed_placement
 # on the clock-gated top the new cones lost 78 ps from this estimate to the final repair on
 # extracted wires when the repair aimed 50 ps past it.
 set eco_setup_margin 100
-set eco_scan_hold_margin 25
-set eco_hold_buffer BUFx4_ASAP7_75t_R
 set start_names {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} { lappend start_names [$inst getName] }
@@ -165,70 +168,6 @@ repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 report_stage eco_place
 unset_dont_touch [get_cells $start_names]
-
-# Pad the scan inputs near the new cones that a gated flop drives, where hold slack is under the margin
-# The ECO's routing moves clock wires near the new cells: on the clock-gated top one leaf trunk grew
-# by 5 um and put 154 flops 18 ps later. That broke hold on the scan paths into them from flops
-# behind the table control's gate, whose clock comes early, and the final repair found no room to
-# route hold buffers there. A buffer before each such SI pin within 20 um of a new cell holds them.
-proc behind_clock_gate {inst} {
-  set iterm [$inst findITerm CLK]
-  for {set level 0} {$level < 8 && $iterm ne "NULL"} {incr level} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return 0 }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    if {$driver eq ""} { return 0 }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return 1 }
-    if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
-    set iterm [$driver findITerm A]
-  }
-  return 0
-}
-proc scan_source {iterm} {
-  for {set level 0} {$level < 8} {incr level} {
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    if {[$driver findITerm CLK] ne "NULL"} { return $driver }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} { return "" }
-  }
-  return ""
-}
-set xs {}
-set ys {}
-foreach inst $new_insts {
-  set box [$inst getBBox]
-  lappend xs [$box xMin] [$box xMax]
-  lappend ys [$box yMin] [$box yMax]
-}
-set reach [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set region [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
-  [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
-set padded 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SI]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-  lassign [$iterm getAvgXY] found x y
-  if {!$found || $x < [lindex $region 0] || $y < [lindex $region 1] || $x > [lindex $region 2] || $y > [lindex $region 3]} { continue }
-  set source [scan_source $iterm]
-  if {$source eq "" || ![behind_clock_gate $source] || [behind_clock_gate $inst]} { continue }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[$inst getName]/SI"]]
-  if {[llength $pin] != 1} { flow_fail "no timing pin for [$inst getName]/SI" }
-  set slack [get_property $pin slack_min]
-  if {![string is double -strict $slack] || $slack >= $eco_scan_hold_margin} { continue }
-  insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -buffer_name eco_scan_hold -net_name eco_scan_hold
-  incr padded
-}
-puts "flow: $padded scan inputs near the new cones padded to [format %.0f $eco_scan_hold_margin] ps of hold"
-detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
