@@ -6,7 +6,9 @@ top's final database, with its RTL change in a patch that ``make`` applies to a 
 1.1 holds one ECO, the counter clear: a write to ``DROP_COUNT`` or ``ERROR_COUNT`` clears that
 counter (see *Hoopoe-MRE interface*, section Register map). The partitions are not touched.
 Release 1.2 recovers storm power in the layout of both levels and makes the same ECO again, by
-the same stage, on the recovered top's final database.
+the same stage, on the recovered top's final database, and release 2.0 makes it again on the
+clock-gated top. The top's register file stays on the free clock, so the patch and its faulty
+copies apply as they stand.
 
 Files
 -----
@@ -82,11 +84,14 @@ Layout
 ``flow/eco/route.tcl`` starts from the top's ``final.odb`` and records where every
 cell stands. It keeps the global routes, takes the fill out, makes the edits, and seeds each
 new cell at the mean place of the cells that it connects to. The new cells are then
-legalized with every start cell locked. The new cones come from synthesis on ideal wires, so
-they are repaired on the placement estimate (``repair_design``, ``repair_timing -setup``)
-with every start cell kept as it is. The repair aims 50 ps past the clock: on release 1.2's top
-the counters are RVT flops, which the ECO may not change, and cones repaired to the clock alone
-ended at +8.3 ps on extracted wires. The fill goes back wherever no new cell stands, and
+legalized with every start cell locked, each keeping two free sites on either side. Packed
+into the gaps round the counters on release 2.0's top, the new cones overflowed the global
+route, and the nets rerouted round the overflow took a clock trunk 5 um further, which put
+154 flops 18 ps later and broke hold on scan paths into them. The new cones come from
+synthesis on ideal wires, so they are repaired on the placement estimate (``repair_design``,
+``repair_timing -setup``) with every start cell kept as it is. The repair aims 100 ps past
+the clock: the counters are RVT flops, which the ECO may not change, and on release 2.0's top
+cones repaired to 50 ps past the clock ended at +3.1 ps on extracted wires. The fill goes back wherever no new cell stands, and
 the nets that the edits and the repair touched are routed again. ``flow/eco/final.tcl``
 locks the start cells again, repairs on extracted wires with the flow's margins, fills the
 gaps, and writes DEF, netlist and SPEF. Both stages stop if a start cell has moved or
@@ -96,8 +101,9 @@ The sign-off configuration ``signoff/hoopoe_mre_eco.toml`` compares the ECO's fi
 with the top's (``[frozen]``): ports, pins, pin order, outline, clock tree and placement.
 Only the 207 removed gates are excepted, by name, as ``eco/removed.tsv`` lists them for the
 start database. Its goals bound the cells added, removed, resized and moved, and the nets
-rerouted, and are set from the patch before the layout run: on release 1.2's top the edits
-add 211 gates, remove 207 and touch 306 nets. The new cones are the same as on release 1.0's
+rerouted, and are set from the patch before the layout run: on release 2.0's top, as on
+release 1.2's, the edits add 211 gates, remove 207 and touch 306 nets (``nets_touched`` in
+``eco/patch.rpt``), so at most 422 cells added, 414 removed and 1,530 nets rerouted. The new cones are the same as on release 1.0's
 top. Seven of the removed gates have other names, where the recovered top's repair had rebuilt
 the dead cones.
 

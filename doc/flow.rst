@@ -89,7 +89,10 @@ core. The width never falls below the macro row of 124.98 um, and it is rounded 
 The first synthesis (3,999 um2 of cells with scan flops and 5,720 um2 of macros) gave a core
 134.5 um wide and a centre column of 39.5 um. The current RTL synthesizes to 3,887 um2 with scan flops, which gives a core 132.9 um wide
 and a centre column of 38.0 um. Port buffers, the scan enable tree and repair bring the placed
-utilization to 56.8% (release 1.0 sign-off).
+utilization to 56.8% (release 1.0 sign-off). From release 2.0 the core width is held at that
+outline (``core_width_released``, 132.948 um), since the clock gates' area would otherwise widen
+it; the floorplan reports the width that the target asks for beside it (133.8 um, a planned
+utilization of 54.35%).
 
 Macros
 ~~~~~~
@@ -249,6 +252,31 @@ that the layout may use. The partition's tree builds leaves of up to 64 sinks
 drew no more power than under the builder's own tree. The top's tree stays as in release 1.1, since a
 slower top tree moved the ports' reference and took thousands of hold buffers at the egress
 ports.
+
+Clock gates
+-----------
+
+From release 2.0 the RTL gates the clocks of eight register groups (*Hoopoe-MRE specification*,
+section Clock gating). Synthesis maps each instance of ``mre_clock_gate`` to the kit's
+integrated clock gate and makes none of its own. The floorplan stage sizes every gate as
+``ICGx8DC_ASAP7_75t_L`` (``clock_gate_cell``), whose delay and slew into a leaf's load match the
+BUFx8 leaf that it replaces. The tree builder counts each gate's delay when it balances, hangs
+the gates on the level above the leaves, and builds leaves behind the gates that drive more pins
+than the slew aim allows. With the gates the partition's tree aims at 75 ps of clock slew: at
+80 ps, 36 clock pins passed the 60 ps limit at TT. The gate's enable comes from registers, and the
+flow leaves ``scan_en`` free, so every gated register is timed in mode ``func`` and in shift
+through the gate's SE. ``make gating-slack`` gives the worst setup and hold at the gates' enables
+of each final stage.
+
+At the top, after the tree, a buffer goes before a partition clock pin that is more than 4 ps
+earlier than the latest at SS, of the size (BUFx2 to BUFx4 in LVT) that brings it nearest, and
+only where that helps (``partition_pin_buffers``, ``partition_pin_spread``). In release 2.0 no
+buffer helped, and the pins are 6.8 ps apart at SS and 11.4 ps at FF.
+
+``make gating-proof`` proves each level's gated synthesized netlist equal to release 1.2's RTL,
+register by register with every gate read as the enable of its flops, and ``make load-rates``
+counts the storm load rate of every group on the RTL. The run record *Clock gating* gives the
+tree, the savings and what was tried.
 
 ``make stage-power LEVEL=egress STAGE=cts`` estimates the storm power of a saved stage with the
 flow's own power report, from the storm activity of ``make storm-activity``, and writes

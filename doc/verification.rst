@@ -281,6 +281,35 @@ therefore hold complete only if it lies just behind the head, and it can
 become the head only after it is allocated again, which sets valid in both
 designs. No output changes.
 
+Survivors of the clock-gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates of release 2.0 changed the RTL, so the draw changed. The sign-off of the gated
+design leaves these survivors. The mutants check passes at both levels (partition 96.7% of all
+and 95% of control mutants, top 93.3% and 95%).
+
+=====  ===============  ===========================================  ===========================
+No.    Level            Change                                       Answer
+=====  ===============  ===========================================  ===========================
+9      partition        as before: the turn after a reset            ``turn_after_reset`` only
+95     partition, ctrl  the write pointers load whenever their       equivalent (below)
+                        gated clock rises, not only on a word taken
+14     top              as before: partition 0's descriptor turn     ``descriptor_in_time`` only
+25     top              the lookup records arrival port 0 outside    equivalent, as mutant 24
+                        reset (its reset condition inverted)         was
+92     top, ctrl        as before: an entry stays valid after it     equivalent
+                        retires
+=====  ===============  ===========================================  ===========================
+
+Mutant 95 makes ``take`` always true in the write path's pointer block, which runs on the gated
+clock ``frame_clk``. That clock rises only when ``~rst_q | take`` held before the edge, and the
+reset arm comes first, so in every cycle in which the block runs without reset ``take`` is
+already 1. The mutant changes no register in any cycle. The prover of the mutants check models
+no clock gate, so it cannot show this, and no test can catch it.
+
+Mutant 25 leaves the arrival port of every lookup record at 0, as mutant 24 of the earlier draw
+did, and that field reaches no output (see `Equivalent mutants`_).
+
 Survivors
 ~~~~~~~~~
 

@@ -44,3 +44,10 @@ ir-report-bad:
 	rm $(IR_BAD)/signoff/ir/VDD.voltage.csv; \
 	$(call ir_expect,missing,there is no file $(IR_BAD)/signoff/ir/VDD.voltage.csv); \
 	exit $$failed
+
+# Worst setup and hold slack at the clock gates' enables of each level's final stage
+.PHONY: gating-slack
+gating-slack:
+	@cd $(EGRESS_BUILD) && env $(EGRESS_ENV) FLOW_ROOT=$(ROOT) $(PNR) $(ROOT)/flow/common/gating_slack.tcl 2>&1 | grep -E '^flow:' | sed 's/^/mre_egress: /'
+	@cd $(TOP_BUILD) && env $(TOP_ENV) $(PNR) $(ROOT)/flow/common/gating_slack.tcl 2>&1 | grep -E '^flow:' | sed 's/^/hoopoe_mre: /'
+	@cd $(ECO_BUILD) && env $(TOP_ENV) BUILD_DIR=$(ECO_BUILD) $(PNR) $(ROOT)/flow/common/gating_slack.tcl 2>&1 | grep -E '^flow:' | sed 's/^/hoopoe_mre_eco: /'
