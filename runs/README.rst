@@ -229,3 +229,33 @@ runs stand beside this file.
      - 30,062 and 17,241 placed
      - 4,219 and 2,147 cells
      - ``release_1_2.rst``
+   * - Clock gating, partition trial tree at a clock slew aim of 80 ps (working build)
+     - GDS; sign-off power 24.85 mW, 36 clock pins over 60 ps at TT
+     - +48.8 partition (flow)
+     - 0
+     - +5.1 (flow)
+     - none
+     - 0
+     - 
+     - 
+     - ``clock_gating.rst``
+   * - Clock gating, working build of both levels and the ECO (the flow of ``74625f9``)
+     - GDS, sign-off of all three: every check but ``record`` (written then) and ``levels``
+     - +83.3 partition, +111.9 ECO top
+     - 0
+     - +7.1 partition, +4.7 ECO top
+     - none
+     - 0; no DRC marker
+     - 31,000 and 17,803 placed
+     - 4,318 and 2,245 cells
+     - ``clock_gating.rst``
+   * - Release 2.0, whole sign-off with the ECO, hand-off and release runs from a clean checkout (``74625f9``)
+     - GDS, SIGNOFF PASS at all three, release runs passed, hand-off passed
+     - +83.3 partition, +111.9 ECO top, +82.3 flat
+     - 0
+     - +7.1 partition, +4.7 ECO top, +4.7 flat
+     - none
+     - 0; no DRC marker
+     - 31,000 and 17,803 placed
+     - 4,318 and 2,245 cells
+     - ``release_2_0.rst``

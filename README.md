@@ -10,82 +10,87 @@ corner, with 26 SRAM macros.
 
 ![Top-level layout](runs/pictures/hoopoe_mre.png)
 
-The routed top of release 1.2 (`make top-picture`). The region that the counter-clear ECO
+The routed top of release 2.0 (`make top-picture`). The region that the counter-clear ECO
 changes is drawn in [runs/pictures/hoopoe_mre_eco_region.png](runs/pictures/hoopoe_mre_eco_region.png).
 
-**Release 1.2 is release 1.1 with its storm power recovered**, from placement on. RTL,
-testbench, synthesis, floorplans, pins, power grids and bump map are those of release 1.1, and
-the synthesized netlists and the partition's LEF are unchanged byte for byte. The scan flops are
-RVT, the partition's clock tree has fewer and fuller leaves, and the port buffers are the smallest
-RVT buffer. The counter-clear ECO of release 1.1 is made again, by the same stage, on the
-recovered top. The block's logic and clock power fell from 53.6 to 49.7 mW (7.3%) and the block's
-storm power from 130.7 to 126.8 mW. The goal was 10% (125.3 mW), and it is missed
-([runs/power_recovery.rst](runs/power_recovery.rst)).
+**Release 2.0 is release 1.2 with clock gates in the RTL.** Eight register groups, 66 gates in
+each partition and 10 at the top, stop their clocks in the cycles in which they would have kept
+their values (*Hoopoe-MRE specification*, section Clock gating). Function, ports, testbench,
+floorplans, outlines, pins, power grids and bump map are those of release 1.2; the netlists,
+layouts and timing views of both levels are new. The counter-clear ECO is made again, by the same
+stage, on the gated top. The block's storm power fell from 126.75 to 114.86 mW, and its logic and
+clock power from 49.7 to 37.8 mW, past the goals of 26.2 mW a partition and 120.0 mW for the block
+([runs/clock_gating.rst](runs/clock_gating.rst)).
 
-`make signoff THREADS=8` on a clean clone of commit `3aeb011`, placed beside the locked limits
-so that the `lock` check compared them, gave `SIGNOFF OPEN` for `mre_egress`, `hoopoe_mre` and
-`hoopoe_mre_eco`: every check passed except the storm-power goal of each, which
-`signoff/pending` lists, and at the tops `levels`, which is open because the partition is.
-`lock`, `frozen` and the ECO's own goals passed, storm IR is inside its limit, and every own
-check passed on the released top and on the ECO's. `make handoff` then passed on the same build.
-Every figure below comes from that run ([runs/release_1_2.rst](runs/release_1_2.rst)) unless
-its row names another. Later commits change only documents, run records, pictures and one case
-of `make power-breakdown-bad`.
+`make signoff THREADS=8` on a clean clone of commit `74625f9`, placed beside the locked limits
+so that the `lock` check compared them, gave `SIGNOFF PASS` for `mre_egress`, `hoopoe_mre` and
+`hoopoe_mre_eco`, with `lock`, `frozen`, the storm-power goals and the ECO's own goals passed,
+storm IR inside its limit, every own check passed on the released top and on the ECO's, and the
+gated netlists proved equal to release 1.2's RTL; `signoff/pending` holds no row. The `--release` runs passed at all three levels, and `make handoff` then passed on the same build.
+Every figure below comes from that run ([runs/release_2_0.rst](runs/release_2_0.rst)) unless
+its row names another. Later commits change only documents, run records, pictures and the
+`make gating-slack` report.
 
 ## Targets and results
 
-The top's figures are those of the ECO's top (`hoopoe_mre_eco`), which is what release 1.2
-hands over. Release 1.1's figures are in [runs/release_1_1.rst](runs/release_1_1.rst), and the
-changes of release 1.2 in [runs/power_recovery.rst](runs/power_recovery.rst).
+The top's figures are those of the ECO's top (`hoopoe_mre_eco`), which is what release 2.0
+hands over, unless a row names the released top. Release 1.2's figures are in
+[runs/release_1_2.rst](runs/release_1_2.rst), and the changes of release 2.0 in
+[runs/clock_gating.rst](runs/clock_gating.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, and +20 ps kept at every level | +70.0 ps partition, +79.5 ps top, +92.8 ps flat | release 1.2 |
-| Hold at SS and FF | >= 0 | +8.2 ps partition, +5.9 ps top, +5.9 ps flat | release 1.2 |
-| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 1.2 |
-| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift | release 1.2 |
-| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 15 ps of their mean at each level | release 1.2 |
-| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 1.2 |
-| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 1.2 |
-| Storm power (TT), goal of release 1.2 | 10% off release 1.1's logic and clock power: <= 27.24 mW a partition, <= 125.3 mW the block | 27.46 mW a partition, 126.76 mW the block (logic and clock 49.7 mW, 7.3% off); missed | release 1.2 |
-| Clock insertion within a partition | <= 350 ps | 230 ps (SS, flat) | own check, release 1.2 |
-| Clock insertion from `clk`, flat | <= 590 ps | 399 ps (SS) | own check, release 1.2 |
-| Skew within a partition / across the block | <= 80 / 100 ps | 37 / 56 ps (SS) | own check, release 1.2 |
-| SLVT share of cells | <= 25% each level | 0.06% partition, 1.37% top | own check, release 1.2 |
-| Partition utilization | 54% | sized at 54.0% of the synthesized netlist (53.96%, 54.5% with taps); 56.3% placed | own check, release 1.2 |
-| Channels between partitions | <= 12 um | 5.99 um | own check, release 1.2 |
-| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 1.2 |
-| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.88% / 0.16% (VDD), 0.84% / 0.17% (VSS) | release 1.2 |
-| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.301% (VDD), 1.252% (VSS) | own check, release 1.2 |
-| Placed cells | about 111,000 (estimate) | 137,489 placed (4 x 30,062 + 17,241) | release 1.2 |
-| DRC, LVS, routing | clean | clean at every level (DRC on the sign-off command's sampled windows) | release 1.2 |
-| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at every level | release 1.2 |
-| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines and branches; 96.7% / 100% partition, 93.3% / 95% top | release 1.2 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, and +20 ps kept at every level | +83.3 ps partition, +111.9 ps top, +82.3 ps flat | release 2.0 |
+| Hold at SS and FF | >= 0 | +7.1 ps partition, +4.7 ps top, +4.7 ps flat | release 2.0 |
+| Clock gates' enable setup and hold, SS and FF | >= 0 | +119.9 / +112.3 ps partition, +274.1 / +142.5 ps top (the flow's, `make gating-slack`) | release 2.0 build |
+| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 2.0 |
+| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift, with all 12,475 flops behind clock gates | release 2.0 |
+| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 15 ps of their mean at each level | release 2.0 |
+| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 2.0 |
+| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 2.0 |
+| Storm power (TT), goals of release 2.0 | <= 26.2 mW a partition, <= 120.0 mW the block | 24.83 mW a partition, 114.86 mW the block (logic and clock 37.8 mW, 24% under release 1.2) | release 2.0 |
+| Clock insertion within a partition | <= 350 ps | 242 ps (SS, flat) | own check, release 2.0 |
+| Clock insertion from `clk`, flat | <= 590 ps | 410 ps (SS) | own check, release 2.0 |
+| Skew within a partition / across the block | <= 80 / 100 ps | 31 / 45 ps (SS) | own check, release 2.0 |
+| Clock slew at TT | <= 60 ps | 53.4 ps partition, 56.6 ps top | release 2.0 |
+| Partition clock pins, spread | 10 ps (plan) | 6.8 ps at SS, 11.4 ps at FF (see Closed and open) | release 2.0 build |
+| SLVT share of cells | <= 25% each level | 0.23% partition, 1.62% top | own check, release 2.0 |
+| Partition outline and utilization | 54% | outline held at release 1.2's; planned 54.35% of the synthesized netlist, 56.9% placed | own check, release 2.0 |
+| Channels between partitions | <= 12 um | 5.99 um | own check, release 2.0 |
+| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 2.0 |
+| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.79% / 0.29% (VDD) | release 2.0 |
+| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.355% | own check, release 2.0 |
+| Placed cells | about 111,000 (estimate) | 141,803 placed (4 x 31,000 + 17,803) | release 2.0 |
+| DRC, LVS, routing | clean | clean at every level (DRC on the sign-off command's sampled windows) | release 2.0 |
+| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at every level | release 2.0 |
+| Gated netlists against release 1.2's RTL, register by register | equal | proved: 4,569 registers and 10,930 points in the partition, 2,429 registers and 11,414 points at the top (`make gating-proof`) | release 2.0 |
+| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines, 95.8% / 97.2% branches; 96.7% / 95% partition, 93.3% / 95% top | release 2.0 |
 
 The ECO's own targets, set from the patch before its layout run, and its frozen items:
 
 | ECO figure | Goal | Result |
 |---|---|---|
-| Cells added | <= 422 | 213 (211 gates of the new cones, 2 of the repairs) |
+| Cells added | <= 422 | 222 (211 gates of the new cones, 11 of the repairs) |
 | Cells removed | <= 414 | 207 |
 | Cells resized / start cells moved | 0 / 0 | 0 / 0 |
-| Nets rerouted | <= 1,530 | 588 |
+| Nets rerouted | <= 1,530 | 1,447 |
 | Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged, the 207 removed gates of the old cones excepted |
 
 Storm power by class (`make power-breakdown`, TT, mW; the memories are at the specification's
-figures):
+figures). The top's columns are its own cells.
 
-| Class | Partition 1.1 | Partition 1.2 | Top 1.1 | Top 1.2 |
+| Class | Partition 1.2 | Partition 2.0 | Top 1.2 | Top 2.0 |
 |---|---|---|---|---|
-| Synthesized flops | 6.25 | 5.98 | 3.01 | 2.89 |
-| Synthesized logic | 1.46 | 1.46 | 0.07 | 0.08 |
-| Port buffers | 0.71 | 0.71 | 2.91 | 2.89 |
-| Repeaters and setup repair | 0.46 | 0.47 | 0.30 | 0.29 |
-| Clock tree | 2.48 | 1.87 | 1.63 | 1.54 |
-| Hold buffers | 0.05 | 0.01 | 0.04 | 0.03 |
-| Logic and clock | 11.41 | 10.49 | 7.95 | 7.72 |
+| Synthesized flops | 5.98 | 3.58 | 2.89 | 1.78 |
+| Clock gates | | 0.22 | | 0.01 |
+| Synthesized logic | 1.46 | 1.46 | 0.08 | 0.09 |
+| Port buffers | 0.71 | 0.70 | 2.89 | 2.89 |
+| Repeaters and setup repair | 0.47 | 0.47 | 0.29 | 0.32 |
+| Clock tree | 1.87 | 1.40 | 1.54 | 1.20 |
+| Hold buffers | 0.01 | 0.04 | 0.03 | 0.04 |
+| Logic and clock | 10.49 | 7.87 | 7.72 | 6.32 |
 | Memories | 16.97 | 16.97 | 9.21 | 9.21 |
-| Level | 28.38 | 27.46 | 130.66 | 126.75 |
+| Level | 27.46 | 24.83 | 126.75 | 114.86 |
 
 All macro timing rests on the kit's typical-only SRAM views, so figures on paths through the
 memories, and the memories' share of power and IR drop, are estimates. The storm IR reports of
@@ -95,97 +100,80 @@ are excerpted in `runs/excerpts/ir_*.txt`, with pictures of the drop in `runs/pi
 
 Placed cells by class (`make cell-count`, and `make own-checks-eco` for the ECO's top; taps,
 fill, decap and memories are not counted). The specification (*Hoopoe-MRE specification*,
-section Size) says what each class serves and plans 31,000 cells a partition and 17,400 at the
-top.
+section Size) says what each class serves.
 
-| Class | Partition 1.1 | Partition 1.2 | Top 1.1 | Top 1.2 |
+| Class | Partition 1.2 | Partition 2.0 | Top 1.2 | Top 2.0 |
 |---|---|---|---|---|
 | Synthesized flops | 4,569 | 4,569 | 2,429 | 2,429 |
-| Synthesized logic | 21,634 | 21,651 | 5,876 | 5,948 |
+| Clock gates | | 66 | | 10 |
+| Synthesized logic | 21,651 | 21,611 | 5,948 | 5,886 |
 | Gates of the ECO's new cones | | | 211 | 211 |
-| Tie cells | 65 | 65 | 317 | 256 |
-| Port buffers | 1,465 | 1,466 | 4,914 | 4,914 |
-| Repeaters of the electrical repair | 17 | 21 | 910 | 698 |
-| Buffers and rebuilt gates of the setup repair | 1,919 | 1,886 | 1,379 | 1,744 |
-| Clock tree buffers and inverters | 135 | 84 | 110 | 102 |
-| Hold buffers at memory inputs / scan inputs / other | 41 / 555 / 467 | 4 / 131 / 185 | 67 / 135 / 1,191 | 47 / 28 / 864 |
-| Placed cells | 30,867 | 30,062 | 17,539 | 17,241 |
+| Tie cells | 65 | 65 | 256 | 256 |
+| Port buffers | 1,466 | 1,466 | 4,914 | 4,913 |
+| Repeaters of the electrical repair | 21 | 7 | 698 | 767 |
+| Buffers and rebuilt gates of the setup repair | 1,886 | 2,157 | 1,744 | 1,956 |
+| Clock tree buffers and inverters | 84 | 178 | 102 | 186 |
+| Hold buffers at memory inputs / scan inputs / other | 4 / 131 / 185 | 28 / 224 / 629 | 47 / 28 / 864 | 39 / 295 / 855 |
+| Placed cells | 30,062 | 31,000 | 17,241 | 17,803 |
 
-The tops are the ECO's. In release 1.0, closure removed 4,648 hold buffers that the router had
-put between the partitions' egress pins and the output ports, and about 530 a partition in front
-of the write-bus register ([runs/hold_closure.rst](runs/hold_closure.rst)). In release 1.2 the
-RVT flops' longer clock-to-output took the partition's hold buffers from 1,063 to 320.
+The tops are the ECO's. The partition's clock tree cells include the 116 leaf buffers behind the
+gates, and its hold buffers rose with the gates' earlier clocks.
 
 ## Closed and open
 
-Closed: every sign-off check of all three configurations but the storm-power goals, and every
-own check, in release 1.2. The ECO's own targets and its frozen items passed. CI (`.ci/run`,
-which calls `make -k ci`) passed on a clean clone with an empty HOME and `THREADS=4`, in 5.9
-minutes on commit `043ecb2`, which adds records and one case of `make power-breakdown-bad` to
-the release commit.
+Closed in release 2.0: every sign-off check of all three configurations, the storm-power goals
+among them, the ECO's own targets and frozen items, and every own check, the proof of the gated
+netlists against release 1.2 included. CI (`.ci/run`, which calls `make -k ci`) passed on a clean clone of `149a9a2` with an empty HOME and `THREADS=4`, in 9.2 minutes; it now also proves the gated netlists against release 1.2.
 
 Open, with reasons:
 
-- The storm-power goals are missed at every level: 27.46 mW against 27.24 mW a partition, and
-  126.76 mW against 125.3 mW for the block. The recovery took 3.9 mW (7.3%) off the block's
-  53.6 mW of logic and clock power, against 5.4 mW aimed for. What is left is mostly the flops'
-  clock pins (26 mW for the block), the 10 fF egress loads of the specification (4.7 mW) and the
-  clock pins' capacitance, which placement, repair and the tree do not move. Clock gating would
-  need a change of RTL and synthesis ([runs/power_recovery.rst](runs/power_recovery.rst),
-  section What limits it). `signoff/pending` lists the three goals, so the verdicts of
-  `make signoff` are `SIGNOFF OPEN`, and the `--release` runs, which allow nothing open, fail on
-  the goals alone, and at the tops on `levels`, which follows the partition's verdict.
-- Partition mutant 9 and top mutant 14 survive the mutants check. Testbench checks bound inside
-  the partition catch both (`turn_after_reset`, `descriptor_by_edge_17` in
-  `tb/mre_tb_desc_checks.sv`, run by the project's own builds), and the RTL assertion
-  `descriptor_in_time` catches 14. The sign-off bench may not look inside the design, and the
-  mutated RTL carries no assertions. A check from the pins would need an order of first words
-  after a core reset and a bound from a credit return to `eg_sof` while ports wait for
-  descriptors, which the specification does not state. Two more survivors at the top change no
-  output (*Assertions and formal proof*, section Mutant survivors).
-- No mutant of the sign-off command's draw lies in the ECO's changed logic, so that logic is
-  checked by fault only through five faulty copies in tests/cases, which `make eco-faults` runs
-  outside sign-off and CI (each fails `counter_clear`).
+- Partition mutant 9 and top mutant 14 of earlier draws are caught only by testbench checks
+  bound inside the partition (`turn_after_reset`, `descriptor_by_edge_17` in
+  `tb/mre_tb_desc_checks.sv`, run by the project's own builds) and by the RTL assertion
+  `descriptor_in_time`; the sign-off bench may not look inside the design, and the testbench is
+  locked. A check from the pins would need an order of first words after a core reset and a
+  bound from a credit return to `eg_sof` while ports wait for descriptors, which the
+  specification does not state. The mutants checks pass at both levels.
+- The gated RTL's draw has two new survivors, both equivalent: partition control mutant 95
+  makes the write pointers' load condition always true inside a block whose gated clock rises
+  only when that condition holds, and top mutant 25 leaves the lookup record's arrival port at
+  0, which reaches no output. The prover of the mutants check models no clock gate. *Assertions
+  and formal proof*, section Survivors of the clock-gated RTL, gives the reasons.
 - The clear of a saturated counter needs a preset inside the design, so it runs only in the
   project's own build (`make own-checks-eco`), and the sign-off bench reports it as skipped.
-- DRC at each level runs on the sign-off command's sampled windows (40 of 196 in the partition,
-  228 of 1,140 at the top). Three more draws in the partition and two at the released top passed
-  on the release 1.0 build, and two more on the ECO's top, but no run reads the whole die, and it
-  is not known which windows cover the ECO's region. A fault inside the partition that the
-  partition's own sampled run missed was once found only at the top
-  ([runs/egress_m4_spacing.rst](runs/egress_m4_spacing.rst)); only that rule was then scanned
-  over the whole partition GDS.
+- No mutant of the sign-off command's draw lies in the ECO's changed logic, so that logic is
+  checked by fault only through five faulty copies in tests/cases, which `make eco-faults` runs
+  outside sign-off and CI (each fails `counter_clear`, and the unfaulted copy passes).
+- The four partitions' clock pins are 6.8 ps apart at SS and 11.4 ps at FF, against the 10 ps
+  that the plan derives. The top's tree builder balances each pin against the partition's
+  insertion range and leaves `u_egress1`'s pin early; the smallest LVT buffer in front of it
+  would put it 12.4 ps late at SS, so it is left as built. Every clock limit of the
+  specification is met.
+- The gating proof compares with `scan_en` held at 0, so shift mode and each gate's test
+  enable are covered by the scan shift check and not by the proof. The proof also takes the
+  gates' latch timing to the timer, and the memories and partitions at their pins.
+- DRC at each level runs on the sign-off command's sampled windows. No run reads the whole die,
+  and no extra draws were made on release 2.0's layouts.
 - The RTL assertions are armed by a simulation-only bit with a zero initial value, so that gate
   simulation from random states does not fire them.
 
 Weaknesses found and not answered:
 
-- The ECO's new cones are slower than the logic that synthesis built for the released counters,
-  and on the recovered top they read RVT flops that the ECO may not touch. Repaired to the clock
-  alone they ended at +8.3 ps, so the ECO's repair now aims 50 ps past the clock; the ECO's top
-  ends at +79.5 ps.
+- Hold margins are thin: +4.7 ps at the ECO's top and +4.7 ps flat at FF, +7.1 ps in the
+  partition.
+- The ECO's routing moves clock wires near its new cells: on the gated top, before each new cell
+  kept two free sites on either side, it took a clock trunk 5 um further and put 154 flops 18 ps
+  later. The padding cured it here, but an ECO whose cones crowd another region may meet it again.
 - The ECO's edit search handles a patch that changes only registers' data inputs. A patch that
   adds or removes a register, or changes a memory input or an output port, stops it.
-- In release 1.1 the sign-off command counted 268 cells removed by the ECO, and in release 1.2
-  it counts 207, the gates of the old cones alone. Why the count of release 1.1 was higher was
-  not found out.
-- Hold margins are thin (+8.2 ps partition, +5.9 ps ECO top and flat at FF).
-- The four partitions' clock pins are 18.0 ps apart at SS and 17.5 ps at FF, over the 10 ps that
-  the plan derives for them (10.5 and 11.5 ps in release 1.1). With the partition's fuller clock
-  leaves, its skew rose from 23 to 37 ps, the block's from 34 to 56 ps and the highest clock-tree
-  slew from 73.6 to 101.6 ps. Every clock limit of the specification is met.
-- The top is synthesized against release 1.1's slow view of the partition, kept in `flow/top`,
-  so that its netlist stays as released. A later change of the partition's interface timing
-  reaches the top's synthesis only once that model is replaced.
-- `make stage-power` reads the storm activity that `make storm-activity` counts on the
-  synthesized netlists. Cells that a layout adds take the timer's propagated activity, and the
-  pins of synthesized cells that the layout replaced are left out (about 2% of the partition's
-  pins). On release 1.2's partition the estimate gives 10.55 mW of logic and clock
-  against sign-off's 10.49 mW.
-- Nothing holds a port's logic to its column: 42 to 59 of each port's 64 egress data flops sit
-  in their own 8.31 um column.
-- The partition's outline is 6.2 um2 under its locked 18,100 um2. A netlist 7.1 um2 larger
-  widens the core by two sites and breaks the goal.
+- The partition's worst static drop rose from 0.17% to 0.29% while its power fell, at a clock
+  leaf buffer of the centre column; the cause was not looked into.
+- Each frame FIFO entry is now a register of its own under a new name (`g_entry[e].word`), which
+  a tool that pairs registers with release 1.2 by name must map (`make gating-proof` does).
+- `make stage-power` leaves out the pins of synthesized cells that the layout replaced (about
+  2% of the partition's pins), which then take the timer's propagated activity. On release
+  1.2's partition it gave 10.55 mW of logic and clock against sign-off's 10.49 mW.
+- Nothing holds a port's logic to its column.
 - The `shift` Liberty differs from the `func` Liberty by at most 0.01 ps, since a timing model
   carries no port budgets and the scan flops' checks do not depend on the scan enable.
 
@@ -194,8 +182,8 @@ Weaknesses found and not answered:
 `make handoff` builds what is missing, gathers each level's views into `build/handoff/NAME/`,
 reads every view back with a tool that uses it, and writes `MANIFEST.txt` with the commit and
 the make target of each file. The top's views are those of the ECO (`build/hoopoe_mre_eco/`).
-In release 1.2 the Liberty, netlist, SPEF and GDS of both levels are new, and the partition's
-LEF is unchanged. `make handoff-bad` shows each read failing on a broken copy.
+In release 2.0 the Liberty, netlist, SPEF and GDS of both levels are new, the netlists hold
+the clock gates, and the partition's LEF keeps its pins and outline. `make handoff-bad` shows each read failing on a broken copy.
 
 | View | Built under | Target |
 |---|---|---|
@@ -216,19 +204,18 @@ numeric port budgets and no procedure of the sign-off command. Each corner's fil
 corner alone exactly as the project's file does, and the joint file all three corners together.
 
 *Hoopoe-MRE integration* ([doc/integration.rst](doc/integration.rst)) gives the changes of
-releases 1.1 and 1.2, the clock arrival, port timing, reset sequence, scan chains, storm power, IR budget
+releases 1.1, 1.2 and 2.0, the clock arrival, port timing, reset sequence, scan chains, storm power, IR budget
 and known limitations.
 
 ## RTL freeze
 
-The RTL is frozen at `02a46fe` (assertion arming; the last change of logic was `645045f`, the
-scan gate in front of the partitions). Later RTL changes need a reason from a report, a review
-or a failing test. The frozen outline is a block of 565.06 x 190.89 um (107,864 um2) with
+The RTL was frozen at `02a46fe` for release 1.0. Release 2.0 changes it once, for the clock
+gates, their wrapper and their enables, and for the frame FIFO entries that the gates made
+registers of their own (`rtl/`, from `a405d54`). Function is unchanged: `make gating-proof`
+proves each level's gated netlist equal to release 1.2's RTL. Later changes of function go in a
+patch in `eco/` and reach the layout as an ECO of the released top (*ECOs of the released top*,
+[doc/eco.rst](doc/eco.rst)). The outline is a block of 565.06 x 190.89 um (107,864 um2) with
 partitions of 134.03 x 135.0 um, and it is a locked goal of the sign-off.
-
-Release 1.0's RTL is locked: the sign-off command's `lock` check fails on any edit under `rtl/`.
-Later changes of function go in a patch in `eco/` and reach the layout as an ECO of the released
-top (*ECOs of the released top*, [doc/eco.rst](doc/eco.rst)).
 
 ## Using the repository
 
@@ -240,19 +227,22 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
 | Command | What it does |
 |---|---|
 | `make -k ci` | The test command, as `.ci/run` calls it: lock, design, bench, coverage and mutants; the partition through global placement with its floorplan and scan check; equivalence of that netlist with the RTL; early sign-off of both levels; the formal proof of the pick |
-| `make signoff` | Rebuilds both levels to GDS and views, signs off the partition and the top, makes the ECO on the top's final database and signs it off, writes the storm IR reports, then runs the own checks on the released top and on the ECO's |
+| `make signoff` | Rebuilds both levels to GDS and views, signs off the partition and the top, makes the ECO on the top's final database and signs it off, writes the storm IR reports, then runs the own checks on the released top and on the ECO's, and the gating proof |
 | `make own-checks` | Flat timing, clock tree, clock slew, SLVT share, floorplan, IR sum, scan shift, X check, trace check and the cell count by class |
 | `make handoff` | The hand-off views of both levels, each read back |
 | `make eco-final eco-gds` | The ECO of the top (*ECOs of the released top*, [doc/eco.rst](doc/eco.rst)) |
 | `make own-checks-eco` | The own checks on the ECO's top, and the X, trace and saturated-clear checks of the patched copy |
 | `make power-breakdown` | Each level's sign-off storm power by cell class, after `make signoff` |
+| `make gating-proof` | Each level's gated synthesized netlist proved equal to release 1.2's RTL, register by register (also in `make signoff` and CI) |
+| `make load-rates` | The storm load rates of the register groups, counted on the RTL |
+| `make gating-savings`, `make gating-slack` | Each gated group's storm power before and after, and the gates' enable slack, after `make signoff` |
 | `make storm-activity` | The storm activity of each level, from the testbench's storm run on its synthesized netlist (under two minutes) |
 | `make stage-power LEVEL=egress STAGE=cts` | The flow's own storm-power estimate of a saved stage (`LEVEL=top` for the top), from the activity of `make storm-activity` |
 | `make eco-faults` | The ECO's five faulty copies in tests/cases, each failing `counter_clear` (outside CI, about five minutes) |
 | `make model` | The Murphi protocol models (outside CI, about four minutes) |
 | `make formal` | The formal proof of the one-cycle pick |
 | `make top-hold-trace` | The egress hold paths through the top's route-stage repairs |
-| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad`, `make eco-patch-bad`, `make power-breakdown-bad` | Each own check, read-back, report, the ECO's edit search and the power breakdown failing on a bad input |
+| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad`, `make eco-patch-bad`, `make power-breakdown-bad`, `make storm-activity-bad`, `make gating-proof-bad`, `make gating-savings-bad`, `make xcheck-bad` | Each own check, read-back, report, the ECO's edit search, the power breakdown, the activity, the gating proof, the group figures and the X check failing on a bad input |
 
 ## Documents
 
@@ -265,3 +255,4 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
 - [doc/flow.rst](doc/flow.rst): the flow
 - [doc/eco.rst](doc/eco.rst): ECOs of the released top, and the counter clear of release 1.1
 - [runs/README.rst](runs/README.rst): the run table and records
+- [runs/clock_gating.rst](runs/clock_gating.rst): the clock gating of release 2.0
