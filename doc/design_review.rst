@@ -366,8 +366,111 @@ faults that the gated design showed on its way to layout.
        missed hold, and the final repair found no room to route hold
        buffers.
      - serious
-     - At placement the ECO puts a buffer before each scan input within
-       20 um of a new cell that a gated flop drives and whose hold slack
-       is under 25 ps, and its final repair holds 10 ps.
+     - At legalization each new ECO cell keeps two free sites on either
+       side, so its cone no longer packs round the counters, the global
+       route has no overflow and the trunk stays where it was built.
      - ``make signoff`` of ``hoopoe_mre_eco`` (``slack``, ``frozen``, the
        ECO's goals)
+
+Review of the spare cells
+-------------------------
+
+The spare cells of release 2.1 (*Hoopoe-MRE specification*, section Spare
+cells) were reviewed against release 2.0's flow, scan, tree, ECO and budgets
+before the flow was changed, in rows R15 to R20. Rows from S1 on are faults
+that the first layouts with spares showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - The only stage that turns a patch into layout is the counter-clear
+       ECO stage, which adds cells and refills, so it keeps no base layer.
+       Hold at the ECO's top is +4.7 ps, and a metal-only change can add no
+       hold buffer.
+     - serious
+     - A metal-only change gets a stage of its own in a later release.
+       Each group carries a hold buffer (``HB4xp67``) beside its LVT setup
+       buffer.
+     - ``make spare-reach``: a hold buffer within 20 um of every
+       synthesized flop of each level. The metal-only stage and its
+       sign-off with ``base_layers`` and ``clock_tree`` are not built yet
+   * - R16
+     - Every spare flop took ``clk``. A fix to a management register would
+       need a new clock wire to a spare, and would leave that flop in a
+       ``clk`` chain, so shift would change clocks in mid-chain.
+     - serious
+     - Groups within 20 um of a ``mgmt_clk`` flop take a flop on a
+       ``mgmt_clk`` leaf, which joins chain 8 (see S1). The reach rule
+       counts spare flops of the flop's own clock.
+     - ``make spare-reach`` by clock, and ``make so-scan-shift`` through
+       chain 8 with its spare flops
+   * - R17
+     - The ECO stage marked every start cell for its repair and then
+       unmarked the same list, spares included, so its final repair ran on
+       unmarked spares. It failed only on moved or resized start cells.
+     - serious
+     - The ECO marks only the start cells that are not marked, unmarks the
+       same list, stops on any removed start cell that its patch does not
+       remove (fill aside, which it refills), and checks the spares, their
+       marks and ties at its start, after routing and at the end.
+     - ``make signoff`` of ``hoopoe_mre_eco`` with ``frozen`` and the
+       ECO's goals, and the ECO's spare count against the released top's
+   * - R18
+     - The project's cell count stops on any cell that is neither
+       synthesized nor named by a known layout step, so own checks and the
+       power breakdown fail on the first layout with spares.
+     - serious
+     - Spares are named ``spare_GG_CELL`` and take a class of their own in
+       the cell count and the power breakdown. Each stage compares the
+       count by kind with the grid's number.
+     - ``make own-checks`` and ``own-checks-eco`` with the spare row, and
+       ``make power-breakdown-bad``, which still fails on an unnamed cell
+   * - R19
+     - The top's floorplan drops row pieces narrower than a channel, so a
+       group fixed in a channel would stand off the rows.
+     - minor
+     - The top's spread covers only its north strip, and each group is put
+       on free row pieces.
+     - The place stage's placement check and sign-off's ``placement``
+   * - R20
+     - The plan's first figures were low: up to about 60 groups at the top
+       and about 300 spare flops drawing about 0.5 mW in the storm.
+     - minor
+     - The figures were corrected in the plan. The top's flops lie in
+       about a half of its north strip, so 27 groups reach them.
+     - The power breakdown's spare row at each level, against the goals of
+       26.2 and 120.0 mW
+   * - S1
+     - At the top, ``clk`` flops of the register file stand among the
+       ``mgmt_clk`` flops. A group within 20 um of a management flop that
+       takes two ``mgmt_clk`` spares leaves those ``clk`` flops 35 to
+       37 um from a ``clk`` spare flop.
+     - serious
+     - Such a group takes one spare flop on each clock.
+     - ``make spare-reach`` by clock at the top
+   * - S2
+     - Placement pulls the management reset synchronizers towards their
+       pin in the register port: they stood at 147 um in the first top
+       with spares, 37 um from the west grid, which began at 176 um, and
+       at 121 um in the second.
+     - serious
+     - The west region starts at 140 um with four columns, whose east
+       column also reaches the flops under the first alias table, and two
+       groups stand in the register port's span from 96 to 140 um.
+     - ``make spare-reach`` at the top
+   * - S3
+     - Every partition chain runs through the four partitions, so a
+       difference of one flop between partition chains became five
+       between whole chains (2,575 to 2,580 in release 2.0).
+     - minor
+     - The top sizes its share of each core chain from the partition's
+       chain listing, so that whole chains differ by one flop at most.
+     - ``make so-scan-shift`` (chains 0 to 7 within one flop), with its
+       bad-input case

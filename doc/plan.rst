@@ -851,6 +851,154 @@ off the chains. At the first synthesis a chain holds about 290 top flops and
 580 in each partition, about 2,600 in all, and takes about 26 us to load at
 100 MHz. The management chain holds 85 flops.
 
+Spare cells
+-----------
+
+From release 2.1 both levels carry spare gates and flops in their base layers,
+so that a change of a few gates and registers found after the base masks are
+made can be made in the metal layers alone. RTL, testbench, ports, pins,
+outlines, floorplans, grids and bump map stay as in release 2.0. The flow
+adds the spares after the first global placement (flow/common/spares.tcl).
+
+Group
+~~~~~
+
+A group is 15 cells in three rows, 2.484 um wide and 0.81 um tall, with its
+own tie cell. Every gate input and each spare flop's ``D`` is tied low by the
+group's ``TIELOx1``, so a later change frees an input by cutting one via and
+one wire. Gate outputs are left open. Instances are named ``spare_GG_CELL``
+(group ``GG``), so that every count and check finds them by name.
+
+===========  =========================  =====  =============================================  =====================
+Cell         Kit cell                   Count  Purpose                                        Pins tied low
+===========  =========================  =====  =============================================  =====================
+``inv0/1``   ``INVx2_ASAP7_75t_R``      2      inversion, polarity fix                        A
+``nand0/1``  ``NAND2x1_ASAP7_75t_R``    2      gating a condition                             A, B
+``nor0/1``   ``NOR2x1_ASAP7_75t_R``     2      gating a condition                             A, B
+``and``      ``AND2x2_ASAP7_75t_R``     1      qualifying an enable or a load                 A, B
+``or``       ``OR2x2_ASAP7_75t_R``      1      merging two conditions                         A, B
+``xor``      ``XOR2x1_ASAP7_75t_R``     1      a compare or parity bit, a conditional invert  A, B
+``ao22``     ``AO22x1_ASAP7_75t_R``     1      a two-way select (with an inverter)            A1, A2, B1, B2
+``buf``      ``BUFx4_ASAP7_75t_L``      1      setup fix on a long or loaded net              A
+``hold``     ``HB4xp67_ASAP7_75t_R``    1      hold fix, since a metal change adds no cell    A
+``flop0/1``  ``SDFHx1_ASAP7_75t_R``     2      a new register bit, the project's scan flop    D (``SE`` on
+                                                                                              ``scan_en``)
+``tie``      ``TIELOx1_ASAP7_75t_R``    1      the group's low level                          (drives the rest)
+===========  =========================  =====  =============================================  =====================
+
+The gates and the tie are RVT, like the logic around them, and the setup
+buffer is LVT. A group's cells area is 1.92 um2.
+
+Spread
+~~~~~~
+
+Groups stand on a regular grid over the rows in which each level's flops lie.
+The flow sets each region as a box with columns and rows of groups, and puts
+each group at the free place nearest to its grid point. A group keeps 4 um
+from every memory pin edge (and, at the top, from the partitions' pin edges),
+which leaves the keep-out and the room beside it to the memories' hold
+buffers. It keeps out of the partition's south 10.54 um, where the egress and
+credit registers stand beside their pins, and out of the top's north 4 um,
+where the ingress pins' buffers stand. The top's channels and the rows under
+its partitions hold no logic and no group.
+
+=========  ==========================================================  =======  =====  ======  =========
+Level      Region (x, y in um)                                         Grid     Groups  Cells  Area (um2)
+=========  ==========================================================  =======  =====  ======  =========
+Partition  port band above its registers, 0.54 to 133.49 by 4 to 44    6 x 2    12
+Partition  centre column, 49.03 to 84.94 by 48 to 132                  2 x 4    8
+Partition  strip above the banks, 0.86 to 47.82 and 86.18 to 133.47    2 + 2    4
+Partition  bank channels, at half the read-data pins                   1 + 1    2
+Partition  total                                                                26      390     50.0
+Top        register port, 96 to 140 by 170 to 185.8                   2 x 1    2
+Top        west of the first alias table, 140 to 226 by 145.8 to 185.8 4 x 3    12
+Top        under the ingress buffer, 239.7 to 326 by 145.8 to 158.6    5 x 1    5
+Top        the five gaps between alias tables and buffer slices        1 each   5
+Top        east of the second alias table, 347.9 to 352                1 x 3    3
+Top        total                                                                27      405     52.0
+=========  ==========================================================  =======  =====  ======  =========
+
+The spares are about 1.3% of a partition's 31,000 placed cells and 2.3% of
+the top's 17,800, and add 0.28 points of placed utilization to a partition's
+core (0.05 at the top), inside the released outline. The block holds 131
+groups, 262 spare flops among them. The top's management reset
+synchronizers follow their pin into the register port's span, so two groups
+stand there.
+
+Reach
+~~~~~
+
+Every synthesized flop of a level must lie within 20 um of a spare of every
+kind, and within 20 um of a spare flop of its own clock. Distances run
+between cell centres in a straight line, on the final layout, and
+``make spare-reach`` measures them. The grids above left 17.5 um in the
+partition's first layout with spares and about 19 um at the top's tightest
+corner, under the alias tables, so the final layout decides.
+
+Clocks and chains
+~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is joined to its clock port before the tree is
+built, so the tree builder puts it on a leaf of the free tree, never behind
+a clock gate. It keeps the level's skew, and its clock pin draws power in
+the storm like any flop's. In the partitions every spare flop takes ``clk``.
+At the top a group within 20 um of a ``mgmt_clk`` flop takes ``flop0`` on
+``mgmt_clk`` and ``flop1`` on ``clk``, because the register file's ``clk``
+flops stand among the management flops there, and two ``mgmt_clk`` spares
+would leave them without a ``clk`` spare in reach.
+
+Each spare flop joins the chain of its clock: the partition's chains take
+their flops by location, spares included, and the top's ``mgmt_clk`` spares
+join chain 8. The top sizes its share of chains 0 to 7 so that each whole
+chain, through the four partitions, differs from the others by one flop at
+most. The spare flops lengthen the chains by about 6 flops a partition
+chain, about 32 on a whole chain.
+
+Marks and checks
+~~~~~~~~~~~~~~~~
+
+The spares are fixed in place. Gates, ties and the ties' nets are marked
+``dont_touch``, so that no repair sizes, buffers or removes them. A spare
+flop is not marked, since the tree builder stops on a marked sink, and is
+kept by name. The place, tree, route and final stages of both levels count
+the spares by kind against the grid's number and stop if a spare is lost,
+moved or resized, has an input off its tie or an output in use, or if a
+spare flop is off its clock's free tree.
+
+Function and power
+~~~~~~~~~~~~~~~~~~
+
+A spare adds no path between registers or ports outside shift mode. In
+shift mode the spare flops pass the chain like any other. Equivalence, the
+RTL comparison and the gating proof compare as before. The storm power of
+the spares is about 1.5 uW a spare flop at TT, about 0.4 mW for the block,
+inside the storm-power goals of release 2.0 (26.2 mW a partition, 120.0 mW
+for the block).
+
+Use
+~~~
+
+A change in metal alone needs a stage of its own, which release 2.1 does not
+have. It maps the new logic onto spares within reach, may use a spare flop as
+a new register on its existing clock leaf and chain, keeps the fill and every
+base-layer shape, routes only the changed nets with the other wires held, and
+is signed off with ``[frozen]`` keeping ``base_layers`` and ``clock_tree``.
+Such a change needs of the spares:
+
+- a gate of each common kind within 20 um of any flop whose logic changes,
+  with two of each of the three most common (inverter, NAND, NOR);
+- a register bit of the same clock within 20 um, already on its leaf and
+  chain, since the change can add neither a clock wire nor a chain;
+- a setup buffer and a hold buffer within 20 um, since hold at the ECO's top
+  is thin and a metal change can add no buffer;
+- inputs freed by cutting one via and one wire, and outputs not in use.
+
+A change of more than about two registers or ten gates near one place, or
+of a memory's or a port's timing, needs new base layers. The counter-clear
+ECO stage adds cells, refills and moves its new cells' neighbours, so it
+cannot make such a change. It stays for changes made before the base layers,
+and leaves every spare where it stands and marked as it found it.
+
 Values the flow sets
 --------------------
 
