@@ -69,9 +69,13 @@ $(EGRESS_BUILD)/floorplan.odb: $(EGRESS_BUILD)/synth.v $(EGRESS_BUILD)/flow.sdc 
 	@$(call egress_pnr,floorplan)
 
 $(EGRESS_BUILD)/place.odb: $(EGRESS_BUILD)/floorplan.odb $(EGRESS_FLOW)/place.tcl $(EGRESS_FLOW)/scan.tcl \
-    $(EGRESS_FLOW)/settings.tcl $(ROOT)/flow/common/power.tcl $(FLOW_HOOKS)/place_start.tcl
+    $(EGRESS_FLOW)/settings.tcl $(ROOT)/flow/common/power.tcl $(ROOT)/flow/common/spares.tcl $(FLOW_HOOKS)/place_start.tcl
 	@$(call egress_pnr,place)
 	@$(call egress_cells,place)
+	@touch $(EGRESS_BUILD)/scan_chains.tsv
+
+# The chain listing comes from the place stage, and the top sizes its chains to it
+$(EGRESS_BUILD)/scan_chains.tsv: $(EGRESS_BUILD)/place.odb
 
 $(EGRESS_BUILD)/cts.odb: $(EGRESS_BUILD)/place.odb $(EGRESS_FLOW)/cts.tcl $(EGRESS_FLOW)/settings.tcl $(FLOW_HOOKS)/cts_options.tcl
 	@$(call egress_pnr,cts)

@@ -28,7 +28,8 @@ TOP_ENV = FLOW_ROOT=$(ROOT) DESIGN=$(TOP_DESIGN) BUILD_DIR=$(TOP_BUILD) THREADS=
   MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   LIBS_SS="$(LIBS_SS) $(call TOP_PARTITION_LIB,SS)" LIBS_TT="$(LIBS_TT) $(call TOP_PARTITION_LIB,TT)" \
   LIBS_FF="$(LIBS_FF) $(call TOP_PARTITION_LIB,FF)" \
-  FLOW_SDC=$(TOP_BUILD)/flow.sdc FUNC_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT)
+  FLOW_SDC=$(TOP_BUILD)/flow.sdc FUNC_SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT) \
+  PARTITION_CHAINS=$(BUILD)/mre_egress/scan_chains.tsv
 
 top_pnr = @mkdir -p $(TOP_LOGS) && cd $(TOP_BUILD) && \
   env $(TOP_ENV) $(PNR) $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_LOGS)/$(1).log | grep -E '^flow:|Error|ERROR' ; \
@@ -75,7 +76,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/flow.sdc $(TOP_PAR
 	$(call top_pnr,floorplan)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings.tcl $(ROOT)/flow/common/power.tcl \
-    $(FLOW_HOOKS)/place_start.tcl
+    $(ROOT)/flow/common/spares.tcl $(TOP_FLOW)/scan.tcl $(BUILD)/mre_egress/scan_chains.tsv $(FLOW_HOOKS)/place_start.tcl
 	$(call top_pnr,place)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cts.tcl $(ROOT)/flow/common/clocks.tcl

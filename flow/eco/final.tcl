@@ -3,6 +3,7 @@
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
 source $::env(FLOW_ROOT)/flow/common/clocks.tcl
+source $::env(FLOW_ROOT)/flow/common/spares.tcl
 
 open_stage eco_route {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,6 +16,11 @@ set source [open $build/eco_start_cells.txt]
 while {[gets $source line] >= 0} {
   dict set start_places [lindex $line 0] [lrange $line 1 end]
 }
+close $source
+
+# Read the cells that the patch removes
+set source [open $build/eco_removed_cells.txt]
+set patch_removed [split [string trim [read $source]] \n]
 close $source
 
 # Lock the start cells in place, so that repair works on the new cells and its own buffers
@@ -59,10 +65,15 @@ check_placement -verbose
 # Every start cell must stand where it stood, in its own size
 set moved 0
 set removed 0
+set lost 0
 dict for {name place} $start_places {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     incr removed
+    if {$name ni $patch_removed && [lindex $place end] ni $fill_cells} {
+      puts "flow: lost $name"
+      incr lost
+    }
     continue
   }
   if {$place ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
@@ -70,8 +81,9 @@ dict for {name place} $start_places {
     incr moved
   }
 }
-puts "flow: $removed start cells removed, $moved moved or changed"
-if {$moved > 0} { flow_fail "$moved start cells moved or changed" }
+puts "flow: $removed start cells removed, $lost of them outside the patch, $moved moved or changed"
+if {$moved > 0 || $lost > 0} { flow_fail "$moved start cells moved or changed, $lost removed outside the patch" }
+check_spares $block [file join [file dirname $::env(ECO_START)] spares.tsv] eco_final
 
 # Write the layout before extraction, which drops the router's patches
 write_db $build/final.odb

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
+source $::env(FLOW_ROOT)/flow/common/spares.tcl
 
 read_physical
 read_corners {SS FF}
@@ -12,6 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 flow_hook eco_start
+
+# Check the start's spares against the released top's record
+set spare_record [file join [file dirname $::env(ECO_START)] spares.tsv]
+check_spares $block $spare_record eco_start
 
 # Record where every start cell stands, to prove later that none has moved
 set start_places [dict create]
@@ -38,6 +43,7 @@ remove_fillers
 # Edits of the patch, each net that they touch is routed again
 set touched_nets [dict create]
 set new_insts {}
+set patch_removed {}
 
 proc touch {net} {
   if {$net ne "NULL" && $net ne ""} {
@@ -53,6 +59,7 @@ proc eco_disconnect {inst_name pin} {
 
 proc eco_remove {inst_name} {
   set inst [$::block findInst $inst_name]
+  lappend ::patch_removed $inst_name
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
     touch [$iterm getNet]
@@ -86,6 +93,11 @@ proc eco_connect {inst_name pin net_name} {
 
 source $::env(ECO_EDITS)
 global_connect
+
+# Write the cells that the patch removes for the final stage
+set out [open $build/eco_removed_cells.txt w]
+foreach name $patch_removed { puts $out $name }
+close $out
 puts "flow: [llength $new_insts] cells added, [dict size $touched_nets] nets touched"
 
 # Seed each new cell at the mean of the cells that it connects to, new cells from the pass before
@@ -154,9 +166,10 @@ detailed_placement
 # on the clock-gated top the new cones lost 78 ps from this estimate to the final repair on
 # extracted wires when the repair aimed 50 ps past it.
 set eco_setup_margin 100
+# Mark only the start cells that are not marked yet, so that the spares keep their own marks after it
 set start_names {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_places [$inst getName]]} { lappend start_names [$inst getName] }
+  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} { lappend start_names [$inst getName] }
 }
 set_dont_touch [get_cells $start_names]
 estimate_parasitics -placement
@@ -215,17 +228,24 @@ puts "flow: [llength $fill_places] fill cells, $refilled put back"
 global_connect
 check_placement -verbose
 
-# Every start cell must stand where it stood
+# Every start cell must stand where it stood, unless the patch removes it
 set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_places $name]} { continue }
-  if {[dict get $start_places $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+set lost 0
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    if {$name ni $patch_removed && [lindex $place end] ni $fill_cells} {
+      puts "flow: lost $name"
+      incr lost
+    }
+    continue
+  }
+  if {$place ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
     puts "flow: moved or changed $name"
     incr moved
   }
 }
-if {$moved > 0} { flow_fail "$moved start cells moved or changed" }
+if {$moved > 0 || $lost > 0} { flow_fail "$moved start cells moved or changed, $lost removed outside the patch" }
 
 # Route the touched nets again, from scratch, and keep every other wire
 foreach net_name [dict keys $touched_nets] {
@@ -244,5 +264,6 @@ set out [open $reports/eco_nets.txt w]
 foreach net_name [lsort [dict keys $touched_nets]] { puts $out $net_name }
 close $out
 
+check_spares $block $spare_record eco_route
 write_db $build/eco_route.odb
 puts "flow: done route"

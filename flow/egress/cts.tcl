@@ -1,6 +1,7 @@
 # Egress partition clock tree
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/common/spares.tcl
 source $::env(FLOW_ROOT)/flow/egress/settings.tcl
 source $::env(FLOW_ROOT)/flow/common/clocks.tcl
 
@@ -13,9 +14,9 @@ flow_hook cts_start
 set_wire_rc -clock -layer M5
 
 # Build the tree from LVT buffers, skew bounded to half the partition's 80 ps to leave room for routing
-# Leaves of up to 64 sinks at a slew of 75 ps need fewer buffers than the builder's own choice, and the
-# flops' clock pins draw no more below 80 ps. With the clock gates, an aim of 80 ps left 36 clock pins
-# over the 60 ps limit at TT.
+# Leaves of up to 64 sinks at a slew of about 70 ps need fewer buffers than the builder's own choice,
+# and the flops' clock pins draw no more below 80 ps. With the clock gates, an aim of 80 ps left 36
+# clock pins over the 60 ps limit at TT, and with the spare flops an aim of 75 ps left 12 at 63.7 ps.
 set ::cts_options {}
 flow_hook cts_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
@@ -40,5 +41,6 @@ report_clock_skew -hold >> $reports/cts.skew.rpt
 report_clock_latency -include_internal_latency >> $reports/cts.skew.rpt
 report_clock_figures clk $reports/cts.clock.rpt
 report_stage cts
+check_spares [ord::get_db_block] $build/spares.tsv cts
 write_db $build/cts.odb
 puts "flow: done cts"

@@ -51,6 +51,21 @@ set scan_enable     scan_en
 # Placement
 set place_density   0.60
 
+# Spare groups: regions of the grid as x0 y0 x1 y1 in um with columns and rows of groups
+# The south strip's groups stand above the port registers' rows, the strip along the north edge
+# holds two groups above each pair of banks, and each channel one group at half the read-data pins.
+set spare_regions {
+  {0.54 4.0 133.488 44.0 6 2}
+  {49.032 48.0 84.942 132.0 2 4}
+  {0.864 132.72 47.824 134.46 2 1}
+  {86.184 132.72 133.468 134.46 2 1}
+  {18.792 47.0 29.862 93.0 1 1}
+  {104.112 47.0 115.506 93.0 1 1}
+}
+set spare_keepouts       {{0.0 0.0 134.028 10.54}}
+set spare_pin_clearance  4.0
+set spare_reach          20.0
+
 # Port buffers: the smallest RVT buffer that the layout may use, since the ports' loads set their power
 set port_buffer       BUFx2_ASAP7_75t_R
 
@@ -60,7 +75,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_gate_cell   ICGx8DC_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    40
-set clock_max_slew    75
+set clock_max_slew    68
 set clock_leaf_sinks  64
 set hold_margin       10
 set route_adjustment  0.25

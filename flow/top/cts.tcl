@@ -1,6 +1,7 @@
 # Top clock tree
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/common/spares.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
 source $::env(FLOW_ROOT)/flow/common/clocks.tcl
 
@@ -56,5 +57,6 @@ report_clock_skew -hold >> $reports/cts.skew.rpt
 report_clock_latency -include_internal_latency >> $reports/cts.skew.rpt
 report_clock_figures clk $reports/cts.clock.rpt
 report_stage cts
+check_spares [ord::get_db_block] $build/spares.tsv cts
 write_db $build/cts.odb
 puts "flow: done cts"

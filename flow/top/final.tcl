@@ -1,6 +1,7 @@
 # Top fill, netlist, DEF and parasitics
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/common/spares.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
 source $::env(FLOW_ROOT)/flow/common/clocks.tcl
 
@@ -19,6 +20,7 @@ flow_hook final_repair
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_spares [ord::get_db_block] $build/spares.tsv final
 
 # Write the layout before extraction, which drops the router's patches
 write_db $build/final.odb

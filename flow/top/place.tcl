@@ -4,6 +4,7 @@ source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
 source $::env(FLOW_ROOT)/flow/top/scan.tcl
 source $::env(FLOW_ROOT)/flow/common/power.tcl
+source $::env(FLOW_ROOT)/flow/common/spares.tcl
 
 open_stage floorplan SS
 read_sdc $::env(FLOW_SDC)
@@ -11,8 +12,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 flow_hook place_start
 
-# Place once to find where the flops sit, then stitch the chains by location
+# Place once to find where the flops sit
 global_placement -density $place_density
+
+# Fix the spare groups on their grid, then stitch the chains by location, spare flops included
+create_spares $block $spare_regions $spare_pin_clearance $spare_keepouts $spare_reach $scan_enable $build/spares.tsv
 stitch_top_chains $block $scan_chains
 
 # Buffer every port and place again for timing, from the stitched netlist
@@ -34,6 +38,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_spares $block $build/spares.tsv place
 flow_hook place_end
 
 # Check that every timing endpoint is constrained

@@ -1,6 +1,7 @@
 # Top routing
 
 source $::env(FLOW_ROOT)/flow/common/setup.tcl
+source $::env(FLOW_ROOT)/flow/common/spares.tcl
 source $::env(FLOW_ROOT)/flow/top/settings.tcl
 
 open_stage cts {SS FF}
@@ -25,5 +26,7 @@ report_stage groute
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 flow_hook route_end
 
+# Count the spares and check their places and ties
+check_spares [ord::get_db_block] $build/spares.tsv route
 write_db $build/route.odb
 puts "flow: done route"

@@ -100,6 +100,42 @@ proc net_loads {net} {
   return $loads
 }
 
+# Flops of each chain in one partition, from the partition's chain listing
+proc partition_chain_lengths {path chains} {
+  if {![file exists $path]} { flow_fail "no partition chain listing $path" }
+  set lengths [lrepeat $chains 0]
+  set source [open $path]
+  while {[gets $source line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} { continue }
+    set chain [lindex [split $line \t] 0]
+    if {![string is integer -strict $chain] || $chain < 0 || $chain >= $chains} { flow_fail "unreadable chain listing line: $line" }
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+  }
+  close $source
+  return $lengths
+}
+
+# Top flops of each core chain, so that the chains through all partitions differ by one flop at most
+proc top_band_sizes {block chains total} {
+  set partitions 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::partition_master} { incr partitions }
+  }
+  set lengths [partition_chain_lengths $::env(PARTITION_CHAINS) $chains]
+  set whole [expr {$total + $partitions * [tcl::mathop::+ {*}$lengths]}]
+  set sizes {}
+  set full {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$whole / $chains + ($chain < $whole % $chains ? 1 : 0)}]
+    set size [expr {$length - $partitions * [lindex $lengths $chain]}]
+    if {$size < 1} { flow_fail "chain $chain gets no top flop" }
+    lappend sizes $size
+    lappend full $length
+  }
+  puts "flow: core chains of [join $full {, }] flops, [join $sizes {, }] of them at the top"
+  return $sizes
+}
+
 # Stitch the top's scan flops by location
 # Chains 0 to 7 take the core flops in bands from the south, each from its scan input port to the
 # gate that holds the same input of partition 0 at 0 outside shift. Partition 0's chains run on
@@ -131,10 +167,13 @@ proc stitch_top_chains {block chains} {
     set entry [$iterm getInst]
   }
 
+  # Size each chain's band so that the whole chains, partitions included, differ by one flop at most
+  set sizes [top_band_sizes $block $chains $total]
+  set first 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set last [expr {$first + [lindex $sizes $chain] - 1}]
     set ordered [snake_west [lrange $core $first $last]]
+    set first [expr {$last + 1}]
 
     # Check that the port reaches the partition pin only through the gate, never straight
     set input [port_net $block "scan_in\[$chain\]"]

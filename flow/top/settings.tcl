@@ -52,6 +52,26 @@ set scan_chains      8
 set scan_enable      scan_en
 set unscanned_flops  {*_sync.stage0$* *_sync.q$* *.u_sync.stage0$* *.u_sync.q$*}
 
+# Spare groups: regions of the grid as x0 y0 x1 y1 in um with columns and rows of groups
+# The north strip's flops stand from the register port to just east of the second alias table:
+# west of the first alias table, under and between the ingress buffer's slices. The management
+# reset synchronizers follow their pin into the register port's span, so two groups stand there.
+# The 4 um along the north edge hold the ingress pins' buffers.
+set spare_regions {
+  {96.0 170.0 140.0 185.8 2 1}
+  {140.0 145.8 226.0 185.8 4 3}
+  {239.7 145.8 326.0 158.6 5 1}
+  {239.7 159.0 244.7 185.8 1 1}
+  {258.2 159.0 263.3 185.8 1 1}
+  {276.7 159.0 288.9 185.8 1 1}
+  {302.4 159.0 307.5 185.8 1 1}
+  {321.0 159.0 326.0 185.8 1 1}
+  {347.9 145.8 352.0 185.8 1 3}
+}
+set spare_keepouts       {{0.0 185.81 570.0 195.0}}
+set spare_pin_clearance  4.0
+set spare_reach          20.0
+
 # Port buffers: the smallest RVT buffer that the layout may use, since the ports' loads set their power
 set port_buffer       BUFx2_ASAP7_75t_R
 
