@@ -90,11 +90,12 @@ OWN_SCAN = $(OWN_PYTHON) $(OWN_SCRIPTS)/so_scan_shift.py --lef $(CELL_LEFS) $(OW
 so-scan-shift: so-scan-shift-block so-scan-shift-top
 
 so-scan-shift-block:
-	$(OWN_SCAN) --top $(OWN_BLOCK) --netlist $(SIGNOFF_BLOCK_OUT)/layout/final.v --clocks clk --out $(OWN_BUILD)/scan/$(OWN_BLOCK)
+	$(OWN_SCAN) --top $(OWN_BLOCK) --netlist $(SIGNOFF_BLOCK_OUT)/layout/final.v --clocks clk --balanced-chains 8 \
+	  --out $(OWN_BUILD)/scan/$(OWN_BLOCK)
 
 so-scan-shift-top:
 	$(OWN_SCAN) --top $(OWN_TOP) --netlist $(SIGNOFF_TOP_OUT)/layout/final.v $(SIGNOFF_BLOCK_OUT)/layout/final.v \
-	  --clocks clk mgmt_clk --out $(OWN_BUILD)/scan/$(OWN_TOP)
+	  --clocks clk mgmt_clk --balanced-chains 8 --out $(OWN_BUILD)/scan/$(OWN_TOP)
 
 # Show each check failing on a small bad input
 OWN_BAD := $(OWN_BUILD)/bad
@@ -133,6 +134,8 @@ own-checks-bad:
 	  --top-def $(OWN_BAD)/top.def --limits $(OWN_BAD)/limits.toml,floorplan_held,MISS mre_egress: planned utilization); \
 	$(call own_expect,$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(OWN_BAD)/top.json --partition-report $(OWN_BAD)/partition.json,ir_sum,MISS VSS 1.25 x); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_cut.v --clocks clk --out $(OWN_BAD)/scan_cut,scan_cut,chain 3 of bad_chains is cut); \
-	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_stuck.v --clocks clk --out $(OWN_BAD)/scan_stuck,scan_stuck,MISS chain 5: 3 flops (0 behind clock gates)); \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_stuck.v --clocks clk --out $(OWN_BAD)/scan_stuck,scan_stuck,MISS chain 5: 3 flops (0 behind clock gates, 0 spare)); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_gated.v --clocks clk --without-gate-model --out $(OWN_BAD)/scan_gated,scan_gated,MISS 0 of the 10 flops behind clock gates shifted); \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_long.v --clocks clk --balanced-chains 8 --out $(OWN_BAD)/scan_long,scan_long,MISS chains 0 to 7 hold 3 to 5 flops); \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_spare.v --clocks clk --out $(OWN_BAD)/scan_spare,scan_spare,MISS 0 of the 1 spare flops shifted); \
 	exit $$failed

@@ -19,6 +19,7 @@ DESIGN_REPAIR = re.compile(r"^(wire|max_length|max_cap|load_slew|fanout)\d+$")
 SETUP_BUFFER = re.compile(r"^(rebuffer|split)\d+$")
 SETUP_GATE = re.compile(r"^(remap|clone)\d+$")
 EGRESS_PIN = re.compile(r"^eg_")
+SPARE = re.compile(r"^spare_\d+_")
 LAYOUT_NAMES = (CLOCK, PORT, HOLD, DESIGN_REPAIR, SETUP_BUFFER, SETUP_GATE)
 
 # Rows in the order of the table, and whether they count as placed cells
@@ -28,6 +29,7 @@ CLASSES = (
     ("logic", "Synthesized logic", True),
     ("eco", "Gates of an ECO's new cones", True),
     ("ties", "Tie cells", True),
+    ("spares", "Spare cells (spare_*)", True),
     ("ports", "Port buffers (input*, output*)", True),
     ("design", "Repeaters of repair_design", True),
     ("setup_buffers", "Buffers of repair_timing -setup", True),
@@ -188,6 +190,8 @@ def classes_of(design, components, connections, masters, synthesized, eco_prefix
             classes[name] = "filler"
 
         # Placed cells by origin
+        elif SPARE.match(name):
+            classes[name] = "spares"
         elif kind in ("CORE TIEHIGH", "CORE TIELOW") or master_name.startswith("TIE"):
             classes[name] = "ties"
         elif CLOCK_GATE.match(master_name):

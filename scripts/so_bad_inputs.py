@@ -147,9 +147,10 @@ def ir_reports():
     return report("hoopoe_mre", 1.2, 1.3), report("mre_egress", 0.8, 1.2)
 
 
-def scan_netlist(cut_chain=None, stuck_chain=None, gated_chain=None):
-    """Eight chains of three flops behind buffers, one cut, one with its scan enable held low, or ten
-    flops behind two clock gates that only their test enable opens."""
+def scan_netlist(cut_chain=None, stuck_chain=None, gated_chain=None, long_chain=None, loose_spare=False):
+    """Eight chains of three flops behind buffers, one cut, one with its scan enable held low, ten
+    flops behind two clock gates that only their test enable opens, one chain two flops longer, or a
+    spare flop on no chain."""
     lines = ["module bad_chains (clk, scan_en, d, scan_in, scan_out);", " input clk;", " input scan_en;", " input d;",
              " input [7:0] scan_in;", " output [7:0] scan_out;"]
     clocks = {}
@@ -160,9 +161,12 @@ def scan_netlist(cut_chain=None, stuck_chain=None, gated_chain=None):
                   f" {GATES[1]} gate1 (.ENA(d), .SE(scan_en), .CLK(clk), .GCLK(gclk1));"]
         clocks = {(chain, 1): "gclk0_buf" for chain in range(8)}
         clocks.update({(gated_chain, stage): "gclk1" for stage in (0, 2)})
+    if loose_spare:
+        lines += [" wire spare_00_qn;",
+                  f" {FLOP} spare_00_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(1'b0), .QN(spare_00_qn));"]
     for chain in range(8):
         previous = f"scan_in[{chain}]"
-        for stage in range(3):
+        for stage in range(5 if chain == long_chain else 3):
             name = f"c{chain}_{stage}"
             lines.append(f" wire {name}_si;")
             lines.append(f" wire {name}_qn;")
@@ -255,6 +259,8 @@ def main():
     write(args.folder, "chain_cut.v", scan_netlist(cut_chain=3))
     write(args.folder, "chain_stuck.v", scan_netlist(stuck_chain=5))
     write(args.folder, "chain_gated.v", scan_netlist(gated_chain=6))
+    write(args.folder, "chain_long.v", scan_netlist(long_chain=2))
+    write(args.folder, "chain_spare.v", scan_netlist(loose_spare=True))
     block, top_netlist = timing_design()
     write(args.folder, "block.v", block)
     write(args.folder, "top.v", top_netlist)

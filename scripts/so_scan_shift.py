@@ -12,6 +12,7 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)\w*$")
 INVERTING = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 GATE_PINS = {"ENA", "SE", "CLK", "GCLK"}
+SPARE = re.compile(r"^spare_\d+_")
 
 
 class Design:
@@ -24,6 +25,7 @@ class Design:
         self.chains = {}
         self.own = {}
         self.gated = {}
+        self.spares = {}
         self.sources = {}
 
     def direction(self, master, pin):
@@ -122,6 +124,16 @@ class Design:
                 count += 1
         return count
 
+    def spare_flops(self, name):
+        """Spare flops in the module and every module below it, each copy counted."""
+        count = 0
+        for instance in self.modules[name].instances:
+            if instance.master in self.modules:
+                count += self.spare_flops(instance.master)
+            elif self.is_flop(instance.master) and SPARE.match(instance.name):
+                count += 1
+        return count
+
     def trace(self, name, chain, scan_in, scan_out):
         """Flops from the module's scan_out[chain] back to scan_in[chain], and whether the chain inverts."""
         key = (name, chain)
@@ -130,7 +142,7 @@ class Design:
         module = self.modules[name]
         drivers = self.driver_map(name)
         net = (scan_out, chain)
-        flops, own, gated, inverts = 0, 0, 0, False
+        flops, own, gated, spares, inverts = 0, 0, 0, 0, False
         seen = set()
         while True:
             if net not in drivers:
@@ -156,6 +168,7 @@ class Design:
                 length, inner = self.trace(master, index, scan_in, scan_out)
                 flops += length
                 gated += self.gated[(master, index)]
+                spares += self.spares[(master, index)]
                 inverts ^= inner
                 net = instance.pins[scan_in][self.modules[master].bits(scan_in).index((scan_in, index))]
             elif master not in self.masters:
@@ -164,6 +177,7 @@ class Design:
                 flops += 1
                 own += 1
                 gated += self.behind_gate(name, instance)
+                spares += SPARE.match(instance.name) is not None
                 inverts ^= pin == "QN"
                 net = self.single(instance, "SI")
             elif re.match(r"^AND2x", master):
@@ -185,6 +199,7 @@ class Design:
         self.chains[key] = (flops, inverts)
         self.own[key] = own
         self.gated[key] = gated
+        self.spares[key] = spares
         return flops, inverts
 
     @staticmethod
@@ -309,6 +324,8 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--balanced-chains", type=int, default=0,
+                        help="number of leading chains whose lengths may differ by one flop at most")
     parser.add_argument("--without-gate-model", action="store_true",
                         help="simulate the clock gates as the Liberty reader leaves them, with GCLK undriven")
     args = parser.parse_args()
@@ -340,6 +357,8 @@ def main():
                 raise CannotRun(f"clock gate {master} has pins {' '.join(sorted(signals))}, not {' '.join(sorted(GATE_PINS))}")
         all_gated = design.gated_flops(args.top)
         verdict.say(f"{args.top}: {all_gated} flops behind clock gates, counting every copy of a hardened block")
+        all_spares = design.spare_flops(args.top)
+        verdict.say(f"{args.top}: {all_spares} spare flops, counting every copy of a hardened block")
 
         # Trace each chain from its end back to its start
         lengths, inverts = [], []
@@ -355,7 +374,12 @@ def main():
             inverts.append(inverted)
         for (name, chain), (length, _) in sorted(design.chains.items()):
             if name != args.top:
-                verdict.say(f"     {name} chain {chain}: {length} flops, {design.gated[(name, chain)]} behind clock gates")
+                verdict.say(f"     {name} chain {chain}: {length} flops, {design.gated[(name, chain)]} behind clock gates, "
+                            f"{design.spares[(name, chain)]} spare")
+        if args.balanced_chains:
+            balanced = lengths[:args.balanced_chains]
+            verdict.check(max(balanced) - min(balanced) <= 1,
+                          f"chains 0 to {args.balanced_chains - 1} hold {min(balanced)} to {max(balanced)} flops, at most one apart")
         scan_flops = {name: sum(1 for instance in module.instances
                                 if instance.master in design.masters and {"SI", "SE"} <= set(design.masters[instance.master].pins))
                       for name, module in modules.items()}
@@ -394,16 +418,21 @@ def main():
                  re.findall(r"^chain (\d+) length (\d+) mismatches (\d+) of (\d+)$", result.stdout, re.M)}
         if result.returncode != 0 or "SCAN DONE" not in result.stdout or len(found) != chains:
             raise CannotRun(f"the simulation did not finish; see {log.name}")
-        passed, shifted = 0, 0
+        passed, shifted, spares_shifted = 0, 0, 0
         for chain, (length, bad, total) in sorted(found.items()):
             gated = design.gated[(args.top, chain)]
-            if verdict.check(bad == 0, f"chain {chain}: {length} flops ({gated} behind clock gates), {bad} of {total} bits wrong at {args.scan_out}[{chain}]"):
+            spares = design.spares[(args.top, chain)]
+            if verdict.check(bad == 0, f"chain {chain}: {length} flops ({gated} behind clock gates, {spares} spare), "
+                                       f"{bad} of {total} bits wrong at {args.scan_out}[{chain}]"):
                 passed += 1
                 shifted += gated
+                spares_shifted += spares
 
         # Count a gated flop as shifted only on a chain that passed
         verdict.check(shifted == all_gated, f"{shifted} of the {all_gated} flops behind clock gates shifted")
-        return f"{passed} of {chains} chains of {min(lengths)} to {max(lengths)} flops shifted, with {shifted} of {all_gated} flops behind clock gates"
+        verdict.check(spares_shifted == all_spares, f"{spares_shifted} of the {all_spares} spare flops shifted")
+        return (f"{passed} of {chains} chains of {min(lengths)} to {max(lengths)} flops shifted, with {shifted} of {all_gated} "
+                f"flops behind clock gates and {spares_shifted} of {all_spares} spare flops")
 
     run("so_scan_shift", body)
 
