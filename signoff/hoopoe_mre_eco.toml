@@ -17,89 +17,55 @@ synth = "build/hoopoe_mre_eco/synth.v"
 def = "build/hoopoe_mre_eco/final.def"
 gds = "build/hoopoe_mre_eco/final.gds"
 
-# The ECO starts from the clock-gated final top and may add cells and reroute nets, nothing else
+# The ECO starts from the final top with its spares and may add cells and reroute nets, nothing else
 [frozen]
 start = "build/hoopoe_mre/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The gates of the old counter cones that the patch leaves without loads, as scripts/eco_patch.py
 # lists them in build/hoopoe_mre_eco/eco/removed.tsv
 except = [
-  "_10747_",
-  "_10748_",
-  "_10749_",
-  "_10750_",
-  "_10751_",
-  "_10752_",
-  "_10753_",
-  "_10754_",
-  "_10755_",
-  "_10758_",
-  "_10759_",
-  "_10760_",
-  "_10761_",
-  "_10762_",
-  "_11001_",
-  "_11002_",
-  "_11003_",
-  "_11004_",
-  "_11005_",
-  "_11006_",
-  "_11007_",
-  "_11008_",
-  "_11009_",
-  "_11010_",
-  "_11011_",
-  "_11013_",
-  "_11061_",
-  "_11062_",
-  "_11063_",
-  "_11064_",
-  "_11065_",
-  "_11066_",
-  "_11217_",
-  "_11218_",
-  "_12614_",
-  "_12615_",
-  "_12616_",
-  "_12656_",
-  "_12683_",
-  "_12816_",
-  "_12828_",
-  "_12829_",
-  "_12830_",
-  "_12831_",
-  "_12832_",
-  "_12834_",
-  "_12835_",
-  "_12842_",
-  "_12843_",
-  "_12844_",
-  "_12845_",
-  "_12846_",
-  "_13536_",
-  "_14260_",
-  "_14261_",
-  "_14262_",
-  "_14263_",
-  "_14264_",
-  "_14267_",
-  "_14268_",
-  "_14269_",
-  "_14270_",
-  "_14271_",
-  "_14272_",
-  "_14273_",
-  "_14274_",
-  "_14275_",
-  "_14276_",
-  "_14278_",
-  "_14279_",
-  "_14280_",
-  "_14282_",
-  "_14283_",
-  "_14284_",
-  "_14285_",
-  "_14286_",
+  "_10064_",
+  "_11331_",
+  "_11332_",
+  "_11333_",
+  "_11334_",
+  "_11335_",
+  "_11336_",
+  "_11337_",
+  "_11338_",
+  "_11339_",
+  "_11340_",
+  "_11341_",
+  "_11342_",
+  "_11343_",
+  "_11344_",
+  "_11345_",
+  "_11346_",
+  "_11347_",
+  "_11348_",
+  "_11350_",
+  "_11351_",
+  "_12703_",
+  "_12704_",
+  "_12705_",
+  "_12706_",
+  "_12707_",
+  "_12708_",
+  "_12709_",
+  "_12710_",
+  "_12711_",
+  "_12714_",
+  "_12715_",
+  "_12716_",
+  "_12717_",
+  "_12718_",
+  "_12719_",
+  "_12956_",
+  "_12957_",
+  "_12958_",
+  "_13556_",
+  "_13557_",
+  "_13558_",
   "_14287_",
   "_14288_",
   "_14289_",
@@ -110,8 +76,12 @@ except = [
   "_14294_",
   "_14295_",
   "_14296_",
-  "_14297_",
   "_14298_",
+  "_14299_",
+  "_14300_",
+  "_14302_",
+  "_14303_",
+  "_14304_",
   "_14305_",
   "_14306_",
   "_14307_",
@@ -122,8 +92,6 @@ except = [
   "_14312_",
   "_14313_",
   "_14314_",
-  "_14315_",
-  "_14316_",
   "_14317_",
   "_14318_",
   "_14319_",
@@ -132,6 +100,7 @@ except = [
   "_14322_",
   "_14323_",
   "_14324_",
+  "_14325_",
   "_14326_",
   "_14327_",
   "_14328_",
@@ -151,6 +120,8 @@ except = [
   "_14342_",
   "_14343_",
   "_14344_",
+  "_14345_",
+  "_14346_",
   "_14347_",
   "_14348_",
   "_14349_",
@@ -158,12 +129,11 @@ except = [
   "_14351_",
   "_14352_",
   "_14353_",
-  "_14354_",
   "_14355_",
   "_14356_",
   "_14357_",
   "_14358_",
-  "_14360_",
+  "_14359_",
   "_14361_",
   "_14362_",
   "_14363_",
@@ -173,12 +143,14 @@ except = [
   "_14367_",
   "_14368_",
   "_14369_",
+  "_14370_",
   "_14371_",
   "_14372_",
   "_14373_",
   "_14374_",
   "_14375_",
   "_14376_",
+  "_14377_",
   "_14378_",
   "_14379_",
   "_14380_",
@@ -190,6 +162,7 @@ except = [
   "_14386_",
   "_14387_",
   "_14388_",
+  "_14389_",
   "_14390_",
   "_14391_",
   "_14392_",
@@ -200,42 +173,70 @@ except = [
   "_14397_",
   "_14398_",
   "_14399_",
+  "_14400_",
   "_14401_",
   "_14402_",
   "_14403_",
+  "_14404_",
+  "_14405_",
   "_14406_",
   "_14407_",
   "_14408_",
   "_14409_",
   "_14410_",
+  "_14411_",
   "_14412_",
   "_14413_",
   "_14414_",
   "_14415_",
   "_14416_",
-  "_14417_",
   "_14418_",
   "_14419_",
-  "_14420_",
   "_14421_",
   "_14422_",
-  "remap7738",
-  "remap7739",
-  "remap7752",
-  "remap7753",
-  "remap7754",
-  "remap7756",
-  "remap7757",
-  "remap7758",
-  "remap7759",
-  "remap7760",
-  "remap7761",
-  "remap7766"
+  "_14425_",
+  "_14426_",
+  "_14427_",
+  "_14428_",
+  "_14429_",
+  "_14430_",
+  "_14431_",
+  "_14432_",
+  "_14433_",
+  "_14434_",
+  "_14435_",
+  "_14436_",
+  "_14437_",
+  "_14438_",
+  "_14440_",
+  "_14441_",
+  "_14443_",
+  "_14444_",
+  "_14445_",
+  "_14446_",
+  "_14447_",
+  "_14448_",
+  "_14449_",
+  "_14450_",
+  "_14451_",
+  "_14452_",
+  "_14454_",
+  "rebuffer7055",
+  "remap7823",
+  "remap7824",
+  "remap7848",
+  "remap7849",
+  "remap7850",
+  "remap7851",
+  "remap7852",
+  "remap7853",
+  "remap7854",
+  "remap7855"
 ]
 reason = "the counters' old next-state cones, which the clear replaces; nothing else reads them"
 
-# The ECO's own targets, set from the patch before its layout run: on release 2.0's top the edits
-# add 211 gates, remove 207 and touch 306 nets. Repair buffers and the fill that closes the rows may
+# The ECO's own targets, set from the patch before its layout run: on release 2.1's top the edits
+# add 211 gates, remove 208 and touch 300 nets. Repair buffers and the fill that closes the rows may
 # at most double the cells added and removed, no start cell may move or change size, and the router
 # may reroute up to five times the touched nets, since it moves neighbours out of their way.
 [[goal]]
@@ -244,7 +245,7 @@ max = 422
 
 [[goal]]
 figure = "cells_removed"
-max = 414
+max = 416
 
 [[goal]]
 figure = "cells_resized"
@@ -256,7 +257,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1530
+max = 1500
 
 # Storm power of the block at TT, as for the released top: the partitions' clock gates and the top's
 # on the frame FIFO, the tree masks and the launch's frame head; the ECO's cones add about 0.01 mW
