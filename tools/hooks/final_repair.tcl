@@ -1,6 +1,11 @@
 # Repair on extracted wires, routing each round again, hold only where it misses the margin
-# A stage may set ::final_hold_margin (ps); the levels keep 5 ps
+# A stage may set ::final_hold_margin and ::final_setup_margin (ps); the levels keep 5 ps of hold
+# and no setup margin unless they set one
 if {![info exists ::final_hold_margin]} {
   set ::final_hold_margin 5
 }
-repair_routed_timing -hold_margin $::final_hold_margin -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+if {![info exists ::final_setup_margin]} {
+  set ::final_setup_margin 0
+}
+repair_routed_timing -setup_margin $::final_setup_margin -hold_margin $::final_hold_margin -hold_args {-hold_missed_only} \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
