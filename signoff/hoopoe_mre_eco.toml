@@ -33,7 +33,6 @@ except = [
   "_11336_",
   "_11337_",
   "_11338_",
-  "_11339_",
   "_11340_",
   "_11341_",
   "_11342_",
@@ -63,7 +62,6 @@ except = [
   "_12956_",
   "_12957_",
   "_12958_",
-  "_13556_",
   "_13557_",
   "_13558_",
   "_14287_",
@@ -79,6 +77,7 @@ except = [
   "_14298_",
   "_14299_",
   "_14300_",
+  "_14301_",
   "_14302_",
   "_14303_",
   "_14304_",
@@ -192,8 +191,11 @@ except = [
   "_14416_",
   "_14418_",
   "_14419_",
+  "_14420_",
   "_14421_",
   "_14422_",
+  "_14423_",
+  "_14424_",
   "_14425_",
   "_14426_",
   "_14427_",
@@ -221,22 +223,19 @@ except = [
   "_14451_",
   "_14452_",
   "_14454_",
-  "rebuffer7055",
-  "remap7823",
-  "remap7824",
-  "remap7848",
-  "remap7849",
-  "remap7850",
-  "remap7851",
   "remap7852",
   "remap7853",
-  "remap7854",
-  "remap7855"
+  "remap7874",
+  "remap7890",
+  "remap7892",
+  "remap7893",
+  "remap7894",
+  "remap7895"
 ]
 reason = "the counters' old next-state cones, which the clear replaces; nothing else reads them"
 
 # The ECO's own targets, set from the patch before its layout run: on release 2.1's top the edits
-# add 211 gates, remove 208 and touch 300 nets. Repair buffers and the fill that closes the rows may
+# add 211 gates, remove 207 and touch 302 nets. Repair buffers and the fill that closes the rows may
 # at most double the cells added and removed, no start cell may move or change size, and the router
 # may reroute up to five times the touched nets, since it moves neighbours out of their way.
 [[goal]]
@@ -245,7 +244,7 @@ max = 422
 
 [[goal]]
 figure = "cells_removed"
-max = 416
+max = 414
 
 [[goal]]
 figure = "cells_resized"
@@ -257,7 +256,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 1510
 
 # Storm power of the block at TT, as for the released top: the partitions' clock gates and the top's
 # on the frame FIFO, the tree masks and the launch's frame head; the ECO's cones add about 0.01 mW

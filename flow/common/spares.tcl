@@ -186,8 +186,9 @@ proc spare_flop_port {inst} {
 }
 
 # Create the spare groups on the grid, fixed and tied, and write their record
-# At the management side a group takes one flop on each clock, because flops of both clocks stand
-# there side by side and each clock's flops need a spare flop of their own clock within reach.
+# A group's flops take the clocks of the flops within reach of it: one on each clock where flops of
+# both clocks stand side by side, as at the management side, else both on the one clock found there.
+# A spare flop far from every flop of its clock would lengthen that clock's whole tree.
 proc create_spares {block regions clearance keepouts reach enable record} {
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -195,13 +196,11 @@ proc create_spares {block regions clearance keepouts reach enable record} {
   set site [[$first_row getSite] getWidth]
   set height [[$first_row getSite] getHeight]
 
-  # Flops of the management clock, as placed now
-  set management {}
+  # Flops and their clocks, as placed now
+  set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} {
-      if {[spare_flop_port $inst] eq "mgmt_clk"} {
-        lappend management [inst_centre $inst]
-      }
+      lappend flops [list {*}[inst_centre $inst] [spare_flop_port $inst]]
     }
   }
 
@@ -230,12 +229,31 @@ proc create_spares {block regions clearance keepouts reach enable record} {
     lassign $place west south
     set label [format %02d $group]
     set centre [list [expr {$west + $width / 2}] [expr {$south + 3 * $height / 2}]]
-    set clocks {clk clk}
-    foreach flop $management {
-      if {hypot([lindex $flop 0] - [lindex $centre 0], [lindex $flop 1] - [lindex $centre 1]) <= $reach * $dbu} {
-        set clocks {mgmt_clk clk}
-        break
+    set near [dict create]
+    set nearest {}
+    set nearest_distance 1e30
+    foreach flop $flops {
+      lassign $flop x y clock
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$distance <= $reach * $dbu} {
+        dict set near $clock 1
       }
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $clock
+      }
+    }
+
+    # With no flop in reach, take the nearest flop's clock, so that no clock reaches out for a spare
+    if {[dict size $near] == 0 && $nearest ne ""} {
+      dict set near $nearest 1
+    }
+    if {[dict exists $near mgmt_clk] && [dict exists $near clk]} {
+      set clocks {mgmt_clk clk}
+    } elseif {[dict exists $near mgmt_clk]} {
+      set clocks {mgmt_clk mgmt_clk}
+    } else {
+      set clocks {clk clk}
     }
 
     # Tie net of the group

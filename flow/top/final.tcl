@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage routed
+
+# Repair with 30 ps of setup in hand, since sign-off wants 20 ps at SS and the spares' groups
+# left a memory-to-FIFO path of the top at 24.7 ps after a repair that aimed at 0
+set ::final_setup_margin 30
 flow_hook final_repair
 
 # Fill the rows and join the fillers to the supplies
