@@ -104,6 +104,11 @@ own_expect = { $(1) > $(OWN_BAD)/$(2).log 2>&1; status=$$?; \
   if [ $$status -eq 1 ] && grep -q '$(3)' $(OWN_BAD)/$(2).log; then echo "own-checks-bad: $(2) failed as expected: $$(tail -1 $(OWN_BAD)/$(2).log)"; \
   else echo "own-checks-bad: $(2) did not fail on '$(3)' (exit $$status); see $(OWN_BAD)/$(2).log"; failed=1; fi; }
 
+# The same for a check that stops on its input (exit 2)
+own_expect_stop = { $(1) > $(OWN_BAD)/$(2).log 2>&1; status=$$?; \
+  if [ $$status -eq 2 ] && grep -q '$(3)' $(OWN_BAD)/$(2).log; then echo "own-checks-bad: $(2) stopped as expected: $$(tail -1 $(OWN_BAD)/$(2).log)"; \
+  else echo "own-checks-bad: $(2) did not stop on '$(3)' (exit $$status); see $(OWN_BAD)/$(2).log"; failed=1; fi; }
+
 comma := ,
 OWN_FLOORPLAN_BAD = $(OWN_PYTHON) $(OWN_SCRIPTS)/so_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_BAD)/bad_macros.lef \
   --netlist $(OWN_BAD)/outline.v --settings $(OWN_BAD)/settings.tcl --top-settings $(OWN_BAD)/top_settings.tcl \
@@ -138,4 +143,8 @@ own-checks-bad:
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_gated.v --clocks clk --without-gate-model --out $(OWN_BAD)/scan_gated,scan_gated,MISS 0 of the 10 flops behind clock gates shifted); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_long.v --clocks clk --balanced-chains 8 --out $(OWN_BAD)/scan_long,scan_long,MISS chains 0 to 7 hold 3 to 5 flops); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_spare.v --clocks clk --out $(OWN_BAD)/scan_spare,scan_spare,MISS 0 of the 1 spare flops shifted); \
+	cell=$$(grep -m1 -oE '^ *- _[0-9]+_ ' $(SIGNOFF_BLOCK_OUT)/layout/final.def | awk '{print $$2}'); \
+	sed -E "s/([ (])$$cell([ )])/\1mystery_cell\2/g" $(SIGNOFF_BLOCK_OUT)/layout/final.def > $(OWN_BAD)/unknown_cell.def; \
+	$(call own_expect_stop,$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(OWN_BAD)/unknown_cell.def --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS),cell_count,neither synthesized nor named); \
 	exit $$failed

@@ -39,6 +39,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage eco_routed
+
+# Repair timing only: the start's slews and loads were repaired and signed off, and the new cones
+# were repaired at placement. Each slew repair round reroutes round its buffers, which on the top
+# with spares took the rerouted nets past the ECO's goal.
+set ::final_repair_skip {design}
 flow_hook final_repair
 
 foreach inst $locked {
