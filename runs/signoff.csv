@@ -3,49 +3,49 @@ hoopoe_mre,bench_frame_cycles,573
 hoopoe_mre,bench_latency_cycles,10
 hoopoe_mre,bench_storm_from_ns,12130
 hoopoe_mre,bench_storm_to_ns,35046
-hoopoe_mre,cell_area_um2,2243.63
+hoopoe_mre,cell_area_um2,2310.07
 hoopoe_mre,core_area_um2,106235
 hoopoe_mre,die_area_um2,107864
 hoopoe_mre,excepted_endpoints,348
 hoopoe_mre,exceptions,18
-hoopoe_mre,hold_slack_ns,0.006059
+hoopoe_mre,hold_slack_ns,0.005492
 hoopoe_mre,max_delays_ns,16
 hoopoe_mre,period_ns,1
-hoopoe_mre,power_mw,114.859
-hoopoe_mre,setup_slack_ns,0.112144
-hoopoe_mre,synth_cells,8573
-hoopoe_mre,timed_endpoints,22290
-hoopoe_mre,wire_length_um,311835
+hoopoe_mre,power_mw,115.596
+hoopoe_mre,setup_slack_ns,0.05277
+hoopoe_mre,synth_cells,8587
+hoopoe_mre,timed_endpoints,22398
+hoopoe_mre,wire_length_um,311745
 hoopoe_mre_eco,bench_frame_cycles,573
 hoopoe_mre_eco,bench_latency_cycles,10
 hoopoe_mre_eco,bench_storm_from_ns,12130
 hoopoe_mre_eco,bench_storm_to_ns,35046
-hoopoe_mre_eco,cell_area_um2,2245.22
+hoopoe_mre_eco,cell_area_um2,2311.94
 hoopoe_mre_eco,core_area_um2,106235
 hoopoe_mre_eco,die_area_um2,107864
 hoopoe_mre_eco,excepted_endpoints,348
 hoopoe_mre_eco,exceptions,18
-hoopoe_mre_eco,hold_slack_ns,0.004654
+hoopoe_mre_eco,hold_slack_ns,0.00487
 hoopoe_mre_eco,max_delays_ns,16
 hoopoe_mre_eco,period_ns,1
-hoopoe_mre_eco,power_mw,114.862
-hoopoe_mre_eco,setup_slack_ns,0.111939
-hoopoe_mre_eco,synth_cells,8559
-hoopoe_mre_eco,timed_endpoints,22290
-hoopoe_mre_eco,wire_length_um,313323
+hoopoe_mre_eco,power_mw,115.6
+hoopoe_mre_eco,setup_slack_ns,0.063238
+hoopoe_mre_eco,synth_cells,8537
+hoopoe_mre_eco,timed_endpoints,22398
+hoopoe_mre_eco,wire_length_um,314009
 mre_egress,bench_frame_cycles,573
 mre_egress,bench_latency_cycles,10
 mre_egress,bench_storm_from_ns,12130
 mre_egress,bench_storm_to_ns,35046
-mre_egress,cell_area_um2,4317.69
+mre_egress,cell_area_um2,4339.52
 mre_egress,core_area_um2,17804.4
 mre_egress,die_area_um2,18093.8
 mre_egress,excepted_endpoints,0
 mre_egress,exceptions,2
-mre_egress,hold_slack_ns,0.007109
+mre_egress,hold_slack_ns,0.007509
 mre_egress,period_ns,1
-mre_egress,power_mw,24.8342
-mre_egress,setup_slack_ns,0.083329
+mre_egress,power_mw,24.9811
+mre_egress,setup_slack_ns,0.046321
 mre_egress,synth_cells,26850
-mre_egress,timed_endpoints,21866
-mre_egress,wire_length_um,309119
+mre_egress,timed_endpoints,21970
+mre_egress,wire_length_um,314885
