@@ -474,3 +474,28 @@ that the first layouts with spares showed.
        chain listing, so that whole chains differ by one flop at most.
      - ``make so-scan-shift`` (chains 0 to 7 within one flop), with its
        bad-input case
+   * - S4
+     - The two groups in the register port's span took ``clk`` with no
+       ``clk`` flop near. The top's ``clk`` tree then reached 107 um for
+       them and put the partition clock pins 31 ps later (208 against
+       177 ps at SS).
+     - serious
+     - A group's flops take the clocks of the flops within 20 um of it,
+       and with none in reach the clock of the nearest flop.
+     - The top's tree stage (partition clock pin latency), and the own
+       clock-tree check
+   * - S5
+     - The partition's tree, aimed at 75 ps, left 12 clock pins at
+       62.3 ps at TT beside the spare flops, over the 60 ps limit.
+     - serious
+     - The tree aims at 68 ps (58.7 ps at TT at sign-off).
+     - ``make signoff`` of ``mre_egress`` (``clocks``)
+   * - S6
+     - The ECO's final repair rerouted round its slew buffers and took the
+       ECO on the top with spares to 1,669 rerouted nets, against its goal
+       of 1,510 set from the patch.
+     - serious
+     - The ECO's final stage repairs timing only. The start's slews and
+       loads were signed off, and the new cones are repaired at placement.
+     - ``make signoff`` of ``hoopoe_mre_eco`` (``electrical``, the ECO's
+       goals)

@@ -93,17 +93,29 @@ synthesis on ideal wires, so they are repaired on the placement estimate (``repa
 the clock: the counters are RVT flops, which the ECO may not change, and on release 2.0's top
 cones repaired to 50 ps past the clock ended at +3.1 ps on extracted wires. The fill goes back wherever no new cell stands, and
 the nets that the edits and the repair touched are routed again. ``flow/eco/final.tcl``
-locks the start cells again, repairs on extracted wires with the flow's margins, fills the
-gaps, and writes DEF, netlist and SPEF. Both stages stop if a start cell has moved or
-changed size. The stage repeats exactly at a fixed thread count.
+locks the start cells again, repairs timing on extracted wires with the flow's margins, fills
+the gaps, and writes DEF, netlist and SPEF. It leaves slews and loads to the start's own
+repair and to the repair at placement, since on release 2.1's top the slew rounds rerouted
+round their buffers and took the rerouted nets past the goal (1,669 against 1,510). Both
+stages stop if a start cell has moved or changed size, or if one is gone that the patch does
+not remove (fill aside, which the stage takes out and puts back). The stage repeats exactly at
+a fixed thread count.
+
+From release 2.1 the start holds spare cells (*Hoopoe-MRE specification*, section Spare
+cells). The ECO neither uses nor touches them: for its repair at placement it marks only the
+start cells that are not marked already and unmarks the same list afterwards, so the spares
+keep their own marks, and both stages check the spares against the released top's record
+(``build/hoopoe_mre/spares.tsv``) at the start, after routing and at the end, by kind, place,
+size, tie, mark and clock. Making a change with the spares, in the metal layers alone, needs a
+stage of its own, which this one is not.
 
 The sign-off configuration ``signoff/hoopoe_mre_eco.toml`` compares the ECO's final DEF
 with the top's (``[frozen]``): ports, pins, pin order, outline, clock tree and placement.
 Only the 207 removed gates are excepted, by name, as ``eco/removed.tsv`` lists them for the
 start database. Its goals bound the cells added, removed, resized and moved, and the nets
-rerouted, and are set from the patch before the layout run: on release 2.0's top, as on
-release 1.2's, the edits add 211 gates, remove 207 and touch 306 nets (``nets_touched`` in
-``eco/patch.rpt``), so at most 422 cells added, 414 removed and 1,530 nets rerouted. The new cones are the same as on release 1.0's
+rerouted, and are set from the patch before the layout run: on release 2.1's top the edits add
+211 gates, remove 207 and touch 302 nets (``nets_touched`` in ``eco/patch.rpt``), so at most
+422 cells added, 414 removed and 1,510 nets rerouted (release 2.0: 211, 207 and 306 nets). The new cones are the same as on release 1.0's
 top. Seven of the removed gates have other names, where the recovered top's repair had rebuilt
 the dead cones.
 

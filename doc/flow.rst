@@ -304,6 +304,25 @@ behind one has no activity of its own, and on any line that it cannot parse.
 with the clock gates (``ICG*``) in a class of their own. The run record *Storm power recovery*
 gives what each change gained and what did not pay.
 
+Spare cells
+-----------
+
+From release 2.1 the place stage of each level creates the spare groups right after the
+first global placement (``flow/common/spares.tcl``), from the regions, clearance, keep-outs
+and reach in the level's ``settings.tcl``. Each group is put at the free place nearest to its
+grid point: three rows with one common free span, clear of taps and of every memory's pin
+edge by 4 um. Its cells are fixed, its gates, tie and tie net are marked ``dont_touch``, and
+its flops take their clock port, ``scan_en`` on SE and the tie on D. The stitching that
+follows takes the spare flops into the chains like any other flop. The record
+``build/NAME/spares.tsv`` lists each spare with its place, group and clock, and the place,
+tree, route and final stages compare the layout with it (``check_spares``) and stop on any
+lost, moved, resized, untied, used or unmarked spare, or a spare flop that is not on a free
+leaf of its clock. ``make spare-check-bad`` shows the check failing on the final partition
+with one spare removed, and ``make spare-reach`` measures the reach on each final DEF.
+
+With the spares, the partition's tree aims at a clock slew of 68 ps (*Design review*, row
+S5), and the top's final repair keeps 30 ps of setup in hand (run record *Spare cells*).
+
 Constraints
 -----------
 

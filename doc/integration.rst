@@ -9,10 +9,38 @@ edge. The register port on the north edge connects to the management bus.
 The behaviour at the pins is specified in *Hoopoe-MRE interface* and the
 derivation of the sizes below in *Hoopoe-MRE specification*.
 
-The measured figures on this page come from the release 2.0 sign-off (clean
-checkout of ``74625f9``, ``runs/release_2_0.rst``) unless a section names release 1.2, and are
-those of the ECO's top unless a row says otherwise. What changed for you since release 1.2 is in
-`Changes in release 2.0`_.
+The measured figures on this page come from the release 2.1 sign-off (``runs/release_2_1.rst``)
+unless a section names an earlier release, and are those of the ECO's top unless a row says
+otherwise. What changed for you since release 2.0 is in `Changes in release 2.1`_.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is release 2.0 with spare cells in the base layers of both levels. Function, RTL,
+ports, pins, pin order, outlines, power grids and bump map are unchanged:
+
+* The netlists, DEF, SPEF, GDS and Liberty of both levels are new. The partition's LEF keeps
+  its pins and outline.
+* Each netlist holds spare groups, every instance named ``spare_GG_CELL``: 26 groups in each
+  partition and 27 at the top, 15 cells a group (two ``INVx2``, two ``NAND2x1``, two
+  ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AO22x1``, ``BUFx4`` LVT, ``HB4xp67``, two
+  ``SDFHx1`` and a ``TIELOx1``), 1,965 cells in the block. They carry no function: every gate
+  input and each spare flop's D is tied low by its group's tie cell, the gate outputs are open,
+  and the spare flops feed only the scan chains. Keep them: a tool that sweeps unloaded cells
+  must spare ``spare_*``, and a later change in the metal layers alone will use them
+  (*Hoopoe-MRE specification*, section Spare cells).
+* The 262 spare flops are on the free clock tree of their clock and on the scan chain of that
+  clock, so the chains are longer: 2,607 or 2,608 flops on chains 0 to 7 (release 2.0: 2,575 to
+  2,580) and 94 on chain 8 (85). A full load takes 2,608 shift cycles. The spare flops reset to
+  no known value and take 0 on D in mode ``func``.
+* Storm power rises from 114.9 to 115.6 mW for the block, from 24.83 to 24.98 mW a partition,
+  almost all in the spare flops' clock pins (`Power`_). The goals of 26.2 and 120.0 mW hold.
+* Worst setup slack at SS is +46.3 ps in the partition, +63.2 ps at the ECO's top and +46.3 ps
+  flat. Worst hold slack at FF is +7.5 ps in the partition, +4.9 ps at the ECO's top and +2.3 ps
+  flat.
+* The mean clock arrival of the top's port registers moves to the figures in `Clocking`_.
+* The counter-clear ECO is made again on the new top, with the same logic. It leaves every
+  spare in place and marked as it found it.
 
 Changes in release 2.0
 ----------------------

@@ -931,9 +931,11 @@ Reach
 Every synthesized flop of a level must lie within 20 um of a spare of every
 kind, and within 20 um of a spare flop of its own clock. Distances run
 between cell centres in a straight line, on the final layout, and
-``make spare-reach`` measures them. The grids above left 17.5 um in the
-partition's first layout with spares and about 19 um at the top's tightest
-corner, under the alias tables, so the final layout decides.
+``make spare-reach`` measures them. The grids above leave 17.5 um in the
+partition's final layout, 18.9 um at the top for a gate (under the first
+alias table) and 19.9 um for a ``mgmt_clk`` spare flop, whose flops move
+between the first placement, where the groups take their clocks, and the
+final layout. The final layout decides.
 
 Clocks and chains
 ~~~~~~~~~~~~~~~~~
@@ -941,18 +943,23 @@ Clocks and chains
 A spare flop's clock pin is joined to its clock port before the tree is
 built, so the tree builder puts it on a leaf of the free tree, never behind
 a clock gate. It keeps the level's skew, and its clock pin draws power in
-the storm like any flop's. In the partitions every spare flop takes ``clk``.
-At the top a group within 20 um of a ``mgmt_clk`` flop takes ``flop0`` on
-``mgmt_clk`` and ``flop1`` on ``clk``, because the register file's ``clk``
-flops stand among the management flops there, and two ``mgmt_clk`` spares
-would leave them without a ``clk`` spare in reach.
+the storm like any flop's. A group's flops take the clocks of the flops
+within 20 um of it at the first placement: in the partitions that is always
+``clk``. At the top a group with flops of both clocks in reach takes
+``flop0`` on ``mgmt_clk`` and ``flop1`` on ``clk``, because the register
+file's ``clk`` flops stand among the management flops there, and two
+``mgmt_clk`` spares would leave them without a ``clk`` spare in reach. A
+group with no flop in reach takes the clock of the nearest flop, since a
+spare flop far from every flop of its clock stretches that clock's whole
+tree (design review, S4).
 
 Each spare flop joins the chain of its clock: the partition's chains take
 their flops by location, spares included, and the top's ``mgmt_clk`` spares
 join chain 8. The top sizes its share of chains 0 to 7 so that each whole
 chain, through the four partitions, differs from the others by one flop at
-most. The spare flops lengthen the chains by about 6 flops a partition
-chain, about 32 on a whole chain.
+most. The spare flops lengthen each partition chain by 6 flops (577 and
+578), each whole core chain by about 30 (2,607 and 2,608) and chain 8 by 9
+(94).
 
 Marks and checks
 ~~~~~~~~~~~~~~~~
