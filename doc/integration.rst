@@ -127,15 +127,17 @@ block's ``clk`` pin to any flop or memory is at most 590 ps. The switch core
 and the MACs trade their buses with the block unretimed, so you must clock
 their interface registers at the mean arrival of the block's port registers.
 Place the block's ``clk`` pin earlier on the chip's tree by that latency,
-395 ps at SS and 231 ps at FF in release 2.0 (the sign-off clocks check of the ECO's top, over
-its 288 port registers; the partitions' port registers lie within 15 ps of their own mean).
+429 ps at SS and 251 ps at FF in release 2.1 (the sign-off clocks check of the ECO's top, over
+its 289 port registers; release 2.0: 395 and 231 ps; the partitions' port registers lie within
+15 ps of their own mean).
 
 The table gives the arrival of ``clk`` after the block's ``clk`` pin, midway
 between early and late arrival. It comes from the project's flat timing of both
 levels on the sign-off parasitics, in the release 1.2 sign-off, and was not made again for
-release 2.0. In release 2.0 the project's flat clock check gives an insertion of 410 ps at SS
-and 252 ps at FF, a skew of 45 and 35 ps, and 242 ps of insertion and 31 ps of skew inside a
-partition at SS, and the partition clock pins lie 6.8 ps apart at SS and 11.4 ps at FF. A partition's
+release 2.0 or 2.1. In release 2.1 the project's flat clock check of the ECO's top gives an
+insertion of 442 ps at SS and 262 ps at FF, a skew of 63 and 35 ps, and 242 ps of insertion and
+31 ps of skew inside a partition at SS, and the partition clock pins lie 8.4 ps apart at SS and
+8.2 ps at FF (release 2.0: 410 and 252 ps, 45 and 35 ps, 6.8 and 11.4 ps). A partition's
 clock pin is read at the first buffer behind it. The port registers are those
 that take a block input or drive a block output of ``clk``'s ports (``in_``,
 ``eg_`` and ``cr_``).
@@ -165,19 +167,20 @@ chip must hold the supply at the bumps, and its drop up to them is outside the
 block's budget.
 
 Storm power is measured by the sign-off power check of each level at TT, over
-the steady state of the ``storm`` run, in the release 2.0 sign-off. The
+the steady state of the ``storm`` run, in the release 2.1 sign-off. The
 memories count at the specification's figure for each macro, so the figures
-are estimates. Release 1.2's figures are in brackets.
+are estimates. Release 2.0's figures are in brackets.
 
 ==================  ===================  ==========  ===============
 Level               Storm power          Memories    Logic and clock
 ==================  ===================  ==========  ===============
-Partition, each     24.8 mW (27.5)       17.0 mW     7.9 mW (10.5)
-Top's own           15.5 mW (16.9)       9.2 mW      6.3 mW (7.7)
-Block               114.9 mW (126.8)     77.1 mW     37.8 mW (49.7)
+Partition, each     24.98 mW (24.83)     16.97 mW    8.01 mW (7.87)
+Top's own           15.68 mW (15.52)     9.21 mW     6.47 mW (6.32)
+Block               115.60 mW (114.86)   77.1 mW     38.5 mW (37.8)
 ==================  ===================  ==========  ===============
 
-The block draws 164 mA at 0.7 V in the storm. The clock gates hold the clocks
+The spare cells draw 0.063 mW in each partition and 0.057 mW at the top, 0.31 mW for the
+block, almost all in the spare flops' clock pins. The block draws 165 mA at 0.7 V in the storm. The clock gates hold the clocks
 of 2,887 flops a partition and 927 at the top in the cycles in which they keep
 their values. The top's figures are those of the ECO's top, which draws the
 same as the top without it to 0.01 mW.
@@ -190,15 +193,15 @@ the two levels add, so the specification shares the limit between them at
 storm power itself. Each level's sign-off measures its own share with ideal
 supply points, the top from its bumps' feed points to the partition pins and
 the partition from its M7 pins to its cells. The figures are from the
-release 2.0 sign-off, the top's from the ECO's top (release 1.2's in brackets).
+release 2.1 sign-off, the top's from the ECO's top (release 2.0's in brackets).
 
 ======================================  ================  =========================  =========================
 Path                                    Share             VDD                        VSS
 ======================================  ================  =========================  =========================
-Top, bumps to partition M7 pins         1.4% (9.8 mV)     0.794% (5.56 mV; 0.877%)   0.756% (5.29 mV; 0.835%)
-Partition, M7 pins to cells             1.0% (7.0 mV)     0.290% (2.03 mV; 0.164%)   0.273% (1.91 mV; 0.166%)
-Both levels at storm power              2.4% (16.8 mV)    1.084% (7.59 mV; 1.041%)   1.029% (7.20 mV; 1.001%)
-Both levels at 1.25 times storm power   3.0% (21.0 mV)    1.355% (1.301%)            1.286% (1.252%)
+Top, bumps to partition M7 pins         1.4% (9.8 mV)     0.799% (5.59 mV; 0.794%)   0.761% (5.32 mV; 0.756%)
+Partition, M7 pins to cells             1.0% (7.0 mV)     0.198% (1.39 mV; 0.290%)   0.193% (1.35 mV; 0.273%)
+Both levels at storm power              2.4% (16.8 mV)    0.997% (6.98 mV; 1.084%)   0.954% (6.67 mV; 1.029%)
+Both levels at 1.25 times storm power   3.0% (21.0 mV)    1.246% (1.355%)            1.192% (1.286%)
 ======================================  ================  =========================  =========================
 
 The top's worst drop on both rails is at the supply point of ``u_egress2``,
@@ -263,25 +266,27 @@ synchronizer flops are not on any chain. The scan chain description delivered
 with the netlist gives each chain's flops in order.
 
 The lengths are those that the project's scan shift simulation drove through
-the routed netlists in the release 2.0 sign-off, the same as in release 1.0. An
-inverting chain delivers at ``scan_out`` the complement of the bit shifted
-in.
+the routed netlists in the release 2.1 sign-off. Each chain holds spare flops
+(*Hoopoe-MRE specification*, section Spare cells), 262 in the block. The top
+sizes its share of each core chain so that the whole chains differ by one flop
+at most. An inverting chain delivers at ``scan_out`` the complement of the bit
+shifted in.
 
 =====  ============  =====  ==========  ===============  =========
 Chain  Clock         Flops  Top flops   Partition flops  Inverting
 =====  ============  =====  ==========  ===============  =========
-0      ``clk``       2,575  291         4 x 571          yes
-1      ``clk``       2,576  292         4 x 571          no
-2      ``clk``       2,576  292         4 x 571          no
-3      ``clk``       2,576  292         4 x 571          no
-4      ``clk``       2,575  291         4 x 571          yes
-5      ``clk``       2,576  292         4 x 571          no
-6      ``clk``       2,576  292         4 x 571          no
-7      ``clk``       2,580  292         4 x 572          no
-8      ``mgmt_clk``  85     85                           yes
+0      ``clk``       2,608  300         4 x 577          no
+1      ``clk``       2,608  296         4 x 578          no
+2      ``clk``       2,608  300         4 x 577          no
+3      ``clk``       2,608  296         4 x 578          no
+4      ``clk``       2,608  296         4 x 578          no
+5      ``clk``       2,608  300         4 x 577          no
+6      ``clk``       2,608  296         4 x 578          no
+7      ``clk``       2,607  295         4 x 578          yes
+8      ``mgmt_clk``  94     94                           no
 =====  ============  =====  ==========  ===============  =========
 
-A full load takes 2,580 shift cycles, 25.8 us at 100 MHz.
+A full load takes 2,608 shift cycles, 26.1 us at 100 MHz.
 
 Known limitations
 -----------------

@@ -932,8 +932,8 @@ Every synthesized flop of a level must lie within 20 um of a spare of every
 kind, and within 20 um of a spare flop of its own clock. Distances run
 between cell centres in a straight line, on the final layout, and
 ``make spare-reach`` measures them. The grids above leave 17.5 um in the
-partition's final layout, 18.9 um at the top for a gate (under the first
-alias table) and 19.9 um for a ``mgmt_clk`` spare flop, whose flops move
+partition's final layout, 19.1 um at the top for the setup buffer (under the
+first alias table) and 19.9 um for a ``mgmt_clk`` spare flop, whose flops move
 between the first placement, where the groups take their clocks, and the
 final layout. The final layout decides.
 
@@ -1000,8 +1000,13 @@ Such a change needs of the spares:
   is thin and a metal change can add no buffer;
 - inputs freed by cutting one via and one wire, and outputs not in use.
 
-A change of more than about two registers or ten gates near one place, or
-of a memory's or a port's timing, needs new base layers. The counter-clear
+Judged against these needs, one group makes any two-input function with at
+most two of its gates, a two-way select from ``ao22`` and an inverter, an
+enable on one register bit (``and`` or ``nand`` into a spare flop's path),
+and one setup and one hold fix. Two or three groups lie within 20 um of most
+flops, so a change of about two registers and ten gates near one place can
+draw on them. A change of more than that, or of a memory's or a port's
+timing, needs new base layers. The counter-clear
 ECO stage adds cells, refills and moves its new cells' neighbours, so it
 cannot make such a change. It stays for changes made before the base layers,
 and leaves every spare where it stands and marked as it found it.

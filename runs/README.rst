@@ -259,3 +259,43 @@ runs stand beside this file.
      - 31,000 and 17,803 placed
      - 4,318 and 2,245 cells
      - ``release_2_0.rst``
+   * - Spare cells, first partition with groups, tree aimed at 75 ps (working build)
+     - GDS, sign-off: every check but ``clocks`` (12 clock pins at 62.3 ps at TT)
+     - +66.4 partition
+     - 0
+     - +8.0 partition
+     - none
+     - 0
+     - 31,126 placed
+     - 4,339 cells
+     - ``spare_cells.rst``
+   * - Spare cells, partition tree at 75 ps with clusters of 30 um at most (trial build)
+     - GDS; stopped at the flow's figures (71.5 ps of clock slew at TT on 30 pins)
+     - +16.4 partition (flow)
+     - 0
+     - +5.5 (flow)
+     - none
+     - 0
+     -
+     -
+     - ``spare_cells.rst``
+   * - Spare cells, top with clocks from the flops within 30 um (working build)
+     - detailed route, stopped: 618 violations at its 20th pass
+     - 
+     - 
+     - 1,787 hold buffers at routing
+     - 24,709 at the route stage's global route
+     - 618
+     -
+     -
+     - ``spare_cells.rst``
+   * - Spare cells, working build of both levels and the ECO (the flow of ``c90284c``)
+     - GDS, sign-off of all three with ``--record``: every other check passed
+     - +46.3 partition, +52.8 top, +63.2 ECO top
+     - 0
+     - +7.5 partition, +5.5 top, +4.9 ECO top
+     - none
+     - 0; no DRC marker
+     - 31,126 and 18,309 placed
+     - 4,340 and 2,312 cells
+     - ``spare_cells.rst``
