@@ -1003,9 +1003,10 @@ Such a change needs of the spares:
 Judged against these needs, one group makes any two-input function with at
 most two of its gates, a two-way select from ``ao22`` and an inverter, an
 enable on one register bit (``and`` or ``nand`` into a spare flop's path),
-and one setup and one hold fix. Two or three groups lie within 20 um of most
-flops, so a change of about two registers and ten gates near one place can
-draw on them. A change of more than that, or of a memory's or a port's
+and one setup and one hold fix. Two groups or more lie within 20 um of 82% of
+a partition's flops and 85% of the top's (release 2.1's layouts, a group
+taken at its first flop), so a change of about two registers and ten gates
+near one place can draw on them. A change of more than that, or of a memory's or a port's
 timing, needs new base layers. The counter-clear
 ECO stage adds cells, refills and moves its new cells' neighbours, so it
 cannot make such a change. It stays for changes made before the base layers,
