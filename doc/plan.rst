@@ -902,21 +902,21 @@ credit registers stand beside their pins, and out of the top's north 4 um,
 where the ingress pins' buffers stand. The top's channels and the rows under
 its partitions hold no logic and no group.
 
-=========  ==========================================================  =======  =====  ======  =========
-Level      Region (x, y in um)                                         Grid     Groups  Cells  Area (um2)
-=========  ==========================================================  =======  =====  ======  =========
-Partition  port band above its registers, 0.54 to 133.49 by 4 to 44    6 x 2    12
-Partition  centre column, 49.03 to 84.94 by 48 to 132                  2 x 4    8
-Partition  strip above the banks, 0.86 to 47.82 and 86.18 to 133.47    2 + 2    4
-Partition  bank channels, at half the read-data pins                   1 + 1    2
-Partition  total                                                                26      390     50.0
-Top        register port, 96 to 140 by 170 to 185.8                   2 x 1    2
-Top        west of the first alias table, 140 to 226 by 145.8 to 185.8 4 x 3    12
-Top        under the ingress buffer, 239.7 to 326 by 145.8 to 158.6    5 x 1    5
-Top        the five gaps between alias tables and buffer slices        1 each   5
-Top        east of the second alias table, 347.9 to 352                1 x 3    3
-Top        total                                                                27      405     52.0
-=========  ==========================================================  =======  =====  ======  =========
+=========  ============================================================  =======  ======  =====  ==========
+Level      Region (x, y in um)                                           Grid     Groups  Cells  Area (um2)
+=========  ============================================================  =======  ======  =====  ==========
+Partition  port band above its registers, 0.54 to 133.49 by 4 to 44      6 x 2    12
+Partition  centre column, 49.03 to 84.94 by 48 to 132                    2 x 4    8
+Partition  strip above the banks, 0.86 to 47.82 and 86.18 to 133.47      2 + 2    4
+Partition  bank channels, at half the read-data pins                     1 + 1    2
+Partition  total                                                                  26      390    50.0
+Top        register port, 96 to 140 by 170 to 185.8                      2 x 1    2
+Top        west of the first alias table, 140 to 226 by 145.8 to 185.8   4 x 3    12
+Top        under the ingress buffer, 239.7 to 326 by 145.8 to 158.6      5 x 1    5
+Top        the five gaps between alias tables and buffer slices          1 each   5
+Top        east of the second alias table, 347.9 to 352                  1 x 3    3
+Top        total                                                                  27      405    52.0
+=========  ============================================================  =======  ======  =====  ==========
 
 The spares are about 1.3% of a partition's 31,000 placed cells and 2.3% of
 the top's 17,800, and add 0.28 points of placed utilization to a partition's
