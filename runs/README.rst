@@ -299,3 +299,13 @@ runs stand beside this file.
      - 31,126 and 18,309 placed
      - 4,340 and 2,312 cells
      - ``spare_cells.rst``
+   * - Release 2.1, whole sign-off with the ECO, hand-off and release runs from a clean checkout (``c90284c``)
+     - GDS, SIGNOFF PASS at all three, release runs passed, hand-off passed
+     - +46.3 partition, +63.2 ECO top, +46.3 flat
+     - 0
+     - +7.5 partition, +4.9 ECO top, +1.7 flat
+     - none
+     - 0; no DRC marker
+     - 31,126 and 18,309 placed
+     - 4,340 and 2,312 cells
+     - ``release_2_1.rst``

@@ -10,87 +10,96 @@ corner, with 26 SRAM macros.
 
 ![Top-level layout](runs/pictures/hoopoe_mre.png)
 
-The routed top of release 2.0 (`make top-picture`). The region that the counter-clear ECO
-changes is drawn in [runs/pictures/hoopoe_mre_eco_region.png](runs/pictures/hoopoe_mre_eco_region.png).
+The routed top of release 2.1 (`make top-picture`). The spare groups of both levels are marked
+in [runs/pictures/spare_reach_hoopoe_mre.png](runs/pictures/spare_reach_hoopoe_mre.png) and
+[runs/pictures/spare_reach_mre_egress.png](runs/pictures/spare_reach_mre_egress.png), and the
+region that the counter-clear ECO changes in
+[runs/pictures/hoopoe_mre_eco_region.png](runs/pictures/hoopoe_mre_eco_region.png).
 
-**Release 2.0 is release 1.2 with clock gates in the RTL.** Eight register groups, 66 gates in
-each partition and 10 at the top, stop their clocks in the cycles in which they would have kept
-their values (*Hoopoe-MRE specification*, section Clock gating). Function, ports, testbench,
-floorplans, outlines, pins, power grids and bump map are those of release 1.2; the netlists,
-layouts and timing views of both levels are new. The counter-clear ECO is made again, by the same
-stage, on the gated top. The block's storm power fell from 126.75 to 114.86 mW, and its logic and
-clock power from 49.7 to 37.8 mW, past the goals of 26.2 mW a partition and 120.0 mW for the block
-([runs/clock_gating.rst](runs/clock_gating.rst)).
+**Release 2.1 is release 2.0 with spare cells in the base layers.** Each partition holds 26
+spare groups and the top 27, 15 cells a group (gates of seven kinds, a setup buffer, a hold
+buffer, two scan flops and a tie cell), fixed on a grid so that every synthesized flop lies
+within 20 um of a spare of every kind and of a spare flop of its own clock
+(*Hoopoe-MRE specification*, section Spare cells). A later change of a few gates and
+registers can then be made in the metal layers alone, by a stage that is not part of this
+release. RTL, testbench, ports, floorplans, outlines, pins, power grids and bump map are
+those of release 2.0; the netlists, layouts and timing views of both levels are new. The
+counter-clear ECO is made again, by the same stage, on the new top, and leaves every spare
+as it found it. The spares cost 0.31 mW of storm power; the block draws 115.60 mW against the
+goal of 120.0 mW ([runs/spare_cells.rst](runs/spare_cells.rst)).
 
-`make signoff THREADS=8` on a clean clone of commit `74625f9`, placed beside the locked limits
+`make signoff THREADS=8` on a clean clone of commit `c90284c`, placed beside the locked limits
 so that the `lock` check compared them, gave `SIGNOFF PASS` for `mre_egress`, `hoopoe_mre` and
 `hoopoe_mre_eco`, with `lock`, `frozen`, the storm-power goals and the ECO's own goals passed,
-storm IR inside its limit, every own check passed on the released top and on the ECO's, and the
-gated netlists proved equal to release 1.2's RTL; `signoff/pending` holds no row. The `--release` runs passed at all three levels, and `make handoff` then passed on the same build.
-Every figure below comes from that run ([runs/release_2_0.rst](runs/release_2_0.rst)) unless
-its row names another. Later commits change only documents, run records, pictures and the
-`make gating-slack` report.
+storm IR inside its limit, and every own check passed on the released top and on the ECO's;
+`signoff/pending` holds no row. The `--release` runs passed at all three levels, and
+`make handoff` then passed on the same build. Every figure below comes from that run
+([runs/release_2_1.rst](runs/release_2_1.rst)) unless its row names another. Later commits
+change only documents, run records, excerpts and pictures.
 
 ## Targets and results
 
-The top's figures are those of the ECO's top (`hoopoe_mre_eco`), which is what release 2.0
-hands over, unless a row names the released top. Release 1.2's figures are in
-[runs/release_1_2.rst](runs/release_1_2.rst), and the changes of release 2.0 in
-[runs/clock_gating.rst](runs/clock_gating.rst).
+The top's figures are those of the ECO's top (`hoopoe_mre_eco`), which is what release 2.1
+hands over, unless a row names the released top. Release 2.0's figures are in
+[runs/release_2_0.rst](runs/release_2_0.rst), and the changes of release 2.1 in
+[runs/spare_cells.rst](runs/spare_cells.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, and +20 ps kept at every level | +83.3 ps partition, +111.9 ps top, +82.3 ps flat | release 2.0 |
-| Hold at SS and FF | >= 0 | +7.1 ps partition, +4.7 ps top, +4.7 ps flat | release 2.0 |
-| Clock gates' enable setup and hold, SS and FF | >= 0 | +119.9 / +112.3 ps partition, +274.1 / +142.5 ps top (the flow's, `make gating-slack`) | release 2.0 build |
-| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 2.0 |
-| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift, with all 12,475 flops behind clock gates | release 2.0 |
-| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 15 ps of their mean at each level | release 2.0 |
-| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 2.0 |
-| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 2.0 |
-| Storm power (TT), goals of release 2.0 | <= 26.2 mW a partition, <= 120.0 mW the block | 24.83 mW a partition, 114.86 mW the block (logic and clock 37.8 mW, 24% under release 1.2) | release 2.0 |
-| Clock insertion within a partition | <= 350 ps | 242 ps (SS, flat) | own check, release 2.0 |
-| Clock insertion from `clk`, flat | <= 590 ps | 410 ps (SS) | own check, release 2.0 |
-| Skew within a partition / across the block | <= 80 / 100 ps | 31 / 45 ps (SS) | own check, release 2.0 |
-| Clock slew at TT | <= 60 ps | 53.4 ps partition, 56.6 ps top | release 2.0 |
-| Partition clock pins, spread | 10 ps (plan) | 6.8 ps at SS, 11.4 ps at FF (see Closed and open) | release 2.0 build |
-| SLVT share of cells | <= 25% each level | 0.23% partition, 1.62% top | own check, release 2.0 |
-| Partition outline and utilization | 54% | outline held at release 1.2's; planned 54.35% of the synthesized netlist, 56.9% placed | own check, release 2.0 |
-| Channels between partitions | <= 12 um | 5.99 um | own check, release 2.0 |
-| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 2.0 |
-| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.79% / 0.29% (VDD) | release 2.0 |
-| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.355% | own check, release 2.0 |
-| Placed cells | about 111,000 (estimate) | 141,803 placed (4 x 31,000 + 17,803) | release 2.0 |
-| DRC, LVS, routing | clean | clean at every level (DRC on the sign-off command's sampled windows) | release 2.0 |
-| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at every level | release 2.0 |
-| Gated netlists against release 1.2's RTL, register by register | equal | proved: 4,569 registers and 10,930 points in the partition, 2,429 registers and 11,414 points at the top (`make gating-proof`) | release 2.0 |
-| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines, 95.8% / 97.2% branches; 96.7% / 95% partition, 93.3% / 95% top | release 2.0 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 ns, and +20 ps kept at every level | +46.3 ps partition, +63.2 ps top (+52.8 ps released top), +46.3 ps flat | release 2.1 |
+| Hold at SS and FF | >= 0 | +7.5 ps partition, +4.9 ps top (+5.5 ps released top), +1.7 ps flat | release 2.1 |
+| Clock gates' enable setup and hold, SS and FF | >= 0 | +63.8 / +103.1 ps partition, +230.6 / +130.0 ps top (the flow's, `make gating-slack`) | release 2.1 build |
+| Management clock, asynchronous | 5.0 ns | met, crossings listed and checked | release 2.1 |
+| Scan shift, both clocks | 10 ns | met; 8 partition chains and 9 top chains shift, with all 12,475 flops behind clock gates and all 262 spare flops; chains 0 to 7 within one flop (2,607 to 2,608) | release 2.1 |
+| Spare reach | every synthesized flop within 20 um of a spare of each kind, and of a spare flop of its clock | 17.5 um partition, 19.1 um top; spare flops 17.0 um (`clk`) in the partition, 18.7 um (`clk`) and 19.9 um (`mgmt_clk`) at the top (`make spare-reach`) | release 2.1 build |
+| I/O budgets (in 400 ps, eg and cr 500 ps, reg 2.5 ns) | as stated | met at both corners, port registers within 15 ps of their mean at each level | release 2.1 |
+| Latency, first word in to first word out | <= 13 cycles | 10 cycles | bench `test=latency`, release 2.1 |
+| Storm, cycles per frame per partition | <= 600 | 573 (steady state, frames 21 to 60) | bench `test=storm`, release 2.1 |
+| Storm power (TT), goals of release 2.0 | <= 26.2 mW a partition, <= 120.0 mW the block | 24.98 mW a partition, 115.60 mW the block (spares 0.31 mW) | release 2.1 |
+| Clock insertion within a partition | <= 350 ps | 242 ps (SS, flat) | own check, release 2.1 |
+| Clock insertion from `clk`, flat | <= 590 ps | 442 ps (SS) | own check, release 2.1 |
+| Skew within a partition / across the block | <= 80 / 100 ps | 31 / 63 ps (SS) | own check, release 2.1 |
+| Clock slew at TT | <= 60 ps | 58.7 ps partition, 29.4 ps top | release 2.1 |
+| Partition clock pins, spread | 10 ps (plan) | 8.4 ps at SS, 8.2 ps at FF | own check, release 2.1 |
+| SLVT share of cells | <= 25% each level | 0.15% partition, 1.81% top | own check, release 2.1 |
+| Partition outline and utilization | 54% | outline held at release 1.2's; 57.0% placed, the spares 0.28 points of it | own check, release 2.1 |
+| Channels between partitions | <= 12 um | 5.99 um | own check, release 2.1 |
+| Die | about 3:1, locked at 107,900 um2 (partition 18,100 um2) | 565.06 x 190.89 um, 3.0:1, 107,864 um2; partition 134.03 x 135.0 um, 18,094 um2 | release 2.1 |
+| Static IR drop at storm power, top / partition | <= 1.4% / 1.0% | 0.80% / 0.20% (VDD) | release 2.1 |
+| Static IR drop, levels added, at 1.25 x storm power | <= 3% per rail | 1.246% | own check, release 2.1 |
+| Placed cells | about 111,000 (estimate) | 142,813 placed (4 x 31,126 + 18,309), of which 1,965 spares | release 2.1 |
+| DRC, LVS, routing | clean | clean at every level (DRC on the sign-off command's sampled windows) | release 2.1 |
+| Equivalence, RTL comparison, crossings, gate simulation | clean | clean at every level, with the spares in the final netlists | release 2.1 |
+| Gated netlists against release 1.2's RTL, register by register | equal | proved: 4,569 registers in the partition, 2,429 at the top (`make gating-proof`; the synthesized netlists, which hold no spares) | release 2.1 |
+| Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines, 95.8% / 97.2% branches; 96.7% / 95% partition, 93.3% / 95% top | release 2.1 |
 
 The ECO's own targets, set from the patch before its layout run, and its frozen items:
 
 | ECO figure | Goal | Result |
 |---|---|---|
-| Cells added | <= 422 | 222 (211 gates of the new cones, 11 of the repairs) |
+| Cells added | <= 422 | 224 (211 gates of the new cones, 13 of the repairs) |
 | Cells removed | <= 414 | 207 |
 | Cells resized / start cells moved | 0 / 0 | 0 / 0 |
-| Nets rerouted | <= 1,530 | 1,447 |
+| Nets rerouted | <= 1,510 | 1,319 |
+| Spares | as on the released top | 405 in 27 groups, every one in place, tied and marked as on the released top |
 | Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged, the 207 removed gates of the old cones excepted |
 
 Storm power by class (`make power-breakdown`, TT, mW; the memories are at the specification's
 figures). The top's columns are its own cells.
 
-| Class | Partition 1.2 | Partition 2.0 | Top 1.2 | Top 2.0 |
+| Class | Partition 2.0 | Partition 2.1 | Top 2.0 | Top 2.1 |
 |---|---|---|---|---|
-| Synthesized flops | 5.98 | 3.58 | 2.89 | 1.78 |
-| Clock gates | | 0.22 | | 0.01 |
-| Synthesized logic | 1.46 | 1.46 | 0.08 | 0.09 |
-| Port buffers | 0.71 | 0.70 | 2.89 | 2.89 |
-| Repeaters and setup repair | 0.47 | 0.47 | 0.29 | 0.32 |
-| Clock tree | 1.87 | 1.40 | 1.54 | 1.20 |
-| Hold buffers | 0.01 | 0.04 | 0.03 | 0.04 |
-| Logic and clock | 10.49 | 7.87 | 7.72 | 6.32 |
+| Synthesized flops | 3.58 | 3.58 | 1.78 | 1.79 |
+| Clock gates | 0.22 | 0.20 | 0.01 | 0.01 |
+| Synthesized logic | 1.46 | 1.43 | 0.09 | 0.09 |
+| Spare cells | | 0.06 | | 0.06 |
+| Port buffers | 0.70 | 0.70 | 2.89 | 2.88 |
+| Repeaters and setup repair | 0.47 | 0.50 | 0.32 | 0.33 |
+| Clock tree | 1.40 | 1.52 | 1.20 | 1.27 |
+| Hold buffers | 0.04 | 0.03 | 0.04 | 0.04 |
+| Logic and clock | 7.87 | 8.01 | 6.32 | 6.47 |
 | Memories | 16.97 | 16.97 | 9.21 | 9.21 |
-| Level | 27.46 | 24.83 | 126.75 | 114.86 |
+| Level | 24.83 | 24.98 | 114.86 | 115.60 |
 
 All macro timing rests on the kit's typical-only SRAM views, so figures on paths through the
 memories, and the memories' share of power and IR drop, are estimates. The storm IR reports of
@@ -102,31 +111,39 @@ Placed cells by class (`make cell-count`, and `make own-checks-eco` for the ECO'
 fill, decap and memories are not counted). The specification (*Hoopoe-MRE specification*,
 section Size) says what each class serves.
 
-| Class | Partition 1.2 | Partition 2.0 | Top 1.2 | Top 2.0 |
+| Class | Partition 2.0 | Partition 2.1 | Top 2.0 | Top 2.1 |
 |---|---|---|---|---|
 | Synthesized flops | 4,569 | 4,569 | 2,429 | 2,429 |
-| Clock gates | | 66 | | 10 |
-| Synthesized logic | 21,651 | 21,611 | 5,948 | 5,886 |
-| Gates of the ECO's new cones | | | 211 | 211 |
+| Clock gates | 66 | 66 | 10 | 10 |
+| Synthesized logic | 21,611 | 20,922 | 5,886 | 5,895 |
+| Gates of the ECO's new cones | | | 211 | 210 |
 | Tie cells | 65 | 65 | 256 | 256 |
-| Port buffers | 1,466 | 1,466 | 4,914 | 4,913 |
-| Repeaters of the electrical repair | 21 | 7 | 698 | 767 |
-| Buffers and rebuilt gates of the setup repair | 1,886 | 2,157 | 1,744 | 1,956 |
-| Clock tree buffers and inverters | 84 | 178 | 102 | 186 |
-| Hold buffers at memory inputs / scan inputs / other | 4 / 131 / 185 | 28 / 224 / 629 | 47 / 28 / 864 | 39 / 295 / 855 |
-| Placed cells | 30,062 | 31,000 | 17,241 | 17,803 |
+| Spare cells | | 390 | | 405 |
+| Port buffers | 1,466 | 1,465 | 4,913 | 4,916 |
+| Repeaters of the electrical repair | 7 | 4 | 767 | 866 |
+| Buffers and rebuilt gates of the setup repair | 2,157 | 2,836 | 1,956 | 1,905 |
+| Clock tree buffers and inverters | 178 | 210 | 186 | 185 |
+| Hold buffers at memory inputs / scan inputs / other | 28 / 224 / 629 | 0 / 271 / 328 | 39 / 295 / 855 | 60 / 247 / 925 |
+| Placed cells | 31,000 | 31,126 | 17,803 | 18,309 |
 
-The tops are the ECO's. The partition's clock tree cells include the 116 leaf buffers behind the
-gates, and its hold buffers rose with the gates' earlier clocks.
+The tops are the ECO's. The partition's synthesized logic fell and its setup-repair class
+rose, since the flow's timing repair restructured more gates around the fixed groups; in all
+the placed cells rose by 126, of which 390 are spares.
 
 ## Closed and open
 
-Closed in release 2.0: every sign-off check of all three configurations, the storm-power goals
-among them, the ECO's own targets and frozen items, and every own check, the proof of the gated
-netlists against release 1.2 included. CI (`.ci/run`, which calls `make -k ci`) passed on a clean clone of `149a9a2` with an empty HOME and `THREADS=4`, in 9.2 minutes; it now also proves the gated netlists against release 1.2.
+Closed in release 2.1: every sign-off check of all three configurations, the storm-power goals
+among them, the ECO's own targets and frozen items, every own check, the proof of the gated
+netlists against release 1.2, and the spare reach at both levels. The four partition clock
+pins now lie 8.4 ps apart at SS and 8.2 ps at FF, inside the plan's 10 ps (release 2.0: 11.4 ps
+at FF). CI (`.ci/run`, which calls `make -k ci`) passed on a clean clone of `c90284c` with an empty HOME and `THREADS=4`, in 10.3 minutes, with the partition's place stage creating its spares.
 
 Open, with reasons:
 
+- No change has been made with the spares. The stage that maps a change onto them, keeps the
+  base layers and routes only the changed nets is a later job (*Hoopoe-MRE specification*,
+  section Spare cells, Use), so nothing here shows a routed metal-only change or a sign-off
+  with `base_layers` and `clock_tree` frozen.
 - Partition mutant 9 and top mutant 14 of earlier draws are caught only by testbench checks
   bound inside the partition (`turn_after_reset`, `descriptor_by_edge_17` in
   `tb/mre_tb_desc_checks.sv`, run by the project's own builds) and by the RTL assertion
@@ -134,45 +151,48 @@ Open, with reasons:
   locked. A check from the pins would need an order of first words after a core reset and a
   bound from a credit return to `eg_sof` while ports wait for descriptors, which the
   specification does not state. The mutants checks pass at both levels.
-- The gated RTL's draw has two new survivors, both equivalent: partition control mutant 95
-  makes the write pointers' load condition always true inside a block whose gated clock rises
-  only when that condition holds, and top mutant 25 leaves the lookup record's arrival port at
-  0, which reaches no output. The prover of the mutants check models no clock gate. *Assertions
-  and formal proof*, section Survivors of the clock-gated RTL, gives the reasons.
+- The gated RTL's draw has two survivors, both equivalent: partition control mutant 95 and top
+  mutant 25 (*Assertions and formal proof*, section Survivors of the clock-gated RTL).
 - The clear of a saturated counter needs a preset inside the design, so it runs only in the
   project's own build (`make own-checks-eco`), and the sign-off bench reports it as skipped.
 - No mutant of the sign-off command's draw lies in the ECO's changed logic, so that logic is
   checked by fault only through five faulty copies in tests/cases, which `make eco-faults` runs
   outside sign-off and CI (each fails `counter_clear`, and the unfaulted copy passes).
-- The four partitions' clock pins are 6.8 ps apart at SS and 11.4 ps at FF, against the 10 ps
-  that the plan derives. The top's tree builder balances each pin against the partition's
-  insertion range and leaves `u_egress1`'s pin early; the smallest LVT buffer in front of it
-  would put it 12.4 ps late at SS, so it is left as built. Every clock limit of the
-  specification is met.
 - The gating proof compares with `scan_en` held at 0, so shift mode and each gate's test
-  enable are covered by the scan shift check and not by the proof. The proof also takes the
-  gates' latch timing to the timer, and the memories and partitions at their pins.
+  enable are covered by the scan shift check and not by the proof. It reads the synthesized
+  netlists, which hold no spares; the final netlists with the spares are compared with them by
+  sign-off's `equiv` and with the RTL by its `rtl` check.
 - DRC at each level runs on the sign-off command's sampled windows. No run reads the whole die,
-  and no extra draws were made on release 2.0's layouts.
+  and no extra draws were made on release 2.1's layouts.
 - The RTL assertions are armed by a simulation-only bit with a zero initial value, so that gate
   simulation from random states does not fire them.
 
 Weaknesses found and not answered:
 
-- Hold margins are thin: +4.7 ps at the ECO's top and +4.7 ps flat at FF, +7.1 ps in the
-  partition.
-- The ECO's routing moves clock wires near its new cells: on the gated top, before each new cell
-  kept two free sites on either side, it took a clock trunk 5 um further and put 154 flops 18 ps
-  later. The padding cured it here, but an ECO whose cones crowd another region may meet it again.
+- Margins are thinner than in release 2.0. Hold at FF is +1.7 ps flat with the ECO's top
+  (release 2.0: +4.7 ps), at an ingress port register, and +4.9 ps at the ECO's top. Setup at SS
+  is +46.3 ps in the partition (+83.3 ps), on the one-cycle pick. The partition's clock slew
+  at TT is 58.7 ps against 60. The spare reach at the top is 19.1 um for a setup buffer and
+  19.9 um for a `mgmt_clk` spare flop, against 20.
+- The top's layout reacts strongly to the spare flops' clocks: taking clocks from the flops
+  within 30 um in place of 20 um left 1,787 hold buffers at routing and a detailed route that
+  did not converge. Each level repeats exactly at a fixed thread count, but a small change of
+  the spares' settings may need its layout closed again.
+- A group takes its clocks from the flops near it at the first placement. The flops move
+  afterwards, so at the top two groups west of the register file now serve no flop and the
+  farthest management flop is 19.9 um from a `mgmt_clk` spare.
+- The plan gave a group near the management side two `mgmt_clk` flops; the layout gives it one
+  on each clock, since `clk` flops of the register file stand among the management flops
+  (design review, S1).
+- The ECO's final stage repairs timing only and leaves slews and loads to the start's repair
+  and to its own repair at placement; sign-off's electrical check passes on its result, but a
+  patch whose new cones load long wires after routing would not be repaired there.
 - The ECO's edit search handles a patch that changes only registers' data inputs. A patch that
   adds or removes a register, or changes a memory input or an output port, stops it.
-- The partition's worst static drop rose from 0.17% to 0.29% while its power fell, at a clock
-  leaf buffer of the centre column; the cause was not looked into.
-- Each frame FIFO entry is now a register of its own under a new name (`g_entry[e].word`), which
+- Each frame FIFO entry is a register of its own under a new name (`g_entry[e].word`), which
   a tool that pairs registers with release 1.2 by name must map (`make gating-proof` does).
 - `make stage-power` leaves out the pins of synthesized cells that the layout replaced (about
-  2% of the partition's pins), which then take the timer's propagated activity. On release
-  1.2's partition it gave 10.55 mW of logic and clock against sign-off's 10.49 mW.
+  2% of the partition's pins), which then take the timer's propagated activity.
 - Nothing holds a port's logic to its column.
 - The `shift` Liberty differs from the `func` Liberty by at most 0.01 ps, since a timing model
   carries no port budgets and the scan flops' checks do not depend on the scan enable.
@@ -182,8 +202,9 @@ Weaknesses found and not answered:
 `make handoff` builds what is missing, gathers each level's views into `build/handoff/NAME/`,
 reads every view back with a tool that uses it, and writes `MANIFEST.txt` with the commit and
 the make target of each file. The top's views are those of the ECO (`build/hoopoe_mre_eco/`).
-In release 2.0 the Liberty, netlist, SPEF and GDS of both levels are new, the netlists hold
-the clock gates, and the partition's LEF keeps its pins and outline. `make handoff-bad` shows each read failing on a broken copy.
+In release 2.1 the Liberty, netlist, SPEF and GDS of both levels are new, the netlists hold
+the clock gates and the spare cells (`spare_*`, which carry no function and must be kept), and
+the partition's LEF keeps its pins and outline. `make handoff-bad` shows each read failing on a broken copy.
 
 | View | Built under | Target |
 |---|---|---|
@@ -204,13 +225,13 @@ numeric port budgets and no procedure of the sign-off command. Each corner's fil
 corner alone exactly as the project's file does, and the joint file all three corners together.
 
 *Hoopoe-MRE integration* ([doc/integration.rst](doc/integration.rst)) gives the changes of
-releases 1.1, 1.2 and 2.0, the clock arrival, port timing, reset sequence, scan chains, storm power, IR budget
+releases 1.1, 1.2, 2.0 and 2.1, the clock arrival, port timing, reset sequence, scan chains, storm power, IR budget
 and known limitations.
 
 ## RTL freeze
 
-The RTL was frozen at `02a46fe` for release 1.0. Release 2.0 changes it once, for the clock
-gates, their wrapper and their enables, and for the frame FIFO entries that the gates made
+The RTL was frozen at `02a46fe` for release 1.0. Release 2.1 leaves it as release 2.0 has
+it; the spares are added by the flow. Release 2.0 changed it once, for the clock gates, their wrapper and their enables, and for the frame FIFO entries that the gates made
 registers of their own (`rtl/`, from `a405d54`). Function is unchanged: `make gating-proof`
 proves each level's gated netlist equal to release 1.2's RTL. Later changes of function go in a
 patch in `eco/` and reach the layout as an ECO of the released top (*ECOs of the released top*,
@@ -238,11 +259,12 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
 | `make gating-savings`, `make gating-slack` | Each gated group's storm power before and after, and the gates' enable slack, after `make signoff` |
 | `make storm-activity` | The storm activity of each level, from the testbench's storm run on its synthesized netlist (under two minutes) |
 | `make stage-power LEVEL=egress STAGE=cts` | The flow's own storm-power estimate of a saved stage (`LEVEL=top` for the top), from the activity of `make storm-activity` |
+| `make spare-reach` | Each level's spare reach by kind and clock on its final DEF, with a picture of the groups (`RECORD=1` copies the pictures to runs/pictures) |
 | `make eco-faults` | The ECO's five faulty copies in tests/cases, each failing `counter_clear` (outside CI, about five minutes) |
 | `make model` | The Murphi protocol models (outside CI, about four minutes) |
 | `make formal` | The formal proof of the one-cycle pick |
 | `make top-hold-trace` | The egress hold paths through the top's route-stage repairs |
-| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad`, `make eco-patch-bad`, `make power-breakdown-bad`, `make storm-activity-bad`, `make gating-proof-bad`, `make gating-savings-bad`, `make xcheck-bad` | Each own check, read-back, report, the ECO's edit search, the power breakdown, the activity, the gating proof, the group figures and the X check failing on a bad input |
+| `make own-checks-bad`, `make handoff-bad`, `make ir-report-bad`, `make eco-patch-bad`, `make power-breakdown-bad`, `make storm-activity-bad`, `make gating-proof-bad`, `make gating-savings-bad`, `make xcheck-bad`, `make spare-check-bad`, `make spare-reach-bad` | Each own check, read-back, report, the ECO's edit search, the power breakdown, the activity, the gating proof, the group figures, the X check, the flow's spare check and the spare reach failing on a bad input |
 
 ## Documents
 
@@ -256,3 +278,4 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
 - [doc/eco.rst](doc/eco.rst): ECOs of the released top, and the counter clear of release 1.1
 - [runs/README.rst](runs/README.rst): the run table and records
 - [runs/clock_gating.rst](runs/clock_gating.rst): the clock gating of release 2.0
+- [runs/spare_cells.rst](runs/spare_cells.rst): the spare cells of release 2.1
