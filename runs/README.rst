@@ -295,7 +295,7 @@ runs stand beside this file.
      - 0
      - +7.5 partition, +5.5 top, +4.9 ECO top
      - none
-     - 0; no DRC marker
+     - 0; no DRC violation beyond the stock classes, whose markers sign-off does not judge
      - 31,126 and 18,309 placed
      - 4,340 and 2,312 cells
      - ``spare_cells.rst``
@@ -305,7 +305,7 @@ runs stand beside this file.
      - 0
      - +7.5 partition, +4.9 ECO top, +1.7 flat
      - none
-     - 0; no DRC marker
+     - 0; no DRC violation beyond the stock classes, whose markers sign-off does not judge
      - 31,126 and 18,309 placed
      - 4,340 and 2,312 cells
      - ``release_2_1.rst``
