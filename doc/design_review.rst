@@ -499,3 +499,86 @@ that the first layouts with spares showed.
        loads were signed off, and the new cones are repaired at placement.
      - ``make signoff`` of ``hoopoe_mre_eco`` (``electrical``, the ECO's
        goals)
+
+Review of the metal-only change
+-------------------------------
+
+The metal-only change of release 2.2 (*Hoopoe-MRE specification*, section
+Metal-only change) was reviewed against the counter-clear ECO, its bench and
+the sign-off's frozen checks before any script was written, in rows R21 to
+R26. Rows from M1 on are faults that the mapping and the first layout runs
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R21
+     - Applied to the counter clear's copy, the second patch gives that
+       copy's synthesis one more register. The counter-clear ECO's edit
+       search refuses a patch that adds a register, so its top, the metal
+       stage's start, would never be built, and its five faulty copies
+       would meet shifted hunks.
+     - serious
+     - The metal change has a copy of its own (``build/metal/src``) with
+       both patches and its own design file. The counter-clear ECO's copy,
+       synthesis, layout and faulty copies stay as in release 2.1.
+     - ``make signoff`` of ``hoopoe_mre_eco`` with ``frozen`` and its
+       goals as in 2.1, and the metal stage's start digest
+   * - R22
+     - The counter clear's ``clear_during_flip`` reads ``STATUS`` before and
+       after a clear of both counters and fails unless both reads agree.
+       With bit 3 the first read is 0xD and the second 0x5, so the
+       unfaulted copy would fail, and every faulty copy would fail there
+       instead of at its own check.
+     - serious
+     - A write to ``DROP_COUNT`` clears bit 3 by specification. The checks
+       that read ``STATUS`` around a clear compare bits 2 to 0 and take bit
+       3 from the model.
+     - ``make metal-bench`` and ``make metal-faults``, each faulty copy
+       failing at its own check
+   * - R23
+     - The bench's counter preset writes 0xFFFFFFFF into ``drop_count``
+       after a clear has left ``drop_seen`` at 0, so the assertion
+       ``drop_seen == (drop_count != 0)`` would fire on the unfaulted copy.
+       A fault "not set while saturated" differs from the correct design
+       only when a clear meets a drop at saturation.
+     - serious
+     - The preset also sets ``drop_seen`` to the preset value's ``!= 0``.
+       That fault is defined as a clear meeting a drop at saturation that
+       leaves the bit at 0, and ``STATUS`` is read right after that step.
+     - ``make metal-faults``: the unfaulted copy passing with the
+       assertions armed, the saturation fault failing at its read
+   * - R24
+     - Hold was to be checked before layout on ``drop_seen`` back to its
+       own input, which starts and ends at one clock pin and cannot fail.
+       The paths that can fail are between different clock leaves:
+       ``drop_event`` through the set logic to the spare flop, and
+       ``drop_seen`` through the read logic to ``response[3]``.
+     - minor
+     - Both paths are estimated at FF from the edit list before layout
+       (``make metal-estimate``), and a group's ``HB4xp67`` goes on any path
+       with less than the 8 ps hold uncertainty in hand.
+     - The estimate, and hold at FF of both paths in the metal top's
+       sign-off timing and the flat own check
+   * - R25
+     - ``clock_tree`` compares cells, places and sinks, and ``layers``
+       covers the untouched layers only, so a clock or signal wire pushed
+       aside on M1 to M4 passes both.
+     - minor
+     - The ``nets_rerouted`` goal is the edit list's count of new and
+       changed nets, so any other net moved fails it.
+     - Goals of ``hoopoe_mre_metal``
+   * - R26
+     - A start rebuilt with the same cells but other wires (the flow repeats
+       exactly only at one thread count) passes a digest of cells and
+       connections, while its upper layers differ from release 2.1's masks.
+     - minor
+     - The start digest also holds each layer's wire and via shapes.
+     - ``make metal-start-bad`` (one cell moved, refused), and the digest
+       taken from release 2.1's ECO top

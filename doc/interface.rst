@@ -336,7 +336,7 @@ Addresses are word addresses.
 Address         Name                 Access  Reset       Meaning
 ==============  ===================  ======  ==========  ===============================================
 0x0000          ``ID``               RO      0x4D524531  constant
-0x0001          ``STATUS``           RO      0           bit 0 flip pending, bit 1 active epoch, bit 2 ingress closed for a flip
+0x0001          ``STATUS``           RO      0           bit 0 flip pending, bit 1 active epoch, bit 2 ingress closed for a flip, bit 3 frame dropped (``DROP_SEEN``)
 0x0002          ``COMMIT``           WO                  a write with bit 0 set requests a flip, bit 0 clear does nothing
 0x0004          ``PORT_DISABLE_LO``  RW      0           ports 31 to 0, 1 disables
 0x0005          ``PORT_DISABLE_HI``  RW      0           ports 63 to 32
@@ -378,6 +378,26 @@ it meets the counter at its reset value 0. The counter then reads the events
 counted from the cycle of the clear on, that cycle included as above. A
 clear that is the first access after a management reset alone clears the
 count that the core side kept through that reset.
+
+Bit 3 of ``STATUS`` (from release 2.2), ``DROP_SEEN``, tells you that a
+frame has been dropped since ``DROP_COUNT`` was last cleared, without a
+second read. It is 1 exactly when ``DROP_COUNT`` is not 0, at every core
+cycle, and follows these rules:
+
+* It is set in the core cycle in which ``DROP_COUNT`` counts a frame, also
+  while the counter is saturated at 0xFFFFFFFF.
+* It is cleared in the core cycle that performs a write to ``DROP_COUNT``.
+  A clear and a dropped frame in one core cycle leave it at 1, as the counter
+  is left at 1. A clear of a saturated counter with no frame in that cycle
+  leaves it at 0.
+* Writes to other addresses, ``ERROR_COUNT`` included, never change it.
+* The core reset clears it, and the management reset does not. A clear that
+  is the first access after a core reset is performed once the core side has
+  left reset, as for the counter, and leaves the bit at 0 unless a frame is
+  dropped in that cycle.
+* A read of ``STATUS`` returns the bit as held at the start of the core cycle
+  that performs the read, the same rule as for the counters, so a read
+  performed in the cycle of a clear still returns 1.
 
 Write acknowledge
 ~~~~~~~~~~~~~~~~~
@@ -495,6 +515,8 @@ Register write and lookup on one alias entry       the write goes to the shadow 
 Counter clear and counted event in one cycle       the counter is 1 after that cycle: the clear
                                                    takes the old count and the event counts after
                                                    it, also when the count was saturated
+``DROP_COUNT`` clear and dropped frame in one      ``STATUS`` bit 3 is 1 after that cycle, as
+cycle                                              ``DROP_COUNT`` is 1
 ``PORT_DISABLE`` write during a copy               the copy finishes, also when the port has picked
                                                    the frame but not yet sent ``eg_sof``
 =================================================  ==================================================
@@ -559,6 +581,7 @@ Flip pending, ingress closed    cleared                               kept
 Tree masks, both copies         0                                     kept
 Alias tables, staging register  tables kept, staging 0                kept
 ``PORT_DISABLE``, counters      0                                     kept
+``STATUS`` bit 3                0                                     kept
 Register handshake              core side cleared                     management side cleared,
                                                                       ``reg_ack`` 0
 ==============================  ====================================  ==============================
