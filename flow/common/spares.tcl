@@ -327,16 +327,21 @@ proc spare_clock_source {inst} {
 # Compare the spares with their record, count them by kind, and stop the stage on any fault
 # A spare must stand where it was created, in its own master and fixed, a gate and the tie marked,
 # every gate input and each flop's data on its group's tie, and each flop on a free leaf of its clock.
-proc check_spares {block record stage} {
+# A metal-only change names the spares that it uses: they must still stand in place in their own
+# master, a used flop on its free leaf, and they leave the count.
+proc check_spares {block record stage {used {}}} {
   if {![file exists $record]} { flow_fail "no spare record $record" }
   set source [open $record]
   set faults {}
   set counts [dict create]
+  set used_counts [dict create]
+  set recorded [dict create]
   set groups [dict create]
   while {[gets $source line] >= 0} {
     if {[string match #* $line]} { continue }
     lassign [split $line \t] name master location orient group clock
     dict set groups $group 1
+    dict set recorded $name 1
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       lappend faults "$name is lost"
@@ -347,6 +352,20 @@ proc check_spares {block record stage} {
     if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend faults "$name moved" }
     if {![$inst isFixed]} { lappend faults "$name is not fixed" }
     set kind [spare_kind $now]
+    if {$name in $used} {
+      dict incr used_counts $kind
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+          lappend faults "$name/[[$iterm getMTerm] getName] is open"
+        }
+      }
+      if {$kind eq "flop"} {
+        if {[[$inst findITerm SE] getNet] eq "NULL"} { lappend faults "$name/SE is open" }
+        set source_port [spare_clock_source $inst]
+        if {$source_port ne $clock} { lappend faults "$name is clocked from '$source_port', not from a free leaf of $clock" }
+      }
+      continue
+    }
     dict incr counts $kind
     set low [$block findNet "spare_${group}_low"]
     if {$low eq "NULL"} {
@@ -379,8 +398,11 @@ proc check_spares {block record stage} {
     }
   }
   close $source
+  foreach name $used {
+    if {![dict exists $recorded $name]} { lappend faults "$name is used but not a recorded spare" }
+  }
 
-  # Every kind in the group's number
+  # Every kind in the group's number, less the used ones
   set group_count [dict size $groups]
   set expected [dict create]
   foreach row $::spare_rows {
@@ -389,9 +411,13 @@ proc check_spares {block record stage} {
   set line "flow: $stage spares in $group_count groups:"
   dict for {kind each} $expected {
     set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    set taken [expr {[dict exists $used_counts $kind] ? [dict get $used_counts $kind] : 0}]
     append line " $kind $found"
-    if {$found != $each * $group_count} { lappend faults "$found spare cells of kind $kind, not [expr {$each * $group_count}]" }
+    if {$found != $each * $group_count - $taken} {
+      lappend faults "$found spare cells of kind $kind, not [expr {$each * $group_count - $taken}]"
+    }
   }
+  if {[llength $used]} { append line ", [llength $used] used" }
   puts $line
   if {[llength $faults]} {
     foreach fault [lrange $faults 0 19] { puts "flow: spare fault: $fault" }
