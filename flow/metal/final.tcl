@@ -48,10 +48,11 @@ run_script "the final DEF differs from the route's" $digest --lef $::env(TECH_LE
 run_script "the final DEF differs from the start beyond the changed nets" $digest --lef $::env(TECH_LEF) \
   $build/final.def --check $::env(METAL_DIGEST) --allow connections --allow {layer M[1-4]} --allow {via V[1-3]}
 
-# Check the whole layout against the rules, which routes nothing
+# Check the whole layout against the rules, by the router's hook
 set drc_report $reports/final.drc.rpt
 file delete -force $drc_report
-detailed_route -check_only -output_drc $drc_report
+set ::metal_drc_report $drc_report
+flow_hook metal_rule_check
 if {![file exists $drc_report]} { flow_fail "no violation report $drc_report" }
 set source [open $drc_report]
 set text [read $source]

@@ -47,8 +47,10 @@ global_route -congestion_report_file $reports/metal_route.congestion.rpt
 set drc_report $reports/metal_route.drc.rpt
 file delete -force $drc_report
 
-# Cure antennas with metal alone, since a diode would be a new cell
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M4 -no_timing -bridge_antennas
+# Route on M2 to M4 only, with the router's own options from its hook
+set ::metal_route_options {}
+flow_hook metal_route_options
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M4 {*}$::metal_route_options
 if {[llength [$block getInsts]] != $cell_count} { flow_fail "the router added cells" }
 
 # Every net to route with two pins or more must have a wire, and the router's report no violation
