@@ -52,7 +52,7 @@ metal-start-bad: $(METAL_START_DEF) $(METAL_DIGEST)
 METAL_ENV = $(subst BUILD_DIR=$(TOP_BUILD),BUILD_DIR=$(METAL_BUILD),$(TOP_ENV)) \
   METAL_START=$(METAL_START_DIR)/final.odb METAL_START_DEF=$(METAL_START_DEF) METAL_EDITS=$(METAL_EDITS) \
   METAL_DIGEST=$(METAL_DIGEST) \
-  SPARE_RECORD=$(METAL_SPARES) METAL_STAGE=$(METAL_STAGE)
+  SPARE_RECORD=$(METAL_SPARES) METAL_STAGE=$(METAL_STAGE) METAL_ENDPOINTS="$(METAL_ENDPOINTS)"
 
 metal_pnr = @mkdir -p $(METAL_LOGS) && cd $(METAL_BUILD) && \
   env $(METAL_ENV) $(PNR) $(METAL_FLOW)/$(1).tcl 2>&1 | tee $(METAL_LOGS)/$(1).log \
@@ -85,7 +85,8 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb $(METAL_PARTITION_GDS) $(ROOT
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" -rd gds="$(CELL_GDS) $(METAL_PARTITION_GDS)" \
 	  -rd empty="$(TOP_MACROS) $(EGRESS_MACROS)" 2>&1 | tee $(METAL_LOGS)/gds.log
 
-# Worst paths of a saved stage on extracted wires (METAL_STAGE=metal_route or final)
+# Worst paths of a saved stage on extracted wires (METAL_STAGE=metal_route or final), and the paths
+# into the pins that METAL_ENDPOINTS names
 METAL_STAGE ?= final
 
 metal-report:

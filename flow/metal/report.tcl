@@ -21,5 +21,13 @@ report_worst_slack -min >> $path
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 >> $path
 report_checks -path_delay min -scenes FF -group_path_count 5 -fields {fanout cap slew input_pins} -digits 1 >> $path
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+
+# Paths into the pins that METAL_ENDPOINTS names, setup at SS and hold at FF
+foreach pin [expr {[info exists ::env(METAL_ENDPOINTS)] ? $::env(METAL_ENDPOINTS) : {}}] {
+  report_checks -path_delay max -scenes SS -to [get_pins $pin] -fields {cap slew input_pins} -digits 1 >> $path
+  report_checks -path_delay min -scenes FF -to [get_pins $pin] -fields {cap slew input_pins} -digits 1 >> $path
+  puts "flow: $pin setup slack [format %.1f [get_property [get_pins $pin] slack_max]] ps, hold slack\
+    [format %.1f [get_property [get_pins $pin] slack_min]] ps"
+}
 puts "flow: wrote $path"
 puts "flow: done report"
