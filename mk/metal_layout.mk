@@ -102,3 +102,13 @@ metal-spare-check-bad: $(METAL_BUILD)/metal_edit.odb
 	  [ $$status -eq 0 ] && grep -q '^metal_spare_check_bad: PASS' $(METAL_BUILD)/spare_check_bad/check.log
 
 endif
+
+# Picture of the change for the run record
+METAL_PICTURE := $(ROOT)/runs/pictures/hoopoe_mre_metal_change.png
+
+ifndef ECO_INNER
+.PHONY: metal-picture
+metal-picture: $(METAL_BUILD)/final.odb $(ROOT)/scripts/metal_picture.py
+	python3 $(ROOT)/scripts/metal_picture.py --final $(METAL_BUILD)/final.def --used $(METAL_BUILD)/used_spares.txt \
+	  --changed $(METAL_BUILD)/changed_nets.txt --lef $(CELL_LEFS) --title "Metal-only change of the top" --out $(METAL_PICTURE)
+endif
