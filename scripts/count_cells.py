@@ -46,8 +46,32 @@ CLASSES = (
 )
 
 
+# Row of the spares that a metal change used, shown only for a layout made by one
+USED_SPARES = ("used_spares", "Spares used by a metal change", True)
+
+
 def say(text):
     print(f"count_cells: {text}", flush=True)
+
+
+def read_used_spares(path):
+    """Spare instances that an edit list or a list of names names, in its first column."""
+    used = set()
+    for line in read_text(path, "list of used spares").splitlines():
+        words = line.split("#", 1)[0].split()
+        if words and SPARE.match(words[0]):
+            used.add(words[0])
+    if not used:
+        raise CannotRun(f"{path} names no spare cell")
+    return used
+
+
+def rows(used_spares=None):
+    """Rows of the table, with the used spares after the spares where a metal change used some."""
+    if not used_spares:
+        return CLASSES
+    at = [key for key, _, _ in CLASSES].index("spares") + 1
+    return CLASSES[:at] + (USED_SPARES,) + CLASSES[at:]
 
 
 def unescape(name):
@@ -168,9 +192,13 @@ class Graph:
         return None
 
 
-def classes_of(design, components, connections, masters, synthesized, eco_prefix=None):
+def classes_of(design, components, connections, masters, synthesized, eco_prefix=None, used_spares=None):
     """Class of each component."""
     graph = Graph(components, connections, masters, design)
+    used_spares = used_spares or set()
+    absent = sorted(name for name in used_spares if name not in components)
+    if absent:
+        raise CannotRun(f"{design}: {len(absent)} used spares of the edit list are not in the layout, such as {absent[0]}")
     classes = {}
     unknown = []
     for name, master_name in components.items():
@@ -191,7 +219,7 @@ def classes_of(design, components, connections, masters, synthesized, eco_prefix
 
         # Placed cells by origin
         elif SPARE.match(name):
-            classes[name] = "spares"
+            classes[name] = "used_spares" if name in used_spares else "spares"
         elif kind in ("CORE TIEHIGH", "CORE TIELOW") or master_name.startswith("TIE"):
             classes[name] = "ties"
         elif CLOCK_GATE.match(master_name):
@@ -233,24 +261,24 @@ def classes_of(design, components, connections, masters, synthesized, eco_prefix
     return classes
 
 
-def classify(design, components, connections, masters, synthesized, eco_prefix=None):
-    return Counter(classes_of(design, components, connections, masters, synthesized, eco_prefix).values())
+def classify(design, components, connections, masters, synthesized, eco_prefix=None, used_spares=None):
+    return Counter(classes_of(design, components, connections, masters, synthesized, eco_prefix, used_spares).values())
 
 
-def table(design, counts, rst):
-    placed = sum(counts[key] for key, _, counted in CLASSES if counted)
-    width = max(len(label) for _, label, _ in CLASSES) + 2
+def table(design, counts, rst, classes=CLASSES):
+    placed = sum(counts[key] for key, _, counted in classes if counted)
+    width = max(len(label) for _, label, _ in classes) + 2
     lines = []
     rule = f"{'=' * width}  {'=' * 7}  {'=' * 7}"
     if rst:
         lines += [rule, f"{'Class':<{width}}  {'Cells':>7}  {'Share':>7}", rule]
     else:
         lines += [f"{design}", f"{'Class':<{width}}  {'Cells':>7}  {'Share':>7}"]
-    for key, label, counted in CLASSES:
+    for key, label, counted in classes:
         if counted:
             lines.append(f"{label:<{width}}  {counts[key]:>7,}  {100.0 * counts[key] / placed:>6.1f}%")
     lines.append(f"{'Placed cells':<{width}}  {placed:>7,}  {'':>7}")
-    for key, label, counted in CLASSES:
+    for key, label, counted in classes:
         if not counted:
             lines.append(f"{label + ', not counted':<{width}}  {counts[key]:>7,}  {'':>7}")
     if rst:
@@ -264,10 +292,15 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the level, which names its own cells")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, memory and partition LEF files")
     parser.add_argument("--eco-prefix", help="name prefix of the gates that an ECO added, for a layout made by an ECO")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="edit list or list of names of the spares that a metal change used, counted as a class of their own")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
     args = parser.parse_args()
 
     try:
+        used = read_used_spares(args.used_spares) if args.used_spares else None
+        if used:
+            say(f"{len(used)} used spares named in {args.used_spares}")
         masters = read_lefs(args.lef)
         say(f"reading {args.def_path}")
         design, components, connections = read_def(args.def_path)
@@ -279,11 +312,11 @@ def main():
         laid = [name for name in synthesized if any(rule.match(name) for rule in LAYOUT_NAMES)]
         if laid:
             raise CannotRun(f"{args.netlist} holds cells that layout steps name, such as {laid[0]}, so it is not the synthesized netlist")
-        counts = classify(design, components, connections, masters, synthesized, args.eco_prefix)
+        counts = classify(design, components, connections, masters, synthesized, args.eco_prefix, used)
     except CannotRun as error:
         print(f"count_cells: FAIL, cannot run: {error}", flush=True)
         return 2
-    placed, text = table(design, counts, args.rst)
+    placed, text = table(design, counts, args.rst, rows(used))
     if placed == 0:
         print(f"count_cells: FAIL, cannot run: {args.def_path} holds no placed cell", flush=True)
         return 2

@@ -9,16 +9,20 @@ import sys
 import tomllib
 from collections import defaultdict
 
-from count_cells import CLASSES, MEMORY, classes_of, read_def
+from count_cells import MEMORY, classes_of, read_def, read_used_spares, rows
 from so_common import CannotRun, read_lefs, read_verilog
 
-# Rows of the table: the placed classes of cell-count, then the memories and the partitions
-ROWS = [(key, label) for key, label, counted in CLASSES if counted] + [
+# Rows after the placed classes of cell-count: the memories and the partitions
+OTHER_ROWS = [
     ("memories", "Memories (their own cells, plus the specification's figure)"),
     ("partitions", "Partitions (their own sign-off power)"),
     ("unplaced", "Taps, fill and decap"),
 ]
 PARTS = ("internal", "switching", "leakage")
+
+
+def table_rows(used_spares=None):
+    return [(key, label) for key, label, counted in rows(used_spares) if counted] + OTHER_ROWS
 
 
 def say(text):
@@ -101,7 +105,7 @@ def breakdown(args):
 
     # Class of each instance, by the rules of cell-count
     classes = {}
-    for name, key in classes_of(design, components, connections, masters, synthesized, args.eco_prefix).items():
+    for name, key in classes_of(design, components, connections, masters, synthesized, args.eco_prefix, args.used).items():
         if key == "macros":
             key = "memories" if MEMORY.match(components[name]) else "partitions"
         elif key in ("taps", "filler", "decap"):
@@ -147,13 +151,14 @@ def breakdown(args):
 
 
 def table(design, totals, cells, args):
-    width = max(len(label) for _, label in ROWS) + 2
-    logic = sum(sum(totals[key]) for key, _ in ROWS if key not in ("memories", "partitions"))
-    whole = sum(sum(totals[key]) for key, _ in ROWS)
+    shown = table_rows(args.used)
+    width = max(len(label) for _, label in shown) + 2
+    logic = sum(sum(totals[key]) for key, _ in shown if key not in ("memories", "partitions"))
+    whole = sum(sum(totals[key]) for key, _ in shown)
     rule = f"{'=' * width}  {'=' * 6}  {'=' * 9}  {'=' * 9}  {'=' * 9}  {'=' * 9}  {'=' * 6}"
     lines = [f"Storm power of {design} at TT, from {args.power}", "", rule,
              f"{'Class':<{width}}  {'Cells':>6}  {'Internal':>9}  {'Switching':>9}  {'Leakage':>9}  {'Total':>9}  {'Share':>6}", rule]
-    for key, label in ROWS:
+    for key, label in shown:
         internal, switching, leakage = totals[key]
         total = internal + switching + leakage
         share = f"{100.0 * total / whole:5.1f}%" if whole else "-"
@@ -174,10 +179,12 @@ def main():
     parser.add_argument("--limits", required=True, help="the level's limits, with the memories' figures")
     parser.add_argument("--partition-report", help="the partition's sign-off report, for a level that holds partitions")
     parser.add_argument("--eco-prefix", help="name prefix of the gates that an ECO added")
+    parser.add_argument("--used-spares", metavar="FILE", help="edit list of a metal change, whose spares get a row of their own")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, memory and partition LEF files")
     parser.add_argument("--out", help="also write the table to this file")
     args = parser.parse_args()
     try:
+        args.used = read_used_spares(args.used_spares) if args.used_spares else None
         design, totals, cells = breakdown(args)
     except CannotRun as error:
         print(f"power_breakdown: FAIL, cannot run: {error}", flush=True)

@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 
+from count_cells import read_used_spares
 from so_common import CannotRun, bit_name, read_lefs, read_verilog, run
 
 PASS_THROUGH = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)\w*$")
@@ -27,6 +28,7 @@ class Design:
         self.gated = {}
         self.spares = {}
         self.sources = {}
+        self.chain_of = {}
 
     def direction(self, master, pin):
         if master in self.modules:
@@ -176,6 +178,7 @@ class Design:
             elif {"SI", "SE"} <= set(self.masters[master].pins) and pin in ("Q", "QN"):
                 flops += 1
                 own += 1
+                self.chain_of[(name, instance.name)] = chain
                 gated += self.behind_gate(name, instance)
                 spares += SPARE.match(instance.name) is not None
                 inverts ^= pin == "QN"
@@ -201,6 +204,24 @@ class Design:
         self.gated[key] = gated
         self.spares[key] = spares
         return flops, inverts
+
+    def source(self, name, instance, pin):
+        """What drives one pin of a cell in the module, as text."""
+        net = self.single(instance, pin)
+        drivers = self.driver_map(name)
+        while True:
+            if net[0] in ("0", "1", "x"):
+                return f"constant {net[0]}"
+            driver = drivers.get(net)
+            if driver is None:
+                return f"nothing ({bit_name(net)} is undriven)"
+            if driver[0] == "port":
+                return f"port {bit_name(driver[1])}"
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            _, cell, output, _ = driver
+            return f"{cell.name}/{output} ({cell.master})"
 
     @staticmethod
     def single(instance, pin):
@@ -326,6 +347,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--balanced-chains", type=int, default=0,
                         help="number of leading chains whose lengths may differ by one flop at most")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="edit list of a metal change on the top: its spare flops must shift on their chains")
     parser.add_argument("--without-gate-model", action="store_true",
                         help="simulate the clock gates as the Liberty reader leaves them, with GCLK undriven")
     args = parser.parse_args()
@@ -360,6 +383,18 @@ def main():
         all_spares = design.spare_flops(args.top)
         verdict.say(f"{args.top}: {all_spares} spare flops, counting every copy of a hardened block")
 
+        # Find the spare flops that the metal change used, on the top itself
+        used_flops = []
+        if args.used_spares:
+            used = read_used_spares(args.used_spares)
+            cells = {instance.name: instance for instance in top.instances}
+            absent = sorted(name for name in used if name not in cells)
+            if absent:
+                raise CannotRun(f"{len(absent)} used spares of {args.used_spares} are not in {args.top}, such as {absent[0]}")
+            used_flops = sorted(name for name in used if design.is_flop(cells[name].master))
+            verdict.say(f"{args.top}: {len(used)} used spares in {args.used_spares}, of which {len(used_flops)} flops: "
+                        f"{' '.join(used_flops) or 'none'}")
+
         # Trace each chain from its end back to its start
         lengths, inverts = [], []
         for chain in range(chains):
@@ -376,6 +411,12 @@ def main():
             if name != args.top:
                 verdict.say(f"     {name} chain {chain}: {length} flops, {design.gated[(name, chain)]} behind clock gates, "
                             f"{design.spares[(name, chain)]} spare")
+        for name in used_flops:
+            chain = design.chain_of.get((args.top, name))
+            if chain is None:
+                verdict.miss(f"used spare flop {name} is on no chain of {args.top}")
+            else:
+                verdict.say(f"ok   used spare flop {name} on chain {chain}, D from {design.source(args.top, cells[name], 'D')}")
         if args.balanced_chains:
             balanced = lengths[:args.balanced_chains]
             verdict.check(max(balanced) - min(balanced) <= 1,
@@ -431,8 +472,20 @@ def main():
         # Count a gated flop as shifted only on a chain that passed
         verdict.check(shifted == all_gated, f"{shifted} of the {all_gated} flops behind clock gates shifted")
         verdict.check(spares_shifted == all_spares, f"{spares_shifted} of the {all_spares} spare flops shifted")
-        return (f"{passed} of {chains} chains of {min(lengths)} to {max(lengths)} flops shifted, with {shifted} of {all_gated} "
-                f"flops behind clock gates and {spares_shifted} of {all_spares} spare flops")
+
+        # A used spare flop shifts when its chain does
+        used_shifted = 0
+        for name in used_flops:
+            chain = design.chain_of[(args.top, name)]
+            length, bad, total = found[chain]
+            if verdict.check(bad == 0, f"used spare flop {name} on chain {chain}: "
+                                       + ("shifted" if bad == 0 else f"not shifted, {bad} of {total} bits wrong")):
+                used_shifted += 1
+        figure = (f"{passed} of {chains} chains of {min(lengths)} to {max(lengths)} flops shifted, with {shifted} of {all_gated} "
+                  f"flops behind clock gates and {spares_shifted} of {all_spares} spare flops")
+        if args.used_spares:
+            figure += f", {used_shifted} of the {len(used_flops)} used spare flops among them"
+        return figure
 
     run("so_scan_shift", body)
 

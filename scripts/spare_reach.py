@@ -9,6 +9,7 @@ import sys
 import time
 from collections import Counter, defaultdict
 
+from count_cells import read_used_spares
 from so_common import CannotRun, read_lefs
 
 # Kind of a spare by its master, and the cells of one group by kind
@@ -393,10 +394,11 @@ def colour_name(clock, position):
     return names[clock_colour(clock, position)]
 
 
-def measure(args, misses):
+def measure(args, misses, over):
     """Read the level, trace its clocks, and measure the reach of each kind. Returns the report's lines."""
     level = args.name
     started = time.monotonic()
+    used = read_used_spares(args.used_spares) if args.used_spares else set()
     say(f"{level}: reading {len(args.lef)} LEF files")
     masters = read_lefs(args.lef)
     say(f"{level}: reading {args.def_path}")
@@ -408,6 +410,7 @@ def measure(args, misses):
     # Flops and spares by name and master
     synthesized = []
     spares = defaultdict(list)
+    left_out = defaultdict(list)
     groups = defaultdict(list)
     faults = []
     for name, (master, *_) in layout.components.items():
@@ -419,7 +422,7 @@ def measure(args, misses):
             elif match is None:
                 faults.append(f"spare {name} does not name its group as spare_<two digits>_<cell>")
             else:
-                spares[kind].append(name)
+                (left_out if name in used else spares)[kind].append(name)
                 groups[int(match.group(1))].append(name)
         elif FLOP.match(master):
             synthesized.append(name)
@@ -427,12 +430,21 @@ def measure(args, misses):
         misses.append(fault)
         say(f"MISS {fault}")
 
+    # Used spares stay in their groups but serve no reach
+    found = {name for names in left_out.values() for name in names}
+    if used - found:
+        raise CannotRun(f"{len(used - found)} used spares of {args.used_spares} are no spare of the layout, "
+                        f"such as {sorted(used - found)[0]}")
+    if used:
+        say(f"{level}: leaving out {len(used)} used spares of {args.used_spares}: "
+            + ", ".join(f"{len(left_out[kind])} {kind}" for kind in SPARE_KINDS.values() if left_out[kind]))
+
     # Clock of every flop
     say(f"{level}: tracing the clocks of {len(synthesized):,} synthesized and {len(spares['flop'])} spare flops")
     tracer = Clocks(layout, masters)
     clock_of = {}
     untraced = []
-    for name in synthesized + spares["flop"]:
+    for name in synthesized + spares["flop"] + left_out["flop"]:
         try:
             clock_of[name] = tracer.trace(name)
         except ValueError as error:
@@ -470,7 +482,8 @@ def measure(args, misses):
         by_clock[group_clock[number]].append(number)
     say(f"{level}: {len(groups)} spare groups" + "".join(f", {clock} {len(numbers)}" for clock, numbers in sorted(by_clock.items())))
 
-    # Reach of each kind, and of the spare flops by clock
+    # Reach of each kind, and of the spare flops by clock; a report alone lists reach beyond the limit apart
+    beyond, judged = ("over", over) if args.report_only else ("MISS", misses)
     flop_places = [(name, place[name]) for name in synthesized]
     rows = []
     worst = None
@@ -487,8 +500,8 @@ def measure(args, misses):
             what = f"{kind} ({clock})" if clock else kind
             if not names:
                 rows.append((kind, clock or "", 0, None, "", None))
-                misses.append(f"no spare {what} for {len(targets):,} flops")
-                say(f"MISS {misses[-1]}")
+                judged.append(f"no spare {what} for {len(targets):,} flops")
+                say(f"{beyond} {judged[-1]}")
                 continue
             if not targets:
                 rows.append((kind, clock or "", len(names), None, "", None))
@@ -496,11 +509,12 @@ def measure(args, misses):
                 continue
             distance, flop = farthest(targets, [place[name] for name in names])
             rows.append((kind, clock or "", len(names), distance, flop, place[flop]))
-            verdict = "ok  " if distance <= args.limit else "MISS"
+            verdict = "ok  " if distance <= args.limit else beyond
             say(f"{verdict} {what}: {len(names)} placed, farthest flop {flop} at {distance:.2f} um")
             if distance > args.limit:
-                misses.append(f"{what}: flop {flop} at ({place[flop][0]:.2f}, {place[flop][1]:.2f}) is {distance:.2f} um "
-                              f"from its nearest spare (limit {args.limit:g})")
+                judged.append(
+                    f"{what}: flop {flop} at ({place[flop][0]:.2f}, {place[flop][1]:.2f}) is {distance:.2f} um "
+                    f"from its nearest spare (limit {args.limit:g})")
             if worst is None or distance > worst[0]:
                 worst = (distance, place[flop])
 
@@ -508,23 +522,25 @@ def measure(args, misses):
     lines = [f"Spare reach of {level}", "",
              f"Layout            {args.def_path}",
              f"Limit             {args.limit:g} um from every synthesized flop to its nearest spare of each kind, "
-             "and to its nearest spare flop of its own clock",
+             "and to its nearest spare flop of its own clock" + (", reported and not judged" if args.report_only else ""),
              "Synthesized flops " + ", ".join(f"{count:,} on {clock}" for clock, count in sorted(flop_clocks.items()))
              + (f", {len(untraced)} untraced" if untraced else ""),
              f"Spare groups      {len(groups)}"
              + "".join(f"; {clock}: {len(numbers)} ({ranges(numbers)})" for clock, numbers in sorted(by_clock.items())),
              f"Spare ties        {len(spares['tie'])}",
              "Incomplete groups " + ("; ".join(incomplete) if incomplete else "none"), ""]
+    if used:
+        lines[-1:-1] = [f"Used spares       {len(used)}, left out (named in {args.used_spares}): " + ", ".join(sorted(used))]
     if rows:
         name_width = max(len("Farthest flop"), *(len(row[4]) for row in rows))
         lines.append(f"{'Kind':<6} {'Clock':<9} {'Placed':>6} {'Reach um':>9}  {'Farthest flop':<{name_width}}  {'At (um)':<18} Verdict")
         for kind, clock, count, distance, flop, at in rows:
             if distance is None:
-                lines.append(f"{kind:<6} {clock:<9} {count:>6} {'-':>9}  {'-':<{name_width}}  {'-':<18} " + ("ok" if count else "MISS"))
+                lines.append(f"{kind:<6} {clock:<9} {count:>6} {'-':>9}  {'-':<{name_width}}  {'-':<18} " + ("ok" if count else beyond))
                 continue
             where = f"({at[0]:.2f}, {at[1]:.2f})"
             lines.append(f"{kind:<6} {clock:<9} {count:>6} {distance:>9.2f}  {flop:<{name_width}}  {where:<18} "
-                         + ("ok" if distance <= args.limit else "MISS"))
+                         + ("ok" if distance <= args.limit else beyond))
         lines.append("")
         lines.append("Reach: the distance between centres from the farthest synthesized flop to its nearest spare of the kind.")
 
@@ -550,13 +566,16 @@ def main():
     parser.add_argument("--report", help="text report to write")
     parser.add_argument("--picture", help="PNG picture to write")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--used-spares", metavar="FILE", help="edit list of a metal change: its spares are left out of the reach")
+    parser.add_argument("--report-only", action="store_true",
+                        help="report reach beyond the limit without failing; a layout that cannot be read still fails")
     args = parser.parse_args()
     if args.name is None:
         args.name = os.path.basename(os.path.dirname(os.path.abspath(args.def_path)))
 
-    misses = []
+    misses, over = [], []
     try:
-        lines = measure(args, misses)
+        lines = measure(args, misses, over)
     except CannotRun as error:
         print(f"spare_reach: FAIL, cannot run: {args.name}: {error}", flush=True)
         return 1
@@ -570,6 +589,10 @@ def main():
         more = f" and {len(misses) - 1} more" if len(misses) > 1 else ""
         print(f"spare_reach: FAIL {args.name}: {misses[0]}{more}", flush=True)
         return 1
+    if args.report_only:
+        print(f"spare_reach: REPORTED {args.name}: " + (f"{len(over)} kinds beyond {args.limit:g} um, such as {over[0]}" if over
+              else f"every synthesized flop within {args.limit:g} um of a spare of each kind"), flush=True)
+        return 0
     print(f"spare_reach: PASS {args.name}: every synthesized flop within {args.limit:g} um of a spare of each kind", flush=True)
     return 0
 
