@@ -8,14 +8,15 @@ IR_REPORT  := python3 -B $(ROOT)/scripts/ir_report.py
 # The top is fed at its bumps, the partition over its M7 pins
 IR_BUMPS_hoopoe_mre := --bumps $(ROOT)/flow/top/bumps.csv
 
-.PHONY: ir-report ir-report-bad ir-report-hoopoe_mre_eco $(addprefix ir-report-,$(IR_LEVELS))
+.PHONY: ir-report ir-report-bad ir-report-hoopoe_mre_eco ir-report-hoopoe_mre_metal $(addprefix ir-report-,$(IR_LEVELS))
 
-# Write build/ir/NAME/ir.rpt and ir.png from each level's sign-off results, the ECO's top too
-ir-report: $(addprefix ir-report-,$(IR_LEVELS)) ir-report-hoopoe_mre_eco
+# Write build/ir/NAME/ir.rpt and ir.png from each level's sign-off results, the ECO's and the metal
+# top too
+ir-report: $(addprefix ir-report-,$(IR_LEVELS)) ir-report-hoopoe_mre_eco ir-report-hoopoe_mre_metal
 
-ir-report-hoopoe_mre_eco:
-	$(IR_REPORT) --level hoopoe_mre --signoff $(IR_SIGNOFF)/hoopoe_mre_eco --config $(ROOT)/signoff/hoopoe_mre_eco.toml --root $(ROOT) \
-	  $(IR_BUMPS_hoopoe_mre) --out $(IR_BUILD)/hoopoe_mre_eco
+ir-report-hoopoe_mre_eco ir-report-hoopoe_mre_metal: ir-report-hoopoe_mre_%:
+	$(IR_REPORT) --level hoopoe_mre --signoff $(IR_SIGNOFF)/hoopoe_mre_$* --config $(ROOT)/signoff/hoopoe_mre_$*.toml --root $(ROOT) \
+	  $(IR_BUMPS_hoopoe_mre) --out $(IR_BUILD)/hoopoe_mre_$*
 
 $(addprefix ir-report-,$(IR_LEVELS)): ir-report-%:
 	$(IR_REPORT) --level $* --signoff $(IR_SIGNOFF)/$* --config $(ROOT)/signoff/$*.toml --root $(ROOT) \
