@@ -985,8 +985,8 @@ for the block).
 Use
 ~~~
 
-A change in metal alone needs a stage of its own, which release 2.1 does not
-have. It maps the new logic onto spares within reach, may use a spare flop as
+A change in metal alone needs a stage of its own, which release 2.2 adds
+(*ECOs of the released top*, section Metal-only change). It maps the new logic onto spares within reach, may use a spare flop as
 a new register on its existing clock leaf and chain, keeps the fill and every
 base-layer shape, routes only the changed nets with the other wires held, and
 is signed off with ``[frozen]`` keeping ``base_layers`` and ``clock_tree``.
@@ -1011,6 +1011,12 @@ timing, needs new base layers. The counter-clear
 ECO stage adds cells, refills and moves its new cells' neighbours, so it
 cannot make such a change. It stays for changes made before the base layers,
 and leaves every spare where it stands and marked as it found it.
+
+Release 2.2 made one such change, ``STATUS`` bit 3, with one spare flop and
+eleven gates of four groups at the top, all inputs used, no hold buffer and
+no setup buffer. Its cones read one net wired above M4 (the counter clear's
+decode of ``DROP_COUNT``), which keeps its wires and takes a branch on M4, so
+only M2 to M4 and their vias changed.
 
 Values the flow sets
 --------------------

@@ -396,6 +396,52 @@ changed logic by fault. Its figures equal release 1.0's at the top: 28 of 30 (93
 all mutants and 19 of 20 (95%) of the control mutants, with survivors 14, 24 and 92 as
 listed above.
 
+DROP_SEEN (release 2.2)
+-----------------------
+
+The second patch, ``eco/drop_seen.patch``, applies after the counter clear to a copy of its
+own (``build/metal/src``). Its register core carries the assertion
+``drop_seen_matches_count``: ``drop_seen == (drop_count != 0)`` at every edge out of reset,
+armed after the first reset like the others. ``make formal-drop-seen`` proves the same rule on
+the patched ``mre_reg_core`` alone, with every input free, from a reset in the first cycle:
+PDR on ABC and k-induction on Z3 (depth 4) both pass in about three seconds, and
+``make formal-drop-seen-bad`` shows both failing at step 3 on the copy whose clear wins over a
+drop.
+
+The bench compares bit 3 of every ``STATUS`` read with its model, which knows the bit
+wherever the range of ``DROP_COUNT`` leaves out 0. The counter clear's check around its clears
+while a flip is pending compares bits 2 to 0 as before and takes bit 3 from the model, and the
+counter preset sets ``drop_seen`` with the count. ``counter_clear`` opens with directed
+checks, each failing with a message of its own:
+
+==================================  ==========================================================
+Check                               Case
+==================================  ==========================================================
+set by a drop                       0 before any drop since the core reset, 1 after one
+cleared by a clear                  0 after a clear of ``DROP_COUNT`` with no drop; a write to
+                                    ``ERROR_COUNT`` leaves it
+clear meeting a drop                a one-drop sweep of the clear's offset; where
+                                    ``DROP_COUNT`` reads 1 the clear met the drop, and bit 3
+                                    must be 1
+clear of a saturated counter        preset to 0xFFFFFFFF, a clear with no drop leaves 0
+drop while saturated                preset to 0xFFFFFFFF, a drop leaves 1
+clear meeting a drop at saturation  preset to 0xFFFFFFFF, a clear in the drop's cycle leaves 1,
+                                    read right after that step
+management reset alone              1 stays through a management reset
+core reset alone                    the core reset clears it, and a clear as the first access
+                                    after it leaves 0
+==================================  ==========================================================
+
+The saturated checks need the preset, so the sign-off bench reports them as skipped, and the
+project's own builds run them (``make metal-bench``, ``make own-checks-metal``). The patched
+bench fails on the counter clear's RTL, first at ``set by a drop``
+(``make metal-bench-unpatched``). Five faulty copies of the patched register core each fail
+``counter_clear`` at their own check (``make metal-faults``; *ECOs of the released top*,
+section Metal-only change). The mutants check of the metal top (its first sign-off, on the
+working build of release 2.2) caught 28 of 30 mutants, as at the ECO's top, and drew none in
+``drop_seen`` or the ``STATUS`` read, so the faulty copies are the only check of that logic by
+fault.
+
 What is not covered
 -------------------
 
