@@ -323,6 +323,11 @@ with one spare removed, and ``make spare-reach`` measures the reach on each fina
 With the spares, the partition's tree aims at a clock slew of 68 ps (*Design review*, row
 S5), and the top's final repair keeps 30 ps of setup in hand (run record *Spare cells*).
 
+From release 2.2 the metal-only stage (``flow/metal/``) uses 12 of the top's spares. Its spare
+check is ``check_spares`` with the list of used spares: they must still stand in place in their
+own masters, a used flop on its free leaf, and the rest are checked and counted as before. The
+stage is described in *ECOs of the released top*, section Metal-only change.
+
 Constraints
 -----------
 
