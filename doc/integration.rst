@@ -10,8 +10,34 @@ The behaviour at the pins is specified in *Hoopoe-MRE interface* and the
 derivation of the sizes below in *Hoopoe-MRE specification*.
 
 The measured figures on this page come from the release 2.1 sign-off (``runs/release_2_1.rst``)
-unless a section names an earlier release, and are those of the ECO's top unless a row says
-otherwise. What changed for you since release 2.0 is in `Changes in release 2.1`_.
+unless a section names another release, and are those of the ECO's top unless a row says
+otherwise. The metal top of release 2.2 keeps them, since it keeps the ECO's cells, clock tree
+and upper layers; what changed for you since release 2.1 is in `Changes in release 2.2`_.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 is release 2.1 with one change of function made in the metal layers alone, on
+spare cells of the top. The partitions, ports, pins, pin order, outline, cell placement,
+power grid and bump map are unchanged, and so is every layer below M2 and above M4:
+
+* ``STATUS`` bit 3 (``DROP_SEEN``) reads 1 once a frame has been dropped since the last clear
+  of ``DROP_COUNT`` or core reset, so at every core cycle it equals ``DROP_COUNT != 0``. A write
+  to ``DROP_COUNT`` clears it, a clear and a drop in one cycle leave it at 1, the core reset
+  clears it and the management reset does not (*Hoopoe-MRE interface*, section Register map).
+  Software that masked ``STATUS`` to bits 2 to 0 is not affected.
+* The change uses 12 spares of the top, which now carry function and must be kept as they
+  are: ``spare_15_flop0`` holds ``drop_seen``, and ``spare_13_nor0``, ``spare_13_nand0``,
+  ``spare_14_nor0``, ``spare_14_ao22``, ``spare_15_or``, ``spare_15_and``, ``spare_15_nor0``,
+  ``spare_19_and``, ``spare_19_nor0``, ``spare_19_nand0`` and ``spare_19_nor1`` form its set,
+  clear and read. ``spare_15_flop0`` stays on its scan chain. 1,953 spares stay unused.
+* The masks to remake against release 2.1 are M2, M3, M4, V1, V2 and V3. Every base layer
+  and M1, M5 to M9 and V4 to V8 are release 2.1's.
+* The top's netlist, DEF, SPEF, GDS and Liberty are new. Its LEF holds the same pins, shapes
+  and obstructions as release 2.1's, and only the order of the pins in the file differs, since
+  the metal stage reads its database back from DEF.
+* The top's views are taken from the metal top's build folder, and its hand-off folder holds
+  ``hoopoe_mre.masks.txt``, the layer-by-layer comparison with release 2.1's GDS.
 
 Changes in release 2.1
 ----------------------
@@ -335,9 +361,12 @@ gets ``MANIFEST.txt``, which names the commit of the checkout and whether its
 tree was clean, and gives each file's size, SHA-256 and the make target that
 wrote it.
 
-The top is taken from the build folder of its ECO, ``build/hoopoe_mre_eco/``,
-and the partition from ``build/mre_egress/``. To gather the top as the main
-flow routed it, give ``make handoff HANDOFF_TOP_BUILD=$PWD/build/hoopoe_mre``.
+From release 2.2 the top is taken from the build folder of its metal-only
+change, ``build/hoopoe_mre_metal/``, with its mask list, and the partition from
+``build/mre_egress/``. To gather the counter-clear ECO's top as release 2.1
+did, give ``make handoff HANDOFF_TOP_BUILD=$PWD/build/hoopoe_mre_eco``, and for
+the top as the main flow routed it ``HANDOFF_TOP_BUILD=$PWD/build/hoopoe_mre``,
+each with ``HANDOFF`` and ``HANDOFF_CHECKS`` folders of its own.
 In the table ``build/NAME/`` stands for the level's build folder.
 
 .. list-table::
@@ -352,7 +381,7 @@ In the table ``build/NAME/`` stands for the level's build folder.
      - ``NAME.gds``
      - ``build/NAME/final.gds``, the routed layout with the cells merged in,
        and at the top the four partitions
-     - ``egress-final``, ``eco-gds``
+     - ``egress-final``, ``metal-gds``
    * - LEF
      - ``NAME.lef``
      - ``build/NAME/views/NAME.lef``
@@ -368,12 +397,12 @@ In the table ``build/NAME/`` stands for the level's build folder.
    * - Netlist
      - ``NAME.v``
      - ``build/NAME/final.v``, the routed netlist with scan, fill and taps
-     - ``egress-final``, ``eco-final``
+     - ``egress-final``, ``metal-final``
    * - SPEF
      - ``NAME.spef``
      - ``build/NAME/final.spef``, one extraction of the routed layout, since
        the kit's extraction rules have a single corner
-     - ``egress-final``, ``eco-final``
+     - ``egress-final``, ``metal-final``
    * - SDC
      - ``NAME.func.sdc``, ``NAME.shift.sdc``, and ``NAME.MODE.CORNER.sdc``
        for SS, TT and FF
