@@ -96,7 +96,7 @@ and the routed figures agree within 5 ps. The worst paths of the level do not ch
 
 Flat with the partitions (``make own-checks-metal``), the worst hold at FF fell from +1.7 to
 +1.2 ps, at ``u_ingress.stage_data[54]``, a flop at (258.0, 172.5) um among the new wires. Its
-clock arrives 0.6 ps later at FF (235.4 against 234.8 ps), its data path is unchanged, and the
+clock arrives 0.6 ps later at FF (235.4 against 234.8 ps), its data 0.04 ps later, and the
 new wires' coupling to its clock net is the likely cause. That was not traced further; the
 path still meets hold.
 
