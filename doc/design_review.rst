@@ -582,3 +582,41 @@ showed.
      - The start digest also holds each layer's wire and via shapes.
      - ``make metal-start-bad`` (one cell moved, refused), and the digest
        taken from release 2.1's ECO top
+   * - M1
+     - The clear of ``DROP_COUNT`` needs bit 2 of the address where bit 3
+       is set, and every net of the start that gives it is wired on M5 or
+       M6. A stage that routes each changed net whole on M1 to M4 would
+       take those wires off and change M5, M6, V4 and V5.
+     - serious
+     - The edit list reads the smallest such net, ``eco1_n73`` (three pins).
+       A changed net wired above M4 that only gains pins keeps its wires as
+       a held net and takes a branch from its M4 segment. A net wired above
+       M4 that loses a pin stops the route stage.
+     - Sign-off of ``hoopoe_mre_metal`` (``frozen`` with M5 to M9 and V4 to
+       V8), and ``make metal-masks``
+   * - M2
+     - The register core's assertion fires on four of the five faulty
+       copies before the bench reaches the copy's own check, and its error
+       stops the run, so those copies would fail without naming their check.
+     - minor
+     - The faulty copies run past assertion failures, and the target counts
+       them beside the first ``BENCH FAIL`` line. The unfaulted copy runs
+       with the assertion armed and stopping.
+     - ``make metal-faults``
+   * - M3
+     - The held clock nets are special nets in the route's scratch session,
+       so new wires keep the default spacing to them, not the clock's double
+       spacing. Flat hold at FF fell from +1.7 to +1.2 ps at a flop among
+       the new wires, whose clock arrives 0.6 ps later.
+     - minor
+     - None: the path meets hold, and sign-off's DRC does not check the
+       clock's rule. Listed as open in the README.
+     - ``make own-checks-metal`` (flat timing)
+   * - M4
+     - The router reports violations between the branch of ``eco1_n73`` and
+       the held copy of the same net, which the splice joins into one net.
+     - minor
+     - Those violations are not counted in the route stage. The final stage
+       checks the whole spliced layout against the rules.
+     - The metal stage's rule check (0 violations), and sign-off's ``drc``,
+       ``lvs`` and ``routing``
