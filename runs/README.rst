@@ -309,3 +309,23 @@ runs stand beside this file.
      - 31,126 and 18,309 placed
      - 4,340 and 2,312 cells
      - ``release_2_1.rst``
+   * - Metal-only change, trial edit list of group 09 (working build, never released)
+     - final views; 5 changed nets routed with 0 violations
+     -
+     -
+     -
+     - none
+     - 0
+     - 18,309 placed, no cell added
+     -
+     - ``metal_change.rst``
+   * - Metal-only change, the edit list of ``STATUS`` bit 3 (working build, the flow of ``f104a71``)
+     - GDS, sign-off of ``hoopoe_mre_metal`` with ``--record``: SIGNOFF PASS, 31 passed
+     - +64.4 metal top, +46.3 flat
+     - 0
+     - +4.9 metal top, +1.2 flat
+     - none
+     - 0; 28 nets rerouted, 0 router and rule-check violations
+     - 18,309 placed, 12 spares used
+     - 2,312 cells
+     - ``metal_change.rst``
