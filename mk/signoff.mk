@@ -8,10 +8,11 @@ CI_TARGETS += ci-bench ci-early-top ci-gating-proof
 .PHONY: signoff signoff-build signoff-egress signoff-top signoff-eco signoff-metal ci-bench ci-early-top ci-gating-proof
 
 # Rebuild every level to GDS, sign off the partition and then the top, make the ECO on the top's
-# final database and sign it off, make the metal-only change on the ECO's final database and sign
-# it off, write the storm IR reports, then run the own checks on the released top, the ECO's and
-# the metal top, report the spare reach after the change and the masks that it changes, and prove
-# both gated netlists equal to release 1.2.
+# final database and sign it off, prove the metal-only change's edit list, make the change on the
+# ECO's final database and sign it off against the synthesized copy with both patches, write the
+# storm IR reports, then run the own checks on the released top, the ECO's and the metal top,
+# report the spare reach after the change and the masks that it changes, and prove both gated
+# netlists equal to release 1.2.
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end.
 signoff:
 	@status=0 ; \
@@ -21,7 +22,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || status=1 ; \
 	$(MAKE) --no-print-directory eco-final eco-gds || status=1 ; \
 	$(MAKE) --no-print-directory signoff-eco || status=1 ; \
-	$(MAKE) --no-print-directory metal-final metal-gds || status=1 ; \
+	$(MAKE) --no-print-directory metal-map metal-final metal-gds || status=1 ; \
 	$(MAKE) --no-print-directory signoff-metal || status=1 ; \
 	$(MAKE) --no-print-directory -k ir-report || status=1 ; \
 	$(MAKE) --no-print-directory -k own-checks || status=1 ; \
@@ -44,7 +45,7 @@ signoff-eco: macro-views eco-src
 	@echo "signoff: hoopoe_mre_eco"
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre_eco.toml
 
-signoff-metal: macro-views metal-src
+signoff-metal: macro-views metal-src metal-synth
 	@echo "signoff: hoopoe_mre_metal"
 	$(SIGNOFF_CMD) run signoff/hoopoe_mre_metal.toml
 
