@@ -329,3 +329,13 @@ runs stand beside this file.
      - 18,309 placed, 12 spares used
      - 2,312 cells
      - ``metal_change.rst``
+   * - Release 2.2, whole sign-off with the ECO and the metal-only change, hand-off and release runs from a clean checkout (``851d62b``)
+     - GDS, SIGNOFF PASS at all four, release runs passed, hand-off passed
+     - +46.3 partition, +63.2 ECO top, +64.4 metal top, +46.3 flat
+     - 0
+     - +7.5 partition, +4.9 ECO top, +4.9 metal top, +1.2 flat
+     - none
+     - 0; no DRC violation beyond the stock classes, whose markers sign-off does not judge
+     - 31,126 and 18,309 placed, 12 spares used
+     - 4,340 and 2,312 cells
+     - ``release_2_2.rst``
