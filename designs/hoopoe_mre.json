@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=long",
-      "+test=registers"
+      "+test=registers",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,6 +93,7 @@ class Engine:
         self.staging = 0
         self.port_disable = 0
         self.drop_count = 0
+        self.drop_seen = False
         self.error_count = 0
         self.maybe_pending = False
         self.frames = []
@@ -128,6 +129,11 @@ class Engine:
             self.active = shadow
             self.epoch ^= 1
             self.maybe_pending = True
+        elif addr == REG_DROP_COUNT:
+            self.drop_count = 0
+            self.drop_seen = False
+        elif addr == REG_ERROR_COUNT:
+            self.error_count = 0
         elif addr == REG_PORT_DISABLE_LO:
             self.port_disable = (self.port_disable & ~MASK32) | data
         elif addr == REG_PORT_DISABLE_HI:
@@ -152,12 +158,16 @@ class Engine:
         """Check a read; return a complaint or None."""
         shadow = self.shadow()
         if addr == REG_STATUS:
-            if data >> 3:
+            if data >> 4:
                 return f"STATUS reads {data:08x}"
+            seen = int(self.drop_seen) << 3
             if data & 1:
-                return None if self.maybe_pending else f"STATUS reads {data:08x} with no flip pending"
-            self.maybe_pending = False
-            expected = self.epoch << 1
+                if not self.maybe_pending:
+                    return f"STATUS reads {data:08x} with no flip pending"
+                expected = (data & 0x7) | seen
+            else:
+                self.maybe_pending = False
+                expected = (self.epoch << 1) | seen
         elif addr == REG_ID:
             expected = ID_VALUE
         elif addr == REG_PORT_DISABLE_LO:
@@ -199,6 +209,7 @@ class Engine:
         frame.mask = self.lookup(frame.group, port)
         if frame.mask == 0:
             self.drop_count += 1
+            self.drop_seen = True
         frame.words.append(word)
         self.open = frame
 

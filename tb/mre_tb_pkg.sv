@@ -20,6 +20,13 @@ package mre_tb_pkg;
   localparam logic [15:0] REG_LOCAL_FPORT_HI  = 16'h0013;
   localparam logic [15:0] REG_ALIAS_BASE      = 16'h1000;
 
+  // Counter preset. Only the project's own builds bind the preset module that serves
+  // it, because it writes a register inside the design.
+  bit          preset_served = 1'b0;
+  bit          preset_go = 1'b0;
+  logic [15:0] preset_addr = '0;
+  logic [31:0] preset_value = '0;
+
   // Mix a 32-bit value (murmur finalizer)
   function automatic logic [31:0] mix32(input logic [31:0] value);
     logic [31:0] x;

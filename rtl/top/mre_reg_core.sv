@@ -68,6 +68,9 @@ module mre_reg_core (
   logic [31:0] alias_hi_staging;
   logic [31:0] drop_count;
   logic [31:0] error_count;
+  logic        clear_drop;
+  logic        clear_error;
+  logic        drop_seen;
 
   // Synchronize the request
   mre_sync2 #(.W(1)) u_request_sync (
@@ -137,7 +140,7 @@ module mre_reg_core (
     read_value = 32'd0;
     case (access_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = {29'd0, closed, epoch, flip_pending};
+      ADDR_STATUS: read_value = {28'd0, drop_seen, closed, epoch, flip_pending};
       ADDR_DISABLE_LO: read_value = port_disable[31:0];
       ADDR_DISABLE_HI: read_value = port_disable[63:32];
       ADDR_DROP_COUNT: read_value = drop_count;
@@ -191,19 +194,54 @@ module mre_reg_core (
     end
   end
 
+  // Clear a counter on a write of any data to its address, also while a flip is pending
+  assign clear_drop = capture & access_write & (access_addr == ADDR_DROP_COUNT);
+  assign clear_error = capture & access_write & (access_addr == ADDR_ERROR_COUNT);
+
   // Count dropped frames and framing errors
+  // A clear and an event in the same cycle leave the counter at 1, so that no event is lost
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= 32'd0;
       error_count <= 32'd0;
     end else begin
-      if (drop_event & (drop_count != 32'hFFFF_FFFF)) begin
+      if (clear_drop) begin
+        drop_count <= {31'd0, drop_event};
+      end else if (drop_event & (drop_count != 32'hFFFF_FFFF)) begin
         drop_count <= drop_count + 32'd1;
       end
-      if (error_event & (error_count != 32'hFFFF_FFFF)) begin
+      if (clear_error) begin
+        error_count <= {31'd0, error_event};
+      end else if (error_event & (error_count != 32'hFFFF_FFFF)) begin
         error_count <= error_count + 32'd1;
       end
     end
   end
+
+  // Flag a dropped frame until the next clear of DROP_COUNT
+  // The flag follows the counter's rules, so a clear and a drop in one cycle leave it set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_seen <= 1'b0;
+    end else if (drop_event) begin
+      drop_seen <= 1'b1;
+    end else if (clear_drop) begin
+      drop_seen <= 1'b0;
+    end
+  end
+
+  // Arm the check once a reset has been seen, because gate simulation
+  // starts from random states
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Keep the flag equal to a count that is not zero
+  drop_seen_matches_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    drop_seen == (drop_count != 32'd0));
 
 endmodule
