@@ -620,3 +620,118 @@ showed.
        checks the whole spliced layout against the rules.
      - The metal stage's rule check (0 violations), and sign-off's ``drc``,
        ``lvs`` and ``routing``
+
+Review of the full-mask revision
+--------------------------------
+
+Release 3.0 (*Hoopoe-MRE specification*, section Full-mask revision) moves
+both changes into the RTL and builds both levels again from synthesis. It
+was reviewed against the 2.x chain, the bench and the spare-cell layouts
+before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R27
+     - Both patches change the register core and the testbench, which the
+       lock held with the ECO and metal tops' limits. The fold would fail
+       ``lock`` at every level, and removing the 2.x limits would fail it
+       again.
+     - serious
+     - The lock holds the limits of ``mre_egress`` and ``hoopoe_mre`` only.
+       Release 2.2's four configurations still pass ``lock`` against it at
+       their own commit.
+     - ``lock`` of both levels in CI and in ``make signoff``
+   * - R28
+     - CI builds the patched copies and runs the ECO and metal
+       configurations, and the ``DROP_SEEN`` proof reads the metal copy.
+       With the chain removed, CI stops on a missing rule before the top's
+       bench, and the only run that binds the counter preset goes with it.
+     - serious
+     - CI runs the two levels only, the ``DROP_SEEN`` proof on ``rtl/``, and
+       ``counter_clear`` with the preset over ``rtl/`` and ``tb/``, which is
+       also an own check in ``make signoff``.
+     - ``.ci/run`` on a clean clone of release 3.0, within about 20 minutes
+   * - R29
+     - On the folded bench the armed assertion stops the run at its first
+       error, and the ``DROP_SEEN`` checks at the start of
+       ``counter_clear`` catch several counter-clear faults first. One copy
+       would print no ``BENCH FAIL`` line, and two pairs of copies would
+       fail first at one check.
+     - serious
+     - The ten faulty copies run past the first failure. Each copy names
+       the check that fails first on the folded bench, and its own check
+       must be among its failures.
+     - ``make reg-faults``, with the unfaulted copy passing and its
+       assertion armed
+   * - R30
+     - A build without the groups takes away both their sites and the spare
+       flops' clocks, so it cannot split the two. The top has no tree aim,
+       and the partition's aim was lowered because the leaves of the spare
+       flops passed 60 ps at TT, which earlier trials missed until sign-off.
+     - serious
+     - Four builds a level: no groups, groups with their flops off the
+       tree, spare flops clocked as in 2.1, and in the partition both tree
+       aims. The top's final repair margin is named. Every trial tree is
+       judged on TT clock-pin slew as well.
+     - ``runs/spare_setup.rst``, and ``clocks`` and the own clock-slew check
+       on the release build
+   * - R31
+     - Moving a group breaks the 20 um reach. The partition's south row has
+       about 3 um in hand, the top 0.92 um for the setup buffer and 0.14 um
+       for a ``mgmt_clk`` flop, and ``make signoff`` never ran the reach as a
+       pass-or-fail check.
+     - serious
+     - The reach fails ``make signoff`` beyond 20 um, is measured at
+       placement on every trial, and bounds every site move.
+     - ``make spare-reach`` in ``make signoff``
+   * - R32
+     - Flat hold at FF fell from +5.3 to +2.3 ps with the groups and to
+       +1.2 ps with the metal wires. The top's hold repair times the top
+       against the partitions' Liberty, so a top that passes its own timing
+       can fail flat.
+     - serious
+     - The top's hold repair keeps a margin on the ``in_*`` endpoints that
+       covers the measured offset between flat and top-level hold, and
+       flat hold at FF is checked after the top's route stage.
+     - The flat timing own check at FF in ``make signoff``, and the route
+       stage's flat hold in the run record
+   * - R33
+     - Partition survivor 9 changes only the order of the first words after
+       a core reset, which the specification leaves free, and 25, 92 and 95
+       are equivalent. A test that kills them would reject a correct
+       design.
+     - minor
+     - Such survivors are listed with their reason. Where the design keeps
+       a bound that the specification lacks (a credit return to ``eg_sof``
+       under descriptor contention, top survivor 14), the specification
+       states it and a test holds it.
+     - The mutants check of both levels on 3.0's draw, with the reasons in
+       *Hoopoe-MRE verification*
+   * - R34
+     - The hand-off's default top is the metal top's folder, which 3.0 no
+       longer builds.
+     - minor
+     - The top's views come from ``build/hoopoe_mre``.
+     - ``make handoff`` on the release 3.0 build
+   * - R35
+     - The gating proof was to compare with release 1.2's RTL with both
+       patches, but the patches leave the tree, and the counter clear also
+       patches ``model/`` and ``tb/``, which the proof does not unpack.
+     - minor
+     - The reference is release 1.2's RTL with 3.0's register core laid
+       over it. That file did not change from 1.2 to 2.2 and holds no clock
+       gate.
+     - ``make gating-proof`` in ``make signoff`` and in CI
+   * - R36
+     - The plan cited the wrong rows of the spare-cell review for the top's
+       reaction to group sites and spare-flop clocks.
+     - minor
+     - It cites rows S2 and S4.
+     - None needed (document)

@@ -1018,6 +1018,98 @@ no setup buffer. Its cones read one net wired above M4 (the counter clear's
 decode of ``DROP_COUNT``), which keeps its wires and takes a branch on M4, so
 only M2 to M4 and their vias changed.
 
+Full-mask revision (release 3.0)
+--------------------------------
+
+Release 3.0 is the next full set of masks. The counter clear of release 1.1
+and ``STATUS`` bit 3 of release 2.2, both made on the released top, are
+written into the RTL, the model and the testbench, and both levels are built
+again from synthesis with their spares. The function is release 2.2's,
+register for register, and releases 2.1 and 2.2 can still be built from
+their own commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Decision
+   * - Function
+     - The register map of release 2.2 (*Hoopoe-MRE interface*, Register
+       map). A write to ``DROP_COUNT`` or ``ERROR_COUNT`` clears it, and
+       ``STATUS`` bit 3 is ``DROP_SEEN``. The partition's RTL is unchanged.
+   * - RTL
+     - The register core holds both changes as plain RTL, with the
+       assertion ``drop_seen == (drop_count != 0)`` and its formal proof.
+       Before any other RTL change, the folded top is proved equal on RTL to
+       release 2.2's copy with both patches (``make fold-proof``), every
+       output and register next state, and the bench passes on it.
+   * - Model and testbench
+     - The model and ``tb/`` take both changes: the counter preset, which
+       also sets ``drop_seen``, the directed checks of both changes,
+       ``clear_during_flip`` comparing bits 2 to 0 and taking bit 3 from the
+       model, and bit 3 compared with the model wherever ``STATUS`` is read.
+       ``counter_clear`` becomes the bench's twelfth run. The ten faulty
+       copies of the register core are made again on the folded RTL and run
+       past their first failure. Each names the check that fails first and
+       must also fail at its own check.
+   * - Survivors
+     - Survivors of release 2.0's draw (partition 9, top 14) and of 3.0's
+       get a test at the pins or a written reason: proved equivalent, or a
+       behaviour that the interface specification leaves free. The bound on
+       a credit return to ``eg_sof`` under descriptor contention is stated
+       in the interface specification and held by a bench check.
+   * - Levels
+     - ``mre_egress`` and ``hoopoe_mre``, both from synthesis. The top is what
+       3.0 hands over. The counter-clear ECO's top and the metal top, with
+       their patches, edit list, start digest, stages and configurations,
+       leave the tree (*ECOs of the released top* names release 2.2's
+       commit). The flow's own repair of the routed database stays.
+   * - Spares
+     - As release 2.1: a grid of groups on each level after the first
+       global placement, every synthesized flop within 20 um of a spare of
+       each kind and of a spare flop of its clock, every spare tied low,
+       marked, on a chain of its clock and counted at every stage.
+   * - Margin
+     - The spares of release 2.1 took SS setup from +83.3 to +46.3 ps in
+       the partition and from +112.1 to +52.8 ps at the top. Four builds a
+       level split the loss between the group sites, the spare flops'
+       clocks and, in the partition, the tree aim (75 ps in 2.0, 68 ps in
+       2.1): no groups, groups with their flops off the tree, spare flops
+       clocked as in 2.1, and both aims. The top's final repair margin of
+       30 ps is part of the split. Every trial tree is judged on TT clock
+       slew against 60 ps, SS setup and FF hold, and the reach is measured
+       at placement. A site move is bounded by the reach in hand (about
+       3 um in the partition's south row, under 1 um at the top). The aim
+       is release 2.0's figures, and what stays below them is listed with
+       its cause (``runs/spare_setup.rst``).
+   * - Hold
+     - The top's hold repair keeps a margin on the ``in_*`` endpoints for
+       the measured offset between flat and top-level hold, and flat hold
+       at FF is checked after the top's route stage.
+   * - Sign-off
+     - The locked limits of both levels, the outline of release 2.1 and the
+       storm-power goals of release 2.0 (26.2 mW a partition, 120.0 mW the
+       block). Every own check of release 2.1 runs on the top in ``make
+       signoff``, with the spare reach as a pass-or-fail check at 20 um and
+       ``counter_clear`` with the preset. The gating proof compares with
+       release 1.2's RTL with 3.0's register core laid over it, which holds
+       because that file did not change from 1.2 to 2.2 and has no gate.
+   * - Hand-off
+     - Both levels' views as in release 2.1, the top's from
+       ``build/hoopoe_mre``. The integration notes say that 3.0 carries
+       2.2's function in its RTL and that every mask is new.
+
+Both changes add one register and about 30 gates to the top's synthesis.
+Storm power stays inside the goals, and the outline and grids are release
+2.1's. The counter preset and the assertion name registers inside the
+register core (``drop_count``, ``error_count``, ``drop_seen``), so the
+folded RTL keeps those names. A change made to recover setup moves the whole
+placement, and the top's placement reacts strongly to the spare flops'
+clocks and to the group sites (*Design review*, rows S2 and S4), so each
+change is judged at placement and after the tree at both corners before
+routing.
+
 Values the flow sets
 --------------------
 
