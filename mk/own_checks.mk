@@ -76,7 +76,7 @@ cell-count:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_BLOCK_OUT)/layout/final.def --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS)
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_TOP_OUT)/layout/final.def --netlist $(OWN_TOP_SYNTH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) $(TOP_PARTITION_LEF) $(OWN_COUNT_ARGS)
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) $(TOP_PARTITION_LEF)
 
 so-ir-sum:
 	$(OWN_PYTHON) $(OWN_SCRIPTS)/so_ir_sum.py --top-report $(SIGNOFF_TOP_OUT)/report.json --partition-report $(SIGNOFF_BLOCK_OUT)/report.json \
@@ -97,7 +97,9 @@ so-scan-shift-top:
 	$(OWN_SCAN) --top $(OWN_TOP) --netlist $(SIGNOFF_TOP_OUT)/layout/final.v $(SIGNOFF_BLOCK_OUT)/layout/final.v \
 	  --clocks clk mgmt_clk --balanced-chains 8 --out $(OWN_BUILD)/scan/$(OWN_TOP)
 
-# Show each check failing on a small bad input
+# Show each check failing on a small bad input. The used-spare cases stand for a later change in the
+# metal layers, whose edit list names the spares that it takes: a used spare flop that does not
+# shift, and a used spare that the layout lacks.
 OWN_BAD := $(OWN_BUILD)/bad
 
 own_expect = { $(1) > $(OWN_BAD)/$(2).log 2>&1; status=$$?; \
@@ -143,8 +145,15 @@ own-checks-bad:
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_gated.v --clocks clk --without-gate-model --out $(OWN_BAD)/scan_gated,scan_gated,MISS 0 of the 10 flops behind clock gates shifted); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_long.v --clocks clk --balanced-chains 8 --out $(OWN_BAD)/scan_long,scan_long,MISS chains 0 to 7 hold 3 to 5 flops); \
 	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_spare.v --clocks clk --out $(OWN_BAD)/scan_spare,scan_spare,MISS 0 of the 1 spare flops shifted); \
+	sed -E 's/\bc5_1\b/spare_00_flop0/g' $(OWN_BAD)/chain_stuck.v > $(OWN_BAD)/chain_used.v; \
+	printf 'spare_00_flop0\tD\tnew_next\n' > $(OWN_BAD)/used.tsv; \
+	printf 'spare_99_flop0\tD\tnew_next\n' > $(OWN_BAD)/used_absent.tsv; \
+	$(call own_expect,$(OWN_SCAN) --top bad_chains --netlist $(OWN_BAD)/chain_used.v --clocks clk --used-spares $(OWN_BAD)/used.tsv \
+	  --out $(OWN_BAD)/scan_used,scan_used,MISS used spare flop spare_00_flop0 on chain 5: not shifted); \
 	cell=$$(grep -m1 -oE '^ *- _[0-9]+_ ' $(SIGNOFF_BLOCK_OUT)/layout/final.def | awk '{print $$2}'); \
 	sed -E "s/([ (])$$cell([ )])/\1mystery_cell\2/g" $(SIGNOFF_BLOCK_OUT)/layout/final.def > $(OWN_BAD)/unknown_cell.def; \
 	$(call own_expect_stop,$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(OWN_BAD)/unknown_cell.def --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS),cell_count,neither synthesized nor named); \
+	$(call own_expect_stop,$(OWN_PYTHON) $(OWN_SCRIPTS)/count_cells.py --def $(SIGNOFF_BLOCK_OUT)/layout/final.def --netlist $(BUILD)/$(OWN_BLOCK)/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(OWN_MACRO_LEFS) --used-spares $(OWN_BAD)/used_absent.tsv,cell_count_used,used spares of the edit list are not in the layout); \
 	exit $$failed

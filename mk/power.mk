@@ -20,10 +20,6 @@ power-breakdown:
 	  --def $(BUILD)/signoff/hoopoe_mre/layout/final.def --netlist $(TOP_BUILD)/synth.v \
 	  --limits $(ROOT)/signoff/hoopoe_mre.limits.toml --partition-report $(BUILD)/signoff/mre_egress/report.json \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) || status=1 ; \
-	$(POWER_BREAKDOWN) --level hoopoe_mre --out $(BUILD)/power_breakdown/hoopoe_mre_eco.txt --power $(BUILD)/signoff/hoopoe_mre_eco/power/instances.tsv \
-	  --def $(BUILD)/signoff/hoopoe_mre_eco/layout/final.def --netlist $(TOP_BUILD)/synth.v --eco-prefix $(ECO_PREFIX) \
-	  --limits $(ROOT)/signoff/hoopoe_mre.limits.toml --partition-report $(BUILD)/signoff/mre_egress/report.json \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) || status=1 ; \
 	exit $$status
 
 # The flow's own storm power of one saved stage: LEVEL=egress or top, STAGE=place, cts, route or final.

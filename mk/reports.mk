@@ -8,15 +8,10 @@ IR_REPORT  := python3 -B $(ROOT)/scripts/ir_report.py
 # The top is fed at its bumps, the partition over its M7 pins
 IR_BUMPS_hoopoe_mre := --bumps $(ROOT)/flow/top/bumps.csv
 
-.PHONY: ir-report ir-report-bad ir-report-hoopoe_mre_eco ir-report-hoopoe_mre_metal $(addprefix ir-report-,$(IR_LEVELS))
+.PHONY: ir-report ir-report-bad $(addprefix ir-report-,$(IR_LEVELS))
 
-# Write build/ir/NAME/ir.rpt and ir.png from each level's sign-off results, the ECO's and the metal
-# top too
-ir-report: $(addprefix ir-report-,$(IR_LEVELS)) ir-report-hoopoe_mre_eco ir-report-hoopoe_mre_metal
-
-ir-report-hoopoe_mre_eco ir-report-hoopoe_mre_metal: ir-report-hoopoe_mre_%:
-	$(IR_REPORT) --level hoopoe_mre --signoff $(IR_SIGNOFF)/hoopoe_mre_$* --config $(ROOT)/signoff/hoopoe_mre_$*.toml --root $(ROOT) \
-	  $(IR_BUMPS_hoopoe_mre) --out $(IR_BUILD)/hoopoe_mre_$*
+# Write build/ir/NAME/ir.rpt and ir.png from each level's sign-off results
+ir-report: $(addprefix ir-report-,$(IR_LEVELS))
 
 $(addprefix ir-report-,$(IR_LEVELS)): ir-report-%:
 	$(IR_REPORT) --level $* --signoff $(IR_SIGNOFF)/$* --config $(ROOT)/signoff/$*.toml --root $(ROOT) \
@@ -51,4 +46,3 @@ ir-report-bad:
 gating-slack:
 	@cd $(EGRESS_BUILD) && env $(EGRESS_ENV) FLOW_ROOT=$(ROOT) $(PNR) $(ROOT)/flow/common/gating_slack.tcl 2>&1 | grep -E '^flow:' | sed 's/^/mre_egress: /'
 	@cd $(TOP_BUILD) && env $(TOP_ENV) $(PNR) $(ROOT)/flow/common/gating_slack.tcl 2>&1 | grep -E '^flow:' | sed 's/^/hoopoe_mre: /'
-	@cd $(ECO_BUILD) && env $(TOP_ENV) BUILD_DIR=$(ECO_BUILD) $(PNR) $(ROOT)/flow/common/gating_slack.tcl 2>&1 | grep -E '^flow:' | sed 's/^/hoopoe_mre_eco: /'

@@ -6,7 +6,6 @@ SPARE_REACH        = python3 -B $(ROOT)/scripts/spare_reach.py --limit $(SPARE_R
 
 SPARE_REACH_EGRESS_DEF ?= $(EGRESS_BUILD)/final.def
 SPARE_REACH_TOP_DEF    ?= $(TOP_BUILD)/final.def
-SPARE_REACH_ECO_DEF    ?= $(ECO_BUILD)/final.def
 
 # The pictures go to runs/ only with RECORD=1
 RECORD ?= 0
@@ -23,7 +22,6 @@ spare-reach:
 	@failed=""; \
 	$(call spare_reach_run,mre_egress,$(SPARE_REACH_EGRESS_DEF),$(EGRESS_MACRO_LEFS),1000,$(SPARE_REACH_BUILD)) || failed="$$failed mre_egress"; \
 	$(call spare_reach_run,hoopoe_mre,$(SPARE_REACH_TOP_DEF),$(TOP_MACRO_LEFS),1400,$(SPARE_REACH_BUILD)) || failed="$$failed hoopoe_mre"; \
-	$(call spare_reach_run,hoopoe_mre_eco,$(SPARE_REACH_ECO_DEF),$(TOP_MACRO_LEFS),1400,$(SPARE_REACH_BUILD)) || failed="$$failed hoopoe_mre_eco"; \
 	if [ "$(RECORD)" = 1 ]; then \
 	  for level in $(SPARE_REACH_RECORDED); do \
 	    if [ -s $(SPARE_REACH_BUILD)/$$level.png ]; then \
