@@ -1,24 +1,9 @@
 # Hand-off views of both levels
 
-# The fragments are read in name order, before mk/top.mk, so the top's folders are named here.
-# A release hands over its last top beside the released partition: since release 2.2 the metal top,
-# with its mask list. HANDOFF_TOP_BUILD=$(BUILD)/hoopoe_mre_eco gathers the counter-clear ECO's top
-# as release 2.1 did, and HANDOFF_TOP_BUILD=$(BUILD)/hoopoe_mre the top as routed by the main flow.
-# Give such a run HANDOFF and HANDOFF_CHECKS folders of its own, so that the metal top's stay whole.
-HANDOFF_TOP_BUILD ?= $(BUILD)/hoopoe_mre_metal
+# The fragments are read in name order, before mk/top.mk, so the top's folder is named here. A
+# release hands over the top as the main flow routes it beside the released partition.
+HANDOFF_TOP_BUILD ?= $(BUILD)/hoopoe_mre
 
-# Targets that write each top's database and GDS
-handoff_final_hoopoe_mre       := top-final
-handoff_final_hoopoe_mre_eco   := eco-final
-handoff_final_hoopoe_mre_metal := metal-final
-handoff_gds_hoopoe_mre         := top-final
-handoff_gds_hoopoe_mre_eco     := eco-gds
-handoff_gds_hoopoe_mre_metal   := metal-gds
-HANDOFF_TOP_FINAL ?= $(handoff_final_$(notdir $(HANDOFF_TOP_BUILD)))
-HANDOFF_TOP_GDS   ?= $(handoff_gds_$(notdir $(HANDOFF_TOP_BUILD)))
-
-# The masks that the metal top changes against release 2.1's top, written by metal-masks
-HANDOFF_MASKS     ?= $(if $(filter hoopoe_mre_metal,$(notdir $(HANDOFF_TOP_BUILD))),$(HANDOFF_TOP_BUILD)/masks.txt)
 TOP_VIEWS         := $(HANDOFF_TOP_BUILD)/views
 HANDOFF           := $(BUILD)/handoff
 HANDOFF_CHECKS    := $(BUILD)/handoff_checks
@@ -125,9 +110,9 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_file,mre_egress,mre_egress
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,mre_egress,mre_egress.$(mode).$(corner).sdc,\
   $(call handoff_sdc_file,mre_egress,$(mode),$(corner)),$(call handoff_sdc_file,mre_egress,$(mode),$(corner)),made,handoff-sdc))))
 
-$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.gds,$(HANDOFF_TOP_BUILD)/final.gds,$(HANDOFF_TOP_BUILD)/final.gds,made,$(HANDOFF_TOP_GDS)))
-$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.v,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_TOP_BUILD)/final.odb,made,$(HANDOFF_TOP_FINAL)))
-$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.spef,$(HANDOFF_TOP_BUILD)/final.spef,$(HANDOFF_TOP_BUILD)/final.odb,made,$(HANDOFF_TOP_FINAL)))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.gds,$(HANDOFF_TOP_BUILD)/final.gds,$(HANDOFF_TOP_BUILD)/final.gds,made,top-final))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.v,$(HANDOFF_TOP_BUILD)/final.v,$(HANDOFF_TOP_BUILD)/final.odb,made,top-final))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.spef,$(HANDOFF_TOP_BUILD)/final.spef,$(HANDOFF_TOP_BUILD)/final.odb,made,top-final))
 $(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.lef,$(TOP_VIEWS)/hoopoe_mre.lef,$(TOP_VIEWS)/hoopoe_mre.lef,made,top-views))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre_$(corner).lib,\
   $(TOP_VIEWS)/hoopoe_mre_$(corner).lib,$(TOP_VIEWS)/hoopoe_mre.lef,made,top-views)))
@@ -138,9 +123,6 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre
   $(call handoff_sdc_file,hoopoe_mre,$(mode)),$(call handoff_sdc_file,hoopoe_mre,$(mode)),made,handoff-sdc)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.$(mode).$(corner).sdc,\
   $(call handoff_sdc_file,hoopoe_mre,$(mode),$(corner)),$(call handoff_sdc_file,hoopoe_mre,$(mode),$(corner)),made,handoff-sdc))))
-ifneq ($(HANDOFF_MASKS),)
-$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.masks.txt,$(HANDOFF_MASKS),$(HANDOFF_MASKS),made,metal-masks))
-endif
 
 # The blocks' hand-off views that a level's reads take; the netlist is linked at SS
 handoff_block_lefs = $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(b)/$(b).lef)
@@ -218,26 +200,12 @@ HANDOFF_READS += $(foreach read,views netlist sdc gds,$(HANDOFF_CHECKS)/$(1)/$(r
 endef
 $(foreach level,mre_egress hoopoe_mre,$(eval $(call handoff_level,$(level))))
 
-# The mask list must name the GDS that is handed over beside it
-read_masks = ( echo "handoff: $(1) mask list" && mkdir -p $(2) && cd $(2) && \
-  python3 $(ROOT)/scripts/mask_diff.py --check $(strip $(3)) --gds $(strip $(4)) > $(2)/read_masks.log 2>&1 ; \
-  status=$$? ; grep '^mask_diff: ' $(2)/read_masks.log ; exit $$status )
-
-ifneq ($(HANDOFF_MASKS),)
-$(HANDOFF_CHECKS)/hoopoe_mre/masks.ok: $(HANDOFF_FILES_hoopoe_mre) $(ROOT)/scripts/mask_diff.py
-	@$(call read_masks,hoopoe_mre,$(HANDOFF_CHECKS)/hoopoe_mre/masks,$(HANDOFF)/hoopoe_mre/hoopoe_mre.masks.txt,$(HANDOFF)/hoopoe_mre/hoopoe_mre.gds)
-	@touch $@
-
-HANDOFF_READS += $(HANDOFF_CHECKS)/hoopoe_mre/masks.ok
-handoff_read_back_hoopoe_mre := , the mask list against the GDS
-endif
-
 # Gather both levels, read every view back, then write each level's manifest
 handoff: $(HANDOFF_READS)
 	@$(foreach level,mre_egress hoopoe_mre,python3 $(ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) \
 	  --level $(level) --root $(ROOT) $(HANDOFF_ORIGINS_$(level)) \
 	  --read-back "abstract and Liberty of every corner and mode with a wrapper, netlist and SPEF under each mode's SDC, \
-	  each mode's SDC against the project's constraints at $(HANDOFF_CORNERS), GDS$(handoff_read_back_$(level))" &&) true
+	  each mode's SDC against the project's constraints at $(HANDOFF_CORNERS), GDS" &&) true
 	@echo "handoff: both levels in $(HANDOFF), the top from $(HANDOFF_TOP_BUILD)"
 
 # Show each read failing once on a broken copy of the partition's views: each parsed file cut in
@@ -311,5 +279,4 @@ handoff-bad: $(HANDOFF_FILES_mre_egress) $(HANDOFF_FILES_hoopoe_mre) $(ROOT)/scr
 	$(call handoff_expect,bump_off,FAIL bump B0_0 at .* lies off the die,$(call handoff_bad_top,bump_off,$$bad/bumps.off.csv)); \
 	$(call handoff_expect,bump_small,FAIL bump B0_0 at .* covers no M9 strap of VDD,$(call handoff_bad_top,bump_small,$$bad/bumps.small.csv)); \
 	$(call handoff_expect,manifest,FAIL mre_egress: missing,$(call handoff_bad_manifest,manifest,$$bad)); \
-	$(handoff_bad_masks) \
 	exit $$failed
