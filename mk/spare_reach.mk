@@ -46,8 +46,10 @@ spare_reach_drop = awk -v prefix=spare_$(1)_ ' \
   section == "NETS" { gsub("[(] " prefix "[^ ]+ [^ ]+ [)] ?", "") } \
   { print }' $(2) $(2) > $(3)
 
-# Show the report failing on the partition without its middle group
+# Show the report failing on the partition without its middle group, on the top's layout held to
+# half the limit, and on the top's layout cut short
 SPARE_REACH_BAD := $(SPARE_REACH_BUILD)/bad
+SPARE_REACH_BAD_LIMIT := 10
 
 spare-reach-bad:
 	@rm -rf $(SPARE_REACH_BAD) && mkdir -p $(SPARE_REACH_BAD)
@@ -64,3 +66,14 @@ spare-reach-bad:
 	  echo "spare-reach-bad: failed as expected: $$(grep "^spare_reach: MISS group $$group" $(SPARE_REACH_BAD)/mre_egress.log | cut -d' ' -f3-)"; \
 	  echo "spare-reach-bad: $$(tail -1 $(SPARE_REACH_BAD)/mre_egress.log)"; \
 	else echo "spare-reach-bad: FAIL, the report did not fail on the missing group $$group (exit $$status); see $(SPARE_REACH_BAD)/mre_egress.log"; exit 1; fi
+	@python3 -B $(ROOT)/scripts/spare_reach.py --limit $(SPARE_REACH_BAD_LIMIT) --name hoopoe_mre --def $(SPARE_REACH_TOP_DEF) \
+	  --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) > $(SPARE_REACH_BAD)/limit.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^spare_reach: FAIL hoopoe_mre: .* um from its nearest spare (limit $(SPARE_REACH_BAD_LIMIT))' $(SPARE_REACH_BAD)/limit.log; then \
+	  echo "spare-reach-bad: the top at $(SPARE_REACH_BAD_LIMIT) um failed as expected: $$(grep -m1 '^spare_reach: FAIL' $(SPARE_REACH_BAD)/limit.log | cut -d' ' -f3-)"; \
+	else echo "spare-reach-bad: FAIL, the report did not fail on the top at $(SPARE_REACH_BAD_LIMIT) um (exit $$status); see $(SPARE_REACH_BAD)/limit.log"; exit 1; fi
+	@head -c $$(( $$(stat -c %s $(SPARE_REACH_TOP_DEF)) / 2 )) $(SPARE_REACH_TOP_DEF) > $(SPARE_REACH_BAD)/cut.def
+	@$(SPARE_REACH) --name hoopoe_mre --def $(SPARE_REACH_BAD)/cut.def --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) > $(SPARE_REACH_BAD)/cut.log 2>&1; status=$$?; \
+	rm -f $(SPARE_REACH_BAD)/cut.def; \
+	if [ $$status -eq 1 ] && grep -q '^spare_reach: FAIL, cannot run' $(SPARE_REACH_BAD)/cut.log; then \
+	  echo "spare-reach-bad: the cut layout failed as expected: $$(grep -m1 '^spare_reach: FAIL' $(SPARE_REACH_BAD)/cut.log | cut -d' ' -f3-)"; \
+	else echo "spare-reach-bad: FAIL, the report did not stop on the cut layout (exit $$status); see $(SPARE_REACH_BAD)/cut.log"; exit 1; fi
