@@ -1,6 +1,7 @@
 # Proof that the clock-gated netlists equal release 1.2, register by register
 
-GATING_RELEASE := 3aeb011
+GATING_RELEASE  := 3aeb011
+GATING_REG_CORE := rtl/top/mre_reg_core.sv
 GATING_BUILD   := $(BUILD)/gating_proof
 GATING_SOURCE  := $(GATING_BUILD)/release
 GATING_BAD     := $(GATING_BUILD)/bad
@@ -17,17 +18,21 @@ gating_top = --top $(TOP_DESIGN) --sdc $(TOP_SDC) --effort $(TOP_SYNTH_EFFORT) \
 # One proof; arguments: name, level settings, folder of the netlist, RTL that the netlist was built from
 gating_proof = python3 $(ROOT)/tools/equiv_gating.py --name $(1) $(2) \
   --netlist $(3)/synth.v --registers $(3)/synth_registers.tsv --newer-than $(4) \
-  --workdir $(GATING_BUILD)/$(1) --release $(GATING_SOURCE) --release-label "release 1.2 ($(GATING_RELEASE))" \
+  --workdir $(GATING_BUILD)/$(1) --release $(GATING_SOURCE) --release-label "release 1.2 ($(GATING_RELEASE)) with the register core of the checkout" \
   --libs $(LIBS_SS) --dont-use "$(DONT_USE_SYNTH)" --synth-script $(SYNTH_SCRIPT) \
   --scan-enable scan_en --scan-out scan_out --threads $(THREADS) --wall $(GATING_WALL)
 
 .PHONY: gating-release gating-proof gating-proof-bad
 
-# Take release 1.2's RTL from its commit, never from the working tree
+# Take release 1.2's RTL from its commit, never from the working tree, and lay the register core of
+# the checkout over it. That file is not gated and did not change from release 1.2 to 2.2, and since
+# release 3.0 it holds the counter clear and DROP_SEEN, so the proof still compares gating alone.
 gating-release:
-	@echo "gating-proof: RTL of release 1.2 from commit $(GATING_RELEASE)"
+	@echo "gating-proof: RTL of release 1.2 from commit $(GATING_RELEASE), with $(GATING_REG_CORE) of the checkout"
 	@rm -rf $(GATING_SOURCE) && mkdir -p $(GATING_SOURCE)
 	@git -C $(ROOT) archive $(GATING_RELEASE) rtl designs | tar -x -C $(GATING_SOURCE)
+	@test -f $(GATING_SOURCE)/$(GATING_REG_CORE) || { echo "gating-proof: FAIL, release 1.2 has no $(GATING_REG_CORE)"; exit 1; }
+	@cp $(ROOT)/$(GATING_REG_CORE) $(GATING_SOURCE)/$(GATING_REG_CORE)
 
 # Prove both levels from the netlists where their synthesis left them. The top holds the
 # partitions and memories as boxes, compared at their pins.
