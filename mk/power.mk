@@ -75,39 +75,39 @@ power-breakdown-bad:
 # behind them, against the group's flops before the gates. Before is release 1.2's power by instance
 # where GATING_BEFORE_EGRESS or GATING_BEFORE_TOP names it (the flow's estimate of a release 1.2
 # build, JSON), else each gated flop at the mean of the level's free flops.
-GATING_BUILD := $(BUILD)/gating_savings
+SAVINGS_BUILD := $(BUILD)/gating_savings
 GATING_BEFORE_EGRESS ?=
 GATING_BEFORE_TOP ?=
 gating_before = $(if $(1),--before $(1),--before-free-flops)
 
 .PHONY: gating-savings
 gating-savings:
-	@mkdir -p $(GATING_BUILD)
-	@cd $(GATING_BUILD) && GATE_DB=$(EGRESS_BUILD)/final.odb GATE_OUT=$(GATING_BUILD)/mre_egress.cones.tsv \
-	  $(PNR) $(ROOT)/scripts/gate_cones.tcl > $(GATING_BUILD)/cones_egress.log 2>&1 || { cat $(GATING_BUILD)/cones_egress.log; exit 1; }
-	@cd $(GATING_BUILD) && GATE_DB=$(TOP_BUILD)/final.odb GATE_OUT=$(GATING_BUILD)/hoopoe_mre.cones.tsv \
-	  $(PNR) $(ROOT)/scripts/gate_cones.tcl > $(GATING_BUILD)/cones_top.log 2>&1 || { cat $(GATING_BUILD)/cones_top.log; exit 1; }
+	@mkdir -p $(SAVINGS_BUILD)
+	@cd $(SAVINGS_BUILD) && GATE_DB=$(EGRESS_BUILD)/final.odb GATE_OUT=$(SAVINGS_BUILD)/mre_egress.cones.tsv \
+	  $(PNR) $(ROOT)/scripts/gate_cones.tcl > $(SAVINGS_BUILD)/cones_egress.log 2>&1 || { cat $(SAVINGS_BUILD)/cones_egress.log; exit 1; }
+	@cd $(SAVINGS_BUILD) && GATE_DB=$(TOP_BUILD)/final.odb GATE_OUT=$(SAVINGS_BUILD)/hoopoe_mre.cones.tsv \
+	  $(PNR) $(ROOT)/scripts/gate_cones.tcl > $(SAVINGS_BUILD)/cones_top.log 2>&1 || { cat $(SAVINGS_BUILD)/cones_top.log; exit 1; }
 	@echo "gating-savings: mre_egress"
 	@python3 $(ROOT)/scripts/gating_savings.py --level mre_egress $(call gating_before,$(GATING_BEFORE_EGRESS)) \
-	  --after $(BUILD)/signoff/mre_egress/power/instances.tsv --cones $(GATING_BUILD)/mre_egress.cones.tsv \
-	  --estimate 0.76 1.17 0.53 0.33 0.07 | tee $(GATING_BUILD)/mre_egress.txt
+	  --after $(BUILD)/signoff/mre_egress/power/instances.tsv --cones $(SAVINGS_BUILD)/mre_egress.cones.tsv \
+	  --estimate 0.76 1.17 0.53 0.33 0.07 | tee $(SAVINGS_BUILD)/mre_egress.txt
 	@echo "gating-savings: hoopoe_mre"
 	@python3 $(ROOT)/scripts/gating_savings.py --level hoopoe_mre $(call gating_before,$(GATING_BEFORE_TOP)) \
-	  --after $(BUILD)/signoff/hoopoe_mre/power/instances.tsv --cones $(GATING_BUILD)/hoopoe_mre.cones.tsv \
-	  --estimate 0.87 0.38 0.10 | tee $(GATING_BUILD)/hoopoe_mre.txt
+	  --after $(BUILD)/signoff/hoopoe_mre/power/instances.tsv --cones $(SAVINGS_BUILD)/hoopoe_mre.cones.tsv \
+	  --estimate 0.87 0.38 0.10 | tee $(SAVINGS_BUILD)/hoopoe_mre.txt
 
 # The group figures failing on a gate that no group takes and on a cut line of the cone list
 .PHONY: gating-savings-bad
 gating-savings-bad: gating-savings
 	@failed=0; \
-	{ cat $(GATING_BUILD)/mre_egress.cones.tsv; printf 'u_mystery.u_cell\tu_mystery.u_cell\t8\n'; } > $(GATING_BUILD)/bad_gate.tsv; \
+	{ cat $(SAVINGS_BUILD)/mre_egress.cones.tsv; printf 'u_mystery.u_cell\tu_mystery.u_cell\t8\n'; } > $(SAVINGS_BUILD)/bad_gate.tsv; \
 	if python3 $(ROOT)/scripts/gating_savings.py --level mre_egress --before-free-flops --after $(BUILD)/signoff/mre_egress/power/instances.tsv \
-	  --cones $(GATING_BUILD)/bad_gate.tsv > $(GATING_BUILD)/bad_gate.log 2>&1 || ! grep -q 'belongs to no group' $(GATING_BUILD)/bad_gate.log; then \
+	  --cones $(SAVINGS_BUILD)/bad_gate.tsv > $(SAVINGS_BUILD)/bad_gate.log 2>&1 || ! grep -q 'belongs to no group' $(SAVINGS_BUILD)/bad_gate.log; then \
 	  echo "gating-savings-bad: a gate of no group was not refused"; failed=1; \
-	else echo "gating-savings-bad: failed as expected: $$(grep FAIL $(GATING_BUILD)/bad_gate.log)"; fi; \
-	sed -e '5s/\t[0-9]*$$//' $(GATING_BUILD)/mre_egress.cones.tsv > $(GATING_BUILD)/bad_line.tsv; \
+	else echo "gating-savings-bad: failed as expected: $$(grep FAIL $(SAVINGS_BUILD)/bad_gate.log)"; fi; \
+	sed -e '5s/\t[0-9]*$$//' $(SAVINGS_BUILD)/mre_egress.cones.tsv > $(SAVINGS_BUILD)/bad_line.tsv; \
 	if python3 $(ROOT)/scripts/gating_savings.py --level mre_egress --before-free-flops --after $(BUILD)/signoff/mre_egress/power/instances.tsv \
-	  --cones $(GATING_BUILD)/bad_line.tsv > $(GATING_BUILD)/bad_line.log 2>&1 || ! grep -q 'unparsed line' $(GATING_BUILD)/bad_line.log; then \
+	  --cones $(SAVINGS_BUILD)/bad_line.tsv > $(SAVINGS_BUILD)/bad_line.log 2>&1 || ! grep -q 'unparsed line' $(SAVINGS_BUILD)/bad_line.log; then \
 	  echo "gating-savings-bad: a cut line was not refused"; failed=1; \
-	else echo "gating-savings-bad: failed as expected: $$(grep FAIL $(GATING_BUILD)/bad_line.log)"; fi; \
+	else echo "gating-savings-bad: failed as expected: $$(grep FAIL $(SAVINGS_BUILD)/bad_line.log)"; fi; \
 	exit $$failed
