@@ -318,15 +318,18 @@ follows takes the spare flops into the chains like any other flop. The record
 tree, route and final stages compare the layout with it (``check_spares``) and stop on any
 lost, moved, resized, untied, used or unmarked spare, or a spare flop that is not on a free
 leaf of its clock. ``make spare-check-bad`` shows the check failing on the final partition
-with one spare removed, and ``make spare-reach`` measures the reach on each final DEF.
+with one spare removed. ``make spare-reach`` measures the reach on each level's final DEF and
+fails where a synthesized flop lies more than 20 um from a spare of some kind or from a spare
+flop of its clock. ``make signoff`` runs it on both levels, and ``make spare-reach-bad`` shows it
+failing on a partition without one group, on the top held to 10 um and on a cut layout.
 
 With the spares, the partition's tree aims at a clock slew of 68 ps (*Design review*, row
 S5), and the top's final repair keeps 30 ps of setup in hand (run record *Spare cells*).
 
-From release 2.2 the metal-only stage (``flow/metal/``) uses 12 of the top's spares. Its spare
-check is ``check_spares`` with the list of used spares: they must still stand in place in their
-own masters, a used flop on its free leaf, and the rest are checked and counted as before. The
-stage is described in *ECOs of the released top*, section Metal-only change.
+``check_spares`` also takes a list of used spares, for a change made later on the spares in the
+metal layers alone: they must still stand in place in their own masters, a used flop on its free
+leaf, and the rest are checked and counted as before. Such a change is described in *ECOs of the
+released top*, section Metal-only change.
 
 Constraints
 -----------
