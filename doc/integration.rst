@@ -12,7 +12,34 @@ derivation of the sizes below in *Hoopoe-MRE specification*.
 The measured figures on this page come from the release 2.1 sign-off (``runs/release_2_1.rst``)
 unless a section names another release, and are those of the ECO's top unless a row says
 otherwise. The metal top of release 2.2 keeps them, since it keeps the ECO's cells, clock tree
-and upper layers; what changed for you since release 2.1 is in `Changes in release 2.2`_.
+and upper layers. Release 3.0 is built again from synthesis and has not been signed off yet,
+so none of these figures is its own. What changes for you in release 3.0 is in
+`Changes in release 3.0`_.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is a full set of new masks. Its function is release 2.2's, register for register:
+the counter clear of release 1.1 and ``STATUS`` bit 3 (``DROP_SEEN``) of release 2.2 are now
+written in the RTL of the top's register core, and the top is synthesized, placed and routed
+from that RTL like the partition. Ports, pins, pin order, outlines, power grids and the bump map
+are release 2.1's:
+
+* ``DROP_COUNT`` and ``ERROR_COUNT`` clear on a write, and ``STATUS`` bit 3 equals
+  ``DROP_COUNT != 0`` at every core cycle, exactly as in release 2.2 (*Hoopoe-MRE interface*,
+  section Register map). Software written for release 2.2 needs no change.
+* Every mask of both levels is new, and so are the netlists, DEF, SPEF, GDS and Liberty of
+  both levels. No mask is shared with release 2.1 or 2.2, so the hand-off holds no mask list.
+* Both levels hold spare groups as in release 2.1, each instance named ``spare_GG_CELL``, with
+  the same 15 cells a group. None of them carries function: the 12 spares that the metal-only
+  change of release 2.2 used are ordinary spares again, every gate input and each spare flop's
+  D is tied low, and the spare flops feed only the scan chains of their clocks. Keep them for
+  a later change in the metal layers alone.
+* [Placeholder until the release 3.0 sign-off run: the number of spare groups and spare cells
+  of each level, the scan chain lengths, storm power, and the worst setup and hold slacks of
+  release 3.0 are given here from that run.]
+* The top's views are taken from the main flow's top, ``build/hoopoe_mre/``, and the
+  partition's from ``build/mre_egress/`` (`Hand-off views`_).
 
 Changes in release 2.2
 ----------------------
@@ -128,9 +155,9 @@ changes for you:
   In release 1.0 such a write was ignored. *Hoopoe-MRE interface*, section Register map,
   gives the outcome when a clear meets a counted event and after each reset. Firmware that
   restarts the statistics now writes the counter instead of resetting the core.
-* The top's netlist, DEF, SPEF, GDS, LEF and Liberty are those of the ECO
-  (``build/hoopoe_mre_eco/``). Ports, pins, pin order, outline, clock tree and the place of
-  every cell that stays are as in release 1.0, and so is the bump map. The top's views
+* The top's netlist, DEF, SPEF, GDS, LEF and Liberty are those of the ECO's top. Ports,
+  pins, pin order, outline, clock tree and the place of every cell that stays are as in
+  release 1.0, and so is the bump map. The top's views
   differ only where the ECO changed the counters' logic, which no port reads directly.
 * The partition ``mre_egress`` and all its views are release 1.0's, byte for byte.
 * The hand-off now also holds each level's SDC of both modes as plain commands, and
@@ -361,12 +388,9 @@ gets ``MANIFEST.txt``, which names the commit of the checkout and whether its
 tree was clean, and gives each file's size, SHA-256 and the make target that
 wrote it.
 
-From release 2.2 the top is taken from the build folder of its metal-only
-change, ``build/hoopoe_mre_metal/``, with its mask list, and the partition from
-``build/mre_egress/``. To gather the counter-clear ECO's top as release 2.1
-did, give ``make handoff HANDOFF_TOP_BUILD=$PWD/build/hoopoe_mre_eco``, and for
-the top as the main flow routed it ``HANDOFF_TOP_BUILD=$PWD/build/hoopoe_mre``,
-each with ``HANDOFF`` and ``HANDOFF_CHECKS`` folders of its own.
+From release 3.0 the top is taken from ``build/hoopoe_mre/``, the top as the main flow routes
+it, and the partition from ``build/mre_egress/``. ``HANDOFF_TOP_BUILD`` names another build
+folder of the top. Give such a run ``HANDOFF`` and ``HANDOFF_CHECKS`` folders of its own.
 In the table ``build/NAME/`` stands for the level's build folder.
 
 .. list-table::
@@ -381,7 +405,7 @@ In the table ``build/NAME/`` stands for the level's build folder.
      - ``NAME.gds``
      - ``build/NAME/final.gds``, the routed layout with the cells merged in,
        and at the top the four partitions
-     - ``egress-final``, ``metal-gds``
+     - ``egress-final``, ``top-final``
    * - LEF
      - ``NAME.lef``
      - ``build/NAME/views/NAME.lef``
@@ -397,12 +421,12 @@ In the table ``build/NAME/`` stands for the level's build folder.
    * - Netlist
      - ``NAME.v``
      - ``build/NAME/final.v``, the routed netlist with scan, fill and taps
-     - ``egress-final``, ``metal-final``
+     - ``egress-final``, ``top-final``
    * - SPEF
      - ``NAME.spef``
      - ``build/NAME/final.spef``, one extraction of the routed layout, since
        the kit's extraction rules have a single corner
-     - ``egress-final``, ``metal-final``
+     - ``egress-final``, ``top-final``
    * - SDC
      - ``NAME.func.sdc``, ``NAME.shift.sdc``, and ``NAME.MODE.CORNER.sdc``
        for SS, TT and FF
