@@ -51,6 +51,21 @@ proc open_stage {stage corners} {
   set_dont_use $::env(DONT_USE_PNR)
 }
 
+# Value of a trial switch from the environment, or its default, which is the release flow
+proc flow_switch {name default allowed} {
+  set value $default
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set value $::env($name)
+  }
+  if {$allowed ne "" && $value ni $allowed} {
+    flow_fail "$name is '$value', not one of $allowed"
+  }
+  if {$value ne $default} {
+    puts "flow: trial switch $name = $value"
+  }
+  return $value
+}
+
 # Stop the stage with a message
 proc flow_fail {message} {
   puts "flow: FAIL $message"

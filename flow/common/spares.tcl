@@ -1,5 +1,12 @@
 # Spare cells
 
+# Trial switches of the margin runs, whose defaults give the flow as released
+# SPARE_GROUPS=off builds the level without groups. SPARE_FLOP_CLOCK=off leaves the spare flops'
+# clock pins open from the stitching on; leaf takes them off the clock for the tree builder and
+# hangs each on the nearest free leaf once the tree is built.
+set ::spare_groups [flow_switch SPARE_GROUPS on {on off}]
+set ::spare_flop_clock [flow_switch SPARE_FLOP_CLOCK port {port off leaf}]
+
 # Cells of one group by row from the south, each as name and master
 # Every row starts at the group's west edge. The tie stands in the middle row, beside most inputs.
 set spare_rows {
@@ -330,6 +337,10 @@ proc spare_clock_source {inst} {
 # A metal-only change names the spares that it uses: they must still stand in place in their own
 # master, a used flop on its free leaf, and they leave the count.
 proc check_spares {block record stage {used {}}} {
+  if {$::spare_groups eq "off"} {
+    puts "flow: $stage has no spare groups in this trial"
+    return
+  }
   if {![file exists $record]} { flow_fail "no spare record $record" }
   set source [open $record]
   set faults {}
@@ -382,6 +393,7 @@ proc check_spares {block record stage {used {}}} {
         if {[[$inst findITerm SE] getNet] eq "NULL"} { lappend faults "$name/SE is open" }
         if {[$inst isDoNotTouch]} { lappend faults "$name is marked, which stops the tree builder" }
         set source_port [spare_clock_source $inst]
+        if {$::spare_flop_clock eq "off"} { set clock "" }
         if {$source_port ne $clock} { lappend faults "$name is clocked from '$source_port', not from a free leaf of $clock" }
       }
       default {
@@ -423,4 +435,82 @@ proc check_spares {block record stage {used {}}} {
     foreach fault [lrange $faults 0 19] { puts "flow: spare fault: $fault" }
     flow_fail "[llength $faults] spare faults at $stage"
   }
+}
+
+# Centre of an instance in database units
+proc spare_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Open the clock pin of every spare flop and return the flops with the nets that they left
+proc release_spare_flops {block} {
+  set released {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop? [$inst getName]]} { continue }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} { continue }
+    $pin disconnect
+    lappend released [list $inst $net]
+  }
+  puts "flow: [llength $released] spare flops taken off their clocks"
+  return $released
+}
+
+# Hang each released spare flop on the free leaf of its clock whose nearest sink is nearest
+# to it, and print how far the new branches run. A leaf serves at most a few spare flops, so
+# that no leaf net is stretched across the groups.
+proc hang_spare_flops {block released per_leaf} {
+  # Free leaves by clock port: nets that drive register clock pins and reach the port through buffers alone
+  set leaf_sinks [dict create]
+  foreach net [$block getNets] {
+    set sinks {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks [spare_centre [$iterm getInst]]
+      }
+    }
+    if {!$driven || ![llength $sinks]} { continue }
+    dict set leaf_sinks $net $sinks
+  }
+  set sources [dict create]
+  dict for {net sinks} $leaf_sinks {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![$iterm isOutputSignal]} {
+        dict set sources $net [spare_clock_source [$iterm getInst]]
+        break
+      }
+    }
+  }
+
+  set load [dict create]
+  set longest 0
+  foreach item $released {
+    lassign $item inst port_net
+    set clock [[lindex [$port_net getBTerms] 0] getName]
+    lassign [spare_centre $inst] x y
+    set best ""
+    set best_distance 1e30
+    dict for {net sinks} $leaf_sinks {
+      if {[dict get $sources $net] ne $clock} { continue }
+      if {[dict exists $load $net] && [dict get $load $net] >= $per_leaf} { continue }
+      foreach sink $sinks {
+        set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
+      }
+    }
+    if {$best eq ""} { flow_fail "no free leaf of $clock for [$inst getName]" }
+    [$inst findITerm CLK] connect $best
+    dict incr load $best
+    set longest [expr {max($longest, $best_distance)}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts "flow: [llength $released] spare flops hung on [dict size $load] free leaves, the farthest [format %.1f [expr {double($longest) / $dbu}]] um from a sink of its leaf"
 }

@@ -8,6 +8,7 @@ source $::env(FLOW_ROOT)/flow/common/clocks.tcl
 open_stage place {SS FF}
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
 flow_hook cts_start
 
 # Estimate clock wires on M5, where the tree is routed, rather than by the kit's mean
@@ -17,10 +18,17 @@ set_wire_rc -clock -layer M5
 # Leaves of up to 64 sinks at a slew of about 70 ps need fewer buffers than the builder's own choice,
 # and the flops' clock pins draw no more below 80 ps. With the clock gates, an aim of 80 ps left 36
 # clock pins over the 60 ps limit at TT, and with the spare flops an aim of 75 ps left 12 at 63.7 ps.
+set clock_max_slew [flow_switch CLOCK_SLEW_AIM $clock_max_slew {}]
 set ::cts_options {}
 flow_hook cts_options
+if {$::spare_flop_clock eq "leaf"} {
+  set released [release_spare_flops $block]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_leaf_sinks {*}$::cts_options
+if {$::spare_flop_clock eq "leaf"} {
+  hang_spare_flops $block $released $spare_flops_per_leaf
+}
 set_propagated_clock [all_clocks]
 
 # Read the constraints again behind the tree, so that port budgets count from the mean register latency

@@ -78,6 +78,8 @@ set clock_max_skew    40
 set clock_max_slew    68
 set clock_leaf_sinks  64
 set hold_margin       10
+# Spare flops that one free leaf may take when they are hung on the tree after it is built
+set spare_flops_per_leaf 2
 set route_adjustment  0.25
 
 # Fill, in every flavour, since a gap takes the implant of the cells beside it

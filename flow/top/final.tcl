@@ -17,7 +17,7 @@ report_stage routed
 
 # Repair with 30 ps of setup in hand, since sign-off wants 20 ps at SS and the spares' groups
 # left a memory-to-FIFO path of the top at 24.7 ps after a repair that aimed at 0
-set ::final_setup_margin 30
+set ::final_setup_margin [flow_switch FINAL_SETUP_MARGIN 30 {}]
 flow_hook final_repair
 
 # Fill the rows and join the fillers to the supplies
