@@ -40,3 +40,34 @@ proc size_clock_gates {block gate_master} {
   puts "flow: $count clock gates as $gate_master, driving [lindex $loads 0] to [lindex $loads end] pins"
   return $count
 }
+
+# Move each clock gate to the middle of its flops' box before the tree is built
+# A gate of a queue entry's port mask drives one flop beside each port's pick logic, 70 um
+# apart, and the placer pulls the gate towards its enable, so its farthest flop lay up to 46 um
+# away and those flops had the partition's highest clock slew. The enable comes from a register
+# with hundreds of ps in hand, so its wire may grow.
+proc centre_clock_gates {block} {
+  set moved 0
+  set longest 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set step [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    set longest [expr {max($longest, $step)}]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    incr moved
+  }
+  puts "flow: $moved clock gates moved to the middle of their flops, the farthest by [format %.1f [expr {double($longest) / $dbu}]] um"
+}

@@ -4,6 +4,7 @@ source $::env(FLOW_ROOT)/flow/common/setup.tcl
 source $::env(FLOW_ROOT)/flow/common/spares.tcl
 source $::env(FLOW_ROOT)/flow/egress/settings.tcl
 source $::env(FLOW_ROOT)/flow/common/clocks.tcl
+source $::env(FLOW_ROOT)/flow/common/clock_gates.tcl
 
 open_stage place {SS FF}
 read_sdc $::env(FLOW_SDC)
@@ -13,6 +14,12 @@ flow_hook cts_start
 
 # Estimate clock wires on M5, where the tree is routed, rather than by the kit's mean
 set_wire_rc -clock -layer M5
+
+# Trial switch: CLOCK_GATE_PLACE=centre moves each clock gate to the middle of its flops first
+if {[flow_switch CLOCK_GATE_PLACE placed {placed centre}] eq "centre"} {
+  centre_clock_gates $block
+  detailed_placement
+}
 
 # Build the tree from LVT buffers, skew bounded to half the partition's 80 ps to leave room for routing
 # Leaves of up to 64 sinks at a slew of about 70 ps need fewer buffers than the builder's own choice,
@@ -29,6 +36,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 if {$::spare_flop_clock eq "leaf"} {
   hang_spare_flops $block $released $spare_flops_per_leaf
 }
+if {$::spare_flop_clock eq "split"} {
+  split_spare_leaves $block $spare_clock_buffer
+}
 set_propagated_clock [all_clocks]
 
 # Read the constraints again behind the tree, so that port budgets count from the mean register latency
@@ -36,6 +46,15 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Trial switch: RESET_DRIVER names a cell for the reset pin's buffer, which drives the reset's whole tree
+set reset_driver [flow_switch RESET_DRIVER "" {}]
+if {$reset_driver ne ""} {
+  foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster $reset_driver] }
+  }
+  puts "flow: reset pin buffer is $reset_driver"
+}
 
 # Repair setup, then hold at both corners
 repair_timing -setup

@@ -80,6 +80,8 @@ set clock_leaf_sinks  64
 set hold_margin       10
 # Spare flops that one free leaf may take when they are hung on the tree after it is built
 set spare_flops_per_leaf 2
+# Buffer that drives the spare flops of one leaf, when they are split from it
+set spare_clock_buffer BUFx4_ASAP7_75t_L
 set route_adjustment  0.25
 
 # Fill, in every flavour, since a gap takes the implant of the cells beside it

@@ -10,6 +10,7 @@ open_stage floorplan SS
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set place_density [flow_switch PLACE_DENSITY $place_density {}]
 flow_hook place_start
 
 # Place once to find where the flops sit
