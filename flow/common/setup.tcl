@@ -15,19 +15,10 @@ proc flow_hook {name} {
 }
 
 # Repair hold up to the margin, with the options that the router's hook gives for it
-# The trunks of the inputs that HOLD_KEPT_TRUNKS names are marked during the repair, so that the
-# padding for a few late flops goes beside them and not on a trunk that every unit shares.
 proc repair_hold {margin} {
   set ::hold_options {}
   flow_hook hold_repair
-  set kept {}
-  foreach port [flow_switch HOLD_KEPT_TRUNKS "" {}] {
-    lappend kept {*}[keep_trunk [ord::get_db_block] $port]
-  }
   repair_timing -hold -hold_margin $margin {*}$::hold_options
-  foreach net $kept {
-    $net setDoNotTouch 0
-  }
 }
 
 # Read technology, cells and macros
@@ -94,31 +85,4 @@ proc report_stage {stage} {
   report_design_area >> $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
   puts "flow: $stage worst setup slack [format %.1f [worst_slack -max]] ps, total negative [format %.1f [total_negative_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
-}
-
-# Mark the nets of an input's buffer tree that feed further buffers, and return them
-proc keep_trunk {block port} {
-  set net [[$block findBTerm $port] getNet]
-  set nets [list $net]
-  set kept {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set feeds {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend feeds [$out getNet] }
-        }
-      }
-    }
-    if {[llength $feeds]} {
-      $net setDoNotTouch 1
-      lappend kept $net
-      lappend nets {*}$feeds
-    }
-  }
-  puts "flow: [llength $kept] nets of the $port tree kept from hold repair"
-  return $kept
 }

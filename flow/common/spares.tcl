@@ -2,11 +2,9 @@
 
 # Trial switches of the margin runs, whose defaults give the flow as released
 # SPARE_GROUPS=off builds the level without groups. SPARE_FLOP_CLOCK=off leaves the spare flops'
-# clock pins open from the stitching on; leaf takes them off the clock for the tree builder and
-# hangs each on the nearest free leaf once the tree is built; split moves the spare flops of each
-# leaf behind a buffer of their own once the tree is built.
+# clock pins open from the stitching on.
 set ::spare_groups [flow_switch SPARE_GROUPS on {on off}]
-set ::spare_flop_clock [flow_switch SPARE_FLOP_CLOCK port {port off leaf split}]
+set ::spare_flop_clock [flow_switch SPARE_FLOP_CLOCK port {port off}]
 
 # Cells of one group by row from the south, each as name and master
 # Every row starts at the group's west edge. The tie stands in the middle row, beside most inputs.
@@ -438,12 +436,6 @@ proc check_spares {block record stage {used {}}} {
   }
 }
 
-# Centre of an instance in database units
-proc spare_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Open the clock pin of every spare flop and return the flops with the nets that they left
 proc release_spare_flops {block} {
   set released {}
@@ -457,97 +449,4 @@ proc release_spare_flops {block} {
   }
   puts "flow: [llength $released] spare flops taken off their clocks"
   return $released
-}
-
-# Hang each released spare flop on the free leaf of its clock whose nearest sink is nearest
-# to it, and print how far the new branches run. A leaf serves at most a few spare flops, so
-# that no leaf net is stretched across the groups.
-proc hang_spare_flops {block released per_leaf} {
-  # Free leaves by clock port: nets that drive register clock pins and reach the port through buffers alone
-  set leaf_sinks [dict create]
-  foreach net [$block getNets] {
-    set sinks {}
-    set driven 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driven [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend sinks [spare_centre [$iterm getInst]]
-      }
-    }
-    if {!$driven || ![llength $sinks]} { continue }
-    dict set leaf_sinks $net $sinks
-  }
-  set sources [dict create]
-  dict for {net sinks} $leaf_sinks {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && ![$iterm isOutputSignal]} {
-        dict set sources $net [spare_clock_source [$iterm getInst]]
-        break
-      }
-    }
-  }
-
-  set load [dict create]
-  set longest 0
-  foreach item $released {
-    lassign $item inst port_net
-    set clock [[lindex [$port_net getBTerms] 0] getName]
-    lassign [spare_centre $inst] x y
-    set best ""
-    set best_distance 1e30
-    dict for {net sinks} $leaf_sinks {
-      if {[dict get $sources $net] ne $clock} { continue }
-      if {[dict exists $load $net] && [dict get $load $net] >= $per_leaf} { continue }
-      foreach sink $sinks {
-        set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $net
-        }
-      }
-    }
-    if {$best eq ""} { flow_fail "no free leaf of $clock for [$inst getName]" }
-    [$inst findITerm CLK] connect $best
-    dict incr load $best
-    set longest [expr {max($longest, $best_distance)}]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  puts "flow: [llength $released] spare flops hung on [dict size $load] free leaves, the farthest [format %.1f [expr {double($longest) / $dbu}]] um from a sink of its leaf"
-}
-
-# Move the spare flops of each leaf onto a leaf of their own, a buffer beside the leaf's buffer
-# and fed from the same net
-# The tree builder clusters a group's flops with the nearest functional flops, and the leaf's wire
-# then runs out to the group. On their own leaf the spare flops take that wire off the functional
-# leaf, which keeps the slew of a compact leaf, and they reach the edge through as many buffers.
-proc split_spare_leaves {block cell} {
-  set leaves [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match spare_*_flop? [$inst getName]]} { continue }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} { continue }
-    dict lappend leaves [$net getName] "[$inst getName]/CLK"
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  dict for {name pins} $leaves {
-    set driver ""
-    foreach iterm [[$block findNet $name] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      flow_fail "the spare flops on $name have no clock buffer before them"
-    }
-    set feed [[$driver findITerm A] getNet]
-    lassign [spare_centre $driver] x y
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name spare_clock_$count -net_name spare_clock_$count]
-    set input [[$block findInst [get_name $buffer]] findITerm A]
-    $input disconnect
-    $input connect $feed
-    incr count
-  }
-  puts "flow: spare flops of $count leaves moved to leaves of their own"
 }

@@ -15,30 +15,23 @@ flow_hook cts_start
 # Estimate clock wires on M5, where the tree is routed, rather than by the kit's mean
 set_wire_rc -clock -layer M5
 
-# Trial switch: CLOCK_GATE_PLACE=centre moves each clock gate to the middle of its flops first
-if {[flow_switch CLOCK_GATE_PLACE placed {placed centre}] eq "centre"} {
+# Move each clock gate to the middle of its flops before the tree is built
+# Trial switch: CLOCK_GATE_PLACE=placed keeps the gates where the placer put them
+if {[flow_switch CLOCK_GATE_PLACE centre {placed centre}] eq "centre"} {
   centre_clock_gates $block
   detailed_placement
 }
 
 # Build the tree from LVT buffers, skew bounded to half the partition's 80 ps to leave room for routing
-# Leaves of up to 64 sinks at a slew of about 70 ps need fewer buffers than the builder's own choice,
+# Leaves of up to 64 sinks at a slew of about 75 ps need fewer buffers than the builder's own choice,
 # and the flops' clock pins draw no more below 80 ps. With the clock gates, an aim of 80 ps left 36
-# clock pins over the 60 ps limit at TT, and with the spare flops an aim of 75 ps left 12 at 63.7 ps.
+# clock pins over the 60 ps limit at TT. An aim of 75 ps left the queue's mask gates, which stood up to
+# 46 um from their farthest flop, at 60 ps, until the gates were moved to the middle of their flops.
 set clock_max_slew [flow_switch CLOCK_SLEW_AIM $clock_max_slew {}]
 set ::cts_options {}
 flow_hook cts_options
-if {$::spare_flop_clock eq "leaf"} {
-  set released [release_spare_flops $block]
-}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_leaf_sinks {*}$::cts_options
-if {$::spare_flop_clock eq "leaf"} {
-  hang_spare_flops $block $released $spare_flops_per_leaf
-}
-if {$::spare_flop_clock eq "split"} {
-  split_spare_leaves $block $spare_clock_buffer
-}
 set_propagated_clock [all_clocks]
 
 # Read the constraints again behind the tree, so that port budgets count from the mean register latency
@@ -46,15 +39,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-
-# Trial switch: RESET_DRIVER names a cell for the reset pin's buffer, which drives the reset's whole tree
-set reset_driver [flow_switch RESET_DRIVER "" {}]
-if {$reset_driver ne ""} {
-  foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster $reset_driver] }
-  }
-  puts "flow: reset pin buffer is $reset_driver"
-}
 
 # Repair setup, then hold at both corners
 repair_timing -setup

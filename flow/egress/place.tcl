@@ -17,9 +17,6 @@ flow_hook place_start
 global_placement -density $place_density
 
 # Fix the spare groups on their grid, then stitch the chains by location, spare flops included
-# Trial switch: SPARE_REGIONS_SKIP lists regions of the grid, by their place in the settings, to leave out
-set skipped [flow_switch SPARE_REGIONS_SKIP "" {}]
-set spare_regions [lmap region $spare_regions { if {[lsearch $skipped [lsearch -exact $spare_regions $region]] >= 0} continue; set region }]
 if {$::spare_groups eq "on"} {
   create_spares $block $spare_regions $spare_pin_clearance $spare_keepouts $spare_reach $scan_enable $build/spares.tsv
 }

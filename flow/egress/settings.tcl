@@ -75,13 +75,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_gate_cell   ICGx8DC_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    40
-set clock_max_slew    68
+set clock_max_slew    75
 set clock_leaf_sinks  64
 set hold_margin       10
-# Spare flops that one free leaf may take when they are hung on the tree after it is built
-set spare_flops_per_leaf 2
-# Buffer that drives the spare flops of one leaf, when they are split from it
-set spare_clock_buffer BUFx4_ASAP7_75t_L
 set route_adjustment  0.25
 
 # Fill, in every flavour, since a gap takes the implant of the cells beside it

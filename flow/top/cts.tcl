@@ -17,13 +17,7 @@ set_wire_rc -clock -layer M5
 # Build the trees from LVT buffers
 # The tree counts each partition's own insertion from its view behind the partition's clock pin, so
 # the top's flops and memories come out balanced to the partitions' flops, not to their pins.
-if {$::spare_flop_clock eq "leaf"} {
-  set released [release_spare_flops $block]
-}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-if {$::spare_flop_clock eq "leaf"} {
-  hang_spare_flops $block $released $spare_flops_per_leaf
-}
 set_propagated_clock [all_clocks]
 
 # Delay each partition clock pin that the tree reaches early

@@ -85,8 +85,6 @@ set partition_pin_spread  4
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew    30
 set hold_margin       10
-# Spare flops that one free leaf may take when they are hung on the tree after it is built
-set spare_flops_per_leaf 2
 set route_adjustment  0.25
 
 # Fill, in every flavour, since a gap takes the implant of the cells beside it
