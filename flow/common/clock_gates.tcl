@@ -71,3 +71,37 @@ proc centre_clock_gates {block} {
   }
   puts "flow: $moved clock gates moved to the middle of their flops, the farthest by [format %.1f [expr {double($longest) / $dbu}]] um"
 }
+
+# Split the flops of each clock gate whose box is longer than the given half perimeter into two
+# halves along its longer side, each behind a leaf buffer at the middle of its half
+proc split_wide_gates {block span cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span * $dbu || [llength $sinks] < 4} { continue }
+    set sinks [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+      set xs [lmap sink $part { lindex $sink 0 }]
+      set ys [lmap sink $part { lindex $sink 1 }]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap sink $part { lindex $sink 2 }]] \
+        -location [list $x $y] -buffer_name gate_leaf_$count -net_name gate_leaf_$count
+      incr count
+    }
+  }
+  puts "flow: $count leaf buffers put under clock gates whose flops span more than $span um"
+}

@@ -2,9 +2,9 @@
 
 # Trial switches of the margin runs, whose defaults give the flow as released
 # SPARE_GROUPS=off builds the level without groups. SPARE_FLOP_CLOCK=off leaves the spare flops'
-# clock pins open from the stitching on.
+# clock pins open from the stitching on; split moves them to leaves of their own after the tree.
 set ::spare_groups [flow_switch SPARE_GROUPS on {on off}]
-set ::spare_flop_clock [flow_switch SPARE_FLOP_CLOCK port {port off}]
+set ::spare_flop_clock [flow_switch SPARE_FLOP_CLOCK port {port off split}]
 
 # Cells of one group by row from the south, each as name and master
 # Every row starts at the group's west edge. The tie stands in the middle row, beside most inputs.
@@ -449,4 +449,46 @@ proc release_spare_flops {block} {
   }
   puts "flow: [llength $released] spare flops taken off their clocks"
   return $released
+}
+
+# Centre of an instance in database units
+proc spare_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Move the spare flops of each leaf onto a leaf of their own, a buffer beside the leaf's buffer
+# and fed from the same net
+# The tree builder clusters a group's flops with the nearest functional flops, and the leaf's wire
+# then runs out to the group. On their own leaf the spare flops take that wire off the functional
+# leaf, which keeps the slew of a compact leaf, and they reach the edge through as many buffers.
+proc split_spare_leaves {block cell} {
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop? [$inst getName]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { continue }
+    dict lappend leaves [$net getName] "[$inst getName]/CLK"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {name pins} $leaves {
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      flow_fail "the spare flops on $name have no clock buffer before them"
+    }
+    set feed [[$driver findITerm A] getNet]
+    lassign [spare_centre $driver] x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name spare_clock_$count -net_name spare_clock_$count]
+    set input [[$block findInst [get_name $buffer]] findITerm A]
+    $input disconnect
+    $input connect $feed
+    incr count
+  }
+  puts "flow: spare flops of $count leaves moved to leaves of their own"
 }

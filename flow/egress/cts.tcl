@@ -22,6 +22,14 @@ if {[flow_switch CLOCK_GATE_PLACE centre {placed centre}] eq "centre"} {
   detailed_placement
 }
 
+# Trial switch: GATE_SPLIT_SPAN gives the width in um above which a clock gate's flops are split
+# between two leaf buffers under the gate
+set gate_split_span [flow_switch GATE_SPLIT_SPAN "" {}]
+if {$gate_split_span ne ""} {
+  split_wide_gates $block $gate_split_span BUFx4_ASAP7_75t_L
+  detailed_placement
+}
+
 # Build the tree from LVT buffers, skew bounded to half the partition's 80 ps to leave room for routing
 # Leaves of up to 64 sinks at a slew of about 75 ps need fewer buffers than the builder's own choice,
 # and the flops' clock pins draw no more below 80 ps. With the clock gates, an aim of 80 ps left 36
@@ -32,6 +40,9 @@ set ::cts_options {}
 flow_hook cts_options
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_leaf_sinks {*}$::cts_options
+if {$::spare_flop_clock eq "split"} {
+  split_spare_leaves $block $spare_clock_buffer
+}
 set_propagated_clock [all_clocks]
 
 # Read the constraints again behind the tree, so that port budgets count from the mean register latency

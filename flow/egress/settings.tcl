@@ -78,6 +78,8 @@ set clock_max_skew    40
 set clock_max_slew    75
 set clock_leaf_sinks  64
 set hold_margin       10
+# Buffer of a leaf of spare flops of their own
+set spare_clock_buffer BUFx4_ASAP7_75t_L
 set route_adjustment  0.25
 
 # Fill, in every flavour, since a gap takes the implant of the cells beside it
