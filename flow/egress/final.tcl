@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage routed
+
+# Repair to 90 ps of setup in hand. Without a margin the worst path lands anywhere from about 20 to
+# 75 ps from one placement and tree to the next, and 90 ps costs about a hundred resized cells.
+set ::final_setup_margin [flow_switch FINAL_SETUP_MARGIN 90 {}]
 flow_hook final_repair
 
 # Fill the rows and join the fillers to the supplies

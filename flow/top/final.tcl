@@ -15,9 +15,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage routed
 
-# Repair with 30 ps of setup in hand, since sign-off wants 20 ps at SS and the spares' groups
-# left a memory-to-FIFO path of the top at 24.7 ps after a repair that aimed at 0
-set ::final_setup_margin [flow_switch FINAL_SETUP_MARGIN 30 {}]
+# Repair to 110 ps of setup in hand. The top's worst path, from the second alias table to the frame
+# FIFO or the drop flag, lands between about 37 and 100 ps with the partition's views of one build or
+# the next, and a repair aimed at 30 ps stopped there; 110 ps costs about a hundred resized cells.
+set ::final_setup_margin [flow_switch FINAL_SETUP_MARGIN 110 {}]
 flow_hook final_repair
 
 # Fill the rows and join the fillers to the supplies
