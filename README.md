@@ -77,7 +77,7 @@ figures are in [runs/release_2_1.rst](runs/release_2_1.rst), and the change of r
 | Coverage, mutants (all / control) | 90%, 85% / 70% | 100% lines, 95.8% / 97.2% branches; 96.7% / 95% partition, 93.3% / 95% top | release 2.2 |
 
 The metal-only change's own targets, set from the edit list before its layout run, and its
-frozen items (`signoff/hoopoe_mre_metal.toml`, against the counter-clear ECO's final DEF):
+frozen items (`signoff/hoopoe_mre_metal.toml` of `851d62b`, against the counter-clear ECO's final DEF):
 
 | Metal-only figure | Goal | Result |
 |---|---|---|
