@@ -169,8 +169,9 @@ def main():
     output_bits = sum(len(data["bits"]) for data in outputs.values())
     registers = register_bits(gold)
     register_names = named(gold, registers)
+    latches = sum(len(cell["connections"]["Q"]) for cell in gold["cells"].values() if "dlatch" in cell["type"])
     say(f"reference: {len(outputs)} outputs ({output_bits} bits), {len(registers)} register bits "
-        f"({len(registers) - len(register_names)} of them unnamed)")
+        f"({latches} of them latches, {len(registers) - len(register_names)} unnamed)")
 
     # Show every output and named register matched to a point
     missing = []
