@@ -20,11 +20,11 @@ regs_patch = ( cd $(1) && for patch in $(2) ; do echo "applying $$patch" && \
 
 FOLD_BUILD     := $(BUILD)/regs_fold
 FOLD_REFERENCE := $(FOLD_BUILD)/reference
-FOLD_BOXED     := rtl/egress tb/macros rtl/common/mre_clock_gate.sv
+FOLD_BOXED     := rtl/egress tb/macros
 
-# The clock gate wrapper is boxed too, because its latch model has no sequential equivalence
+# Compare the partition and the macros at their pins, and hold their sources equal
 fold_proof = python3 $(ROOT)/scripts/fold_proof.py --reference $(FOLD_REFERENCE) --design $(1) \
-  --work $(2) --black-box mre_clock_gate --same $(FOLD_BOXED)
+  --work $(2) --same $(FOLD_BOXED)
 
 .PHONY: fold-reference fold-proof fold-proof-bad
 
