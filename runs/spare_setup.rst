@@ -243,7 +243,10 @@ Two things stay below it. The partition's clock slew at TT is 58.6 ps against 53
 port band. That holds on the release placement only: at placement densities of 0.59 and 0.61 the
 same flow left those flops at 70.4 and 71.5 ps (roots ``n59``, ``n61``). Splitting the wide gates
 between two leaf buffers (``GATE_SPLIT_SPAN=40``) held every placement tried under 54 ps, at
-23 ps more skew, and stays a trial switch until a run with sign-off shows its skew and hold cost.
+23 ps more skew. On the release build with the final margins (root ``rel2``) it gave 53.4 ps at
+TT, but the flow's setup fell to +67.7 ps at ``scan_in[6]`` into ``u_queue.mask[444]``, whose
+clock the split made later, so that the scan input carries hold buffers that the setup repair
+cannot take out. It stays a trial switch, off.
 Second, both setup figures now rest on the final repair's margins, not on a better placement:
 without them the partition's worst path landed between +19 and +78 ps and the top's between +37
 and +100 ps from one layout to the next, and with them the flow leaves about a hundred cells
