@@ -488,7 +488,9 @@ that the first layouts with spares showed.
      - The partition's tree, aimed at 75 ps, left 12 clock pins at
        62.3 ps at TT beside the spare flops, over the 60 ps limit.
      - serious
-     - The tree aims at 68 ps (58.7 ps at TT at sign-off).
+     - The tree aims at 68 ps (58.7 ps at TT at sign-off). Release 3.0
+       aims at 75 ps again, with each clock gate moved to the middle of its
+       flops first (row R30).
      - ``make signoff`` of ``mre_egress`` (``clocks``)
    * - S6
      - The ECO's final repair rerouted round its slew buffers and took the

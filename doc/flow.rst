@@ -323,8 +323,14 @@ fails where a synthesized flop lies more than 20 um from a spare of some kind or
 flop of its clock. ``make signoff`` runs it on both levels, and ``make spare-reach-bad`` shows it
 failing on a partition without one group, on the top held to 10 um and on a cut layout.
 
-With the spares, the partition's tree aims at a clock slew of 68 ps (*Design review*, row
-S5), and the top's final repair keeps 30 ps of setup in hand (run record *Spare cells*).
+From release 3.0 the partition's tree aims at a clock slew of 75 ps again, with each clock gate
+first moved to the middle of its flops, and the final repair aims at 90 ps of setup in the
+partition and 110 ps at the top, because below those figures the worst path lands anywhere in a
+band of about 60 ps from one layout to the next (run record *Spare cells and setup margin*).
+Release 2.1 had aimed the tree at 68 ps (*Design review*, row S5) and kept 30 ps in hand at the
+top. The top's layout constraints repair hold from the ingress and core scan inputs 5 ps early,
+for the offset between flat and top-level hold, and ``make top-final`` ends with a flat hold
+check at FF in both modes (*Design review*, row R32).
 
 ``check_spares`` also takes a list of used spares, for a change made later on the spares in the
 metal layers alone: they must still stand in place in their own masters, a used flop on its free
