@@ -28,6 +28,10 @@ module hoopoe_mre_tb;
   localparam int LATENCY_CYCLES = 10;
   localparam int RETURN_TO_SOF_CYCLES = 7;
 
+  // Return to eg_sof while other ports of the partition contend for the
+  // descriptor memory and the banks, with no frame being written
+  localparam int CONTENDED_RETURN_TO_SOF_CYCLES = 37;
+
   // MAC behaviour of a port
   localparam int MAC_OPEN = 0;
   localparam int MAC_NORMAL = 1;
@@ -251,6 +255,8 @@ module hoopoe_mre_tb;
   longint      last_word_cycle [PORTS];
   longint      return_cycle [PORTS];
   longint      return_to_start [PORTS];
+  longint      idle_return_cycle [PORTS];
+  longint      idle_return_to_start [PORTS];
   logic        measure_storm;
   longint      storm_done [4][64];
   int          storm_count [4];
@@ -784,6 +790,10 @@ module hoopoe_mre_tb;
       mac_frame_start(port);
       slot = frame % FRAMES;
       return_to_start[port] = core_cycle - return_cycle[port];
+      if (idle_return_cycle[port] >= 0) begin
+        idle_return_to_start[port] = core_cycle - idle_return_cycle[port];
+        idle_return_cycle[port] = -1;
+      end
 
       // Check the first copy in each partition against the pipeline latency
       part = port / 16;
@@ -991,6 +1001,9 @@ module hoopoe_mre_tb;
         if (mac_mode[p] != MAC_NORMAL || draw(mac_rng_state, 0, 3) != 0) begin
           pulses[p] = 1'b1;
           return_cycle[p] = core_cycle;
+          if (credit[p] == 0 && !pt_busy[p] && idle_return_cycle[p] < 0) begin
+            idle_return_cycle[p] = core_cycle;
+          end
           mac_owed[p]--;
           if (credit[p] < 255) begin
             credit[p]++;
@@ -2542,6 +2555,55 @@ module hoopoe_mre_tb;
     $display("TRACE END");
   endtask
 
+  // Entry k of partition 0 names ports 0 to k (k up to 14), entry 30 port 15
+  // alone and entry 31 ports 0 to 14, so that each of ports 0 to 14 copies its
+  // own run of one-word frames, one entry ahead of the port below it, and port 15
+  // reads its descriptor from the store. All their credits return at once, and
+  // port 15 gets its single return while they keep the descriptor memory and the
+  // banks busy. No frame is written meanwhile, so every port's first start after
+  // a return to an idle port without credits must meet the contended bound.
+  task automatic contended_starts();
+    int worst;
+    int worst_port;
+    note("credits: port 15 waits for its descriptor while ports 0 to 14 keep the descriptor memory busy");
+    for (int index = 0; index < 32; index++) begin
+      queue_frame(1, draw(rng_state, 0, 7), 63, (index == 30) ? 8'h70 : 8'(8'h60 + ((index < 14) ? index : 14)),
+                  0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(60);
+    for (int p = 0; p < 16; p++) begin
+      idle_return_cycle[p] = -1;
+      idle_return_to_start[p] = 0;
+    end
+    for (int p = 0; p < 15; p++) begin
+      mac_owed[p] = 31 - p;
+    end
+    cycles(12);
+    mac_owed[15] = 1;
+    wait_delivered(5000);
+    worst = 0;
+    worst_port = 0;
+    for (int p = 0; p < 16; p++) begin
+      if (credit[p] != 0) begin
+        fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
+      end
+      if (idle_return_to_start[p] == 0) begin
+        fail($sformatf("port %0d did not start after its return", p));
+      end
+      if (idle_return_to_start[p] > worst) begin
+        worst = int'(idle_return_to_start[p]);
+        worst_port = p;
+      end
+      if (idle_return_to_start[p] > CONTENDED_RETURN_TO_SOF_CYCLES) begin
+        fail($sformatf("port %0d started %0d cycles after a return under contention, expected %0d at most",
+                       p, idle_return_to_start[p], CONTENDED_RETURN_TO_SOF_CYCLES));
+      end
+    end
+    note($sformatf("credits: port 15 started %0d cycles after its return, worst port %0d after %0d",
+                   idle_return_to_start[15], worst_port, worst));
+  endtask
+
   task automatic test_credits();
     int base;
     int waiting;
@@ -2562,6 +2624,12 @@ module hoopoe_mre_tb;
     end
     add_group(8'hC8, 64'h1 << 40);
     add_group(8'hC9, (64'h1 << 5) | (64'h1 << 50));
+
+    // Group 0x60 + k names ports 0 to k, and group 0x70 port 15 alone
+    for (int k = 0; k < 15; k++) begin
+      add_group(8'(8'h60 + k), (64'h1 << (k + 1)) - 64'h1);
+    end
+    add_group(8'h70, 64'h1 << 15);
     load_tables('1, '0);
     commit_tables();
 
@@ -2621,6 +2689,8 @@ module hoopoe_mre_tb;
                        p, last_start_cycle[p] - returned_at));
       end
     end
+
+    contended_starts();
 
     // Give ports 0 to 15 their four buffers back
     for (int p = 0; p < 16; p++) begin
@@ -4231,6 +4301,8 @@ module hoopoe_mre_tb;
       last_word_cycle[p] = 0;
       return_cycle[p] = 0;
       return_to_start[p] = 0;
+      idle_return_cycle[p] = -1;
+      idle_return_to_start[p] = 0;
       mac_mode[p] = MAC_OPEN;
       mac_buffers[p] = 4;
       mac_busy[p] = 0;
