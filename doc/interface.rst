@@ -271,6 +271,9 @@ Latency                      10 cycles in each partition that the frame goes to
 Ingress and write bus        one bus word a cycle
 Egress port                  one 64-bit word a cycle at most
 Credit return to ``eg_sof``  at most 7 cycles, frame already queued
+Credit return to ``eg_sof``  at most 37 cycles, frame already stored, whatever the
+under contention             other ports do, while no frame is being written into
+                             the partition
 Storm frame time             at most 600 cycles per 2,148-byte frame per partition
 ===========================  ==================================================
 
@@ -290,6 +293,16 @@ A frame that waits for a credit starts from its stored descriptor. When a
 port has frames queued and no credit, in an otherwise idle engine, the
 ``eg_sof`` of its next frame comes at most 7 cycles after the edge that
 samples a single ``cr_return`` pulse.
+
+Other ports of the same partition can delay that start in two places. The
+descriptor memory gives one read a cycle to the waiting ports in turn, so at
+most 15 reads for other ports go ahead of the port's own. The bank that holds
+the frame's first word then serves the ports that ask for it in round-robin
+order, so at most 15 reads for other ports go ahead there as well, as long as
+no frame is being written into the partition, because a write takes the bank
+first. The bound under contention in the table is therefore the idle figure
+plus 30 cycles. It applies to a port that has a stored frame queued and no
+credit when the return arrives.
 
 In the broadcast storm, frames of 2,148 bytes go back to back to all 64
 ports with credits open. A partition then needs 136 bank writes and
