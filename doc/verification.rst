@@ -341,12 +341,14 @@ frame. A bank fault that acts only when a bank stays unused after one of its
 highest ports has been served, or only when a few of the lowest ports wait,
 is seldom reached there.
 
-Counter clear (release 1.1)
+Counter clear and DROP_SEEN
 ---------------------------
 
-The counter-clear ECO brings its bench changes in ``eco/counter_clear.patch``. They apply
-to the patched copy only, since the released bench stays as it is. The run
-``counter_clear`` checks the clear from the pins:
+A write of any data to ``DROP_COUNT`` or ``ERROR_COUNT`` clears that counter, and ``STATUS``
+bit 3 (``DROP_SEEN``) reads 1 once a frame has been dropped since the last clear of
+``DROP_COUNT`` or core reset. Both were changes to the released top in releases 1.1 and 2.2,
+and since release 3.0 they are part of ``mre_reg_core`` in ``rtl/``. The run ``counter_clear``
+checks the clear from the pins:
 
 ==================================  ==========================================================
 Case                                How it is reached
@@ -371,48 +373,7 @@ First access after each reset       A clear raised during a core reset, a clear 
                                     first access after a management reset alone
 ==================================  ==========================================================
 
-The preset of a saturated counter writes a register inside the design, which the sign-off
-bench must not do. Only the project's own build binds the module that does it
-(``tb/mre_tb_count_preset.sv`` in the patched copy), and ``make own-checks-eco`` runs
-``counter_clear`` there and fails unless both saturated counters were cleared. In the
-sign-off bench, which also runs on netlists, the run reports the saturated clears as
-skipped. The ``registers`` and ``random`` runs follow the new register map, and the model
-clears its counters on the same writes, so the trace check replays them.
-
-The patched bench was seen to fail on the released RTL (``counter_clear`` with 64 errors,
-the first ``DROP_COUNT clear at offset 12 kept 68 events, expected 1``; ``registers`` and
-``random`` with 4 each). It was also run on five scratch copies of the patched RTL, each
-with one fault, and each fault failed its case: a clear that wins over the event of its
-cycle, no clear while a flip is pending, a saturated count that is not cleared, the event
-lost in the clearing cycle of a saturated counter, and a drop clear that clears the error
-count too. The five faults are kept as patches in tests/cases, and ``make eco-faults`` runs
-``counter_clear`` on each (*ECOs of the released top*, section Faulty copies). The storm and
-latency figures are unchanged:
-10 cycles of latency, 573 cycles a frame, storm from 12,130 to 35,046 ns.
-
-The mutants check on the patched copy (``signoff run signoff/hoopoe_mre_eco.toml``) drew
-no mutant in the counters or their clear, so the faults above are the only check of the
-changed logic by fault. Its figures equal release 1.0's at the top: 28 of 30 (93.3%) of
-all mutants and 19 of 20 (95%) of the control mutants, with survivors 14, 24 and 92 as
-listed above.
-
-DROP_SEEN (release 2.2)
------------------------
-
-The second patch, ``eco/drop_seen.patch``, applies after the counter clear to a copy of its
-own (``build/metal/src``). Its register core carries the assertion
-``drop_seen_matches_count``: ``drop_seen == (drop_count != 0)`` at every edge out of reset,
-armed after the first reset like the others. ``make formal-drop-seen`` proves the same rule on
-the patched ``mre_reg_core`` alone, with every input free, from a reset in the first cycle:
-PDR on ABC and k-induction on Z3 (depth 4) both pass in about three seconds, and
-``make formal-drop-seen-bad`` shows both failing at step 3 on the copy whose clear wins over a
-drop.
-
-The bench compares bit 3 of every ``STATUS`` read with its model, which knows the bit
-wherever the range of ``DROP_COUNT`` leaves out 0. The counter clear's check around its clears
-while a flip is pending compares bits 2 to 0 as before and takes bit 3 from the model, and the
-counter preset sets ``drop_seen`` with the count. ``counter_clear`` opens with directed
-checks, each failing with a message of its own:
+The run opens with directed checks of ``DROP_SEEN``, each failing with a message of its own:
 
 ==================================  ==========================================================
 Check                               Case
@@ -432,15 +393,118 @@ core reset alone                    the core reset clears it, and a clear as the
                                     after it leaves 0
 ==================================  ==========================================================
 
-The saturated checks need the preset, so the sign-off bench reports them as skipped, and the
-project's own builds run them (``make metal-bench``, ``make own-checks-metal``). The patched
-bench fails on the counter clear's RTL, first at ``set by a drop``
-(``make metal-bench-unpatched``). Five faulty copies of the patched register core each fail
-``counter_clear`` at their own check (``make metal-faults``; *ECOs of the released top*,
-section Metal-only change). The mutants check of the metal top (its first sign-off, on the
-working build of release 2.2) caught 28 of 30 mutants, as at the ECO's top, and drew none in
-``drop_seen`` or the ``STATUS`` read, so the faulty copies are the only check of that logic by
-fault.
+The bench compares bit 3 of every ``STATUS`` read with its model, which knows the bit wherever
+the range of ``DROP_COUNT`` leaves out 0. The check around the clears while a flip is pending
+compares bits 2 to 0 and takes bit 3 from the model. The ``registers`` and ``random`` runs
+follow the same register map, and the model clears its counters on the same writes, so the
+trace check replays them.
+
+Counter preset
+~~~~~~~~~~~~~~
+
+The saturated cases need a counter near 0xFFFFFFFF. The bench presets it by writing
+``drop_count`` or ``error_count`` inside the register core, and ``drop_seen`` with it, which
+the sign-off bench must not do. Only the project's own builds read
+``tb/mre_tb_count_preset.sv`` (it is listed in ``tb/tb.f``), and the sign-off bench, which also
+runs on netlists, reports the saturated cases as skipped.
+
+``make counter-preset`` builds the bench from ``tb/tb.f`` over ``rtl/`` and ``tb/`` with the
+assertions on, in ``build/regs_preset``, and runs ``counter_clear`` at a 1 ns period. It passes
+only on ``BENCH PASS`` with no failure of any kind, a log that shows both counters preset to
+``ffffffff`` and cleared, and ``drop_seen_matches_count`` in the build. It takes about a
+minute, most of it the build, and runs in continuous integration and in ``make signoff``. On a
+clean clone of commit ``42cf532`` it printed::
+
+    counter-preset: PASS with drop_seen_matches_count armed, both counters preset to ffffffff and cleared (50 s, ...)
+
+``make counter-preset-bad`` runs the same check on a copy of ``rtl/`` whose ``clear_drop`` and
+``clear_error`` are tied to 0, and passes only if the bench fails there. It fails first at
+``cleared by a clear``. A build whose file list leaves out the preset reports the saturated
+cases as skipped, and the check fails on the missing preset lines.
+
+Assertion and proof of DROP_SEEN
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register core carries the assertion ``drop_seen_matches_count``, which holds
+``drop_seen == (drop_count != 0)`` at every edge out of reset and is armed after the first
+reset like the others. ``make drop-seen-proof`` proves the same rule on
+``rtl/top/mre_reg_core.sv`` alone (``formal/drop_seen.sby``), with every input free and a reset
+in the first cycle. Two tasks must both pass: PDR on ABC, with Z3 for its traces, and
+k-induction on Z3 at depth 4. Yices is not used, because the counter is 32 bits wide. The proof
+takes about a second and runs in continuous integration. ``make drop-seen-proof-bad`` runs it on
+a copy with ``reg_seen_clear_wins.patch`` and passes only if both tasks fail, as they do at
+``flag_matches_count``.
+
+Fold proof
+~~~~~~~~~~
+
+Before any other change to the RTL of release 3.0, the folded top was proven equal to release
+2.2's top with both of its patches. ``make fold-proof`` unpacks commit ``851d62b`` with
+``git archive`` into ``build/regs_fold/reference`` and applies ``eco/counter_clear.patch`` and
+then ``eco/drop_seen.patch`` there without fuzz or offset. It therefore needs the history of
+the checkout, and fails without it. Yosys reads both copies with ``read_slang
+--ignore-assertions``, and ``equiv_make``, ``equiv_simple -seq 5`` and ``equiv_induct -seq 5``
+compare every output, every register and every input pin of the black boxes. The egress partition and the four memory
+macros are black boxes, and the target fails unless their sources are the same in both copies.
+The clock gates' latches are compared like registers. An unproven point, or an output or named
+register without a point, fails the proof. It takes about 15 seconds and runs in
+``make signoff``. On a clean clone of commit ``42cf532`` it printed::
+
+    fold-proof: reference: 11 outputs (4523 bits), 2440 register bits (10 of them latches, 0 unnamed)
+    fold-proof: black-box input pins compared: 2042 bits
+    fold-proof: 15540 points, 15540 proven, 0 unproven; 4523 output bits and 2440 named register bits matched, 0 not matched (16 s)
+    fold-proof: PASS
+
+The equivalence checker of ``tools/`` compares a netlist with the RTL and did not read RTL as
+its golden design, so Yosys runs this step. ``make fold-proof-bad`` takes ``STATUS`` bit 3 from
+bit 0 of ``drop_count`` in a copy and passes only if the proof fails there. It leaves
+``u_reg_core.read_value[3]`` unproven.
+
+Faulty copies
+~~~~~~~~~~~~~
+
+Ten faulty copies of the register core, five of the counter clear and five of ``DROP_SEEN``,
+are kept as patches against ``rtl/`` in ``tests/cases/reg_*.patch``. ``make reg-faults``
+applies each to a copy of ``rtl/`` and ``tb/`` without fuzz or offset and runs
+``counter_clear`` with the preset. The armed assertion and the ``DROP_SEEN`` checks that open
+the run catch several counter-clear faults before their own check, so the simulator runs past
+assertion failures (``+verilator+error+limit``) and the bench past its first failure. A copy
+passes when it fails, its first failure is the one named for it in ``mk/regs.mk``, and its own
+check is among its failures. The unfaulted copy must pass with no failure. The target prints
+one line per copy and runs outside continuous integration and sign-off. On a clean clone of
+commit ``42cf532`` it passed in 10 minutes, with lines such as::
+
+    reg-faults: count_clears_both: failed as expected with 12 bench failures (12 printed) and 0 assertion failures; first: ERROR_COUNT reads 0, expected 9 to 13; own check at failure 2: ...
+    reg-faults: seen_mgmt_reset: failed as expected with 1 bench failures (1 printed) and 378 assertion failures; first: assertion drop_seen_matches_count; own check at failure 105: ...
+
+==============================  ======================================  ===========================  ===================================
+Copy                            Fault                                   First failure                Own check
+==============================  ======================================  ===========================  ===================================
+``count_clear_wins``            a clear in the cycle of an event        ``drop_seen_matches_count``  a clear at an offset keeps one event
+                                leaves 0                                                             too few
+``count_clears_both``           a write to ``DROP_COUNT`` also clears   ``ERROR_COUNT`` below its    ``ERROR_COUNT`` falls while
+                                ``ERROR_COUNT``                         range in mid-traffic         ``DROP_COUNT`` is cleared
+``count_flip_blocks``           no clear while a flip is pending        ``STATUS`` bit 3 during the  a counter not 0 after a clear with
+                                                                        flip                         the ingress closed
+``count_saturated_event_lost``  a saturated counter cleared in the      ``drop_seen_matches_count``  a saturated counter cleared in the
+                                cycle of an event leaves 0                                           cycle of an event reads 0
+``count_saturated_kept``        a clear of a saturated counter leaves   ``drop_seen_matches_count``  a clear of a saturated counter
+                                0xFFFFFFFF                                                           leaves 0xFFFFFFFF
+``seen_saturated_clear_lost``   a clear that meets a drop at            ``drop_seen_matches_count``  clear meeting a drop at saturation
+                                saturation leaves ``DROP_SEEN`` at 0
+``seen_clear_kept``             a write to ``DROP_COUNT`` leaves        ``drop_seen_matches_count``  cleared by a clear
+                                ``DROP_SEEN`` set
+``seen_clear_wins``             a clear in the cycle of a drop leaves   ``drop_seen_matches_count``  clear meeting a drop
+                                ``DROP_SEEN`` at 0
+``seen_mgmt_reset``             the management reset clears             ``drop_seen_matches_count``  management reset alone
+                                ``DROP_SEEN``
+``seen_other_address``          ``DROP_SEEN`` read at 0x0007, not in    set by a drop                set by a drop
+                                ``STATUS``
+==============================  ======================================  ===========================  ===================================
+
+The target was seen to fail on a copy whose patch changes only a comment (``did not fail``)
+and on a copy named with another first failure. The bench prints only its first 25 failures. Every own check falls within them, the latest
+being ``count_saturated_kept``, whose run reports 52 bench failures.
 
 What is not covered
 -------------------
