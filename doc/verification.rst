@@ -136,60 +136,196 @@ and the mask ``0xe0080f62``.
 Mutant survivors
 ----------------
 
-The mutants check of the sign-off command draws 30 mutants, and 20 more in
-control logic, at each level. At the partition level every mutant sits in
-all four partitions at once, and at the top in one instance. Assertions are
-left out of the mutated RTL, so only a bench check catches a mutant. The
-table gives the survivors of the clean-checkout sign-off of commit
-``8977076`` and what answers each one now.
+The mutants check of the sign-off command draws 30 mutants over all modules,
+and 20 more in control logic, at each level, and the benches must catch 26 of
+the 30 and 14 of the 20. At the partition level every mutant sits in all four
+partitions at once, and at the top in one instance. The mutated RTL is
+simulated flattened and without its assertions, so only a check of the
+testbench at the pins catches a mutant. The check replaces a mutant that its
+own prover shows to change no output, and sets aside one that changes only a
+memory's idle pins, unused reads or scan mode.
 
-=====  =========  ==========================================  =============================================  ====================
-No.    Level      Change                                      Effect                                         Answer
-=====  =========  ==========================================  =============================================  ====================
-7      partition  the reset no longer clears port 8's         ``eg_sof`` high without ``eg_valid`` when the  ``reset_sweep``
-                  ``eg_sof``                                  reset meets the port's first word
-8      partition  bank 2 keeps port 10 among the ports        port 10 goes ahead of ports that wait longer   ``credits``
-                  after the one granted last
-12     partition  bank 1 passes over port 11 when no other    a lower port goes ahead of port 11             ``credits``
-                  port after the last grant asks
-100    partition  port 1 takes the last written word of an    ``eg_eof`` early when the port catches up      ``long``
-                  open frame for its end                      with the write
-9      partition  after a reset the descriptor turn puts      order of the first descriptor reads after a    ``turn_after_reset``
-                  port 8 last                                 reset
-18     top        partition 2's descriptor arbiter grants no  port 38 starts 8 cycles after a single return  ``latency``
-                  port when port 6 is next in turn
-93     top        port 31 asks for its descriptor one cycle   port 31 starts 8 cycles after a single return  ``latency``
-                  late
-14     top        partition 0's descriptor arbiter leaves     port 15 waits more than 17 edges for its       ``credits``
-                  port 15 out of the turn after any other     descriptor
-                  grant
-24     top        the lookup records arrival port 0           none                                           equivalent
-92     top        an entry stays valid after it retires       none                                           equivalent
-=====  =========  ==========================================  =============================================  ====================
+Release 3.0 changed only the top's register core. The partition drew the
+survivors of release 2.0 again (9 and 95), and so did the top (14, 25 and 92),
+each with the same change. The top's draw holds one mutant in the register
+core (8, a reset of ``response_from_table``), which ``registers`` catches.
+The check proved top mutants 15, 16 and 91 equivalent and set aside top
+mutant 4. Both draws were compared with release 2.0's by their survivors only,
+since no list of release 2.0's draw was kept.
 
-Mutants 9 and 14 are caught only by checks that look inside the partition,
-and the mutants check still counts them as survivors (see `Survivors`_).
+=========  =======  ==============================  ==============================
+Level      Draw     Testbench of ``7500491``        Testbench of ``8f5224b``
+=========  =======  ==============================  ==============================
+partition  all      29 of 30, 96.7% (at least 85%)  29 of 30, 96.7%
+partition  control  19 of 20, 95% (at least 70%)    19 of 20, 95%
+top        all      28 of 30, 93.3% (at least 85%)  29 of 30, 96.7%
+top        control  19 of 20, 95% (at least 70%)    19 of 20, 95%
+=========  =======  ==============================  ==============================
 
-The mutants check, run with ``--only bench,mutants`` at the partition and
-``--only bench,coverage,mutants`` at the top on the testbench of commit
-``68d7ce1``, and with ``--only bench,coverage,mutants`` at both levels on
-that of commit ``c10e655``, gave these figures. The draw was the same in all
-three runs. The equivalent mutants 24 and 92 still count as survivors there,
-since the check did not decide them within its time. Bench and coverage
-passed in the runs of ``c10e655``, with every line and branch covered at
-both levels.
+The runs were ``signoff run signoff/hoopoe_mre.toml --only
+lock,design,bench,coverage,mutants`` and ``signoff run
+signoff/mre_egress.toml --only lock,design,bench,mutants``, one at a time with
+``-j 4``. On the testbench of ``8f5224b`` the top's run
+took 84 s for the bench (26.0 s of simulation over its twelve runs, against
+27.7 s before), 92 s for coverage and 430 s for mutants, and the partition's
+64 s for the bench and 131 s for mutants. Coverage stayed at 100% of lines and
+97.2% of branches (282 of 290). The draw at each level was the same in both
+runs, mutant for mutant.
 
-=========  =======  ====================  ====================  ====================
-Level      Draw     Commit ``8977076``    Commit ``68d7ce1``    Commit ``c10e655``
-=========  =======  ====================  ====================  ====================
-partition  all      26 of 30, 86.7%       29 of 30, 96.7%       29 of 30, 96.7%
-partition  control  19 of 20, 95%         20 of 20, 100%        20 of 20, 100%
-top        all      27 of 30, 90%         28 of 30, 93.3%       28 of 30, 93.3%
-top        control  18 of 20, 90%         19 of 20, 95%         19 of 20, 95%
-=========  =======  ====================  ====================  ====================
+=====  ==========  ==================================================  ===============================
+No.    Level       Change                                              Answer
+=====  ==========  ==================================================  ===============================
+14     top         partition 0's descriptor turn leaves port 15 out    caught by ``credits`` at the
+                   after any other grant (``grant[15]`` inverted in    contended bound (below)
+                   ``after_grant``)
+25     top         the lookup's ``record_port`` takes the arrival      equivalent, proved by
+                   port only during a reset (its reset condition       ``make mutant-proof-lookup``
+                   inverted)
+92     top, ctrl   retirement leaves the entry's valid bit set         equivalent, proved by
+                                                                       ``make mutant-proof-queue``
+9      partition   the descriptor turn after a core reset leaves       order of first words, which the
+                   port 8 out (bit 8 of the reset value of             specification leaves free
+                   ``after_last`` inverted)
+95     partition,  ``lo_row`` of the write pointers loads on every     equivalent, proved by
+       ctrl        edge of its gated clock (``take`` stuck at 1)       ``make mutant-proof-write``
+=====  ==========  ==================================================  ===============================
 
-Checks added for them
-~~~~~~~~~~~~~~~~~~~~~
+Contended credit return
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 14 lets port 15 of partition 0 wait for its descriptor for as long as
+any other port of the partition asks for one. The interface specification
+bounds the credit return to ``eg_sof`` when other ports contend for the
+descriptor memory and the banks (section Latency and throughput): 7 cycles as
+in an idle engine, plus one cycle for each of at most 15 descriptor reads of
+other ports, which the turn by port number allows ahead of the port's own,
+plus one for each of at most 15 reads of other ports on the bank of the
+frame's first word, which its round robin allows. Writes take the bank first,
+so the bound is stated while no frame is written into the partition.
+
+``credits`` holds the bound at the pins in a case of its own. Entry k of
+partition 0 names ports 0 to k (k up to 14), entry 30 names port 15 alone and
+entry 31 ports 0 to 14. Ports 0 to 14 get all their credits at once and copy
+their one-word frames, each one entry ahead of the port below it, so each of
+their frames needs a descriptor read of its own. Port 15 gets a single return
+12 cycles later, while they keep the descriptor memory and the banks busy.
+Entry 30 is not the frame last written, so port 15 reads its descriptor from
+the memory. For every port of the partition, the first ``eg_sof`` after a
+return that finds the port idle without credits must come within 37 cycles.
+
+========================================  ===========================================
+Copy of the RTL                           ``credits``
+========================================  ===========================================
+``rtl/``                                  passes, port 15 starts 10 cycles after its
+                                          return, the worst port (14) after 21
+mutant 14 planted in partition 0 alone    fails, ``port 15 started 335 cycles after a
+                                          return under contention, expected 37 at
+                                          most``, its only error
+========================================  ===========================================
+
+The mutant was planted by hand in a copy of ``rtl/`` (``u_egress0`` takes a
+copy of ``mre_egress`` whose ``mre_eg_desc`` inverts ``grant[15]`` in
+``after_grant``), and all twelve runs were built and run on it with the
+assertions off, as in the mutants check: ``credits`` failed at the new check
+and the eleven other runs passed. In the mutants check of the testbench of
+``8f5224b``, mutant 14 fails ``credits`` with the same message
+(``mutants/runs/14.log``). The case adds about 1,300 cycles to ``credits``
+(22,164 against 20,879): about 500 for the case itself, about 500 for
+loading its 16 groups into the tables, and the rest in the later random
+cases, which now draw among more groups. The run still takes 2.5 s.
+
+The case does not reach the bound. The descriptor and bank delays add up to
+37 only when a port loses both turns in full, and the run's worst start is 21
+cycles.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Mutants 25, 92 and 95 change no output, so no test can kill them. Each has a
+proof that ``make mutant-proofs`` runs, and ``make mutant-proofs-bad`` runs
+each proof again on a planted change of the same logic that does reach an
+output, and passes only if every proof fails there. The proofs read copies
+of the RTL that ``formal/mutant_copy.py`` writes into the build folder,
+without the concurrent assertions, which the proof's reader does not take.
+
+========  ================================  ========================================  ===========================================
+Mutant    Target and files                  What is proved                            Planted change that the proof rejects
+========  ================================  ========================================  ===========================================
+25        ``mutant-proof-lookup``,          every bit of ``u_lookup.record_port``     the descriptor read returns bit 23 of the
+          ``formal/mutant_lookup_port.ys``  reaches no output of the flattened top    stored word in bit 0: the cone reaches
+                                            (forward cone over single-bit cells)      ``eg_*``
+92        ``mutant-proof-queue``,           every complete entry is valid, so a       retirement leaves complete set: PDR finds
+          ``formal/mutant_queue_valid.*``   valid bit kept after retirement gives     a counterexample at step 6
+                                            the same drained term
+95        ``mutant-proof-write``,           every edge of the gated clock of the      the gate always open: PDR finds a
+          ``formal/mutant_write_take.*``    write pointers out of reset comes with    counterexample at step 9
+                                            ``take`` at 1
+========  ================================  ========================================  ===========================================
+
+Mutant 25 leaves the arrival port of every lookup record at 0. The field
+passes through the frame FIFO and the write bus (``wr_port``) into bits 28
+to 23 of the descriptor, and the descriptor store returns bits 21 to 0 only.
+The final mask is cleared with its own registered copy of the arrival port,
+which the mutant leaves alone. The proof reads the whole top with the
+descriptor store's model (``tb/macros/fakeregfile_32x46.v``) and the other
+memories as black boxes, maps it to single-bit cells and wires, and follows
+the register forward through every cell. The cone ends in bits 45 to 22 of
+the four descriptor stores.
+
+Mutant 92 keeps an entry's valid bit set after the entry retires. Valid is
+read only in the drained term, valid and complete with a zero mask, and
+retirement still clears complete. The proof runs on ``mre_eg_queue`` with a
+copy of the mutant's valid bits beside it, under the write path's rules
+(no allocation or completion during a reset, an allocation only into a free
+entry and only with no frame open, a completion once on the entry allocated
+for the frame). It shows that every complete entry is valid, so the drained
+term is the same in both designs, and with it every register and output.
+The entry masks' clock gates take the free clock in this proof, which the
+gating proof covers.
+
+Mutant 95 loads ``lo_row`` in every cycle in which the gated clock
+``frame_clk`` of the write pointers rises, not only with a bus word taken.
+That clock rises only when ``~rst_q | take`` held before the edge, so out of
+reset ``take`` is already 1 at every such edge. The proof keeps the gate's
+latch (``multiclock on``) and samples ``rst_q`` and ``take`` on
+``frame_clk`` itself. It holds ``scan_en`` at 0, as the sign-off bench does.
+In mode ``shift`` the gate opens on every edge and the mutant would differ,
+but that mode only shifts the chains.
+
+Both SBY proofs run PDR on ABC and k-induction on Z3 (depth 2 for the queue,
+4 for the write path), and each task must pass. ``make mutant-proofs`` took
+12 s for the queue, 3 s for the write path and 39 s for the cone of
+mutant 25, and ``make mutant-proofs-bad`` took 12 s, 4 s and 179 s. Neither
+target runs in continuous integration or in ``make signoff``.
+
+Turn after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 9 changes only which port gets the first descriptor read after a core
+reset, when port 8 and a higher port wait and no lower port does. From the
+first grant on, the turn is as written. The ports' descriptor reads are
+visible at the pins only in the order of their first words, and the row
+*Several ports pick in one cycle* of the interface specification's table
+*Requests that meet* leaves that free ("The order of their first words is
+free"). Port 8 still waits behind at most 15 other reads, so the bound of 17
+edges and the contended credit return both hold. A test that rejected the
+mutant would reject a design that the specification allows. The project's own
+bound check ``turn_after_reset`` (below) catches it inside the partition.
+
+Earlier draws
+~~~~~~~~~~~~~
+
+The first sign-off at commit ``8977076`` left ten survivors at the two levels
+(partition 26 of 30 and 19 of 20, top 27 of 30 and 18 of 20). Six of them
+got tests at the pins (below), mutants 9 and 14 got bound checks inside the
+partition, and mutants 24 and 92 of the top were found equivalent by
+reading. The clock gates of release 2.0 changed the draw, which left
+partition 9 and 95 and top 14, 25 and 92, with the figures that release 3.0
+starts from. Mutants 9 and 14 were then caught only by the bound checks that
+look inside the partition, which the mutants check does not arm.
+
+Checks added for earlier survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``reset_sweep`` times a core reset of minimum length to each of 21 cycles
 after a broadcast frame's first word, twice. The ports of a partition send
@@ -197,7 +333,7 @@ their first words one cycle apart, so every port meets the reset in some
 cycle. The frame arrives on port 63 in the first pass and on port 0 in the
 second, because the arrival port gets no copy. The existing rule that
 ``eg_sof``, ``eg_eof``, ``eg_half`` and ``eg_err`` are 0 while ``eg_valid``
-is 0 then fails on mutant 7.
+is 0 then fails on mutant 7 of the first draw.
 
 ``long`` offers 16 frames with five to nine cycles between bus words, each to
 one port of every partition. The port catches up with the write and must
@@ -229,7 +365,7 @@ ports are served in rising and then in falling order, and each must send
 otherwise idle engine. This reaches the descriptor read of every port, where
 five ports were checked before.
 
-``credits`` runs its two descriptor cases in partitions 0 and 1. Each group
+``credits`` runs its first two descriptor cases in partitions 0 and 1. Each group
 of the cases names a port of partition 1 and the port one lower in
 partition 0, so that port 15 waits behind 30 older entries of ports 0 to 14
 as port 16 waits behind ports 17 to 31. Port 15 gets its two returns four
@@ -259,82 +395,9 @@ four-state check (``make xcheck``) and the Verilator build of
 On a copy of the RTL with mutant 9, ``turn_after_reset`` fails at 106 ns in
 every run of the Verilator build, and the four-state check fails in all four
 partitions. On a copy with mutant 14 in partition 0 alone,
-``descriptor_by_edge_17`` and ``descriptor_in_time`` both fail for port 15,
-at 2,241 ns in run ``credits`` and at 17,312 ns in run ``tables``. On the
-RTL every run passes.
-
-Equivalent mutants
-~~~~~~~~~~~~~~~~~~
-
-Mutant 24 changes only the arrival port in the lookup record. That field
-passes through the record queue and the write bus (``wr_port``) into bits
-28 to 23 of the descriptor, and the descriptor store returns bits 21 to 0
-only. The final mask is cleared with its own registered copy of the arrival
-port, which the mutant leaves alone.
-
-Mutant 92 keeps an entry's valid bit set after the entry retires. Valid feeds
-only the drained term, valid and complete with a zero mask, and retirement
-still clears complete. The write path sets complete only at the end of a
-frame, on the entry that it allocates in that cycle or on the one it
-allocated last. An entry that has retired and is not allocated again can
-therefore hold complete only if it lies just behind the head, and it can
-become the head only after it is allocated again, which sets valid in both
-designs. No output changes.
-
-Survivors of the clock-gated RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The clock gates of release 2.0 changed the RTL, so the draw changed. The sign-off of the gated
-design leaves these survivors. The mutants check passes at both levels (partition 96.7% of all
-and 95% of control mutants, top 93.3% and 95%).
-
-=====  ===============  ===========================================  ===========================
-No.    Level            Change                                       Answer
-=====  ===============  ===========================================  ===========================
-9      partition        as before: the turn after a reset            ``turn_after_reset`` only
-95     partition, ctrl  the write pointers load whenever their       equivalent (below)
-                        gated clock rises, not only on a word taken
-14     top              as before: partition 0's descriptor turn     ``descriptor_in_time`` only
-25     top              the lookup records arrival port 0 outside    equivalent, as mutant 24
-                        reset (its reset condition inverted)         was
-92     top, ctrl        as before: an entry stays valid after it     equivalent
-                        retires
-=====  ===============  ===========================================  ===========================
-
-Mutant 95 makes ``take`` always true in the write path's pointer block, which runs on the gated
-clock ``frame_clk``. That clock rises only when ``~rst_q | take`` held before the edge, and the
-reset arm comes first, so in every cycle in which the block runs without reset ``take`` is
-already 1. The mutant changes no register in any cycle. The prover of the mutants check models
-no clock gate, so it cannot show this, and no test can catch it.
-
-Mutant 25 leaves the arrival port of every lookup record at 0, as mutant 24 of the earlier draw
-did, and that field reaches no output (see `Equivalent mutants`_).
-
-Survivors
-~~~~~~~~~
-
-Mutants 9 and 14 survive the mutants check, although the checks above catch
-both. The check simulates the mutated RTL flattened and without its
-assertions, so ``descriptor_in_time`` is not armed there, and the bound
-checks are not part of the sign-off bench. Mutant 14 met its condition
-before the ``credits`` case was added, in run ``tables``, so it was the
-arming and not the traffic that let it pass.
-
-Mutant 9 changes only which port gets the first descriptor read after a core
-reset, when port 8 and a higher port wait and no lower port does. The
-specification now gives the turn after a core reset, but it still leaves the
-order of the ports' first words free. Port 8 waits behind the other 15 ports
-at most, so the bound of 17 edges holds.
-
-Mutant 14 lets port 15 of partition 0 wait for as long as other ports keep
-asking, which breaks the bound of 17 edges after the pick. The pins do not
-show the pick, and the specification states no bound from a credit return
-to ``eg_sof`` while other ports wait for their descriptors.
-
-A bench check of either one from the pins needs more in the specification:
-the order of the first words after a core reset for mutant 9, and a bound
-from a credit return to ``eg_sof`` under descriptor contention for
-mutant 14.
+``descriptor_by_edge_17`` and ``descriptor_in_time`` both fail for port 15
+in runs ``credits`` and ``tables`` (at 2,241 ns and 17,312 ns on the
+testbench of release 2.0). On the RTL every run passes.
 
 The bank check follows grants only while the ports of a partition copy one
 frame. A bank fault that acts only when a bank stays unused after one of its
