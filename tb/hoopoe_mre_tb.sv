@@ -2555,42 +2555,22 @@ module hoopoe_mre_tb;
     $display("TRACE END");
   endtask
 
-  // Entry k of partition 0 names ports 0 to k (k up to 14), entry 30 port 15
-  // alone and entry 31 ports 0 to 14, so that each of ports 0 to 14 copies its
-  // own run of one-word frames, one entry ahead of the port below it, and port 15
-  // reads its descriptor from the store. All their credits return at once, and
-  // port 15 gets its single return while they keep the descriptor memory and the
-  // banks busy. No frame is written meanwhile, so every port's first start after
-  // a return to an idle port without credits must meet the contended bound.
-  task automatic contended_starts();
-    int worst;
-    int worst_port;
-    note("credits: port 15 waits for its descriptor while ports 0 to 14 keep the descriptor memory busy");
-    for (int index = 0; index < 32; index++) begin
-      queue_frame(1, draw(rng_state, 0, 7), 63, (index == 30) ? 8'h70 : 8'(8'h60 + ((index < 14) ? index : 14)),
-                  0, 0, 1'b1);
-    end
-    wait_ingress_idle();
-    cycles(60);
-    for (int p = 0; p < 16; p++) begin
+  // Forget the returns seen so far, so that only the next return to an idle
+  // port without credits is timed
+  function automatic void clear_contended(input int low, input int high);
+    for (int p = low; p <= high; p++) begin
       idle_return_cycle[p] = -1;
       idle_return_to_start[p] = 0;
     end
-    for (int p = 0; p < 15; p++) begin
-      mac_owed[p] = 31 - p;
-    end
-    cycles(12);
-    mac_owed[15] = 1;
-    wait_delivered(5000);
+  endfunction
+
+  // Hold every timed start to the contended bound and report the worst
+  function automatic void check_contended(input string name, input int low, input int high);
+    int worst;
+    int worst_port;
     worst = 0;
-    worst_port = 0;
-    for (int p = 0; p < 16; p++) begin
-      if (credit[p] != 0) begin
-        fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
-      end
-      if (idle_return_to_start[p] == 0) begin
-        fail($sformatf("port %0d did not start after its return", p));
-      end
+    worst_port = low;
+    for (int p = low; p <= high; p++) begin
       if (idle_return_to_start[p] > worst) begin
         worst = int'(idle_return_to_start[p]);
         worst_port = p;
@@ -2600,8 +2580,41 @@ module hoopoe_mre_tb;
                        p, idle_return_to_start[p], CONTENDED_RETURN_TO_SOF_CYCLES));
       end
     end
-    note($sformatf("credits: port 15 started %0d cycles after its return, worst port %0d after %0d",
-                   idle_return_to_start[15], worst_port, worst));
+    note($sformatf("credits: %s, worst start port %0d, %0d cycles after its return", name, worst_port, worst));
+  endfunction
+
+  // Entry k of partition 0 names ports 0 to k (k up to 14), entry 30 port 15
+  // alone and entry 31 ports 0 to 14, so that each of ports 0 to 14 copies its
+  // own run of one-word frames, one entry ahead of the port below it, and port 15
+  // reads its descriptor from the store. All their credits return at once, and
+  // port 15 gets its single return while they keep the descriptor memory and the
+  // banks busy. No frame is written meanwhile, so every port's first start after
+  // a return to an idle port without credits must meet the contended bound.
+  task automatic contended_starts();
+    note("credits: port 15 waits for its descriptor while ports 0 to 14 keep the descriptor memory busy");
+    for (int index = 0; index < 32; index++) begin
+      queue_frame(1, draw(rng_state, 0, 7), 63, (index == 30) ? 8'h70 : 8'(8'h60 + ((index < 14) ? index : 14)),
+                  0, 0, 1'b1);
+    end
+    wait_ingress_idle();
+    cycles(60);
+    clear_contended(0, 15);
+    for (int p = 0; p < 15; p++) begin
+      mac_owed[p] = 31 - p;
+    end
+    cycles(12);
+    mac_owed[15] = 1;
+    wait_delivered(5000);
+    for (int p = 0; p < 16; p++) begin
+      if (credit[p] != 0) begin
+        fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
+      end
+      if (idle_return_to_start[p] == 0) begin
+        fail($sformatf("port %0d did not start after its return", p));
+      end
+    end
+    note($sformatf("credits: port 15 started %0d cycles after its return", idle_return_to_start[15]));
+    check_contended("ports 0 to 14 busy", 0, 15);
   endtask
 
   task automatic test_credits();
@@ -2644,11 +2657,13 @@ module hoopoe_mre_tb;
       end
       wait_ingress_idle();
       cycles(60);
+      clear_contended(0, 31);
       returned_at = core_cycle;
       for (int p = 0; p < 32; p++) begin
         mac_owed[p] = round % 2 + 1;
       end
       wait_delivered(5000);
+      check_contended($sformatf("simultaneous returns, round %0d", round), 0, 31);
       for (int p = 0; p < 32; p++) begin
         if (credit[p] != 0) begin
           fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
@@ -2671,6 +2686,7 @@ module hoopoe_mre_tb;
     end
     wait_ingress_idle();
     cycles(60);
+    clear_contended(0, 31);
     returned_at = core_cycle;
     for (int p = 0; p < 32; p++) begin
       if (p != 15) begin
@@ -2680,6 +2696,7 @@ module hoopoe_mre_tb;
     cycles(4);
     mac_owed[15] = 2;
     wait_delivered(5000);
+    check_contended("30 older entries", 0, 31);
     for (int p = 0; p < 32; p++) begin
       if (credit[p] != 0) begin
         fail($sformatf("port %0d kept %0d credits with frames waiting", p, credit[p]));
