@@ -154,7 +154,7 @@ mutant 4. Both draws were compared with release 2.0's by their survivors only,
 since no list of release 2.0's draw was kept.
 
 =========  =======  ==============================  ==============================
-Level      Draw     Testbench of ``7500491``        Testbench of ``8f5224b``
+Level      Draw     Testbench of ``7500491``        Testbench of ``23d63ac``
 =========  =======  ==============================  ==============================
 partition  all      29 of 30, 96.7% (at least 85%)  29 of 30, 96.7%
 partition  control  19 of 20, 95% (at least 70%)    19 of 20, 95%
@@ -165,10 +165,11 @@ top        control  19 of 20, 95% (at least 70%)    19 of 20, 95%
 The runs were ``signoff run signoff/hoopoe_mre.toml --only
 lock,design,bench,coverage,mutants`` and ``signoff run
 signoff/mre_egress.toml --only lock,design,bench,mutants``, one at a time with
-``-j 4``. On the testbench of ``8f5224b`` the top's run
-took 84 s for the bench (26.0 s of simulation over its twelve runs, against
-27.7 s before), 92 s for coverage and 430 s for mutants, and the partition's
-64 s for the bench and 131 s for mutants. Coverage stayed at 100% of lines and
+``-j 4``. On the testbench of ``23d63ac`` the top's run
+took 85 s for the bench (23.8 s of simulation over its twelve runs, against
+27.7 s before, within the noise of the machine), 93 s for coverage and 414 s
+for mutants, and the partition's 61 s for the bench (19.3 s of simulation
+over its eleven runs) and 126 s for mutants. Coverage stayed at 100% of lines and
 97.2% of branches (282 of 290). The draw at each level was the same in both
 runs, mutant for mutant.
 
@@ -212,15 +213,22 @@ their frames needs a descriptor read of its own. Port 15 gets a single return
 Entry 30 is not the frame last written, so port 15 reads its descriptor from
 the memory. For every port of the partition, the first ``eg_sof`` after a
 return that finds the port idle without credits must come within 37 cycles.
+The two earlier descriptor cases of ``credits`` (below) hold the same bound
+over ports 0 to 31, since all their frames are stored before the returns.
 
 ========================================  ===========================================
 Copy of the RTL                           ``credits``
 ========================================  ===========================================
-``rtl/``                                  passes, port 15 starts 10 cycles after its
-                                          return, the worst port (14) after 21
-mutant 14 planted in partition 0 alone    fails, ``port 15 started 335 cycles after a
-                                          return under contention, expected 37 at
-                                          most``, its only error
+``rtl/``                                  passes. In the new case port 15 starts 10
+                                          cycles after its return and the worst port
+                                          (14) after 21, and the worst start of the
+                                          run is 25 cycles (port 15, in the second
+                                          round of the first descriptor case)
+mutant 14 planted in partition 0 alone    fails in the new case alone, ``port 15
+                                          started 335 cycles after a return under
+                                          contention, expected 37 at most``. In the
+                                          case with 30 older entries port 15 starts
+                                          after 33 cycles, inside the bound
 ========================================  ===========================================
 
 The mutant was planted by hand in a copy of ``rtl/`` (``u_egress0`` takes a
@@ -228,15 +236,14 @@ copy of ``mre_egress`` whose ``mre_eg_desc`` inverts ``grant[15]`` in
 ``after_grant``), and all twelve runs were built and run on it with the
 assertions off, as in the mutants check: ``credits`` failed at the new check
 and the eleven other runs passed. In the mutants check of the testbench of
-``8f5224b``, mutant 14 fails ``credits`` with the same message
+``23d63ac``, mutant 14 fails ``credits`` with the same message
 (``mutants/runs/14.log``). The case adds about 1,300 cycles to ``credits``
 (22,164 against 20,879): about 500 for the case itself, about 500 for
 loading its 16 groups into the tables, and the rest in the later random
-cases, which now draw among more groups. The run still takes 2.5 s.
+cases, which now draw among more groups. The run still takes 2.2 to 2.5 s.
 
-The case does not reach the bound. The descriptor and bank delays add up to
-37 only when a port loses both turns in full, and the run's worst start is 21
-cycles.
+No case reaches the bound. The descriptor and bank delays add up to 37 only
+when a port loses both turns in full, and the run's worst start is 25 cycles.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
