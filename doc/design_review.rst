@@ -715,7 +715,9 @@ before the RTL was changed.
        under descriptor contention, top survivor 14), the specification
        states it and a test holds it.
      - The mutants check of both levels on 3.0's draw, with the reasons in
-       *Hoopoe-MRE verification*
+       *Hoopoe-MRE verification*. The bound (37 cycles) is held at the pins
+       in run ``credits``, and ``make mutant-proofs`` proves 25, 92 and 95
+       equivalent.
    * - R34
      - The hand-off's default top is the metal top's folder, which 3.0 no
        longer builds.
