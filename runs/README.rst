@@ -339,3 +339,23 @@ runs stand beside this file.
      - 31,126 and 18,309 placed, 12 spares used
      - 4,340 and 2,312 cells
      - ``release_2_2.rst``
+   * - Spare-cell margin trials: no groups, spare flops off the tree, 2.1's clocks, both tree aims, gate placement and leaf structures, final repair margins (flow of ``a505436`` to ``310cc05``, each from its own synthesis)
+     - final views; sign-off subset (``slack``, ``electrical``, ``clocks``) on two builds
+     - partition +15.3 to +89.3, top +36.9 to +124.7 (the flow's final stage)
+     - 0
+     - partition +5.1 to +8.8, top +5.3 to +9.0
+     - none
+     -
+     -
+     -
+     - ``spare_setup.rst``
+   * - Release 3.0 working build, ``make signoff`` of a clean clone of ``38c80dd``, then both levels with ``--record``
+     - GDS; every sign-off check and own check passed but ``record`` (rows of release 2.2), then SIGNOFF PASS with the rows written
+     - +85.4 partition, +131.3 top, +104.0 flat
+     - 0
+     - +7.2 partition, +6.9 top, +6.9 flat
+     - none
+     - 0; no DRC violation beyond the stock classes, whose markers sign-off does not judge
+     - 31,370 and 17,786 placed
+     - 4,365 and 2,230 cells
+     - ``release_3_0.rst``
