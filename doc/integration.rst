@@ -35,9 +35,14 @@ are release 2.1's:
   change of release 2.2 used are ordinary spares again, every gate input and each spare flop's
   D is tied low, and the spare flops feed only the scan chains of their clocks. Keep them for
   a later change in the metal layers alone.
-* [Placeholder until the release 3.0 sign-off run: the number of spare groups and spare cells
-  of each level, the scan chain lengths, storm power, and the worst setup and hold slacks of
-  release 3.0 are given here from that run.]
+* Each partition holds 26 spare groups (390 cells, 52 spare flops on ``clk``) and the top 27
+  (405 cells, 43 spare flops on ``clk`` and 11 on ``mgmt_clk``), 1,965 spare cells in the
+  block. The partition's 8 scan chains hold 577 to 578 flops each, and the block's 8 ``clk``
+  chains through the top and the four partitions 2,607 to 2,608 flops, with the 96 flops of the
+  ``mgmt_clk`` chain.
+* Storm power is 25.01 mW a partition and 115.61 mW for the block. Setup at SS is +85.4 ps in
+  the partition and +131.3 ps at the top (+104.0 ps flat), and hold at FF +7.2 ps, +6.9 ps and
+  +6.9 ps (run record *Release 3.0*).
 * The top's views are taken from the main flow's top, ``build/hoopoe_mre/``, and the
   partition's from ``build/mre_egress/`` (`Hand-off views`_).
 
