@@ -10,6 +10,12 @@ has, and the testbench run or flow step that covers it. Runs are named by
 their ``+test`` value and are described in *Hoopoe-MRE specification*,
 section Verification.
 
+Rows about the counter-clear ECO's top and the metal top name make targets
+and configurations (``hoopoe_mre_eco``, ``hoopoe_mre_metal``, ``make
+eco-faults``, ``make metal-faults``, ``make metal-masks`` and others) that
+left the tree with release 3.0. They are in release 2.2's commit
+``851d62b``, and release 3.0's rows say what covers the folded design.
+
 First review
 ------------
 
