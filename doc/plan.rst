@@ -1255,7 +1255,9 @@ Run                Checks
                    frames for the others, 260 returns against a counter that saturates at
                    255, stalls under random traffic, and 40 rounds in which the ports that
                    copy one frame take its banks in round-robin order, from port 0 after a
-                   core reset
+                   core reset, and a single return to port 15 of partition 0 while ports 0
+                   to 14 keep the descriptor memory and the banks busy, whose ``eg_sof``
+                   must come within 37 cycles (also held in the two descriptor cases)
 ``tables``         commits on an idle bus, during an open frame and with the ingress backed
                    up behind a stalled port, BUSY answers while a flip is pending, and two
                    commits in a row under one-word traffic
@@ -1281,9 +1283,15 @@ Run                Checks
 ``registers``      reset values, read and write patterns, the staging register, read-only
                    and unmapped addresses, the swap at a commit, the counters, and what
                    each reset clears
+``counter_clear``  eight directed checks of ``STATUS`` bit 3 (set by a drop, cleared by a
+                   clear, a clear meeting a drop, saturation, each reset alone), clears of
+                   both counters while idle, under traffic and during a pending flip, and,
+                   in the project's own builds with the counter preset, clears of saturated
+                   counters and a clear in the cycle of an event at saturation
 =================  ======================================================================
 
-In every run the testbench also checks that ``in_ready`` and ``reg_ack``
+Every run that reads ``STATUS`` compares bit 3 with the model. In every run the testbench
+also checks that ``in_ready`` and ``reg_ack``
 change only on their clock edges and are 0 from the third edge of a reset,
 that ``eg_live`` and ``in_ready`` rise in time after the core reset, and
 that each access is acknowledged within 40 cycles of ``mgmt_clk``.
