@@ -1284,9 +1284,10 @@ Run                Checks
                    and unmapped addresses, the swap at a commit, the counters, and what
                    each reset clears
 ``counter_clear``  eight directed checks of ``STATUS`` bit 3 (set by a drop, cleared by a
-                   clear, a clear meeting a drop, saturation, each reset alone), clears of
-                   both counters while idle, under traffic and during a pending flip, and,
-                   in the project's own builds with the counter preset, clears of saturated
+                   clear, a clear meeting a drop, saturation, each reset alone), a burst of
+                   events swept across one access of each counter, clears that meet an event
+                   in their own cycle, clears under traffic and while a flip waits, and, in
+                   the project's own builds with the counter preset, clears of saturated
                    counters and a clear in the cycle of an event at saturation
 =================  ======================================================================
 
