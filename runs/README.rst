@@ -359,3 +359,13 @@ runs stand beside this file.
      - 31,370 and 17,786 placed
      - 4,365 and 2,230 cells
      - ``release_3_0.rst``
+   * - Release 3.0, whole sign-off, hand-off and release runs from a clean checkout (``f223cd5``)
+     - GDS, SIGNOFF PASS at both levels, release runs passed, hand-off passed
+     - +85.4 partition, +131.3 top, +104.0 flat
+     - 0
+     - +7.2 partition, +6.9 top, +6.9 flat
+     - none
+     - 0; no DRC violation beyond the stock classes, whose markers sign-off does not judge
+     - 31,370 and 17,786 placed
+     - 4,365 and 2,230 cells
+     - ``release_3_0.rst``
