@@ -16,40 +16,6 @@ hoopoe_mre,setup_slack_ns,0.131275
 hoopoe_mre,synth_cells,8616
 hoopoe_mre,timed_endpoints,22402
 hoopoe_mre,wire_length_um,297132
-hoopoe_mre_eco,bench_frame_cycles,573
-hoopoe_mre_eco,bench_latency_cycles,10
-hoopoe_mre_eco,bench_storm_from_ns,12130
-hoopoe_mre_eco,bench_storm_to_ns,35046
-hoopoe_mre_eco,cell_area_um2,2311.94
-hoopoe_mre_eco,core_area_um2,106235
-hoopoe_mre_eco,die_area_um2,107864
-hoopoe_mre_eco,excepted_endpoints,348
-hoopoe_mre_eco,exceptions,18
-hoopoe_mre_eco,hold_slack_ns,0.00487
-hoopoe_mre_eco,max_delays_ns,16
-hoopoe_mre_eco,period_ns,1
-hoopoe_mre_eco,power_mw,115.6
-hoopoe_mre_eco,setup_slack_ns,0.063238
-hoopoe_mre_eco,synth_cells,8537
-hoopoe_mre_eco,timed_endpoints,22398
-hoopoe_mre_eco,wire_length_um,314009
-hoopoe_mre_metal,bench_frame_cycles,573
-hoopoe_mre_metal,bench_latency_cycles,10
-hoopoe_mre_metal,bench_storm_from_ns,12130
-hoopoe_mre_metal,bench_storm_to_ns,35046
-hoopoe_mre_metal,cell_area_um2,2311.94
-hoopoe_mre_metal,core_area_um2,106235
-hoopoe_mre_metal,die_area_um2,107864
-hoopoe_mre_metal,excepted_endpoints,348
-hoopoe_mre_metal,exceptions,18
-hoopoe_mre_metal,hold_slack_ns,0.004916
-hoopoe_mre_metal,max_delays_ns,16
-hoopoe_mre_metal,period_ns,1
-hoopoe_mre_metal,power_mw,115.601
-hoopoe_mre_metal,setup_slack_ns,0.064424
-hoopoe_mre_metal,synth_cells,8610
-hoopoe_mre_metal,timed_endpoints,22400
-hoopoe_mre_metal,wire_length_um,314295
 mre_egress,bench_frame_cycles,573
 mre_egress,bench_latency_cycles,10
 mre_egress,bench_storm_from_ns,12130
