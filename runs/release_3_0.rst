@@ -52,6 +52,11 @@ passed every sign-off check and own check but ``record``, whose rows were still 
 The commits between the two change documents, the run records, the checks of run ``credits``
 in the testbench (which no layout reads) and the survivors' proofs outside the flow.
 
+The lock now holds the limits of ``mre_egress`` and ``hoopoe_mre`` only. On a clean clone of
+release 2.2's commit ``851d62b`` placed beside it, ``signoff lock`` passed (0 of 2 locked files
+missing or changed), and ``--only lock`` passed for all four of that release's configurations
+(``mre_egress``, ``hoopoe_mre``, ``hoopoe_mre_eco``, ``hoopoe_mre_metal``).
+
 Figures
 -------
 
