@@ -32,9 +32,10 @@ proc report_clock_figures {clock path} {
       if {[dict exists $port_regs [get_full_name [$pin instance]]]} { lappend ports $time }
     }
     set mean [expr {[tcl::mathop::+ {*}$ports] / max(1, [llength $ports])}]
-    set line [format "corner %s: %d registers, insertion %.1f to %.1f ps (skew %.1f ps); %d port registers, mean %.1f ps, spread %+.1f to %+.1f ps" \
+    set line [format "corner %s: %d registers, insertion %.1f to %.1f ps (skew %.1f ps), mean %.1f ps; %d port registers, mean %.1f ps, spread %+.1f to %+.1f ps" \
       $corner [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
-      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [llength $ports] $mean \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+      [expr {[tcl::mathop::+ {*}$all] / max(1, [llength $all])}] [llength $ports] $mean \
       [expr {[tcl::mathfunc::min {*}$ports] - $mean}] [expr {[tcl::mathfunc::max {*}$ports] - $mean}]]
     puts $out $line
     puts "flow: $line"

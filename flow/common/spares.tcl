@@ -492,3 +492,43 @@ proc split_spare_leaves {block cell} {
   }
   puts "flow: spare flops of $count leaves moved to leaves of their own"
 }
+
+# Move each instance whose name matches one of the patterns, and whose centre lies outside every
+# spare region, to the nearest place inside one; the detailed placer then legalizes it there
+# A flop with a single distant load is as short for the placer anywhere on the way to that load, so
+# it may stand outside the regions and out of the spares' reach.
+proc keep_in_spare_regions {block regions patterns} {
+  set dbu [$block getDbUnitsPerMicron]
+  set matched 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set hit 1 ; break }
+    }
+    if {!$hit} { continue }
+    incr matched
+    set box [$inst getBBox]
+    set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+    set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+    lassign [spare_centre $inst] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set best ""
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1
+      set nx [expr {min(max($x, $x0 + $width / 2), $x1 - $width / 2)}]
+      set ny [expr {min(max($y, $y0 + $height / 2), $y1 - $height / 2)}]
+      set distance [expr {hypot($nx - $x, $ny - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+    }
+    lassign $best distance nx ny
+    if {$distance < 0.001} { continue }
+    $inst setLocation [expr {round(($nx - $width / 2) * $dbu)}] [expr {round(($ny - $height / 2) * $dbu)}]
+    puts [format "flow: moved %s %.1f um from (%.1f, %.1f) into the spare regions at (%.1f, %.1f)" $name $distance $x $y $nx $ny]
+    incr moved
+  }
+  if {!$matched} { flow_fail "no instance matches the flops kept in the spare regions: $patterns" }
+  puts "flow: $moved of $matched flops kept in the spare regions moved into them"
+}

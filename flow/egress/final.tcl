@@ -18,6 +18,10 @@ report_stage routed
 # Repair to 90 ps of setup in hand. Without a margin the worst path lands anywhere from about 20 to
 # 75 ps from one placement and tree to the next, and 90 ps costs about a hundred resized cells.
 set ::final_setup_margin [flow_switch FINAL_SETUP_MARGIN 90 {}]
+# Repair hold to 10 ps. At the repair's default of 5 ps the faster grade's first partitions ended at
+# +1.6 to +7.8 ps after fill and the last extraction, and sign-off read +3.3 ps on its own extraction
+# (scan_in[3] into the first flop of its chain); flat timing puts a partition's ends a few ps nearer.
+set ::final_hold_margin [flow_switch FINAL_HOLD_MARGIN 10 {}]
 flow_hook final_repair
 
 # Fill the rows and join the fillers to the supplies

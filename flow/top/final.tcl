@@ -19,6 +19,9 @@ report_stage routed
 # FIFO or the drop flag, lands between about 37 and 100 ps with the partition's views of one build or
 # the next, and a repair aimed at 30 ps stopped there; 110 ps costs about a hundred resized cells.
 set ::final_setup_margin [flow_switch FINAL_SETUP_MARGIN 110 {}]
+# Repair hold to 10 ps, as in the partition, against the few ps that flat timing and sign-off's own
+# extraction take from the flow's figure
+set ::final_hold_margin [flow_switch FINAL_HOLD_MARGIN 10 {}]
 flow_hook final_repair
 
 # Fill the rows and join the fillers to the supplies

@@ -15,6 +15,7 @@ flow_hook place_start
 
 # Place once to find where the flops sit
 global_placement -density $place_density
+keep_in_spare_regions $block $spare_regions $region_flops
 
 # Fix the spare groups on their grid, then stitch the chains by location, spare flops included
 if {$::spare_groups eq "on"} {
@@ -29,6 +30,7 @@ if {$::spare_flop_clock eq "off"} {
 # Each egress and credit buffer then stands in the south strip below its partition pin.
 buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -virtual_cts -density $place_density
+keep_in_spare_regions $block $spare_regions $region_flops
 flow_hook place_global
 
 # Start every scan flop in RVT

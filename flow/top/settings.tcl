@@ -69,6 +69,16 @@ set spare_regions {
   {347.9 145.8 352.0 185.8 1 3}
 }
 set spare_keepouts       {{0.0 185.81 570.0 195.0}}
+
+# Flops kept inside the spare regions after each global placement
+# Each partition's reset pipeline ends in two flops with one load each, the last at its partition's
+# rst_n pin. The pins of partitions 0 and 3 (x = 72.6 and 492.7 um) lie outside the regions, so the
+# placer may leave either flop anywhere on the way there: the faster grade's first top put partition
+# 0's at its pin, 49 um from the nearest spares. Inside the regions the reset still meets the
+# partition's budget of 450 ps with room: flat timing put it at most 323 ps after the partition's
+# mean clock on both grades' tops, with partition 3's flop 140 um from its pin. A group at each
+# outer pin would instead add spare flops on a branch of the tree of their own.
+set region_flops {u_reset.partition_*}
 set spare_pin_clearance  4.0
 set spare_reach          20.0
 
