@@ -36,33 +36,50 @@ set outside [at_mean_arrival clk]
 set_output_delay {*}$outside -max 540 [get_ports {eg_*}]
 set_output_delay {*}$outside -min 0 [get_ports {eg_*}]
 
+# Input budgets
+# Each is the latest arrival after this partition's mean clock, midway between early and late as the
+# budgets count, that flat timing of both grades' tops measured, with room to spare. The measured
+# figures below come from the first tops of both grades with these constraints (make top-arrivals).
+
 # Credit returns from the MACs
-# The top's input buffers and the south strip's wire took 62 to 106 ps after the MACs' 500 ps in
-# the flat timing of release 3.0 and of the faster grade's first top (606 ps at u_egress0), so the
-# returns get 620 ps.
+# The MACs take 500 ps and the top's input buffer in the south strip the rest. With a minimum of 0
+# the top put two hold buffers after each input buffer, which brought the returns to 640 ps. The
+# minimum of -15 ps moves most of that padding into the partition, which has the time for it; at
+# -30 ps its padding left the return registers, clocked early, at +16.8 ps.
 set_input_delay {*}$outside -max 620 [get_ports {cr_return*}]
-set_input_delay {*}$outside -min 0 [get_ports {cr_return*}]
+set_input_delay {*}$outside -min -15 [get_ports {cr_return*}]
 
 # Write bus from the top
-# The launch register sits at the centre of the north strip, about 300 um from the far end of an
-# outer partition: clock to output, repeaters and the fork to four partitions take 650 ps.
-set_input_delay {*}$outside -max 650 [get_ports {wr_*}]
+# Its launch register sits at the centre of the north strip, about 300 um from the far end of an
+# outer partition. The faster grade's top brings it within 633 ps. The standard grade's top, timed
+# at 1.0 ns, leaves the repeaters slower (724 ps at u_egress0), and that grade's partition has the
+# 91 ps to take it.
+switch -- $clk_period {
+  1000 { set_input_delay {*}$outside -max 760 [get_ports {wr_*}] }
+  909 { set_input_delay {*}$outside -max 650 [get_ports {wr_*}] }
+  default { error "constraints: no write-bus budget for a core clock of $clk_period ps" }
+}
 
-# The write bus never arrives sooner than 32 ps after the mean latency at FF, since it leaves the
-# launch register through the north strip's repeaters. Its minimum of 20 ps spares the input
-# register the hold buffers that a minimum of 0 would ask for.
+# The write bus never arrives sooner than 34 ps after the mean at FF, since it leaves the launch
+# register through the north strip's repeaters. Its minimum of 20 ps spares the input register the
+# hold buffers that a minimum of 0 would ask for.
 set_input_delay {*}$outside -min 20 [get_ports {wr_*}]
 
 # Port disables from the top's register core
-# They reached the pins at most 465 ps after this partition's mean clock in the flat timing of
-# release 3.0 and of the faster grade's first top.
-set_input_delay {*}$outside -max 500 [get_ports {pt_disable*}]
+# Their registers stand on a late branch of the top's tree: 526 ps were measured at the faster
+# grade's top and 639 ps at the standard grade's. At 680 ps the faster grade's partition kept only
+# +23 ps, with the hold buffers of an early capture register on the path.
+switch -- $clk_period {
+  1000 { set_input_delay {*}$outside -max 680 [get_ports {pt_disable*}] }
+  909 { set_input_delay {*}$outside -max 560 [get_ports {pt_disable*}] }
+  default { error "constraints: no port-disable budget for a core clock of $clk_period ps" }
+}
 set_input_delay {*}$outside -min 0 [get_ports {pt_disable*}]
 
-# Reset from the top's own flop of the reset pipeline, placed at this pin
-# Its clock arrives late in the top's tree: flat timing of release 3.0 at SS put the reset at most
-# 337 ps after the mean clock at this partition's registers (u_egress3), so it gets 400 ps.
-set_input_delay {*}$outside -max 400 [get_ports rst_n]
+# Reset from the top's own flop of the reset pipeline
+# That flop stays in the top's spare regions, up to 140 um from this pin (partition 3), on a late
+# branch of the top's tree: 324 and 399 ps were measured.
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Returns to the top's admission counters
@@ -71,8 +88,13 @@ set_output_delay {*}$outside -max 650 [get_ports {pt_ret_*}]
 set_output_delay {*}$outside -min 0 [get_ports {pt_ret_*}]
 
 # Scan chain ends
-# Unused in this mode, they get the write bus's budget, since neighbouring partitions abut.
-set_input_delay {*}$outside -max 650 [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+# The top gates each chain end into a partition with scan_en, so in this mode the scan inputs hold
+# at 0 and carry no data in the block. The layout times them all the same, with the enable left
+# free, at the arrivals that flat timing measures in mode shift: 414 and 563 ps at SS (from a gated
+# flop of the frame FIFO on a late branch of the top's tree), and never sooner than 24 ps at FF.
+# The minimum of 10 ps spares the first flop of each chain most of the hold buffers that a minimum
+# of 0 asked for (69 to 105 ps of them, which cost up to 41 ps of setup at 0.909 ns).
+set_input_delay {*}$outside -max 600 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 10 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 650 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -2,7 +2,8 @@
 
 source [file join [file dirname [file normalize [info script]]] so_flat_session.tcl]
 
-# Mean clock arrival at each copy's registers, as the partition's own budgets count from it
+# Mean clock arrival at each copy's registers, midway between early and late and without the
+# memories, as the partition's own budgets count from it
 set result [need ARRIVALS_OUT]
 set report [open $result.part w]
 puts $report [join {copy group direction pins mean_clock_ps arrival_ps budget_ps} \t]
@@ -12,23 +13,34 @@ set property [expr {$late ? "arrival_max" : "arrival_min"}]
 foreach copy $copies {
     set total 0.0
     set count 0
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         if {![string match $copy/* [get_full_name $pin]]} continue
-        set total [expr {$total + [get_property $pin ${property}_rise]}]
+        if {[get_property [$pin instance] is_macro]} continue
+        set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
         incr count
     }
     if {!$count} { error "partition_arrivals: no registers in $copy" }
     set mean [expr {$total / $count}]
 
-    # Each group's latest (SS) or earliest (FF) data arrival at the partition's own pins
-    foreach {group direction pattern} {
+    # Each group's latest (SS) or earliest (FF) data arrival at the partition's own pins. The top
+    # gates each chain end into a partition with scan_en, so the scan pins carry data in mode shift only.
+    set groups(func) {
         rst_n      input  rst_n
         write_bus  input  wr_*
         disable    input  pt_disable*
         returns    output pt_ret_*
         credits    input  cr_return*
         egress     output eg_*
-    } {
+    }
+    # Each scan pin is a group of its own, since each chain end of the top drives one.
+    set groups(shift) {}
+    foreach {direction pattern} {input scan_in* output scan_out*} {
+        foreach pin [lsort -dictionary [lmap pin [get_pins -quiet $copy/$pattern] { get_name $pin }]] {
+            lappend groups(shift) $pin $direction [string map {[ \\[ ] \\]} $pin]
+        }
+    }
+    if {![info exists groups($mode)]} { error "partition_arrivals: no pin groups for mode $mode" }
+    foreach {group direction pattern} $groups($mode) {
         set pins [get_pins -quiet $copy/$pattern]
         if {![llength $pins]} { error "partition_arrivals: no pins $copy/$pattern" }
         set worst ""
