@@ -16,11 +16,18 @@ $(BENCH_BUILD)/obj/Vhoopoe_mre_tb: $(BENCH_RTL) $(BENCH_FILES)
 
 bench-build: $(BENCH_BUILD)/obj/Vhoopoe_mre_tb
 
-# Replay a random run's frames through the Python reference model
+# Clock periods of both speed grades, in ns
+BENCH_PERIODS ?= 1.0 0.909
+
+# Replay a random run's frames through the Python reference model, at the period of each grade
 trace-check: $(BENCH_BUILD)/obj/Vhoopoe_mre_tb
-	@echo "bench: random run with trace"
-	$(BENCH_BUILD)/obj/Vhoopoe_mre_tb +test=random +trace +period_ns=1 > $(BENCH_BUILD)/random_trace.log
-	python3 $(TRACE_MODEL) $(BENCH_BUILD)/random_trace.log
+	@for period in $(BENCH_PERIODS) ; do \
+	  echo "bench: random run with trace at $$period ns" ; \
+	  $(BENCH_BUILD)/obj/Vhoopoe_mre_tb +test=random +trace +period_ns=$$period > $(BENCH_BUILD)/random_trace_$$period.log \
+	    || { tail -5 $(BENCH_BUILD)/random_trace_$$period.log ; echo "trace-check: FAIL, the random run at $$period ns failed" ; exit 1 ; } ; \
+	  python3 $(TRACE_MODEL) $(BENCH_BUILD)/random_trace_$$period.log \
+	    || { echo "trace-check: FAIL at $$period ns" ; exit 1 ; } ; \
+	done
 
 # No control output unknown after reset, in four states
 xcheck:

@@ -2,7 +2,7 @@
 
 GATING_RELEASE  := 3aeb011
 GATING_REG_CORE := rtl/top/mre_reg_core.sv
-GATING_BUILD   := $(BUILD)/gating_proof
+GATING_BUILD   := $(BUILD)/gating_proof$(GRADE_SUFFIX)
 GATING_SOURCE  := $(GATING_BUILD)/release
 GATING_BAD     := $(GATING_BUILD)/bad
 GATING_WALL    ?= 900

@@ -2,11 +2,12 @@
 
 # The fragments are read in name order, before mk/top.mk, so the top's folder is named here. A
 # release hands over the top as the main flow routes it beside the released partition.
-HANDOFF_TOP_BUILD ?= $(BUILD)/hoopoe_mre
+# Each grade hands over into folders of its own.
+HANDOFF_TOP_BUILD ?= $(BUILD)/hoopoe_mre$(GRADE_SUFFIX)
 
 TOP_VIEWS         := $(HANDOFF_TOP_BUILD)/views
-HANDOFF           := $(BUILD)/handoff
-HANDOFF_CHECKS    := $(BUILD)/handoff_checks
+HANDOFF           := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_CHECKS    := $(BUILD)/handoff_checks$(GRADE_SUFFIX)
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift
 
@@ -124,6 +125,17 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.$(mode).$(corner).sdc,\
   $(call handoff_sdc_file,hoopoe_mre,$(mode),$(corner)),$(call handoff_sdc_file,hoopoe_mre,$(mode),$(corner)),made,handoff-sdc))))
 
+# Power: the grid scripts with the settings they read, the top's bump map, and each level's storm IR report
+# (mk/reports.mk writes it; that fragment is read after this one)
+IR_BUILD ?= $(BUILD)/ir$(GRADE_SUFFIX)
+$(eval $(call handoff_file,mre_egress,mre_egress.pdn.tcl,$(ROOT)/flow/egress/pdn.tcl,$(ROOT)/flow/egress/pdn.tcl,committed,flow/egress/pdn.tcl))
+$(eval $(call handoff_file,mre_egress,mre_egress.settings.tcl,$(ROOT)/flow/egress/settings.tcl,$(ROOT)/flow/egress/settings.tcl,committed,flow/egress/settings.tcl))
+$(eval $(call handoff_file,mre_egress,mre_egress.ir.rpt,$(IR_BUILD)/$(EGRESS_LEVEL)/ir.rpt,$(IR_BUILD)/$(EGRESS_LEVEL)/ir.rpt,made,ir-report))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.grid.tcl,$(ROOT)/flow/top/grid.tcl,$(ROOT)/flow/top/grid.tcl,committed,flow/top/grid.tcl))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.settings.tcl,$(ROOT)/flow/top/settings.tcl,$(ROOT)/flow/top/settings.tcl,committed,flow/top/settings.tcl))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.bumps.csv,$(ROOT)/flow/top/bumps.csv,$(ROOT)/flow/top/bumps.csv,committed,flow/top/bumps.csv))
+$(eval $(call handoff_file,hoopoe_mre,hoopoe_mre.ir.rpt,$(IR_BUILD)/$(TOP_LEVEL)/ir.rpt,$(IR_BUILD)/$(TOP_LEVEL)/ir.rpt,made,ir-report))
+
 # The blocks' hand-off views that a level's reads take; the netlist is linked at SS
 handoff_block_lefs = $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(b)/$(b).lef)
 handoff_block_libs = $(foreach b,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(b)/$(call view_name,$(b),$(2),SS))
@@ -200,13 +212,20 @@ HANDOFF_READS += $(foreach read,views netlist sdc gds,$(HANDOFF_CHECKS)/$(1)/$(r
 endef
 $(foreach level,mre_egress hoopoe_mre,$(eval $(call handoff_level,$(level))))
 
-# Gather both levels, read every view back, then write each level's manifest
-handoff: $(HANDOFF_READS)
+# Hand over both levels of each grade
+.PHONY: handoff-grade
+handoff:
+	@status=0 ; \
+	for grade in $(GRADES) ; do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || status=1 ; done ; \
+	exit $$status
+
+# Gather both levels of one grade, read every view back, then write each level's manifest
+handoff-grade: $(HANDOFF_READS)
 	@$(foreach level,mre_egress hoopoe_mre,python3 $(ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF)/$(level) \
 	  --level $(level) --root $(ROOT) $(HANDOFF_ORIGINS_$(level)) \
 	  --read-back "abstract and Liberty of every corner and mode with a wrapper, netlist and SPEF under each mode's SDC, \
 	  each mode's SDC against the project's constraints at $(HANDOFF_CORNERS), GDS" &&) true
-	@echo "handoff: both levels in $(HANDOFF), the top from $(HANDOFF_TOP_BUILD)"
+	@echo "handoff: both levels of grade $(GRADE) in $(HANDOFF), the top from $(HANDOFF_TOP_BUILD)"
 
 # Show each read failing once on a broken copy of the partition's views: each parsed file cut in
 # half, and views that parse but disagree with the netlist, the outline or the constraints. The

@@ -12,11 +12,15 @@ load-rates: $(BENCH_RTL) $(BENCH_FILES) $(LOAD_MONITOR)
 	@verilator --binary --timing --assert -Wno-fatal -j 4 --top-module hoopoe_mre_tb -Mdir $(LOAD_BUILD)/obj \
 	  $(BENCH_RTL) $(BENCH_FILES) $(LOAD_MONITOR) > $(LOAD_BUILD)/build.log 2>&1 || \
 	  { tail -20 $(LOAD_BUILD)/build.log; echo "load-rates: FAIL build"; exit 1; }
-	@echo "load-rates: storm run for the window"
-	@$(LOAD_BUILD)/obj/Vhoopoe_mre_tb +test=storm +period_ns=1 > $(LOAD_BUILD)/window.log 2>&1
-	@from=$$(sed -n 's/^FIGURE storm_from_ns \([0-9]*\)$$/\1/p' $(LOAD_BUILD)/window.log); \
-	  to=$$(sed -n 's/^FIGURE storm_to_ns \([0-9]*\)$$/\1/p' $(LOAD_BUILD)/window.log); \
-	  test -n "$$from" -a -n "$$to" || { echo "load-rates: FAIL no storm window in $(LOAD_BUILD)/window.log"; exit 1; }; \
-	  echo "load-rates: storm run counting from $$from to $$to ns"; \
-	  $(LOAD_BUILD)/obj/Vhoopoe_mre_tb +test=storm +from_ns=$$from +to_ns=$$to +period_ns=1 > $(LOAD_BUILD)/storm.log 2>&1
-	@python3 $(ROOT)/scripts/load_rates.py $(LOAD_BUILD)/storm.log --out $(LOAD_BUILD)/load_rates.txt
+	@for period in $(BENCH_PERIODS) ; do \
+	  echo "load-rates: storm run for the window at $$period ns" ; \
+	  $(LOAD_BUILD)/obj/Vhoopoe_mre_tb +test=storm +period_ns=$$period > $(LOAD_BUILD)/window_$$period.log 2>&1 \
+	    || { echo "load-rates: FAIL, the storm run at $$period ns failed; see $(LOAD_BUILD)/window_$$period.log" ; exit 1 ; } ; \
+	  from=$$(sed -n 's/^FIGURE storm_from_ns \([0-9]*\)$$/\1/p' $(LOAD_BUILD)/window_$$period.log) ; \
+	  to=$$(sed -n 's/^FIGURE storm_to_ns \([0-9]*\)$$/\1/p' $(LOAD_BUILD)/window_$$period.log) ; \
+	  test -n "$$from" -a -n "$$to" || { echo "load-rates: FAIL no storm window in $(LOAD_BUILD)/window_$$period.log" ; exit 1 ; } ; \
+	  echo "load-rates: storm run at $$period ns counting from $$from to $$to ns" ; \
+	  $(LOAD_BUILD)/obj/Vhoopoe_mre_tb +test=storm +from_ns=$$from +to_ns=$$to +period_ns=$$period > $(LOAD_BUILD)/storm_$$period.log 2>&1 \
+	    || { echo "load-rates: FAIL, the counting run at $$period ns failed; see $(LOAD_BUILD)/storm_$$period.log" ; exit 1 ; } ; \
+	  python3 $(ROOT)/scripts/load_rates.py $(LOAD_BUILD)/storm_$$period.log --out $(LOAD_BUILD)/load_rates_$$period.txt || exit 1 ; \
+	done

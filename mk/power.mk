@@ -11,12 +11,12 @@ POWER_ACTIVITY_TOP    ?= $(ACTIVITY_BUILD)/hoopoe_mre.activity
 
 # Breakdown of the sign-off power of each level by the classes of cell-count
 power-breakdown:
-	@mkdir -p $(BUILD)/power_breakdown
+	@mkdir -p $(BUILD)/power_breakdown$(GRADE_SUFFIX)
 	@status=0 ; \
-	$(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown/mre_egress.txt --power $(BUILD)/signoff/$(EGRESS_LEVEL)/power/instances.tsv \
+	$(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown$(GRADE_SUFFIX)/mre_egress.txt --power $(BUILD)/signoff/$(EGRESS_LEVEL)/power/instances.tsv \
 	  --def $(BUILD)/signoff/$(EGRESS_LEVEL)/layout/final.def --netlist $(BUILD)/$(EGRESS_LEVEL)/synth.v \
 	  --limits $(ROOT)/signoff/$(EGRESS_LEVEL).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS) || status=1 ; \
-	$(POWER_BREAKDOWN) --level hoopoe_mre --out $(BUILD)/power_breakdown/hoopoe_mre.txt --power $(BUILD)/signoff/$(TOP_LEVEL)/power/instances.tsv \
+	$(POWER_BREAKDOWN) --level hoopoe_mre --out $(BUILD)/power_breakdown$(GRADE_SUFFIX)/hoopoe_mre.txt --power $(BUILD)/signoff/$(TOP_LEVEL)/power/instances.tsv \
 	  --def $(BUILD)/signoff/$(TOP_LEVEL)/layout/final.def --netlist $(TOP_BUILD)/synth.v \
 	  --limits $(ROOT)/signoff/$(TOP_LEVEL).limits.toml --partition-report $(BUILD)/signoff/$(EGRESS_LEVEL)/report.json \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) || status=1 ; \
@@ -43,7 +43,7 @@ stage-power:
 # its own activity
 POWER_BAD := $(BUILD)/power_bad
 POWER_BAD_LOG = $(or $(POWER_BUILD),$(EGRESS_BUILD))/logs/power_final.log
-power_bad_run = $(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown/mre_egress.txt --power $(1) --def $(2) --netlist $(EGRESS_BUILD)/synth.v \
+power_bad_run = $(POWER_BREAKDOWN) --level mre_egress --out $(BUILD)/power_breakdown$(GRADE_SUFFIX)/mre_egress.txt --power $(1) --def $(2) --netlist $(EGRESS_BUILD)/synth.v \
   --limits $(ROOT)/signoff/$(EGRESS_LEVEL).limits.toml --lef $(TECH_LEF) $(CELL_LEFS) $(EGRESS_MACRO_LEFS)
 power_bad_expect = { $(call power_bad_run,$(2),$(3)) > $(POWER_BAD)/$(1).log 2>&1; status=$$?; \
   if [ $$status -ne 0 ] && grep -q '$(4)' $(POWER_BAD)/$(1).log; then \

@@ -7,25 +7,40 @@ CI_TARGETS += ci-bench ci-early-top ci-gating-proof
 
 .PHONY: signoff signoff-egress signoff-top ci-bench ci-early-top ci-gating-proof
 
-# Rebuild both levels to GDS, sign off the partition and then the top, write the storm IR reports,
-# then run the own checks on the top, the spare reach at 20 um on both levels, counter_clear with
-# the counter preset, the proof of the folded register core and the proof of both gated netlists
-# against release 1.2.
+# Rebuild both levels of each speed grade to GDS, sign off the partition and then the top, check the
+# partition pins' arrivals against their budgets, write the storm IR reports, run the own checks on
+# the top, the spare reach at 20 um on both levels and the proof of both gated netlists against
+# release 1.2; then, once for the RTL, counter_clear with the counter preset and the proof of the
+# folded register core. Each grade builds in folders of its own (build/NAME and build/NAME_1100).
 # Every step runs even after a failure, so that one run shows every miss; the target fails at the end.
+SIGNOFF_GRADES ?= $(GRADES)
+
 signoff:
+	@status=0 ; \
+	for grade in $(SIGNOFF_GRADES) ; do \
+	  echo "signoff: speed grade $$grade" ; \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1 ; \
+	done ; \
+	$(MAKE) --no-print-directory counter-preset || status=1 ; \
+	$(MAKE) --no-print-directory fold-proof || status=1 ; \
+	if [ $$status -ne 0 ]; then echo "signoff: one or more steps failed" ; exit 1 ; fi ; \
+	echo "signoff: every level of every grade and every own check passed"
+
+# One grade: both levels, their sign-off and the grade's own checks
+.PHONY: signoff-grade
+signoff-grade:
 	@status=0 ; \
 	$(MAKE) --no-print-directory egress-final egress-views || status=1 ; \
 	$(MAKE) --no-print-directory signoff-egress || status=1 ; \
 	$(MAKE) --no-print-directory top-final || status=1 ; \
 	$(MAKE) --no-print-directory signoff-top || status=1 ; \
+	$(MAKE) --no-print-directory top-arrivals || status=1 ; \
 	$(MAKE) --no-print-directory -k ir-report || status=1 ; \
 	$(MAKE) --no-print-directory -k own-checks || status=1 ; \
 	$(MAKE) --no-print-directory spare-reach || status=1 ; \
-	$(MAKE) --no-print-directory counter-preset || status=1 ; \
-	$(MAKE) --no-print-directory fold-proof || status=1 ; \
 	$(MAKE) --no-print-directory gating-proof || status=1 ; \
-	if [ $$status -ne 0 ]; then echo "signoff: one or more steps failed" ; exit 1 ; fi ; \
-	echo "signoff: every level and every own check passed"
+	if [ $$status -ne 0 ]; then echo "signoff: grade $(GRADE): one or more steps failed" ; exit 1 ; fi ; \
+	echo "signoff: grade $(GRADE): both levels and every own check passed"
 
 signoff-egress: macro-views
 	@echo "signoff: $(EGRESS_LEVEL)"

@@ -1,6 +1,6 @@
 # Spare reach: the distance from every synthesized flop of a level to its nearest spare of each kind
 
-SPARE_REACH_BUILD := $(BUILD)/spare_reach
+SPARE_REACH_BUILD := $(BUILD)/spare_reach$(GRADE_SUFFIX)
 SPARE_REACH_LIMIT := 20
 SPARE_REACH        = python3 -B $(ROOT)/scripts/spare_reach.py --limit $(SPARE_REACH_LIMIT)
 
@@ -25,7 +25,7 @@ spare-reach:
 	if [ "$(RECORD)" = 1 ]; then \
 	  for level in $(SPARE_REACH_RECORDED); do \
 	    if [ -s $(SPARE_REACH_BUILD)/$$level.png ]; then \
-	      cp $(SPARE_REACH_BUILD)/$$level.png $(ROOT)/runs/pictures/spare_reach_$$level.png && echo "spare-reach: recorded runs/pictures/spare_reach_$$level.png"; \
+	      cp $(SPARE_REACH_BUILD)/$$level.png $(ROOT)/runs/pictures/spare_reach_$$level$(GRADE_SUFFIX).png && echo "spare-reach: recorded runs/pictures/spare_reach_$$level$(GRADE_SUFFIX).png"; \
 	    else echo "spare-reach: no picture of $$level to record"; failed="$$failed $$level"; fi; \
 	  done; \
 	fi; \
