@@ -34,10 +34,12 @@ vars = { CLK_PERIOD_PS = "909" }
 name = "shift"
 sdc = ["constraints/mre_egress.shift.sdc"]
 
-# Port budgets of the partition, derived from the top's in the plan (section Port budgets):
-# the egress and credit budgets leave room for the top's buffer and wire, and the write bus and
-# returns meet the top's launch register and admission across the north strip. The write bus's
-# minimum of 20 ps is what the north strip's repeaters always add (section Port budgets).
+# Port budgets of the partition, as its functional constraints give them (plan, section Port
+# budgets): the egress budget leaves room for the top's buffer and wire, and the inputs take the
+# arrivals that flat timing of both grades' tops measured (make top-arrivals). The write bus's
+# minimum of 20 ps is what the north strip's repeaters always add, the scan inputs' 10 ps what the
+# top's chain ends always add, and the credit returns' -15 ps leaves their hold padding to the
+# partition.
 
 [[timing.port]]
 name = "*"
@@ -51,10 +53,9 @@ name = "eg_*"
 output_ns = [0.0, 0.54]
 load_ff = 10
 
-# The credit returns cross the south strip from the top's input buffers, as the flat timing measures
 [[timing.port]]
 name = "cr_*"
-input_ns = [0.0, 0.62]
+input_ns = [-0.015, 0.62]
 
 [[timing.port]]
 name = "wr_*"
@@ -64,26 +65,33 @@ input_ns = [0.02, 0.65]
 name = "pt_*"
 output_ns = [0.0, 0.65]
 
-# The port disables, from the flat timing's measured arrival
 [[timing.port]]
 name = "pt_disable*"
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.56]
 
-# The reset comes from the top's own flop at the pin, whose late clock the flat timing measures
+# The reset comes from the top's own flop, whose late clock the flat timing measures
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.01, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.01, 0.60]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.65]
 
 [[inserted]]
