@@ -116,7 +116,7 @@ egress-report: $(EGRESS_BUILD)/place.odb
 	  python3 $(ROOT)/scripts/check_log.py --stage picture --status $${PIPESTATUS[0]} $(EGRESS_LOGS)/picture.log
 
 # Small picture of the routed partition for the run records
-EGRESS_PICTURE := $(ROOT)/runs/pictures/mre_egress.png
+EGRESS_PICTURE := $(ROOT)/runs/pictures/$(EGRESS_LEVEL).png
 EGRESS_PICTURE_WIDTH ?= 500
 
 egress-picture: $(EGRESS_BUILD)/final.odb $(EGRESS_FLOW)/picture.tcl

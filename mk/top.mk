@@ -137,7 +137,7 @@ top-place-picture: $(TOP_BUILD)/place.odb
 	  | tee $(TOP_LOGS)/picture.log | grep -E '^flow:|Error|ERROR'
 
 # Small picture of the routed top for the run records
-TOP_PICTURE := $(ROOT)/runs/pictures/hoopoe_mre.png
+TOP_PICTURE := $(ROOT)/runs/pictures/$(TOP_LEVEL).png
 
 top-picture: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 	@cd $(TOP_BUILD) && env $(TOP_ENV) PICTURE_OUT=$(TOP_PICTURE) PICTURE_WIDTH=1000 \

@@ -52,8 +52,8 @@ def read_report(path, level):
             report = json.load(stream)
     except json.JSONDecodeError as error:
         raise CannotWrite(f"{path} is not JSON ({error})") from None
-    if report.get("top") != level:
-        raise CannotWrite(f"{path} is a report of {report.get('top')}, not {level}")
+    if report.get("name") != level:
+        raise CannotWrite(f"{path} is a report of {report.get('name')}, not {level}")
     checks = report.get("checks") or {}
     for check in ("ir", "power"):
         if check not in checks:
