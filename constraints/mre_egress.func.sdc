@@ -60,15 +60,15 @@ switch -- $clk_period {
   default { error "constraints: no write-bus budget for a core clock of $clk_period ps" }
 }
 
-# The write bus never arrives sooner than 34 ps after the mean at FF, since it leaves the launch
+# The write bus never arrives sooner than 28 ps after the mean at FF, since it leaves the launch
 # register through the north strip's repeaters. Its minimum of 20 ps spares the input register the
 # hold buffers that a minimum of 0 would ask for.
 set_input_delay {*}$outside -min 20 [get_ports {wr_*}]
 
 # Port disables from the top's register core
-# Their registers stand on a late branch of the top's tree: 526 ps were measured at the faster
-# grade's top and 639 ps at the standard grade's. At 680 ps the faster grade's partition kept only
-# +23 ps, with the hold buffers of an early capture register on the path.
+# Their registers stand on a late branch of the top's tree: 526 to 549 ps were measured at the
+# faster grade's tops and 575 to 639 ps at the standard grade's. At 680 ps the faster grade's
+# partition kept only +23 ps, with the hold buffers of an early capture register on the path.
 switch -- $clk_period {
   1000 { set_input_delay {*}$outside -max 680 [get_ports {pt_disable*}] }
   909 { set_input_delay {*}$outside -max 560 [get_ports {pt_disable*}] }

@@ -53,13 +53,14 @@ set_input_delay {*}$outside -min -15 [get_ports {cr_return*}]
 # The shift clock leaves 10 ns, so this file takes the standard grade's budget.
 set_input_delay {*}$outside -max 760 [get_ports {wr_*}]
 
-# The write bus never arrives sooner than 34 ps after the mean at FF, since it leaves the launch
+# The write bus never arrives sooner than 28 ps after the mean at FF, since it leaves the launch
 # register through the north strip's repeaters. Its minimum of 20 ps spares the input register the
 # hold buffers that a minimum of 0 would ask for.
 set_input_delay {*}$outside -min 20 [get_ports {wr_*}]
 
 # Port disables from the top's register core
-# Their registers stand on a late branch of the top's tree: 526 and 639 ps were measured.
+# Their registers stand on a late branch of the top's tree: 526 to 549 ps were measured at the
+# faster grade's tops and 575 to 639 ps at the standard grade's.
 set_input_delay {*}$outside -max 680 [get_ports {pt_disable*}]
 set_input_delay {*}$outside -min 0 [get_ports {pt_disable*}]
 

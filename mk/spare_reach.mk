@@ -25,7 +25,7 @@ spare-reach:
 	if [ "$(RECORD)" = 1 ]; then \
 	  for level in $(SPARE_REACH_RECORDED); do \
 	    if [ -s $(SPARE_REACH_BUILD)/$$level.png ]; then \
-	      cp $(SPARE_REACH_BUILD)/$$level.png $(ROOT)/runs/pictures/spare_reach_$$level$(GRADE_SUFFIX).png && echo "spare-reach: recorded runs/pictures/spare_reach_$$level$(GRADE_SUFFIX).png"; \
+	      cp $(SPARE_REACH_BUILD)/$$level.png $(ROOT)/runs/pictures/spare_reach_$${level}$(GRADE_SUFFIX).png && echo "spare-reach: recorded runs/pictures/spare_reach_$${level}$(GRADE_SUFFIX).png"; \
 	    else echo "spare-reach: no picture of $$level to record"; failed="$$failed $$level"; fi; \
 	  done; \
 	fi; \
