@@ -753,7 +753,8 @@ Release 4.0 adds a grade with ``clk`` at 0.909 ns (*Hoopoe-MRE
 specification*, section Faster speed grade). The plan was reviewed against
 release 3.0's run records, the bench, the pick's proof and the design check
 before any change. A run of the sign-off bench at 0.909 ns on release 3.0,
-made before the review, failed ``counter_clear`` with five errors.
+made before the review, failed ``counter_clear`` with five errors. Rows R45
+to R48 were found while the grade was closed, in its second step.
 
 .. list-table::
    :header-rows: 1
@@ -777,8 +778,11 @@ made before the review, failed ``counter_clear`` with five errors.
        changed RTL gives a new standard-grade build. Release 3.0 stays
        buildable from its commit.
      - The bench's ``latency`` and ``credits`` runs at both periods in CI
-       (``ci-bench``, ``ci-bench-1100``); ``make signoff`` of all four
-       levels at the RTL change
+       (``ci-bench``, ``ci-bench-1100``): passed, 10 cycles at both periods.
+       Release 4.0 changes no RTL, so the fold, gating and pick proofs, the
+       model and the draw stand on release 3.0's RTL; ``make signoff`` ran
+       all four levels and the fold and gating proofs of both grades:
+       passed (run record *Release 4.0*)
    * - R38
      - The shortfalls in the first plan were wrong. Before the final repair
        the partition lands at -72 to -13 ps at 0.909 ns and the top at -54
@@ -788,7 +792,9 @@ made before the review, failed ``counter_clear`` with five errors.
      - The budget is a table by level, with the flat worst path as a class
        of its own.
      - ``runs/speed_grade_trials.rst``, from the grade's first placements
-       and the flat timing at 0.909 ns (``make top-arrivals GRADE=1100``)
+       and the flat timing at 0.909 ns (``make top-arrivals GRADE=1100``);
+       release 4.0's sign-off at 0.909 ns kept more than +20 ps at every
+       level and flat (run record *Release 4.0*)
    * - R39
      - The partition's TT clock slew of 58.6 ps held on one placement only
        (70.4 and 71.5 ps at densities 0.59 and 0.61, at the queue's mask
@@ -800,7 +806,9 @@ made before the review, failed ``counter_clear`` with five errors.
        settled first, on several placements of both grades, judged on TT
        slew, setup and hold.
      - ``make egress-clock-slew`` on three placements of each grade after
-       the tree and after the final stage (``runs/speed_grade_trials.rst``)
+       the tree and after the final stage (``runs/speed_grade_trials.rst``);
+       sign-off's ``clocks`` at all four levels of release 4.0: passed, TT
+       slew under 60 ps (run record *Release 4.0*)
    * - R40
      - The partition's worst path, ``rst_n`` into
        ``g_port[0].u_out.rst_q`` at +85.4 ps, is timed at the write bus's
@@ -812,8 +820,11 @@ made before the review, failed ``counter_clear`` with five errors.
      - The reset input gets its own budget from the measured arrival of
        the top's flop, with the reason in the constraints. No reset stage
        is added.
-     - ``make top-arrivals`` on the routed top; the partition's timing at
-       both grades; the bench's ``reset_sweep`` run
+     - ``make top-arrivals`` on every final top of both grades, in ``make
+       signoff``: the reset arrived at most 306 and 323 ps after the mean
+       clock, within the 450 ps of row R45; the partition's sign-off at
+       both grades and the bench's ``reset_sweep`` run at both periods:
+       passed
    * - R41
      - The pick's proof is combinational over free inputs, so it proves a
        pick fed from last cycle's registers as readily as today's. With
@@ -826,8 +837,8 @@ made before the review, failed ``counter_clear`` with five errors.
        and the bench gains both hazard cases before it is locked.
      - The first steps of the bench's ``credits`` and ``disable`` runs,
        passing on the RTL at both periods and failing on two faulty copies
-       of the queue (``make pick-hazards``, in CI); the sequential proof or
-       model at the RTL change
+       of the queue (``make pick-hazards``, in CI): passed. Release 4.0
+       changes no RTL, so no sequential proof was needed
    * - R42
      - The latency section let a repeater stage on the write bus spend one
        of three spare cycles, though the interface gives exactly 10.
@@ -841,7 +852,10 @@ made before the review, failed ``counter_clear`` with five errors.
      - minor
      - The period drives only the clock and the one-period bounds on the
        crossings and the reset inputs.
-     - The functional constraints of both levels (``CLK_PERIOD_PS``)
+     - The functional constraints of both levels (``CLK_PERIOD_PS``).
+       Release 4.0 gives two partition budgets a value by grade, each
+       measured on that grade's tops, with an error for any other period
+       (row R45)
    * - R44
      - The sign-off design check compares the bench runs only with the
        design file's own period, so a grade's design file left at 1.0 ns
@@ -850,4 +864,68 @@ made before the review, failed ``counter_clear`` with five errors.
      - An own check fails when a grade's design-file period differs from
        its locked period, and the activity runs take the period from the
        design file.
-     - ``make grade-check`` in CI, seen failing by ``make grade-check-bad``
+     - ``make grade-check`` in CI, seen failing by ``make grade-check-bad``:
+       passed
+   * - R45
+     - ``make top-arrivals`` took each copy's late clock arrival at SS and
+       its early one at FF as the mean that the budgets count from, so it
+       read the arrivals about 20 ps early, and the budgets of the first
+       step were set from those readings. Nor does the top's flow see the
+       partition's budgets: it times the pins against the views. On the
+       first tops of this step the standard grade's brought the write bus
+       to 724 ps (budget 650), the port disables to 639 ps (500), the
+       credit returns to 640 ps (620) and a scan input to 563 ps.
+     - serious
+     - The script takes the mean midway between early and late, and
+       ``make top-arrivals`` fails when any input group of any copy lies
+       outside its budget, latest at SS or earliest at FF, in ``make
+       signoff`` for both grades. The budgets are re-derived from both
+       grades' tops, the write bus (760 and 650 ps) and the port disables
+       (680 and 560 ps) by grade. The credit returns keep 620 ps, and their
+       minimum of -15 ps moves the hold padding from the top's south strip
+       into the partition. Bounding each partition pin at the top by its
+       budget was tried and dropped: the repair chased the flow's estimate,
+       which ran 20 to 45 ps above flat timing, and flat hold fell to
+       -3.2 ps.
+     - ``make top-arrivals`` in ``make signoff``, seen failing by ``make
+       top-arrivals-bad``: passed at both grades (run record *Release
+       4.0*)
+   * - R46
+     - On the faster grade's first top the reset flop of partition 0 stood
+       at that partition's pin, 49.1 um from the nearest spares, outside
+       the top's spare regions, and ``make spare-reach GRADE=1100`` failed.
+       With that flop kept out, the stage flop before it took its place.
+     - serious
+     - The place stage moves the flops of the reset pipeline that drive
+       the partitions (``u_reset.partition_*``) into the spare regions
+       after each global placement, in both grades. The reset still meets
+       its budget there. Spare groups at the outer pins would need spare
+       flops on a branch of the tree of their own.
+     - ``make spare-reach`` of both grades in ``make signoff``: passed
+       (run record *Release 4.0*)
+   * - R47
+     - The partition's scan inputs took the write bus's 650 ps and a
+       minimum of 0 in mode ``func``, though the top gates each chain end
+       with ``scan_en``, so in that mode they carry no data. The hold
+       buffers of the minimum cost up to 41 ps of setup at 0.909 ns.
+     - moderate
+     - The scan inputs take 600 ps and a minimum of 10 ps, from the
+       arrivals that flat timing measures in mode ``shift``, where the
+       chain ends drive them.
+     - ``make top-arrivals`` of both grades: passed; the partition's
+       sign-off in both modes at both grades: passed
+   * - R48
+     - The final repair aimed at 5 ps of hold. Fill and the last
+       extraction left the faster grade's partition at +1.6 ps by the
+       flow, and sign-off read +3.3 ps at ``scan_in[3]``. On the grade's
+       first top of this step flat timing put ``u_ingress.stage_data[69]``
+       12.3 ps nearer than the top alone did (+2.9 ps flat), since flat
+       timing counts the ingress budget from a partition register with
+       little clock path in common with the capture.
+     - moderate
+     - Both final repairs aim at 10 ps, and the top repairs the hold of
+       its ingress and core scan inputs 15 ps early. Fill and extraction
+       still take up to 5 ps from the partition's figure.
+     - Sign-off's hold at FF at all four levels and the flat hold at the
+       end of ``make top-final`` and in the own checks: positive at every
+       level (run record *Release 4.0*)

@@ -14,7 +14,7 @@ Run every target from the repository root. Products go to ``build/mre_egress/``,
 ``GRADE=1100`` every target builds the faster speed grade (*Hoopoe-MRE specification*, section
 Faster speed grade) into ``build/mre_egress_1100/`` and ``build/hoopoe_mre_1100/`` and signs off
 with ``signoff/mre_egress_1100.toml`` and ``signoff/hoopoe_mre_1100.toml``; ``GRADE=1000``, the
-default, builds the standard grade.
+default, builds the standard grade. ``make signoff`` and ``make handoff`` take both grades in turn.
 
 ======================= ================================================================ ==========================
 Target                  What it does                                                      Writes
@@ -36,8 +36,9 @@ Target                  What it does                                            
                         wide, for the run records                                         ``mre_egress.png``
 ``handoff-sdc``         Self-contained SDC of both levels and modes, written on the       ``sdc/``
                         final netlist (*Hoopoe-MRE integration*, section Constraints)
-``handoff``             Hand-off views of both levels, each read back, with a manifest   ``build/handoff/``
-                        (*Hoopoe-MRE integration*, section Hand-off views)
+``handoff``             Hand-off views of both levels of both grades, each read back,    ``build/handoff/``,
+                        with a manifest (*Hoopoe-MRE integration*, section Hand-off      ``build/handoff_1100/``
+                        views)
 ``handoff-bad``         The hand-off reads, each failing on a broken copy of a view      ``build/handoff_bad/``
 ======================= ================================================================ ==========================
 
@@ -342,9 +343,13 @@ first moved to the middle of its flops, and the final repair aims at 90 ps of se
 partition and 110 ps at the top, because below those figures the worst path lands anywhere in a
 band of about 60 ps from one layout to the next (run record *Spare cells and setup margin*).
 Release 2.1 had aimed the tree at 68 ps (*Design review*, row S5) and kept 30 ps in hand at the
-top. The top's layout constraints repair hold from the ingress and core scan inputs 5 ps early,
-for the offset between flat and top-level hold, and ``make top-final`` ends with a flat hold
-check at FF in both modes (*Design review*, row R32).
+top. The top's layout constraints repair hold from the ingress and core scan inputs 15 ps early
+(5 ps before release 4.0), for the offset between flat and top-level hold, and ``make
+top-final`` ends with a flat hold check at FF in both modes (*Design review*, rows R32 and
+R48). From release 4.0 both final repairs aim at 10 ps of hold, and the top's place stage moves
+the reset pipeline's partition flops (``region_flops``) into the spare regions after each global
+placement, since their single load lets the placer leave them anywhere on the way to a partition
+pin outside the regions (*Design review*, row R46).
 
 ``check_spares`` also takes a list of used spares, for a change made later on the spares in the
 metal layers alone: they must still stand in place in their own masters, a used flop on its free
@@ -361,29 +366,34 @@ standard grade, 909 ps in the faster one), and the file fails when it is not set
 it is 10,000 ps. The setup uncertainty is 30 ps and the hold uncertainty 8 ps. Cells and
 nets carry a 5% derate early and late, and the typical-only macros 10%.
 
-Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). Every
-minimum delay is 0. Drivers are ``BUFx2_ASAP7_75t_R``, and loads are 10 fF on the egress ports and
-4 fF on the others.
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). The
+inputs' budgets are the arrivals that flat timing of both grades' tops measured (``make
+top-arrivals``), and two of them differ by grade; the file stops at any other period. Drivers are
+``BUFx2_ASAP7_75t_R``, and loads are 10 fF on the egress ports and 4 fF on the others.
 
-============================= ============= =======================================================
-Ports                         Delay (ps)    Reason
-============================= ============= =======================================================
-``eg_*`` outputs              540           The MACs take 500 ps, and the top's south-strip buffer
-                                            and its wire 40 ps (the plan, section Port budgets)
-``cr_return`` inputs          620           The returns reached the pins 562 and 606 ps after the
-                                            partition's mean clock in the flat timing of release
-                                            3.0 and of the faster grade's first top
-``wr_*`` inputs               650           The top's launch register at the centre of the north
-                                            strip is about 300 um from the far end of an outer
-                                            partition
-``pt_disable`` inputs         500           Measured at most 465 ps in the same flat timings
-``rst_n`` input               400           The top's reset flop at the pin is clocked late in the
-                                            top's tree, and the reset arrived at most 337 ps after
-                                            the partition's mean clock in release 3.0
-``pt_ret_*`` outputs          650           The same wire back to the top's admission counters
-``scan_in``, ``scan_out``     4,000 (shift) The plan's scan budget; in mode ``func`` they take the
-                              650 (func)    write bus's, since neighbouring partitions abut
-============================= ============= =======================================================
+============================= ================ ====================================================
+Ports                         Delay (ps)       Reason
+============================= ================ ====================================================
+``eg_*`` outputs              540, min 0       The MACs take 500 ps, and the top's south-strip
+                                               buffer and its wire 40 ps (the plan, section Port
+                                               budgets)
+``cr_return`` inputs          620, min -15     The MACs' 500 ps and the top's input buffer; the
+                                               negative minimum keeps the hold padding inside the
+                                               partition
+``wr_*`` inputs               760 (1.0 ns),    The launch register at the centre of the north strip
+                              650 (0.909 ns),  is about 300 um from the far end of an outer
+                              min 20           partition
+``pt_disable`` inputs         680 (1.0 ns),    Their registers stand on a late branch of the top's
+                              560 (0.909 ns)   tree
+``rst_n`` input               450              The top's reset flop stays in its spare regions and
+                                               is clocked late in the top's tree
+``pt_ret_*`` outputs          650              The same wire back to the top's admission counters
+``scan_in``                   600, min 10      The top's chain ends, measured in mode ``shift``;
+                              (func); 4,000    the top gates them with ``scan_en``
+                              (shift)
+``scan_out``                  650 (func);      The plan's scan budget
+                              4,000 (shift)
+============================= ================ ====================================================
 
 The layout stages read ``build/mre_egress/flow.sdc``, which make writes from the functional file
 with ``scan_en`` given an input delay in place of its case analysis. The shift paths into the scan

@@ -13,28 +13,55 @@ The measured figures on this page come from the release 2.1 sign-off (``runs/rel
 unless a section names another release, and are those of the ECO's top unless a row says
 otherwise. The metal top of release 2.2 keeps them, since it keeps the ECO's cells, clock tree
 and upper layers. Release 3.0 was built again from synthesis and signed off; its own figures,
-and what changes for you, are in `Changes in release 3.0`_ and `Changes after release 3.0`_.
+and what changes for you, are in `Changes in release 3.0`_. Release 4.0 adds a faster grade and
+builds both grades again; its figures are in `Changes in release 4.0`_.
 
-Changes after release 3.0
--------------------------
+Changes in release 4.0
+----------------------
 
-Release 3.0 stays the signed-off release. The tree after it prepares a faster speed grade
-(*Hoopoe-MRE specification*, section Faster speed grade), which is not signed off and not handed
-over, and changes the standard grade's partition layout without changing its RTL, ports or pins:
+Release 4.0 delivers the block in two speed grades, built from one RTL, which is release 3.0's
+(*Hoopoe-MRE specification*, section Faster speed grade). Ports, pins, pin order, outlines, power
+grids and the bump map are release 3.0's, and so is every cycle figure of *Hoopoe-MRE interface*,
+so both grades take the same slot in the chip and are one product to software.
 
-* The partition's budgets of ``rst_n`` (400 ps), ``cr_return`` (620 ps) and ``pt_disable``
-  (500 ps) now follow the arrivals that the routed top measures (*Hoopoe-MRE specification*,
-  section Port budgets). The top's own budgets are unchanged.
-* Each clock gate whose flops span more than 30 um is copied, and its flops are shared between
-  the two copies, each copy named after its gate with ``_clone`` added. A partition holds 111
-  clock gates in place of 66. The copies take the gate's clock, enable and test enable, and the
-  equivalence of the netlist with the RTL proves each copy as the enable of its own flops.
-* The files in ``constraints/`` take the period of ``clk`` from ``CLK_PERIOD_PS`` and stop when it
-  is not set; the Makefile sets it from the grade's design file. The hand-off files hold the
-  number, as before.
-* Storm power is 25.34 mW a partition and 116.91 mW for the block. Setup at SS is +102.0 ps in
-  the partition and +127.3 ps at the top (+101.2 ps flat), and hold at FF +6.9 ps, +7.2 ps and
-  +6.7 ps, from the standard grade's sign-off named in ``README.md``.
+=======================================  ==========================  ==========================
+Item                                     Standard grade              Faster grade
+=======================================  ==========================  ==========================
+Levels                                   ``mre_egress``,             ``mre_egress_1100``,
+                                         ``hoopoe_mre``              ``hoopoe_mre_1100``
+``clk`` in mode ``func``                 1.0 ns                      0.909 ns (1.1 GHz)
+``mgmt_clk``, shift clocks               5.0 ns, 10 ns               5.0 ns, 10 ns
+Block's port budgets (``in_``, ``eg_``,  400, 500, 500 ps,           the same
+``cr_``, ``reg_``)                       2.5 ns
+Port registers' mean ``clk`` arrival     408 ps at SS, 242 ps at FF  430 ps at SS, 252 ps at FF
+after the block's ``clk`` pin
+Storm power, partition / block           25.47 / 117.53 mW           27.87 / 128.73 mW
+Storm IR, top / partition (VDD)          0.81% / 0.21%               0.89% / 0.24%
+Setup at SS: partition, top, flat        +61.5, +124.3, +105.7 ps    +65.4, +54.1, +65.7 ps
+Hold at FF: partition, top, flat         +5.4, +8.2, +7.6 ps         +1.6, +8.6, +9.2 ps
+Hand-off folder                          ``build/handoff/``          ``build/handoff_1100/``
+=======================================  ==========================  ==========================
+
+The figures are those of the release 4.0 sign-off (run record *Release 4.0*), the flat ones from
+the project's flat timing of both levels on the sign-off parasitics.
+
+What changes for you:
+
+* Choose the grade's views from its own hand-off folder. The two grades' netlists, DEF, SPEF,
+  GDS and Liberty differ, and so do their SDC files, which carry the grade's period. The LEFs
+  hold the same pins and outline.
+* Clock each grade's switch core and MAC interface registers at that grade's mean arrival of
+  the block's port registers (table above), and place the block's ``clk`` pin earlier on the
+  chip's tree by that latency (`Clocking`_).
+* The hand-off folders now also hold each level's grid script with the settings it reads, the
+  top's bump map and each level's storm IR report (`Hand-off views`_).
+* Both grades' netlists hold the same clock-gate copies as the standard grade's build after
+  release 3.0: each clock gate whose flops span more than 30 um is copied, and its flops are
+  shared between the copies (111 gates a partition).
+* The partition's own input budgets now follow the arrivals that flat timing of both grades'
+  tops measures, and two of them differ by grade (*Hoopoe-MRE specification*, section Port
+  budgets). They matter only if you time a partition alone. The top's budgets at the block's
+  pins are unchanged.
 
 Changes in release 3.0
 ----------------------
@@ -194,7 +221,7 @@ changes for you:
 Clocking
 --------
 
-``clk`` (1.0 ns) enters at the centre of the north edge. ``mgmt_clk`` (5.0 ns)
+``clk`` (1.0 ns, or 0.909 ns in the faster grade) enters at the centre of the north edge. ``mgmt_clk`` (5.0 ns)
 enters beside the register port and is asynchronous to ``clk``. In scan
 shift both clocks run at 10 ns.
 
@@ -208,6 +235,12 @@ Place the block's ``clk`` pin earlier on the chip's tree by that latency,
 429 ps at SS and 251 ps at FF in release 2.1 (the sign-off clocks check of the ECO's top, over
 its 289 port registers; release 2.0: 395 and 231 ps; the partitions' port registers lie within
 15 ps of their own mean).
+
+In release 4.0 the sign-off clocks check of each grade's top gives 408 ps at SS and 242 ps at FF
+in the standard grade and 430 and 252 ps in the faster one, with the port registers within
+5.2 and 15.7 ps of their mean. The project's flat clock check gives an insertion of 427 and
+454 ps at SS, a skew of 40 and 53 ps, and 240 and 244 ps of insertion with 24 and 30 ps of skew
+inside a partition. The table below is from release 1.2.
 
 The table gives the arrival of ``clk`` after the block's ``clk`` pin, midway
 between early and late arrival. It comes from the project's flat timing of both
@@ -404,8 +437,11 @@ The figures are from the release 1.0 sign-off (clean checkout of
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of each level into a folder of its own,
-``build/handoff/hoopoe_mre/`` and ``build/handoff/mre_egress/``. It builds
+``make handoff`` gathers the views of each level of each grade into a folder of its own,
+``build/handoff/hoopoe_mre/`` and ``build/handoff/mre_egress/`` for the standard grade and
+``build/handoff_1100/hoopoe_mre/`` and ``build/handoff_1100/mre_egress/`` for the faster one
+(``make handoff-grade GRADE=1100`` hands over one grade). The files keep the module names in
+both grades. It builds
 what is missing or out of date, from synthesis on if need be, and copies
 nothing that is current. Every view is then read back by a tool that uses it
 (see Read-back below), and the target fails if a read fails. Last, each folder
@@ -414,7 +450,8 @@ tree was clean, and gives each file's size, SHA-256 and the make target that
 wrote it.
 
 From release 3.0 the top is taken from ``build/hoopoe_mre/``, the top as the main flow routes
-it, and the partition from ``build/mre_egress/``. ``HANDOFF_TOP_BUILD`` names another build
+it, and the partition from ``build/mre_egress/``; the faster grade's from
+``build/hoopoe_mre_1100/`` and ``build/mre_egress_1100/``. ``HANDOFF_TOP_BUILD`` names another build
 folder of the top. Give such a run ``HANDOFF`` and ``HANDOFF_CHECKS`` folders of its own.
 In the table ``build/NAME/`` stands for the level's build folder.
 
@@ -458,6 +495,19 @@ In the table ``build/NAME/`` stands for the level's build folder.
      - ``build/NAME/sdc/``, the constraints of ``constraints/`` as the timer
        reads them on the final netlist, written back as plain SDC
      - ``handoff-sdc``
+   * - Grid script
+     - ``mre_egress.pdn.tcl`` and ``mre_egress.settings.tcl``, ``hoopoe_mre.grid.tcl`` and
+       ``hoopoe_mre.settings.tcl``
+     - ``flow/egress/pdn.tcl``, ``flow/top/grid.tcl`` and the settings that they read
+     - committed
+   * - Bump map
+     - ``hoopoe_mre.bumps.csv``
+     - ``flow/top/bumps.csv``
+     - committed (``make top-bumps`` checks it)
+   * - Storm IR report
+     - ``NAME.ir.rpt``
+     - ``build/ir/NAME/ir.rpt``, or ``build/ir_1100/NAME_1100/ir.rpt``
+     - ``ir-report``, in ``make signoff``
 
 The bump map, the grid scripts and the storm IR reports are described under
 Bump map, Power grid and Power above.

@@ -598,49 +598,55 @@ are the specification's. A partition's budgets follow from the top's, less
 what the top spends between the partition pin and the top's own pin or
 register.
 The top is given 40 ps for the south-strip buffer and its wire on the egress
-ports, and 650 ps for the write bus, which runs from the launch register at
-the centre to the far end of an outer partition, about 300 um. The credit
-returns enter through the top's input buffers and cross the south strip,
-which the flat timing measured at 62 to 106 ps, so they get 120 ps.
+ports. The partition's input budgets are the arrivals that flat timing of both
+grades' routed tops measures after the partition's mean clock, midway between
+early and late arrival (``make top-arrivals``), with room to spare. Two of them
+differ by grade, since the standard grade's top, timed at 1.0 ns, leaves its
+repeaters slower and its partition has 91 ps more to take them.
 
 =====================  ======  ==========================  ==================================
 Port                   Level   External delay (max)        Left inside, after 30 ps uncertainty
 =====================  ======  ==========================  ==================================
-``in_*`` inputs        top     400 ps                      570 ps
-``in_ready``           top     400 ps                      570 ps
-``eg_*``, ``eg_live``  top     500 ps                      470 ps
-``cr_return``          top     500 ps                      470 ps
+``in_*`` inputs        top     400 ps                      570 ps (479 ps at 0.909 ns)
+``in_ready``           top     400 ps                      570 ps (479 ps)
+``eg_*``, ``eg_live``  top     500 ps                      470 ps (379 ps)
+``cr_return``          top     500 ps                      470 ps (379 ps)
 ``reg_*``              top     2.5 ns on ``mgmt_clk``      2.47 ns
-``eg_*``, ``eg_live``  part.   540 ps                      430 ps
-``cr_return``          part.   620 ps                      350 ps
-``wr_*``                part.   650 ps                      320 ps
-``pt_disable``         part.   500 ps                      470 ps
-``rst_n``              part.   400 ps                      570 ps
-``pt_ret_*``           part.   650 ps                      320 ps
+``eg_*``, ``eg_live``  part.   540 ps                      430 ps (339 ps)
+``cr_return``          part.   620 ps                      350 ps (259 ps)
+``wr_*``               part.   760 ps; 650 ps at 0.909 ns  210 ps (229 ps)
+``pt_disable``         part.   680 ps; 560 ps at 0.909 ns  290 ps (319 ps)
+``rst_n``              part.   450 ps                      520 ps (429 ps)
+``pt_ret_*``           part.   650 ps                      320 ps (229 ps)
+``scan_in``            part.   600 ps in mode ``func``     370 ps (279 ps)
 ``scan_*``             both    4.0 ns in mode ``shift``    5.97 ns
 =====================  ======  ==========================  ==================================
 
-Every minimum delay but one is 0, so each level holds its hold margin at
-its pins. The exception is the write bus at the partition, whose minimum is
-20 ps. The bus leaves the launch register through the north strip's
-repeaters, and in the routed top of the clean-checkout run of ``cdb54b1`` its
-earliest bit (``wr_mask[8]`` of ``u_egress1``) arrives 32 ps after the mean
-latency at FF, 65 ps at SS. With a minimum of 0 each partition padded its
-input register and the logic behind it with about 530 hold buffers against
-an arrival that the top never makes. Flat timing across the hierarchy checks the budgets together.
+The minimum delays are 0 but for three groups at the partition. The write bus
+leaves the launch register through the north strip's repeaters and never
+arrives sooner than 28 ps after the mean at FF, so its minimum is 20 ps; with
+a minimum of 0 each partition padded its input register and the logic behind
+it with about 530 hold buffers against an arrival that the top never makes.
+The scan inputs come from chain ends of the top, never sooner than 24 ps
+after the mean at FF, so their minimum is 10 ps. The credit returns take a
+minimum of -15 ps: with 0 the top padded each return with two hold buffers in
+the south strip, after its input buffer, which brought the returns to 640 ps,
+and the partition has the time to pad them itself. Flat timing across the
+hierarchy checks the budgets together, and ``make top-arrivals`` checks each
+group against its budget on every final top of both grades.
 
-In mode ``func`` the scan ports carry no data. The top times chains 0 to 7
-like the ingress bus beside them and chain 8 like the register port, and the
-partition times its scan ports like the write bus, since neighbouring
-partitions abut.
+In mode ``func`` the scan ports carry no data, since the top gates each chain
+end into a partition with ``scan_en``. The top times chains 0 to 7 like the
+ingress bus beside them and chain 8 like the register port, and the
+partition times its scan inputs at the arrivals that flat timing measures in
+mode ``shift``.
 
 A partition's ``rst_n`` comes from the top's own flop of the reset pipeline,
-placed at the partition's pin. That flop sits deep in the top's tree, so its
-output reaches the pin later than its distance suggests: in the flat timing
-of release 3.0 at SS the reset arrived 164 to 337 ps after the mean clock at
-the partition's registers, against 446 to 567 ps for the write bus. The
-partition therefore gives ``rst_n`` a budget of its own, 400 ps, and
-``make top-arrivals`` measures both from the routed top.
+which the top keeps inside its spare regions, up to 140 um from partition 3's
+pin. That flop sits deep in the top's tree, so its output reaches the pin
+later than its distance suggests: 306 and 323 ps after the partition's mean
+clock at SS on the two grades' tops of release 4.0. The partition therefore
+gives ``rst_n`` a budget of its own, 450 ps.
 
 The reset inputs enter through synchronizers and are bounded by one period
 of their clock. The register port crosses between the clocks through
@@ -1137,8 +1143,9 @@ The grade is made in two steps. The first changes no RTL. It makes the
 testbench pass at both periods, adds the pick's hazard cases to it, lands
 the grade's configurations, settles the constraints and the partition's
 clock tree on trial placements of both grades, and measures the shortfall.
-The testbench is then held fixed, and the second step changes the RTL and
-the layout and signs off all four levels.
+The testbench is then held fixed, and the second step closes the layout of
+both grades and signs off all four levels. It needed no RTL change (section
+Closure below).
 
 .. list-table::
    :header-rows: 1
@@ -1160,8 +1167,11 @@ the layout and signs off all four levels.
        measures (``make top-arrivals``), not scaled (section Port budgets).
    * - Constraints
      - One set of files by mode serves both grades. ``CLK_PERIOD_PS`` gives
-       the period, and it drives only the clock, the one-period bound on
-       the reset input and the bounds on the register port's crossings.
+       the period, and it drives the clock, the one-period bound on the
+       reset input and the bounds on the register port's crossings. The
+       partition's write-bus and port-disable budgets take a value for each
+       grade, measured on that grade's tops, and the files stop at any
+       other period.
        The Makefile takes it from the grade's design file, and each level's
        sign-off configuration sets it for its own mode ``func``.
    * - Levels
@@ -1238,6 +1248,29 @@ budgets taken from measured arrivals, and the layout placed and repaired at 0.90
 partition stayed above +20 ps after routing. The tree stage alone left it 2.9 ps short at one
 placement, and the final repair's hold buffers on the scan inputs cost up to 41 ps of setup. The
 flat worst path is the register port's crossing, bounded by one period of ``clk``.
+
+Closure
+~~~~~~~
+
+Release 4.0 closed the grade without an RTL change. The partition's input
+budgets were measured again on both grades' routed tops against the mean
+midway between early and late clock arrival (section Port budgets), the top
+keeps each partition's reset flops inside its spare regions, and both final
+repairs aim at 10 ps of hold. Sign-off of release 4.0 at 0.909 ns:
+
+======================  ==================  ==================  ==============
+Level                   Setup at SS         Hold at FF          TT clock slew
+======================  ==================  ==================  ==============
+Partition               +65.4 ps            +1.6 ps             40.7 ps
+Top                     +54.1 ps            +8.6 ps             32.9 ps
+Flat                    +65.7 ps            +9.2 ps
+======================  ==================  ==================  ==============
+
+The partition's worst setup path is a credit return into its return
+register, whose clock arrives early, and its worst hold path is the same
+input, whose minimum of -15 ps the partition pads itself. The top's worst
+path is the ingress bus, and the flat one the register port's crossing. The
+run record *Release 4.0* gives both grades' figures.
 
 Each path class is fixed at its cause, in this order: budgets and
 constraints that misstate an arrival, then placement and the tree (the

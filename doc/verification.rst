@@ -769,6 +769,38 @@ The check first failed for real when the bench moved to 100 fs: both grade files
 runs the bench at both periods and sees both hazard cases fail on their faulty copies.
 ``make reg-faults`` stays outside CI (10.6 minutes at both periods).
 
+Own bench runs at both periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trace-check`` replays a random run through the Python model at 1.0 and at 0.909 ns, and
+``make load-rates`` counts the storm load rates at both periods, each in a run of its own. Both
+count in clock cycles, so the period should change nothing. On the tree of this release the trace
+check passed at both periods (100 ingress items, 2,516 egress copies compared), and the two tables
+of load rates were equal line for line.
+
+Partition pin arrivals
+----------------------
+
+Each partition's constraints give its inputs budgets, counted from the mean clock arrival at its
+registers. The top's flow times those pins against the partition's timing views, which know only
+the partition's inside, so only flat timing shows whether a routed top keeps the budgets. ``make
+top-arrivals`` times both levels' final netlists flat, in mode ``func`` at SS and FF and in mode
+``shift`` for the scan inputs (the top gates each chain end with ``scan_en``, so they carry no data
+in mode ``func``). For each copy it takes the mean clock midway between early and late arrival, as
+the budgets count, and for each group of input pins it compares the latest arrival at SS with the
+maximum delay of ``constraints/mre_egress.func.sdc`` at the grade's period and the earliest at FF
+with the minimum. It fails outside either, on a line of the constraints that it cannot read, or on a
+group without an arrival. ``make signoff`` runs it for both grades. ``make top-arrivals-bad`` cuts
+the credit returns' budget to 500 ps and the scan inputs' minimum to 100 ps and passes only if the
+check fails on both::
+
+    top-arrivals-bad: failed as expected:
+    arrival_table: MISS credits arrived 600.1 ps after the mean clock of u_egress2, over its budget of 500 ps
+
+Before this check the script took the late clock arrival at SS and the early one at FF as the
+mean, which read the arrivals about 20 ps early at SS. The partition budgets of the first step of
+the faster grade were set from those readings (*Design review*, row R45).
+
 What is not covered
 -------------------
 

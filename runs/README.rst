@@ -389,3 +389,23 @@ runs stand beside this file.
      - 30,994 and 17,793 placed
      - 4,358 and 2,228 cells
      - ``excerpts/standard_grade_verdicts.txt``
+   * - Faster grade, second step: the first tops of both grades with the measured budgets, and a bound on each partition pin at the top, tried and dropped (working build, ``80f53be`` and earlier trees of it)
+     - final views and flat timing of both grades at each setting
+     - with the bound: flat +31.7 (standard) and +33.3 (faster); without it: flat +93.1 and +64.9 (the flow's)
+     - 0
+     - with the bound: flat +7.1 and -3.2; without it: flat +9.2 and +10.1 (the flow's)
+     - none
+     -
+     -
+     -
+     - ``release_4_0.rst``
+   * - Release 4.0, both grades: working build of ``710a7df`` with ``--record``, then ``make signoff``, the release runs and ``make handoff`` of a clean clone of ``710a7df``
+     - GDS; SIGNOFF PASS at all four levels, every own check of both grades passed, release runs passed, hand-off of both grades passed
+     - standard +61.5 partition, +124.3 top, +105.7 flat; faster +65.4, +54.1, +65.7
+     - 0
+     - standard +5.4, +8.2, +7.6; faster +1.6, +8.6, +9.2
+     - none
+     - 0; no DRC violation beyond the stock classes, whose markers sign-off does not judge
+     - standard 31,212 and 18,842 placed; faster 31,042 and 18,580
+     - standard 4,387 and 2,308 cells; faster 4,372 and 2,355
+     - ``release_4_0.rst``

@@ -224,3 +224,12 @@ other figure of the grade is the flow's own; its storm power, IR drop and every 
 tree is signed off by its own ``make signoff`` (``README.md``). Each setting was built at six placements, so the spread figures are few samples.
 ``CLOCK_LEAF_SINKS=32`` was started and stopped unfinished once the bound of 65 ps had cleared every
 placement.
+
+Later findings
+--------------
+
+The arrivals in this record were read against each copy's late clock arrival at SS and early one
+at FF, not against the mean midway between them that the budgets count from, so the latest
+arrivals read about 20 ps early. The second step measured them again, changed the budgets, kept
+the reset flops inside the top's spare regions and closed both grades without an RTL change (run
+record *Release 4.0*, and *Design review*, rows R45 to R48).
