@@ -136,8 +136,9 @@ hand-off views, each read back. The faster grade's open items of the first step 
   padding into the partition; they now arrive at 600.1 and 616.9 ps.
 - `make trace-check` and `make load-rates` run at 1.0 and 0.909 ns; the load rates are equal.
 
-CI (`.ci/run`, which calls `make -k ci`) passed all 12 targets on a clean clone of `710a7df`
-with an empty HOME and `THREADS=4` in 15.3 minutes, beside the release run's `make signoff`.
+CI (`.ci/run`, which calls `make -k ci`) passed all 12 targets on clean clones with an empty
+HOME and `THREADS=4`: of `710a7df` in 15.3 minutes beside the release run's `make signoff`, and
+of `818b88b` in 13.9 minutes on an idle machine.
 
 Open, with reasons:
 
