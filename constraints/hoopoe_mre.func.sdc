@@ -66,9 +66,10 @@ set_input_delay {*}$mgmt_side -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$mgmt_side -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$mgmt_side -min 0 [get_ports {scan_out[8]}]
 
-# The resets are asynchronous and enter through a two-stage reset synchronizer in their own domain.
-# Launch each on its own clock only to give its wire a start, bound that wire by one period of the
-# domain, and leave its hold unchecked.
+# The resets are asynchronous. Each enters a two-stage reset synchronizer in its own domain, and a
+# two-stage synchronizer in the other domain that holds the register handshake on that side.
+# Launch each on its own clock only to give its wire a start, bound that wire by one period of its
+# own domain, and leave its hold unchecked.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

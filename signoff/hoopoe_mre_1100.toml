@@ -108,8 +108,8 @@ reason = "the core reset is an outside pin, synchronized on clk for the core and
 [[crossing]]
 scheme = "reset"
 from = ["mgmt_rst_n"]
-to = ["u_reset.u_mgmt_sync.u_sync.stage0"]
-reason = "the management reset is an outside pin, synchronized on mgmt_clk"
+to = ["u_reset.u_mgmt_sync.u_sync.stage0", "u_reset.u_mgmt_up_sync.stage0"]
+reason = "the management reset is an outside pin, synchronized on mgmt_clk for the management side and on clk for the register port's core side"
 
 [[crossing]]
 scheme = "synchroniser"

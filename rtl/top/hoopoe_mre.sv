@@ -53,6 +53,7 @@ module hoopoe_mre (
   logic          mgmt_rst_sync_n;
   logic [3:0]    partition_rst_n;
   logic          core_up_mgmt;
+  logic          mgmt_up_core;
 
   logic          closed;
   logic          buf_wen;
@@ -150,6 +151,7 @@ module hoopoe_mre (
     .mgmt_rst_early_n (mgmt_rst_early_n),
     .mgmt_rst_sync_n  (mgmt_rst_sync_n),
     .core_up_mgmt     (core_up_mgmt),
+    .mgmt_up_core     (mgmt_up_core),
     .partition_rst_n  (partition_rst_n)
   );
 
@@ -342,6 +344,7 @@ module hoopoe_mre (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .rst_early_n  (core_rst_early_n),
+    .mgmt_up      (mgmt_up_core),
     .request      (request),
     .hold_write   (hold_write),
     .hold_addr    (hold_addr),

@@ -4,6 +4,7 @@ module mre_reg_core (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_early_n,
+  input  logic        mgmt_up,
 
   // crossing from the management clock
   input  logic        request,
@@ -81,8 +82,10 @@ module mre_reg_core (
 
   // Capture a new access from the held management registers
   // The held values have been stable for the two synchronizer cycles, and
-  // these flops are the only core endpoints of that crossing.
-  assign take = rst_early_n & request_sync & ~core_ack & ~capture & ~perform;
+  // these flops are the only core endpoints of that crossing. No request is
+  // taken while the management reset is asserted, because at power-up the
+  // request and the held access are not cleared until that reset has acted.
+  assign take = rst_early_n & mgmt_up & request_sync & ~core_ack & ~capture & ~perform;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -12,6 +12,7 @@ module mre_reset_ctrl #(
   output logic                  mgmt_rst_early_n,
   output logic                  mgmt_rst_sync_n,
   output logic                  core_up_mgmt,
+  output logic                  mgmt_up_core,
   output logic [PARTITIONS-1:0] partition_rst_n
 );
 
@@ -40,6 +41,16 @@ module mre_reset_ctrl #(
     .clk (mgmt_clk),
     .d   (rst_n),
     .q   (core_up_mgmt)
+  );
+
+  // Tell the core side that the management reset is asserted
+  // Until the management reset has acted, the management side's request and
+  // held access can hold any value from power-up, so the core side watches
+  // that reset pin on its own clock and takes no request while it is low.
+  mre_sync2 #(.W(1)) u_mgmt_up_sync (
+    .clk (clk),
+    .d   (mgmt_rst_n),
+    .q   (mgmt_up_core)
   );
 
   // Pipeline the core reset to each partition
