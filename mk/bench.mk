@@ -46,3 +46,20 @@ xcheck-bad:
 	elif grep -q 'XCHECK FAIL .*u_gate_data.* has enable=x' $(XCHECK_BAD)/xcheck.out; then \
 	  echo "xcheck-bad: the X check failed as expected: $$(grep -m1 'XCHECK FAIL' $(XCHECK_BAD)/xcheck.out)"; \
 	else echo "xcheck-bad: FAIL, the X check failed for another reason, see $(XCHECK_BAD)/xcheck.out"; exit 1; fi
+
+# The X check's power-up cases failing on a copy of the RTL whose core side takes a request while the
+# management reset is asserted
+XCHECK_POWERUP_BAD := $(BUILD)/xcheck_powerup_bad
+.PHONY: xcheck-powerup-bad
+xcheck-powerup-bad:
+	@rm -rf $(XCHECK_POWERUP_BAD) && mkdir -p $(XCHECK_POWERUP_BAD) && cp -r rtl $(XCHECK_POWERUP_BAD)/rtl
+	@sed -i 's/^  assign take = rst_early_n & mgmt_up & request_sync/  assign take = rst_early_n \& request_sync/' $(XCHECK_POWERUP_BAD)/rtl/top/mre_reg_core.sv
+	@grep -q '^  assign take = rst_early_n & request_sync' $(XCHECK_POWERUP_BAD)/rtl/top/mre_reg_core.sv || { echo "xcheck-powerup-bad: FAIL, the fault could not be planted"; exit 1; }
+	@sed -e 's#^-y rtl/#-y $(XCHECK_POWERUP_BAD)/rtl/#' tb/tb.f > $(XCHECK_POWERUP_BAD)/tb.f
+	@if XCHECK_LOG_DIR=$(XCHECK_POWERUP_BAD)/log scripts/xcheck.sh $(XCHECK_POWERUP_BAD)/tb.f > $(XCHECK_POWERUP_BAD)/xcheck.out 2>&1; then \
+	  echo "xcheck-powerup-bad: FAIL, the X check passed with the management reset not awaited"; exit 1; \
+	elif grep -q 'XCHECK FAIL .*PORT_DISABLE_LO reads ffffffff' $(XCHECK_POWERUP_BAD)/xcheck.out \
+	  && grep -q 'XCHECK FAIL .*STATUS reads 0*2' $(XCHECK_POWERUP_BAD)/xcheck.out; then \
+	  echo "xcheck-powerup-bad: the X check failed as expected: $$(grep -m1 'xcheck: FAIL,' $(XCHECK_POWERUP_BAD)/xcheck.out)"; \
+	  grep -m2 'XCHECK FAIL .*reads' $(XCHECK_POWERUP_BAD)/xcheck.out; \
+	else echo "xcheck-powerup-bad: FAIL, the X check failed for another reason, see $(XCHECK_POWERUP_BAD)/xcheck.out"; exit 1; fi
