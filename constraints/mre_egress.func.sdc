@@ -88,10 +88,12 @@ set_output_delay {*}$outside -max 650 [get_ports {pt_ret_*}]
 set_output_delay {*}$outside -min 0 [get_ports {pt_ret_*}]
 
 # Scan chain ends
-# The top gates each chain end into a partition with scan_en, so in this mode the scan inputs hold
-# at 0 and carry no data in the block. The layout times them all the same, with the enable left
-# free, at the arrivals that flat timing measures in mode shift: 414 and 563 ps at SS (from a gated
-# flop of the frame FIFO on a late branch of the top's tree), and never sooner than 24 ps at FF.
+# The top gates the chain ends into partition 0 with scan_en, so in this mode that copy's scan inputs
+# hold at 0. Partitions 1 to 3 take the last chain flop of the partition before them, so their scan
+# inputs toggle in this mode, but no flop takes them while scan_en is 0. The layout times them all
+# the same, with the enable left free, at the arrivals that flat timing measures in mode shift: 414
+# and 563 ps at SS (from a gated flop of the frame FIFO on a late branch of the top's tree), and
+# never sooner than 24 ps at FF.
 # The minimum of 10 ps spares the first flop of each chain most of the hold buffers that a minimum
 # of 0 asked for (69 to 105 ps of them, which cost up to 41 ps of setup at 0.909 ns).
 set_input_delay {*}$outside -max 600 [get_ports {scan_in*}]

@@ -190,8 +190,8 @@ top-final: top-flat-hold
 
 # Arrivals at the partitions' pins, latest at SS and earliest at FF, against each copy's mean register
 # clock, each input group checked against the partition's budgets, with the flat setup and hold of
-# mode func; from both levels' own final netlists and parasitics. The scan pins carry data in mode
-# shift only, since the top gates each chain end with scan_en.
+# mode func; from both levels' own final netlists and parasitics. The scan pins are read in mode
+# shift only, since no flop takes them in mode func.
 define top_arrivals_session
 $(TOP_FLAT)/arrivals.$(3).$(1).tsv: $(TOP_BUILD)/final.odb $(TOP_PARTITION_BUILD)/final.odb $(ROOT)/constraints/$(TOP_DESIGN).$(3).sdc \
     $(ROOT)/scripts/so_flat_session.tcl $(ROOT)/scripts/partition_arrivals.tcl

@@ -22,8 +22,8 @@ foreach copy $copies {
     if {!$count} { error "partition_arrivals: no registers in $copy" }
     set mean [expr {$total / $count}]
 
-    # Each group's latest (SS) or earliest (FF) data arrival at the partition's own pins. The top
-    # gates each chain end into a partition with scan_en, so the scan pins carry data in mode shift only.
+    # Each group's latest (SS) or earliest (FF) data arrival at the partition's own pins. The scan
+    # pins are read in mode shift only, where the chains shift, since no flop takes them in mode func.
     set groups(func) {
         rst_n      input  rst_n
         write_bus  input  wr_*
