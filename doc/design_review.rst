@@ -905,8 +905,8 @@ to R48 were found while the grade was closed, in its second step.
        (run record *Release 4.0*)
    * - R47
      - The partition's scan inputs took the write bus's 650 ps and a
-       minimum of 0 in mode ``func``, though the top gates each chain end
-       with ``scan_en``, so in that mode they carry no data. The hold
+       minimum of 0 in mode ``func``, though no flop takes them in that
+       mode. The hold
        buffers of the minimum cost up to 41 ps of setup at 0.909 ns.
      - moderate
      - The scan inputs take 600 ps and a minimum of 10 ps, from the

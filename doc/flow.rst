@@ -389,7 +389,7 @@ Ports                         Delay (ps)       Reason
                                                is clocked late in the top's tree
 ``pt_ret_*`` outputs          650              The same wire back to the top's admission counters
 ``scan_in``                   600, min 10      The top's chain ends, measured in mode ``shift``;
-                              (func); 4,000    the top gates them with ``scan_en``
+                              (func); 4,000    no flop takes them in mode ``func``
                               (shift)
 ``scan_out``                  650 (func);      The plan's scan budget
                               4,000 (shift)

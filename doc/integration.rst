@@ -336,8 +336,9 @@ its clock, with both clocks running. They may be asserted and released in
 any order, alone or together. After ``rst_n`` rises, ``eg_live`` rises within
 10 cycles and ``in_ready`` within 16 cycles.
 
-At power-up, assert both, run both clocks for at least 16 cycles of each and
-release them. Then program the tables:
+At power-up, hold both low together, with both clocks running, for at least
+16 cycles of each clock, and then release them in any order. Then program the
+tables:
 
 #. Write the alias entries and tree masks into the shadow copies.
 #. Write ``COMMIT`` and wait until ``STATUS`` bit 0 reads 0.
@@ -360,9 +361,10 @@ once. It may have taken effect before the reset, which then cleared it, so
 read the register if you need its state.
 
 A management reset alone leaves the traffic, the tables and a pending flip as
-they are. An access that it cuts off is performed completely or not at all
-and is never acknowledged, so read ``STATUS`` or the register concerned and
-start a new access. You may raise ``reg_req`` in the first cycle after
+they are. An access that it cuts off is performed completely or not at all.
+Its ``reg_ack`` may still come at edges 1 to 3 of the reset, and then the
+access was performed. From edge 4 none comes, so read ``STATUS`` or the
+register concerned and start a new access. You may raise ``reg_req`` in the first cycle after
 ``mgmt_rst_n`` rises.
 
 Scan

@@ -123,8 +123,9 @@ The final mask of a frame is
 where the alias entry and both tree masks are read from the active copies.
 The frame is tagged with the active epoch. A frame whose final mask is zero
 is read out of the ingress buffer and discarded. ``DROP_COUNT`` counts it
-when it is looked up, a few cycles after its first word is transferred and
-possibly before its last word arrives.
+at edge 3, where edge 0 transfers its first word, possibly before its last
+word arrives. A read performed in the core cycle that starts at edge 3
+already returns the new count.
 Any other frame goes to each partition k whose slice
 ``mask[16k+15:16k]`` is not zero. Port disable is applied later, in the
 partitions, and does not change the final mask or ``DROP_COUNT``.
@@ -221,9 +222,10 @@ one for each cycle in which ``cr_return`` is 1 (a level held for several
 cycles returns one credit a cycle) and falls by one for each frame that the port
 starts. A port starts a frame when it picks it from the queue, at least four
 cycles before the frame's ``eg_sof``, and only while its counter is at least
-1. A return at 255 is lost, so the counter saturates. Because the credit is
-taken at the pick, a return that arrives between the pick and ``eg_sof``
-counts even if the counter read 255 before the pick. ``cr_return`` passes
+1. The counter applies a pick one cycle after it. A MAC must not offer more
+than 255 frame buffers to a port. At 255 a return is lost, also one that
+reaches the counter in the cycle of a pick (a ``cr_return`` pulse sampled at
+the edge before the pick), which then leaves it at 254. ``cr_return`` passes
 through an input register, so a return can be used for a start a few cycles
 after its pulse. The bound that you can rely on is given under `Latency and
 throughput`_.
@@ -267,10 +269,16 @@ frame goes to, with the engine idle and credits open.
 ===========================  ==================================================
 Figure                       Value
 ===========================  ==================================================
-Latency                      10 cycles in each partition that the frame goes to
+Latency                      10 cycles in each partition that the frame goes to,
+                             or 11 when the frame's third bus word is transferred
+                             at edge 3
 Ingress and write bus        one bus word a cycle
 Egress port                  one 64-bit word a cycle at most
-Credit return to ``eg_sof``  at most 7 cycles, frame already queued
+Port idle between frames     2 cycles from ``eg_eof`` to the next ``eg_sof``, or 1
+                             when the next descriptor comes from the write path
+                             (a lone port with credits open and its frames stored)
+Credit return to ``eg_sof``  at most 7 cycles, frame already queued, no other
+                             frame being written into the partition
 Credit return to ``eg_sof``  at most 37 cycles, frame already stored, whatever the
 under contention             other ports do, while no frame is being written into
                              the partition
@@ -278,8 +286,10 @@ Storm frame time             at most 600 cycles per 2,148-byte frame per partiti
 ===========================  ==================================================
 
 In an idle engine with credits open, the first copy of a frame in each
-partition that it goes to has its ``eg_sof`` exactly 10 cycles after edge 0.
-The requirement allows 13. Further ports of the same partition share its
+partition that it goes to has its ``eg_sof`` exactly 10 cycles after edge 0,
+or 11 when the frame's third bus word is transferred at edge 3. That word's
+bank write then takes bank 0 in the cycle of the first read. The requirement
+allows 13. Further ports of the same partition share its
 banks and start later.
 
 A port that is the only one of its partition that the frame goes to sends one
@@ -287,10 +297,12 @@ egress word a cycle from ``eg_sof`` to ``eg_eof`` when the frame's bus words
 are offered back to back. While the frame is still
 being written, the writes take the banks unconditionally, so the port may
 rest for exactly one cycle before egress word 4k (k at least 1), and at no
-other word. A frame that is already stored is sent without a rest.
+other word. A frame that is already stored is sent without a rest, while no
+other frame is being written into its partition.
 
 A frame that waits for a credit starts from its stored descriptor. When a
-port has frames queued and no credit, in an otherwise idle engine, the
+port has frames queued and no credit, in an otherwise idle engine, in which
+no frame but that next one is being written into the partition, the
 ``eg_sof`` of its next frame comes at most 7 cycles after the edge that
 samples a single ``cr_return`` pulse.
 
@@ -461,7 +473,9 @@ Framing errors
 --------------
 
 The ingress handles words that break the framing rules as follows. Each case
-counts one in ``ERROR_COUNT`` and no frame is split.
+counts one in ``ERROR_COUNT`` at edge 1, where edge 0 transfers the word that
+breaks the framing, and no frame is split. A read performed in the core cycle
+that starts at edge 1 already returns the new count.
 
 =================================================  ==================================================
 Case                                               Outcome
@@ -502,7 +516,8 @@ A pick and a retirement in one cycle               independent, because they con
                                                    zero and no port is copying it, so an entry that
                                                    a port picks cannot retire in that cycle
 Credit return at 255                               lost, the counter stays at 255
-Credit return and pick in one cycle                the counter does not change (also at 1)
+Credit return and pick in one cycle                the counter does not change (also at 1),
+                                                   except at 255, where the return is lost
 Credit return while ``eg_live`` is 0               ignored
 Shadow register write while a flip is pending      refused with BUSY, shadow unchanged
 ``COMMIT`` while a flip is pending                 refused with BUSY whatever its bit 0, the pending
@@ -567,7 +582,10 @@ No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``reg_ack`` are 0 from the edge before their logic enters
 reset until that logic has left it, and ``cr_return`` is ignored while
 ``eg_live`` is 0. No register access is performed while the core side is in
-reset.
+reset. The core side also takes no new access from the second ``clk`` edge
+that samples ``mgmt_rst_n`` low until the second that samples it high, so a
+power-up with both resets at their minimum lengths performs no access that a
+host did not raise, whatever state the management side starts in.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -617,7 +635,9 @@ MAC discards it when ``eg_live`` rises.
 
 A management reset alone does not disturb the core domain. Traffic, the
 tables and a pending flip go on. An access in progress when it asserts is
-performed completely or not at all and is never acknowledged. You can read
+performed completely or not at all. Its ``reg_ack`` may still come at edges
+1 to 3 of the reset, and then the access was performed. From edge 4 none
+comes. You can read
 ``STATUS`` or the register concerned afterwards to find out which. You may
 raise ``reg_req`` in the first cycle after ``mgmt_rst_n`` rises, and the
 access is then taken once the management logic has left reset.

@@ -199,7 +199,12 @@ access and then returns the acknowledge through a synchronizer. Alias reads
 take the same three steps. The management side takes a new request only
 after ``reg_req`` has fallen. The core reset input is also synchronized on
 ``mgmt_clk``, so the management side holds a request through a core reset
-and the core side performs it once its reset ends.
+and the core side performs it once its reset ends. The management reset
+input is also synchronized on ``clk``, and the core side takes no request
+while that copy is low. The management side's request and held access are
+cleared only when its reset acts, up to four ``mgmt_clk`` edges after the pin
+falls, while a core reset of minimum length ends sooner, so at power-up the
+core side would otherwise take an access that no host raised.
 
 Latency
 ~~~~~~~
@@ -207,8 +212,10 @@ Latency
 Edge 0 is the edge that transfers a frame's first word into an idle engine
 with credits open. The pipeline reaches the MAC in 10 cycles against the
 specification's 13. The interface gives the idle latency as exactly 10
-cycles and the bench fails any other, so no grade may add a stage that a
-port sees, on the write bus or elsewhere. The ``latency`` run measures 10.
+cycles, or 11 when a frame's third bus word is transferred at edge 3, and the
+bench, which offers each frame's words back to back, fails any figure but 10.
+No grade may therefore add a stage that a port sees, on the write bus or
+elsewhere. The ``latency`` run measures 10.
 
 ====  ==========  ======================================================================
 Edge  Level       Event
@@ -635,8 +642,10 @@ and the partition has the time to pad them itself. Flat timing across the
 hierarchy checks the budgets together, and ``make top-arrivals`` checks each
 group against its budget on every final top of both grades.
 
-In mode ``func`` the scan ports carry no data, since the top gates each chain
-end into a partition with ``scan_en``. The top times chains 0 to 7 like the
+In mode ``func`` no flop takes the partitions' scan inputs. The top gates the
+chain ends into partition 0 with ``scan_en``, so they hold at 0, and partitions
+1 to 3 take the last chain flop of the partition before them, which toggles in
+that mode. The top times chains 0 to 7 like the
 ingress bus beside them and chain 8 like the register port, and the
 partition times its scan inputs at the arrivals that flat timing measures in
 mode ``shift``.
@@ -1134,7 +1143,7 @@ Release 4.0 adds a second grade of the block, with ``clk`` at 1.1 GHz
 (0.909 ns) at SS. The standard grade at 1.0 GHz stays, and both are built
 from one RTL. Every other figure of the specification is kept, and so is
 every cycle figure of the interface (*Hoopoe-MRE interface*): the idle
-latency of exactly 10 cycles, the return to ``eg_sof`` within 7 cycles and
+latency of 10 cycles (11 with the third bus word at edge 3), the return to ``eg_sof`` within 7 cycles and
 within 37 under descriptor contention, the reset table and the edges of the
 register port. Both grades are therefore one product to software and to the
 chip.
@@ -1432,7 +1441,7 @@ Run                Checks
 =================  ======================================================================
 ``latency``        24 single frames of 1 to 68 words into an idle engine,
                    ``FIGURE latency_cycles`` (13 at most), exactly 10 for the first copy in
-                   each partition, a lone port's word rate, and credit return to ``eg_sof``
+                   each partition (words offered back to back), a lone port's word rate, and credit return to ``eg_sof``
                    (7 cycles at most) for five ports with frames queued and, after a core
                    reset, for every port in rising and then falling order
 ``storm``          60 frames of 2,148 bytes to all 64 ports, credits open,

@@ -785,9 +785,10 @@ Each partition's constraints give its inputs budgets, counted from the mean cloc
 registers. The top's flow times those pins against the partition's timing views, which know only
 the partition's inside, so only flat timing shows whether a routed top keeps the budgets. ``make
 top-arrivals`` times both levels' final netlists flat, in mode ``func`` at SS and FF and in mode
-``shift`` for the scan inputs (the top gates each chain end with ``scan_en``, so they carry no data
-in mode ``func``). For each copy it takes the mean clock midway between early and late arrival, as
-the budgets count, and for each group of input pins it compares the latest arrival at SS with the
+``shift`` for the scan inputs (no flop takes them in mode ``func``, where partition 0's are gated
+to 0 and those of partitions 1 to 3 follow the last chain flop of the partition before). For each
+copy it takes the mean clock midway between early and late arrival, as the budgets count, and for
+each group of input pins it compares the latest arrival at SS with the
 maximum delay of ``constraints/mre_egress.func.sdc`` at the grade's period and the earliest at FF
 with the minimum. It fails outside either, on a line of the constraints that it cannot read, or on a
 group without an arrival. ``make signoff`` runs it for both grades. ``make top-arrivals-bad`` cuts
@@ -800,6 +801,29 @@ check fails on both::
 Before this check the script took the late clock arrival at SS and the early one at FF as the
 mean, which read the arrivals about 20 ps early at SS. The partition budgets of the first step of
 the faster grade were set from those readings (*Design review*, row R45).
+
+Power-up at the minimum reset lengths
+-------------------------------------
+
+``make xcheck`` simulates the block in four states, first from both resets held for 20 cycles of
+``mgmt_clk``, then in 20 power-ups. In each power-up both resets fall together at time 0 and rise
+after exactly their minimum lengths, 16 cycles of each clock, with ``clk`` at 1.0 or 0.909 ns and
+the first ``mgmt_clk`` edge 0.5, 1.5, 2.5, 3.5 or 4.5 ns after the fall. The management side's
+request and held access start as a held write, of all ones to ``PORT_DISABLE_LO`` or of 1 to
+``COMMIT``, and every other flop starts unknown. An unknown request alone would not do, because
+the simulator reads an unknown condition as false and would hide a taken access. Each run reads
+``PORT_DISABLE_LO``, ``PORT_DISABLE_HI`` and ``STATUS`` right after ``mgmt_rst_n`` rises and
+fails unless each reads 0. It then loads a table and sends frames, and fails on any unknown
+control output or ``eg_data`` from the fourth ``mgmt_clk`` edge of the reset on.
+
+``make xcheck-powerup-bad`` takes the core side's wait for the management reset out of a copy of
+the RTL and passes only if the check fails there with both held writes::
+
+    xcheck-powerup-bad: the X check failed as expected: xcheck: FAIL, 14 of 21 cases failed
+    XCHECK FAIL at 127.5 ns: PORT_DISABLE_LO reads ffffffff after power-up, expected 0
+
+On that copy the write is performed when the first ``mgmt_clk`` edge comes 2.5 ns or more after
+the fall at 1.0 ns, and 1.5 ns or more at 0.909 ns.
 
 What is not covered
 -------------------
@@ -824,3 +848,8 @@ What is not covered
   overwrites its bank words, so a fault that copied a retired entry before anything
   overwrote it would pass. The trial phase assumes that the register port takes a request
   within eight management edges of the aligning edge.
+* The power-up cases start the management side with a held write to ``PORT_DISABLE_LO`` or to
+  ``COMMIT`` only. Other held accesses (a tree mask, an alias entry, the staging register, a
+  counter clear) meet the same wait but are not simulated, and neither is a power-up in which
+  ``mgmt_rst_n`` falls after ``rst_n`` rises, which the power-up sequence of *Hoopoe-MRE
+  integration* (section Resets) excludes.

@@ -96,7 +96,7 @@ partition, whose budget leaves it the time. At -30 ps the faster grade's partiti
 The other budgets were measured again on both grades' tops and given room: the write bus 760 ps
 in the standard grade and 650 ps in the faster one, the port disables 680 and 560 ps, the reset
 450 ps, and the scan inputs 600 ps with a minimum of 10 ps, from their arrivals in mode
-``shift`` (the top gates each chain end with ``scan_en``, so in mode ``func`` they hold at 0).
+``shift``, since no flop takes them in mode ``func``.
 ``make top-arrivals`` now checks each group against these budgets and fails outside them. In the
 release run:
 

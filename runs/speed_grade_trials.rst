@@ -204,7 +204,7 @@ Fix for each class
 In the plan's order:
 
 1. Budgets. The reset, credit-return and port-disable budgets above are done. The partition's
-   scan inputs in mode ``func`` take the write bus's 650 ps, though they carry no data in that
+   scan inputs in mode ``func`` take the write bus's 650 ps, though no flop takes them in that
    mode, and their hold buffers cost the most setup after the final repair; a budget from the
    measured arrival of the neighbouring chain end is the next budget to set.
 2. Placement and tree. The captures into the banks' ``addr_in`` and the descriptor store come

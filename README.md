@@ -125,8 +125,9 @@ hand-off views, each read back. The faster grade's open items of the first step 
   top's spare regions in both grades, since their single load let the placer leave them at a
   partition pin outside the regions. The reset meets its budget there (306 and 323 ps of 450).
 - The partition's scan inputs take 600 ps and a minimum of 10 ps in mode `func`, from the
-  arrivals that flat timing measures in mode `shift` (the top gates each chain end with
-  `scan_en`). The standard grade partition's hold buffers that end at scan inputs fell from 407
+  arrivals that flat timing measures in mode `shift` (no flop takes them in mode `func`: the top
+  gates partition 0's with `scan_en`, and partitions 1 to 3 take the last chain flop of the
+  partition before). The standard grade partition's hold buffers that end at scan inputs fell from 407
   to 285.
 - Hold: both final repairs aim at 10 ps, and the top repairs its ingress and core scan inputs
   15 ps early. Flat hold is +7.6 and +9.2 ps, at or above the +6.7 ps of the standard grade's
