@@ -24,14 +24,19 @@ gating_proof = python3 $(ROOT)/tools/equiv_gating.py --name $(1) $(2) \
 
 .PHONY: gating-release gating-proof gating-proof-bad
 
-# Take release 1.2's RTL from its commit, never from the working tree, and lay the register core of
-# the checkout over it. That file is not gated and did not change from release 1.2 to 2.2, and since
-# release 3.0 it holds the counter clear and DROP_SEEN, so the proof still compares gating alone.
+# Take release 1.2's RTL from its commit, never from the working tree, apply release 4.1's register
+# port change and lay the register core of the checkout over it. That file is not gated and did not
+# change from release 1.2 to 2.2, and since release 3.0 it holds the counter clear and DROP_SEEN, so
+# the proof still compares gating alone. The change's hunks land a few lines from where they stand
+# in release 3.0, so this patch is allowed an offset, but no fuzz.
 gating-release:
-	@echo "gating-proof: RTL of release 1.2 from commit $(GATING_RELEASE), with $(GATING_REG_CORE) of the checkout"
+	@echo "gating-proof: RTL of release 1.2 from commit $(GATING_RELEASE), with $(REFERENCE_PATCH) and $(GATING_REG_CORE) of the checkout"
 	@rm -rf $(GATING_SOURCE) && mkdir -p $(GATING_SOURCE)
 	@git -C $(ROOT) archive $(GATING_RELEASE) rtl designs | tar -x -C $(GATING_SOURCE)
 	@test -f $(GATING_SOURCE)/$(GATING_REG_CORE) || { echo "gating-proof: FAIL, release 1.2 has no $(GATING_REG_CORE)"; exit 1; }
+	@cd $(GATING_SOURCE) && patch -p1 -F0 -N --no-backup-if-mismatch < $(ROOT)/$(REFERENCE_PATCH) > $(GATING_SOURCE)/patch.log 2>&1 \
+	  && ! grep -qiE 'fuzz|reject|failed|ignored' $(GATING_SOURCE)/patch.log || \
+	  { cat $(GATING_SOURCE)/patch.log; echo "gating-proof: FAIL, $(REFERENCE_PATCH) did not apply to release 1.2"; exit 1; }
 	@cp $(ROOT)/$(GATING_REG_CORE) $(GATING_SOURCE)/$(GATING_REG_CORE)
 
 # Prove both levels from the netlists where their synthesis left them. The top holds the

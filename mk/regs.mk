@@ -2,6 +2,10 @@
 
 REGS_RELEASE := 851d62b
 REGS_PATCHES := eco/counter_clear.patch eco/drop_seen.patch
+
+# Release 4.1's register port change, laid over the older references of the fold and gating proofs
+REFERENCE_PATCH  := tests/cases/reference_register_port.patch
+REFERENCE_COMMIT := 4546dfc
 REGS_CASES   ?= $(ROOT)/tests/cases
 REGS_JOBS    := 4
 REG_CORE     := rtl/top/mre_reg_core.sv
@@ -29,14 +33,21 @@ fold_proof = python3 $(ROOT)/scripts/fold_proof.py --reference $(FOLD_REFERENCE)
 
 .PHONY: fold-reference fold-proof fold-proof-bad
 
-# Unpack release 2.2 from the history and apply both of its patches
+# Unpack release 2.2 from the history, apply both of its patches and then the register port change
 fold-reference:
-	@echo "fold-proof: release 2.2 ($(REGS_RELEASE)) with both patches in $(FOLD_REFERENCE)"
+	@echo "fold-proof: release 2.2 ($(REGS_RELEASE)) with both patches and $(REFERENCE_PATCH) in $(FOLD_REFERENCE)"
 	@rm -rf $(FOLD_REFERENCE) && mkdir -p $(FOLD_REFERENCE)
 	@git -C $(ROOT) archive $(REGS_RELEASE) rtl model tb eco designs/hoopoe_mre.json | tar -x -C $(FOLD_REFERENCE) || \
 	  { echo "fold-proof: FAIL, git archive of $(REGS_RELEASE) did not run"; exit 1; }
-	@$(call regs_patch,$(FOLD_REFERENCE),$(REGS_PATCHES),$(FOLD_REFERENCE)/patch.log) || \
+	@$(call regs_patch,$(FOLD_REFERENCE),$(REGS_PATCHES) $(ROOT)/$(REFERENCE_PATCH),$(FOLD_REFERENCE)/patch.log) || \
 	  { echo "fold-proof: FAIL, the patches did not apply cleanly, see $(FOLD_REFERENCE)/patch.log"; exit 1; }
+
+# Write the register port change again from its commit, and show any difference from the committed patch
+.PHONY: reference-patch
+reference-patch:
+	@{ sed -n '/^#/p;/^diff /q' $(REFERENCE_PATCH) ; git -C $(ROOT) diff $(REFERENCE_COMMIT)^ $(REFERENCE_COMMIT) -- rtl ; } > $(BUILD)/reference_register_port.patch
+	@if cmp -s $(BUILD)/reference_register_port.patch $(REFERENCE_PATCH) ; then echo "reference-patch: $(REFERENCE_PATCH) equals $(REFERENCE_COMMIT)'s change" ; \
+	else cp $(BUILD)/reference_register_port.patch $(REFERENCE_PATCH) && echo "reference-patch: rewrote $(REFERENCE_PATCH) from $(REFERENCE_COMMIT)" ; fi
 
 fold-proof: fold-reference
 	@$(call fold_proof,$(ROOT),$(FOLD_BUILD)/proof)
