@@ -906,8 +906,8 @@ to R48 were found while the grade was closed, in its second step.
    * - R47
      - The partition's scan inputs took the write bus's 650 ps and a
        minimum of 0 in mode ``func``, though no flop takes them in that
-       mode. The hold
-       buffers of the minimum cost up to 41 ps of setup at 0.909 ns.
+       mode. The hold buffers of the minimum cost up to 41 ps of setup
+       at 0.909 ns.
      - moderate
      - The scan inputs take 600 ps and a minimum of 10 ps, from the
        arrivals that flat timing measures in mode ``shift``, where the
@@ -929,3 +929,35 @@ to R48 were found while the grade was closed, in its second step.
      - Sign-off's hold at FF at all four levels and the flat hold at the
        end of ``make top-final`` and in the own checks: positive at every
        level (run record *Release 4.0*)
+
+Power-up of the register port
+-----------------------------
+
+Row R49 was found after release 4.0, in a simulation of a power-up from a chosen start state of
+the management side, and release 4.1 mends it. The change was worked through each case of
+*Hoopoe-MRE interface*, section Resets: a core reset alone, a management reset alone and both
+together, at their minimum lengths. It was not reviewed apart from its design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R49
+     - A power-up with both resets falling together and released at
+       their minimum lengths, with the management side holding a write of
+       all ones to ``PORT_DISABLE_LO`` from power-up: the management
+       reset clears ``request`` only at its fourth ``mgmt_clk`` edge, up
+       to 20 ns after the fall, and the core side left its 16-cycle reset
+       at about 18 ns and performed the write. ``PORT_DISABLE_LO`` then
+       read 0xFFFFFFFF.
+     - serious
+     - The management reset is also synchronized on ``clk``, and the
+       core side takes no request while that copy is low (release 4.1).
+     - The X check's 20 power-up cases at both periods and five
+       ``mgmt_clk`` phases: 14 failed on release 4.0's RTL, all pass
+       (run record *Release 4.1*); ``make xcheck-powerup-bad``

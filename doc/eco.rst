@@ -15,7 +15,9 @@ each on the released top:
 Both rules are given in *Hoopoe-MRE interface*, section Register map. Release 3.0 makes a new
 set of masks, and both changes are written into the register core (``rtl/top/mre_reg_core.sv``),
 the model and the testbench, so the top is built from synthesis like the partition and neither
-method runs in the build. This guide keeps the methods for the next late change.
+method runs in the build. Release 4.1 changes the register port in the RTL and builds both
+grades' tops again from synthesis, so neither method runs there either. This guide keeps the
+methods for the next late change.
 
 Where release 2.2 keeps them
 ----------------------------

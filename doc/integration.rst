@@ -14,7 +14,50 @@ unless a section names another release, and are those of the ECO's top unless a 
 otherwise. The metal top of release 2.2 keeps them, since it keeps the ECO's cells, clock tree
 and upper layers. Release 3.0 was built again from synthesis and signed off; its own figures,
 and what changes for you, are in `Changes in release 3.0`_. Release 4.0 adds a faster grade and
-builds both grades again; its figures are in `Changes in release 4.0`_.
+builds both grades again; its figures are in `Changes in release 4.0`_. Release 4.1 corrects the
+register port at power-up and builds both grades' tops again (`Changes in release 4.1`_).
+
+Changes in release 4.1
+----------------------
+
+Release 4.1 corrects the register port at power-up. In release 4.0 a power-up with both resets
+at their minimum lengths could perform a register access that no host raised, from the state in
+which the management side's flops came up. A write of all ones to ``PORT_DISABLE_LO`` then left
+ports 0 to 31 without frames, and a ``COMMIT`` flipped the tables. The core side now also
+synchronizes ``mgmt_rst_n`` on ``clk`` and takes no request while it is low (*Hoopoe-MRE
+interface*, section Resets).
+
+Ports, pins, pin order, outlines, power grids, the bump map and every cycle figure are release
+4.0's. Each grade's partition is release 4.0's, and each grade's top was built again from
+synthesis, so the top's netlist, DEF, SPEF, GDS and Liberty are new.
+
+=======================================  ==========================  ==========================
+Item                                     Standard grade              Faster grade
+=======================================  ==========================  ==========================
+Port registers' mean ``clk`` arrival     453 ps at SS, 259 ps at FF  440 ps at SS, 261 ps at FF
+after the block's ``clk`` pin            (408 and 242 in 4.0)        (430 and 252 in 4.0)
+Storm power, partition / block           25.47 / 117.46 mW           27.87 / 128.57 mW
+Storm IR, top / partition (VDD)          0.81% / 0.20%               0.89% / 0.22%
+Setup at SS: partition, top, flat        +61.5, +112.8, +105.7 ps    +65.4, +72.1, +74.2 ps
+Hold at FF: partition, top, flat         +5.4, +7.6, +7.6 ps         +1.6, +7.2, +7.8 ps
+Scan chains 0 to 7 / 8                   2,608 to 2,609 / 90 flops   2,608 to 2,609 / 92 flops
+=======================================  ==========================  ==========================
+
+The figures are those of the release 4.1 sign-off (run record *Release 4.1*).
+
+What changes for you:
+
+* Hold both resets low together at power-up, with both clocks running, for at least 16 cycles
+  of each clock (`Resets`_). The core side's wait relies on ``mgmt_rst_n`` being low before
+  ``rst_n`` rises.
+* Clock each grade's switch core and MAC interface registers at the new mean arrival of the
+  block's port registers (table above), 45 ps later at SS than in release 4.0 in the standard
+  grade and 10 ps later in the faster one, and place the block's ``clk`` pin earlier on the
+  chip's tree by that latency (`Clocking`_).
+* Take each grade's top views from the release 4.1 hand-off folders. The partitions' views are
+  unchanged.
+* Software needs no change. ``PORT_DISABLE_LO``, ``PORT_DISABLE_HI`` and ``STATUS`` read 0 after
+  a power-up, as the register map gives.
 
 Changes in release 4.0
 ----------------------
@@ -236,11 +279,12 @@ Place the block's ``clk`` pin earlier on the chip's tree by that latency,
 its 289 port registers; release 2.0: 395 and 231 ps; the partitions' port registers lie within
 15 ps of their own mean).
 
-In release 4.0 the sign-off clocks check of each grade's top gives 408 ps at SS and 242 ps at FF
-in the standard grade and 430 and 252 ps in the faster one, with the port registers within
-5.2 and 15.7 ps of their mean. The project's flat clock check gives an insertion of 427 and
-454 ps at SS, a skew of 40 and 53 ps, and 240 and 244 ps of insertion with 24 and 30 ps of skew
-inside a partition. The table below is from release 1.2.
+In release 4.1 the sign-off clocks check of each grade's top gives 453 ps at SS and 259 ps at FF
+in the standard grade and 440 and 261 ps in the faster one, with the port registers within
+6.2 and 3.8 ps of their mean at the top. The project's flat clock check gives an insertion of
+460 and 447 ps at SS, a skew of 36 and 54 ps, and 241 and 243 ps of insertion with 24 and 30 ps
+of skew inside a partition (release 4.0: 408 and 242 ps, 430 and 252 ps). The table below is
+from release 1.2.
 
 The table gives the arrival of ``clk`` after the block's ``clk`` pin, midway
 between early and late arrival. It comes from the project's flat timing of both
@@ -378,28 +422,28 @@ top logic and then through partitions 0 to 3, in that order, to
 synchronizer flops are not on any chain. The scan chain description delivered
 with the netlist gives each chain's flops in order.
 
-The lengths are those that the project's scan shift simulation drove through
-the routed netlists in the release 2.1 sign-off. Each chain holds spare flops
-(*Hoopoe-MRE specification*, section Spare cells), 262 in the block. The top
-sizes its share of each core chain so that the whole chains differ by one flop
-at most. An inverting chain delivers at ``scan_out`` the complement of the bit
-shifted in.
+The lengths are those that the project's scan shift simulation drove through the routed
+netlists of release 4.1. They differ between the grades, because each grade's top orders its own
+flops. Each chain holds spare flops (*Hoopoe-MRE specification*, section Spare cells), 262 in
+the block. The top sizes its share of each core chain so that the whole chains differ by one
+flop at most. An inverting chain delivers at ``scan_out`` the complement of the bit shifted in.
 
-=====  ============  =====  ==========  ===============  =========
-Chain  Clock         Flops  Top flops   Partition flops  Inverting
-=====  ============  =====  ==========  ===============  =========
-0      ``clk``       2,608  300         4 x 577          no
-1      ``clk``       2,608  296         4 x 578          no
-2      ``clk``       2,608  300         4 x 577          no
-3      ``clk``       2,608  296         4 x 578          no
-4      ``clk``       2,608  296         4 x 578          no
-5      ``clk``       2,608  300         4 x 577          no
-6      ``clk``       2,608  296         4 x 578          no
-7      ``clk``       2,607  295         4 x 578          yes
-8      ``mgmt_clk``  94     94                           no
-=====  ============  =====  ==========  ===============  =========
+=====  ============  ===============  ===============  ===============  ==================
+Chain  Clock         Partition flops  Standard grade   Faster grade     Inverting
+=====  ============  ===============  ===============  ===============  ==================
+0      ``clk``       4 x 577          2,609            2,609            both grades
+1      ``clk``       4 x 578          2,609            2,609            both grades
+2      ``clk``       4 x 577          2,609            2,608            standard grade
+3      ``clk``       4 x 578          2,609            2,608            standard grade
+4      ``clk``       4 x 578          2,608            2,608            no
+5      ``clk``       4 x 577          2,608            2,608            no
+6      ``clk``       4 x 578          2,608            2,608            no
+7      ``clk``       4 x 578          2,608            2,608            no
+8      ``mgmt_clk``                   90               92               no
+=====  ============  ===============  ===============  ===============  ==================
 
-A full load takes 2,608 shift cycles, 26.1 us at 100 MHz.
+The top's share of a core chain is its length less the partition flops. A full load takes
+2,609 shift cycles, 26.1 us at 100 MHz.
 
 Known limitations
 -----------------

@@ -409,3 +409,23 @@ runs stand beside this file.
      - standard 31,212 and 18,842 placed; faster 31,042 and 18,580
      - standard 4,387 and 2,308 cells; faster 4,372 and 2,355
      - ``release_4_0.rst``
+   * - Release 4.0 rebuilt on a new machine: ``make signoff`` of a clean clone of ``975bcb4``, stopped after the standard grade
+     - GDS; SIGNOFF PASS at ``mre_egress`` and ``hoopoe_mre``, every own check of the standard grade passed
+     - +61.5 partition, +124.3 top, +105.7 flat
+     - 0
+     - +5.4, +8.2, +7.6
+     - none
+     - 0
+     - 31,212 and 18,842 placed
+     - 4,387 and 2,308 cells
+     - ``release_4_1.rst``
+   * - Release 4.1, both grades, the register port's power-up fix: working build of ``e650c0b`` with ``--record``, then ``make signoff``, the release runs and ``make handoff`` of a clean clone of ``e650c0b``
+     - GDS; SIGNOFF PASS at all four levels, every own check of both grades passed, release runs passed, hand-off of both grades passed
+     - standard +61.5 partition, +112.8 top, +105.7 flat; faster +65.4, +72.1, +74.2
+     - 0
+     - standard +5.4, +7.6, +7.6; faster +1.6, +7.2, +7.8
+     - none
+     - 0; no DRC violation beyond the stock classes, whose markers sign-off does not judge
+     - standard 31,212 and 18,466 placed; faster 31,042 and 18,182
+     - standard 4,387 and 2,280 cells; faster 4,372 and 2,281
+     - ``release_4_1.rst``
