@@ -143,9 +143,9 @@ both grades' hand-off views, each read back. Closed in this release:
   proofs ran on this tree; the faulty register-core copies were written again for the new line
   numbers.
 
-CI (`.ci/run`, which calls `make -k ci`) passed all 12 targets on a clean clone of `e650c0b`
-with an empty HOME and `THREADS=4`, in 25.5 minutes beside the release run's `make signoff` and
-a partition build (release 4.0: 13.9 minutes on an idle machine).
+CI (`.ci/run`, which calls `make -k ci`) passed all 12 targets on clean clones with an empty
+HOME and `THREADS=4`: of `e650c0b` in 25.5 minutes beside the release run's `make signoff` and a
+partition build, and of `8e75456` in 15.6 minutes on an idle machine.
 
 Open, with reasons:
 
