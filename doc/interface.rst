@@ -274,9 +274,11 @@ Latency                      10 cycles in each partition that the frame goes to,
                              at edge 3
 Ingress and write bus        one bus word a cycle
 Egress port                  one 64-bit word a cycle at most
-Port idle between frames     2 cycles from ``eg_eof`` to the next ``eg_sof``, or 1
-                             when the next descriptor comes from the write path
-                             (a lone port with credits open and its frames stored)
+Port idle between frames     2 cycles from ``eg_eof`` to the next ``eg_sof``
+                             after a frame of an even number of egress words and
+                             3 after an odd number, one fewer when the next frame
+                             is the newest written into the partition (a lone
+                             port with credits open and its frames stored)
 Credit return to ``eg_sof``  at most 7 cycles, frame already queued, no other
                              frame being written into the partition
 Credit return to ``eg_sof``  at most 37 cycles, frame already stored, whatever the
