@@ -198,6 +198,9 @@ Weaknesses found and not answered:
   differ between the grades (49 and 5 in the standard grade's top, 47 and 7 in the faster one).
 - Each frame FIFO entry is a register of its own under a new name (`g_entry[e].word`), which
   a tool that pairs registers with release 1.2 by name must map (`make gating-proof` does).
+- No testbench check holds the interface specification's idle cycles between frames of one port.
+  The figures come from a monitor and a stimulus that are not kept in the repository
+  ([runs/port_idle_figure.rst](runs/port_idle_figure.rst)).
 - `make stage-power` leaves out the pins of synthesized cells that the layout replaced (about
   2% of the partition's pins), which then take the timer's propagated activity.
 - Nothing holds a port's logic to its column.
@@ -327,3 +330,5 @@ the project's sign-off. `build/` holds every product; make it a link to a roomy 
   what changed to close the faster grade
 - [runs/release_4_1.rst](runs/release_4_1.rst): the register port's power-up fix, its tests and
   the release 4.1 runs
+- [runs/port_idle_figure.rst](runs/port_idle_figure.rst): the idle cycles between two frames of
+  one port, measured for the interface specification's row
