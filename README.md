@@ -145,7 +145,8 @@ both grades' hand-off views, each read back. Closed in this release:
 
 CI (`.ci/run`, which calls `make -k ci`) passed all 12 targets on clean clones with an empty
 HOME and `THREADS=4`: of `e650c0b` in 25.5 minutes beside the release run's `make signoff` and a
-partition build, and of `8e75456` in 15.6 minutes on an idle machine.
+partition build, of `8e75456` in 15.6 minutes on an idle machine, and of `378c942` in
+16.8 minutes.
 
 Open, with reasons:
 
